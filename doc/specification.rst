@@ -1,0 +1,504 @@
+Barasat-JPE specification
+=========================
+
+Barasat-JPE is the jagged feature permute-and-pack engine of a sharded recommendation
+training chip. It takes one batch of sparse features at a time, packs the row indices of
+every feature into a dense stream per destination device, and later merges the pooled
+vectors that the devices send back into one stream in rank order. One engine serves the
+32 devices of a training pod. It is built in ASAP7 for 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C) as the top level ``barasat_jpe``, which holds four copies of one hardened
+partition, ``pack_slice`` (instances ``u_slice_0`` to ``u_slice_3``). Each slice serves
+eight devices.
+
+The ports and registers are specified in the Barasat-JPE interface document,
+which is the reference for verification. This document explains how the engine works,
+how it is built, and where its sizes and margins come from.
+
+Data flow
+---------
+
+A batch arrives on a 256-bit AXI4-Stream in two phases. The lengths phase carries one
+16-bit length per feature and sample, feature-major, sixteen per beat. The index phase
+carries the 32-bit hashed row indices of all features in feature order, eight per beat.
+A batch holds at most 2048 features and at most 2048 indices, which is what the buffers
+hold. A training step is a sequence of batches, and the last batch of a step carries a
+flush flag.
+
+The top prefix-sums the lengths, eight per cycle, into a per-feature offset and total
+and writes them into the feature table. The indices go straight into an index buffer.
+Both memories are ping-pong pairs, so one batch can be received while the previous one
+is packed.
+
+The run scheduler then walks the destinations in order. For each destination it follows
+a linked list of that destination's non-empty features through the feature table and
+issues one run descriptor per feature. The key reader fetches each run from the index
+buffer, rotates it so that its first index sits in lane 0, and broadcasts it to the
+slice that owns the destination. Each slice merges the runs of each destination into a
+partial line and writes every full line into one of two send banks. A send link per
+slice drains closed banks to the NIC under line credits.
+
+Within a training step the stream of each destination stays dense across batch
+boundaries. A destination's partial line (one to seven lanes) is kept from one batch to
+the next and written out only by the flush at the end of the step. This avoids up to
+seven lanes of padding per destination in every batch.
+
+On the return side the devices send pooled BF16 vectors (128 dimensions, eight beats of
+256 bits) over four credit links, one per slice. Each slice reorders the vectors of its
+eight devices into rank order in a reorder buffer, and the top merges the four slices in
+rank order onto a 256-bit AXI4-Stream. The order is sample-major: for each sample, the
+vectors of device 0, then device 1 and so on up to device 31, each device contributing
+``RET_VECTORS[d]`` vectors (the number of features it pools).
+
+Parameters and memories
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Note
+   * - ``DESTS_PER_SLICE``
+     - 8
+     - devices per slice, set from the first synthesis (see the run records)
+   * - pod size
+     - 32
+     - device id is 5 bits
+   * - features per batch ``F``
+     - 1 to 2048
+     - feature table depth
+   * - samples per batch ``B``
+     - multiple of 16, 16 to 65520
+     - every feature spans at least two prefix-sum cycles
+   * - indices per batch
+     - 0 to 2048
+     - 256 index lines of eight lanes
+   * - reorder region
+     - 32 beats per rank
+     - 256 beats shared by eight ranks, four vectors each
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - top
+     - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.6
+     - feature table, ping-pong by batch
+   * - top
+     - ``fakeram7_256x256``
+     - 2
+     - 33.25 x 84.0
+     - index buffer, ping-pong by batch
+   * - slice
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - send buffer, two banks of 256 lines of 256 bits
+   * - slice
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - reorder buffer, 256 beats of 256 bits
+
+That makes 4 + 4 x 6 = 28 macros. Every macro sits behind a wrapper (``sram_256x128``,
+``sram_256x256``, ``sram_2048x39``). Clock gates (``clock_gate``, the kit's ICG with its
+test enable on ``scan_en``) and synchronizers (``sync_2ff``) have wrappers too. The macro
+models are abstract views without a real bit cell, so every power and timing figure that
+involves them is an estimate. Their Liberty gives a read access of 218 ps and a setup of
+50 ps.
+
+Feature table
+-------------
+
+A feature-table word is 39 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 38:33
+     - ``dest``
+     - destination device of the feature, written by the host
+   * - 32:22
+     - ``next``
+     - next feature of the same destination in this batch, or the feature itself at the end of the list
+   * - 21:11
+     - ``offset``
+     - index of the feature's first index in the batch
+   * - 10:0
+     - ``count_m1``
+     - number of indices minus one
+
+The host writes the feature-to-device map (``FEATURE_MAP``) into both banks while the
+engine is disabled. The prefix-sum unit then rewrites the word of every non-empty mapped
+feature with its ``offset``, its count and a link to the previous non-empty feature of
+the same destination. It keeps a head register per destination, so each destination's
+list starts at its last non-empty feature and runs backwards. An empty feature, or one
+whose ``dest`` is 32 or more, is never linked and costs the scheduler nothing. Storing
+the count minus one lets the whole word fit 39 bits, because only non-empty features are
+linked.
+
+As a result, each device receives the runs of its features in descending feature order
+within a batch. For example, if device 3 owns features 4, 9 and 17 and feature 9 is empty
+in this batch, device 3 receives the indices of feature 17 and then those of feature 4.
+
+The prefix-sum unit needs one read (to fetch ``dest``) and one write per feature. A
+feature has ``B / 8`` groups of eight lengths, at least two, so the single port is never
+asked for both in one cycle.
+
+Pack path
+---------
+
+Ingest
+~~~~~~
+
+The ingest unit splits each batch into its lengths phase (``F * B / 16`` beats) and its
+index phase (``ceil(total / 8)`` beats). ``F`` and ``B`` come from the registers
+``BATCH_FEATURES`` and ``BATCH_SAMPLES``. A lengths beat holds sixteen lengths and the
+prefix sum takes eight per cycle, so ``in_tready`` is low on every other cycle of the
+lengths phase. Index beats are taken one per cycle and written straight into the free
+index bank, eight indices to a line.
+
+The ingest unit checks that ``in_tlast`` comes on exactly the last beat of the batch.
+A batch whose ``in_tlast`` comes early, late, or whose index total passes 2048 is
+flagged, counted in ``BATCH_COUNT`` and recorded in ``IRQ_STATUS``. A late batch is taken
+up to its ``in_tlast`` and the extra beats are dropped. A flagged batch is passed to the
+scheduler as an empty batch with its flush flag, so a flush that arrives on a bad batch
+still reaches the slices.
+
+Prefix sum
+~~~~~~~~~~
+
+Stage 1 is a pipelined adder tree for the sum of eight lengths. Stage 2 keeps the
+running feature total, ``total <= (first group of feature ? 0 : total) + group_sum``,
+which must close in one cycle. The feature's offset is the running index count at its
+first group. At the feature's last group the unit writes the word and updates the
+destination's head. When the lengths phase ends, the heads are handed to the scheduler
+together with the bank and the flush flag.
+
+Run scheduler
+~~~~~~~~~~~~~
+
+The scheduler walks destinations 0 to 31 over the valid heads and follows each list
+through the feature table bank of the batch being packed. It pushes run descriptors
+``{dest, offset, count}`` into a four-entry FIFO. In a flush batch it follows each
+destination's last run with a tail descriptor if that destination has a partial line,
+also for a destination that had no run in this batch. After the last destination it
+issues one batch-end marker per slice.
+
+Key reader and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key reader issues a descriptor and reads the run's index lines. It rotates each
+pair of adjacent lines right by ``offset mod 8`` lanes, so the run starts at lane 0, and
+emits ``ceil(count / 8)`` lines. A misaligned run needs one more index line than it
+emits. That extra line is read in a bubble cycle before issue, so every line keeps the
+same latency and a run costs at most one bubble. The broadcast unit holds one register
+stage per slice at the west face of the slice block. It decodes the slice from ``dest``
+and drives that slice's ``bc_*`` port.
+
+Fixed latency
+~~~~~~~~~~~~~
+
+Every line is written into the send buffer exactly eight cycles after its issue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - t
+     - issue, index read address
+     - key reader
+   * - t+1
+     - index macro read data
+     - index store
+   * - t+2
+     - read data register
+     - key reader
+   * - t+3
+     - rotated line register
+     - key reader
+   * - t+4
+     - broadcast register (``bc_*`` at the slice pins)
+     - broadcast
+   * - t+5
+     - slice capture register
+     - ``bc_capture``
+   * - t+6
+     - merged line register
+     - ``run_merge``
+   * - t+7
+     - send-buffer macro write
+     - ``send_buffer``
+
+The limit is ten cycles. The latency is the same for all four slices because the
+scheduler's pointer accounting predicts each bank's line count from it, and an assertion
+in the RTL holds it for every written line.
+
+Pointer accounting
+~~~~~~~~~~~~~~~~~~
+
+For each slice the scheduler mirrors the fill (0 to 7 lanes) of every destination's
+partial line, the line count of the open bank (0 to 256), and whether the other bank is
+free or closed and not yet drained. A run of ``c`` indices for a destination with fill
+``f`` writes ``floor((f + c) / 8)`` lines and leaves a fill of ``(f + c) mod 8``. A tail
+writes one line with ``f`` lanes and leaves a fill of 0. A run or tail is issued only
+when its lines fit the open bank's free space, plus 256 if the other bank is free. So
+nothing ever stalls after issue.
+
+The slice follows the same rules. It closes the open bank when the bank reaches 256
+lines and continues in the other bank. A batch-end marker closes the open bank only if
+the bank holds at least one line. A marker that finds an empty open bank changes
+nothing, and no ``bc_bank_free`` pulse follows. Each closed bank gives exactly one
+``bc_bank_free`` pulse once the send link has sent its last line. Because scheduler and
+slice apply one rule, the scheduler never waits for a pulse that does not come, and the
+slice never reopens a bank that still holds lines.
+
+Lines are written in destination order inside a bank, tails included, so a bank needs
+only a line count and a last-line lane count per destination.
+
+Example. In the last batch of a step, slice 0 holds three lanes for device 3 and three
+for device 5, and the batch has one full line for device 5. The scheduler issues device
+3's tail (one line, 3 lanes), device 5's run (one line of 8 lanes), then device 5's tail
+(one line, 3 lanes), then the marker. The bank counts one line for device 3 with 3 lanes
+in its last line and two lines for device 5 with 3 lanes in its last line.
+
+Send link
+~~~~~~~~~
+
+The send link drains closed banks in the order they closed, one line per cycle while it
+holds a credit. Each line carries its device id and lane count, and the final line of a
+bank that a marker closed carries ``snd_last``. The credit count starts at zero after
+reset, and the NIC grants its buffer depth once ``snd_ready`` is high.
+
+Return path
+-----------
+
+Per-rank regions and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reorder buffer of a slice is one single-ported store of 256 beats, split into eight
+regions of 32 beats (four vectors), one per local rank. After reset the slice grants
+each rank four vector credits. It returns one credit per vector that leaves the slice.
+A link partner sends a rank's beats only against credits that it holds.
+
+Read-out order
+~~~~~~~~~~~~~~
+
+For each sample the slice reads ``RET_VECTORS[d]`` vectors of each of its ranks, in rank
+order, and skips ranks whose count is zero. The top takes slice 0, 1, 2 and 3 in turn
+for each sample, and skips a slice whose eight counts are all zero. The output is thus
+sample-major and rank-ordered within each sample, which spreads the reads over all four
+slices.
+
+Bypass, current-rank FIFO and credit holding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stored beat costs a write and a read of the single port, and a write must win because
+the credit link can't be stalled. Three rules keep the port free for reads while a slice
+is sending:
+
+1. A beat of the rank being read, arriving while that rank's region and the current-rank
+   FIFO are empty, goes straight to the output (bypass).
+2. A beat of the rank being read that is still needed in this turn, but arrives while
+   older beats of that rank are still stored, waits in a 16-beat register FIFO instead of
+   the store.
+3. Freed credits of other ranks are held while the slice is sending and returned while
+   its output waits, so that their refill writes fall into the cycles when other slices
+   have the output. Freed credits of the current rank are returned at once when the beats
+   they bring are needed in this turn and fit the FIFO.
+
+Example. With ``RET_VECTORS`` = 64 for all devices, rank 0's turn is 512 beats, and its
+region holds 32. The first freed credit goes out after eight beats, and the partner's
+next vector arrives about ten cycles later while stored beats remain. It waits in the
+FIFO and is read right after the region drains. From then on beats bypass the store, so
+the turn runs at one beat per cycle. Without rules 1 and 2 every beat would take the port
+twice, and the rate would fall to about 50 beats per 100 cycles.
+
+Reset and clocks
+----------------
+
+There are two clock domains: ``core_clk`` (1.0 GHz) for everything but the register
+port, and ``reg_clk`` (100 MHz, asynchronous) for ``csr_port``. Each domain has its own
+``reset_sync`` with asynchronous assertion, synchronous release and a registered reset
+tree. All other flops use a synchronous reset, so every other flop can become a scan
+flop. The slices take ``rst`` from the top's core reset tree.
+
+A reset of one domain alone clears that domain only. While the core is in reset,
+``in_tready`` and every link ``ready`` are 0, no link sends, takes or returns anything, and
+a register request waits unacknowledged until the reset ends. The feature table keeps its
+contents (the memories are not cleared), so the map survives a core reset. While the
+register domain is in reset, ``csr_ack`` is 0, and the core side completes any access
+already started and then waits for the request to fall.
+
+The only crossings are the register port's request and acknowledge levels, each through
+a ``sync_2ff`` with its data bundle held stable while the level is up, the interrupt
+level into ``reg_clk``, and the two raw resets.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+   * - ``reg_clk``
+     - 10 ns
+     - 10 ns
+
+The ``func`` mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at 1. Setup
+uncertainty is 30 ps and hold uncertainty 10 ps, with 5% on-chip variation, in both
+modes.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The chip's clock spine balances this block with the embedding lookup engine and the NIC
+at an insertion delay of 600 ps. We therefore aim every sink of both levels at about
+560 ps and never beyond 600 ps. If the block's sinks were clocked at 430 ps, a send-link
+flop would launch 170 ps before the NIC's flops and short paths across the boundary would
+be captured a cycle early. Port budgets are counted from the mean clock arrival at the
+registers, so they hold at the chip level as long as the insertion is near the spine's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Target
+     - Limit used in budgets
+   * - ``core_clk`` pin to the top's clock root (delay trunk)
+     - 130 ps
+     - 150 ps
+   * - root to each slice clock pin
+     - 180 ps, four pins within 15 ps
+     - 200 ps
+   * - slice clock pin to slice sinks
+     - 250 ps, spread 50 ps
+     - 250 ps
+   * - root to top flops and top macros
+     - matched to the slice sinks, 560 ps in all
+     - 600 ps
+   * - whole insertion
+     - 560 ps
+     - 600 ps
+   * - skew over both levels
+     -
+     - 100 ps
+
+The root sits at the west face of the slice block at mid-height, beside the four top
+macros. Four branch buffers there drive the slice pins. The outer slices are reached over
+the inner ones on M6, and the inner branches get extra delay to match. The top's register
+tree is balanced to arrive with the slice sinks, and the top macros' clock pins hang on
+that tree rather than on a macro tree of their own.
+
+Floorplan
+---------
+
+Both levels are landscape rectangles with a width to height ratio of 1.3 and a starting
+utilization of 52%. Utilization is standard cells, taps and macros over the core area,
+and a slice counts as a macro at the top. Cell area is estimated at 0.3645 um2 per scan
+flop (``SDFHx1``) plus the combinational cells, and recomputed from each synthesis.
+
+Slice
+~~~~~
+
+The six macros stand in a row along the north edge as three mirrored pairs, in data-flow
+order: send bank 0, send bank 1, reorder buffer. A pair faces its pin edges toward a
+shared channel of 23 um, which also holds the pair's data registers. One pair is
+2 x 16.72 + 23 = 56.4 um wide, so the row is 169.3 um, which sets the slice width. The
+height is 169.3 / 1.3 = 130.2 um. The core is then 22,040 um2, of which the macros take
+6 x 1,404.5 = 8,427 um2. At 52% there is room for 3,034 um2 of cells, for example about
+4,500 scan flops (1,640 um2) and 18,000 other cells. Merge and link logic fill the south
+part, below the macros.
+
+Pins: ``core_clk`` on the west edge at mid-height, the broadcast, merge and settings pins
+on the west edge, and the send and return links on the east edge. The slice routes on M1
+to M5 and has its supply pins on M5.
+
+Top
+~~~
+
+The four slices form a 2 x 2 block against the east side: 2 x 169.3 + 12 = 350.6 um wide
+and 2 x 130.2 + 12 = 272.4 um tall, with plain channels of 12 um (routing only). The
+south row is mirrored about the x axis, so both rows face their link pins east and their
+west pins toward the top logic. A 15 um strip between the block and the east edge holds
+the link port buffers. With a core of 509 x 392 um the top logic fills a region 143 um
+wide west of the block.
+
+The four top macros form one cluster at mid-height beside the clock root: the feature
+table pair side by side (about 45 x 167 um) and, east of it, the index buffer pair stacked
+(about 33 x 172 um), all with their pin edges facing east. The prefix sum's table port and
+the scheduler sit in the channel between the pairs, and the key reader between the index
+buffers and the slice block. The ingest stands along the west edge, the broadcast
+registers on the block's west face, the return merge at the block's south-west corner
+next to the ``out_*`` pins, and the register port in the south-west corner.
+
+Core area: 509 x 392 = 199,500 um2. Macros: four slices at 22,040 um2 and the top macros
+at 2 x 3,387 + 2 x 2,793 = 12,360 um2, so 100,520 um2. At 52% that leaves 3,220 um2 for
+the top's own cells. The top routes signals on M1 to M7. M8 and M9 carry power only.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bumps lie on a 50 um grid, VDD and VSS alternating in a checkerboard, each a source
+point on M9. The top grid joins each slice's M5 straps from M6 through a macro grid.
+The static drop limit of 3% per rail is shared out as 2.0% for the top and 1.0% inside a
+slice, because the two drops add. Macro power is estimated at 3 mW per
+``fakeram_256x128``, 5 mW per ``fakeram7_256x256`` and 4 mW per ``fakeram7_2048x39``.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - core clock
+     - 1.0 GHz at SS, 0.63 V, 100 C
+   * - register port, scan shift
+     - 100 MHz
+   * - uncertainty
+     - setup 30 ps, hold 10 ps, 5% OCV
+   * - insertion delay
+     - at most 600 ps from ``core_clk`` to every flop and macro clock pin, both levels
+   * - skew
+     - at most 100 ps over the top and all slices
+   * - hold buffers
+     - under 10% of cell area
+   * - port budgets
+     - ingest 450 ps in, send links 500 ps out, return links 450 ps in, return stream 350 ps out, register port 4 ns of 10 ns
+   * - static IR drop
+     - 3% per rail (top 2.0%, slice 1.0%)
+   * - SLVT share
+     - at most 28% of cells at each level
+   * - pack throughput
+     - eight indices per cycle, at most one bubble per run
+   * - return throughput
+     - one beat per cycle
+   * - issue to send-buffer write
+     - at most 10 cycles (8 by design)
+
+Verification
+------------
+
+The reference model (model/) and the self-checking top-level testbench (tb/) are written
+from this specification and the interface document. The slice is tested where it stands,
+by the top's testbench. The testbench prints ``FIGURE pack_bubbles_per_100_runs`` and
+``FIGURE return_beats_per_100_cycles``. Two Murphi models check the send and return
+protocols (see Barasat-JPE protocol models).

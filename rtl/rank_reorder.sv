@@ -1,0 +1,411 @@
+// Reorder buffer and reader for the return beats of one slice.
+// Link beats land in their rank's region of the buffer, in a small register FIFO when the rank is being read
+// and the beat is needed in this turn, or go straight to the output. For each sample the reader sends
+// RET_VECTORS[r] vectors of every rank r in rank order, taking the region first, then the FIFO, then the bypass.
+// Every beat on mrg_* is taken by the merge, and a beat is sent only two cycles after mrg_ready was 1.
+module rank_reorder
+  import jpe_pkg::*;
+#(
+  parameter  int STREAM_BEATS = 16,
+  localparam int REGION_VECTORS = REGION_BEATS / VEC_BEATS,
+  localparam int BEATS_W = $clog2(REGION_VECTORS * VEC_BEATS + 1),
+  localparam int STREAM_W = $clog2(STREAM_BEATS + 1),
+  localparam int NEED_W = RET_VECTORS_W + $clog2(VEC_BEATS)
+) (
+  input  logic                                     core_clk,
+  input  logic                                     rst,
+
+  // settings
+  input  logic                                     cfg_enable,
+  input  logic [DESTS_PER_SLICE*RET_VECTORS_W-1:0] cfg_ret_vectors,
+
+  // captured link beats
+  input  logic                                     link_valid,
+  input  logic [LINE_W-1:0]                        link_data,
+  input  logic [RANK_W-1:0]                        link_rank,
+  input  logic [BEATS_W-1:0]                       turn_outstanding,
+  input  logic                                     link_up,
+
+  // reader state for the credits
+  output logic                                     vector_done,
+  output logic [RANK_W-1:0]                        vector_rank,
+  output logic                                     turn_active,
+  output logic [RANK_W-1:0]                        turn_rank,
+  output logic [NEED_W-1:0]                        turn_missing,
+  output logic [STREAM_W-1:0]                      stream_count,
+  output logic                                     refill_ok,
+
+  // merged stream
+  output logic                                     mrg_valid,
+  input  logic                                     mrg_ready,
+  output logic [LINE_W-1:0]                        mrg_data,
+  output logic [RANK_W-1:0]                        mrg_rank,
+  output logic                                     mrg_last,
+  output logic                                     mrg_end
+);
+
+  localparam int RANKS = DESTS_PER_SLICE;
+  localparam int REGION_SIZE = REGION_VECTORS * VEC_BEATS;
+  localparam int PTR_W = $clog2(REGION_SIZE);
+  localparam int ADDR_W = 8;
+  localparam int VEC_W = $clog2(VEC_BEATS);
+  localparam int SUM_W = BEATS_W + 1;
+  localparam int BEAT_W = LINE_W + RANK_W + 2;
+  localparam int QUEUE_BEATS = 2;
+  localparam int QUEUE_W = $clog2(QUEUE_BEATS + 1);
+
+  // settings
+  logic [RANKS-1:0][RET_VECTORS_W-1:0] vectors_q;
+  logic [2:0]                          enable_delay;
+  logic                                enable_q;
+  logic [RANKS-1:0]                    active_q;
+  logic                                any_active_q;
+  logic [RANK_W-1:0]                   first_rank;
+  logic [RANK_W-1:0]                   last_rank;
+  logic [RANK_W-1:0]                   first_rank_q;
+  logic [RANK_W-1:0]                   last_rank_q;
+
+  // turn
+  logic [RANK_W-1:0]       next_rank;
+  logic [RANK_W-1:0]       next_rank_q;
+  logic [NEED_W-1:0]       need;
+  logic [BEATS_W-1:0]      region_turn;
+  logic                    stream_mode;
+  logic                    turn_done;
+  logic                    turn_start;
+  logic [RANK_W-1:0]       start_rank;
+  logic [NEED_W-1:0]       start_need;
+  logic [4:0][BEATS_W-1:0] early_count;
+  logic [4:0][NEED_W:0]    early_difference;
+  logic [4:0][BEATS_W-1:0] early_turn_region;
+  logic [4:0][NEED_W-1:0]  early_missing;
+  logic [4:0][BEATS_W-1:0] early_turn_region_q;
+  logic [4:0][NEED_W-1:0]  early_missing_q;
+  logic [1:0]              start_change_q;
+  logic [RANK_W-1:0]       start_rank_q;
+  logic [2:0][BEATS_W-1:0] start_turn_region;
+  logic [2:0][NEED_W-1:0]  start_missing;
+  logic                    start_write;
+  logic                    start_read;
+  logic [1:0]              start_pick;
+
+  // regions
+  logic [RANKS-1:0][BEATS_W-1:0] region_count;
+  logic [RANKS-1:0][PTR_W-1:0]   write_ptr;
+  logic [RANKS-1:0][PTR_W-1:0]   read_ptr;
+  logic [ADDR_W-1:0]             write_addr;
+  logic [ADDR_W-1:0]             read_addr;
+  logic                          ram_ce;
+  logic                          ram_we;
+  logic [ADDR_W-1:0]             ram_addr;
+  logic [LINE_W-1:0]             ram_rdata;
+
+  // routing and issue
+  logic              arrive_needed;
+  logic              room;
+  logic              bypass;
+  logic              to_stream;
+  logic              to_region;
+  logic              read_region;
+  logic              pop_stream;
+  logic              issue;
+  logic [LINE_W-1:0] stream_head;
+
+  // output
+  logic               pipe_valid;
+  logic               pipe_from_ram;
+  logic [LINE_W-1:0]  pipe_data;
+  logic [RANK_W-1:0]  pipe_rank;
+  logic               pipe_last;
+  logic               pipe_end;
+  logic [BEAT_W-1:0]  queue_head;
+  logic [QUEUE_W-1:0] queue_count;
+  logic               queue_pop;
+  logic [QUEUE_W:0]   queue_level;
+  logic               ready_q;
+
+  // settings capture
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      vectors_q <= '0;
+      enable_delay <= '0;
+      active_q <= '0;
+      any_active_q <= 1'b0;
+      first_rank_q <= '0;
+      last_rank_q <= '0;
+    end else begin
+      vectors_q <= cfg_ret_vectors;
+      enable_delay <= {enable_delay[1:0], cfg_enable};
+      for (int r = 0; r < RANKS; r++) begin
+        active_q[r] <= vectors_q[r] != '0;
+      end
+      any_active_q <= |active_q;
+      first_rank_q <= first_rank;
+      last_rank_q <= last_rank;
+    end
+  end
+
+  // enable follows the settings pipeline
+  assign enable_q = enable_delay[2];
+
+  always_comb begin
+    first_rank = '0;
+    last_rank = '0;
+    for (int r = RANKS - 1; r >= 0; r--) begin
+      if (active_q[r]) begin
+        first_rank = RANK_W'(r);
+      end
+    end
+    for (int r = 0; r < RANKS; r++) begin
+      if (active_q[r]) begin
+        last_rank = RANK_W'(r);
+      end
+    end
+  end
+
+  // next active rank, wrapping to the next sample
+  always_comb begin
+    next_rank = first_rank_q;
+    for (int r = RANKS - 1; r >= 0; r--) begin
+      if (active_q[r] && RANK_W'(r) > turn_rank) begin
+        next_rank = RANK_W'(r);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    next_rank_q <= next_rank;
+  end
+
+  // beat routing
+  assign arrive_needed = link_valid && turn_active && link_rank == turn_rank && turn_missing != '0;
+  assign queue_pop = ready_q && queue_count != '0;
+  assign queue_level = (QUEUE_W + 1)'(queue_count) + (QUEUE_W + 1)'(pipe_valid) - (QUEUE_W + 1)'(queue_pop);
+  assign room = queue_level < (QUEUE_W + 1)'(QUEUE_BEATS);
+  assign bypass = arrive_needed && region_turn == '0 && stream_count == '0 && room;
+  assign to_stream = arrive_needed && !bypass && stream_mode;
+  assign to_region = link_valid && !bypass && !to_stream;
+
+  // Output issue takes the oldest source first. A region write wins the macro port, because the link can't
+  // be stalled.
+  assign read_region = turn_active && region_turn != '0 && room && !to_region;
+  assign pop_stream = turn_active && region_turn == '0 && stream_count != '0 && room;
+  assign issue = read_region || pop_stream || bypass;
+  assign turn_done = issue && need == NEED_W'(1);
+
+  // Turns wait for the initial grant, because a grant to the rank being read could overfill its FIFO.
+  assign turn_start = enable_q && any_active_q && link_up && (!turn_active || turn_done);
+  assign start_rank = turn_active ? next_rank_q : first_rank_q;
+  assign start_write = to_region && link_rank == start_rank_q;
+  assign start_read = read_region && turn_rank == start_rank_q;
+
+  // The rank of the next turn is settled several cycles before the turn starts (a turn lasts at least one
+  // vector), so its need and region split are worked out ahead from registers, the split for region counts
+  // two lower up to two higher. The region events of the last cycle and of this cycle then pick the right
+  // one, and no arithmetic sits behind the late routing signals.
+  always_ff @(posedge core_clk) begin
+    start_rank_q <= start_rank;
+    start_need <= {vectors_q[start_rank_q], VEC_W'(0)};
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      early_count[k] = region_count[start_rank_q] + BEATS_W'(k) - BEATS_W'(2);
+      early_difference[k] = {1'b0, start_need} - (NEED_W + 1)'(early_count[k]);
+      early_turn_region[k] = early_difference[k][NEED_W] ? start_need[BEATS_W-1:0] : early_count[k];
+      early_missing[k] = early_difference[k][NEED_W] ? '0 : early_difference[k][NEED_W-1:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    early_turn_region_q <= early_turn_region;
+    early_missing_q <= early_missing;
+    start_change_q <= {start_write, start_read};
+  end
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      case (start_change_q)
+        2'b10: begin
+          start_turn_region[j] = early_turn_region_q[j + 2];
+          start_missing[j] = early_missing_q[j + 2];
+        end
+        2'b01: begin
+          start_turn_region[j] = early_turn_region_q[j];
+          start_missing[j] = early_missing_q[j];
+        end
+        default: begin
+          start_turn_region[j] = early_turn_region_q[j + 1];
+          start_missing[j] = early_missing_q[j + 1];
+        end
+      endcase
+    end
+  end
+
+  assign start_pick = start_write ? 2'd2 : (start_read ? 2'd0 : 2'd1);
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      turn_active <= 1'b0;
+      turn_rank <= '0;
+      need <= '0;
+      region_turn <= '0;
+      turn_missing <= '0;
+      stream_mode <= 1'b0;
+    end else if (!enable_q || !any_active_q) begin
+      turn_active <= 1'b0;
+      turn_rank <= '0;
+      need <= '0;
+      region_turn <= '0;
+      turn_missing <= '0;
+      stream_mode <= 1'b0;
+    end else if (turn_start) begin
+      turn_active <= 1'b1;
+      turn_rank <= start_rank_q;
+      need <= start_need;
+      region_turn <= start_turn_region[start_pick];
+      turn_missing <= start_missing[start_pick];
+      stream_mode <= 1'b0;
+    end else begin
+      need <= need - NEED_W'(issue);
+      region_turn <= region_turn + BEATS_W'(arrive_needed && to_region) - BEATS_W'(read_region);
+      turn_missing <= turn_missing - NEED_W'(arrive_needed);
+      // Once the rank's open credits fit the FIFO they keep fitting, so the mode holds to the end of the turn
+      // and no region write can follow a FIFO beat.
+      if (SUM_W'(turn_outstanding) + SUM_W'(stream_count) <= SUM_W'(STREAM_BEATS)) begin
+        stream_mode <= 1'b1;
+      end
+    end
+  end
+
+  // region pointers
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      region_count <= '0;
+      write_ptr <= '0;
+      read_ptr <= '0;
+    end else begin
+      for (int r = 0; r < RANKS; r++) begin
+        region_count[r] <= region_count[r]
+                         + BEATS_W'(to_region && link_rank == RANK_W'(r))
+                         - BEATS_W'(read_region && turn_rank == RANK_W'(r));
+        if (to_region && link_rank == RANK_W'(r)) begin
+          write_ptr[r] <= (write_ptr[r] == PTR_W'(REGION_SIZE - 1)) ? '0 : write_ptr[r] + 1'b1;
+        end
+        if (read_region && turn_rank == RANK_W'(r)) begin
+          read_ptr[r] <= (read_ptr[r] == PTR_W'(REGION_SIZE - 1)) ? '0 : read_ptr[r] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // reorder buffer, two macros side by side
+  assign write_addr = ADDR_W'(int'(link_rank) * REGION_SIZE) + ADDR_W'(write_ptr[link_rank]);
+  assign read_addr = ADDR_W'(int'(turn_rank) * REGION_SIZE) + ADDR_W'(read_ptr[turn_rank]);
+  assign ram_ce = to_region || read_region;
+  assign ram_we = to_region;
+  assign ram_addr = to_region ? write_addr : read_addr;
+
+  sram_256x128 u_buffer_low (
+    .clk   (core_clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (link_data[127:0]),
+    .rdata (ram_rdata[127:0])
+  );
+
+  sram_256x128 u_buffer_high (
+    .clk   (core_clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (link_data[255:128]),
+    .rdata (ram_rdata[255:128])
+  );
+
+  // current-rank FIFO
+  beat_fifo #(
+    .WIDTH (LINE_W),
+    .DEPTH (STREAM_BEATS)
+  ) u_stream (
+    .clk       (core_clk),
+    .rst       (rst),
+    .push      (to_stream),
+    .push_data (link_data),
+    .pop       (pop_stream),
+    .head      (stream_head),
+    .count     (stream_count)
+  );
+
+  // issue register, one cycle for every source so the macro read lines up
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      pipe_valid <= 1'b0;
+      pipe_from_ram <= 1'b0;
+      vector_done <= 1'b0;
+    end else begin
+      pipe_valid <= issue;
+      pipe_from_ram <= read_region;
+      vector_done <= issue && need[VEC_W-1:0] == VEC_W'(1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (issue) begin
+      pipe_data <= bypass ? link_data : stream_head;
+      pipe_rank <= turn_rank;
+      pipe_last <= need[VEC_W-1:0] == VEC_W'(1);
+      pipe_end <= need == NEED_W'(1) && turn_rank == last_rank_q;
+      vector_rank <= turn_rank;
+    end
+  end
+
+  // two-beat skid queue
+  beat_fifo #(
+    .WIDTH (BEAT_W),
+    .DEPTH (QUEUE_BEATS)
+  ) u_queue (
+    .clk       (core_clk),
+    .rst       (rst),
+    .push      (pipe_valid),
+    .push_data ({pipe_end, pipe_last, pipe_rank, pipe_from_ram ? ram_rdata : pipe_data}),
+    .pop       (queue_pop),
+    .head      (queue_head),
+    .count     (queue_count)
+  );
+
+  // output registers
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      mrg_valid <= 1'b0;
+      refill_ok <= 1'b0;
+    end else begin
+      ready_q <= mrg_ready;
+      mrg_valid <= queue_pop;
+      refill_ok <= !turn_active || !room;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (queue_pop) begin
+      {mrg_end, mrg_last, mrg_rank, mrg_data} <= queue_head;
+    end
+  end
+
+  // region and FIFO bounds
+  always_ff @(posedge core_clk) begin
+    if (!rst) begin
+      assert (!(to_region && region_count[link_rank] == BEATS_W'(REGION_SIZE)))
+        else $error("rank_reorder: region %0d overflow", link_rank);
+      assert (!(read_region && region_count[turn_rank] == '0))
+        else $error("rank_reorder: read of empty region %0d", turn_rank);
+      assert (!(turn_start && start_rank_q != start_rank))
+        else $error("rank_reorder: turn started before its rank settled");
+      assert (!(turn_done && stream_count != STREAM_W'(pop_stream)))
+        else $error("rank_reorder: FIFO beats left at the end of a turn");
+    end
+  end
+
+endmodule

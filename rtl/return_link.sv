@@ -1,0 +1,183 @@
+// Return link port of a slice and its vector-credit accounting.
+// After reset each rank is granted its region's vector credits, one pulse per cycle with the ranks in turn.
+// Later, every vector that leaves the slice owes its rank one credit. Credits of the rank being read go back
+// as soon as their beats are needed in this turn and fit the stream FIFO, and those of other ranks wait until
+// the reader's output is stalled, so that refill writes stay off the buffer while it is being read.
+module return_link
+  import jpe_pkg::*;
+#(
+  parameter  int STREAM_BEATS = 16,
+  localparam int REGION_VECTORS = REGION_BEATS / VEC_BEATS,
+  localparam int BEATS_W = $clog2(REGION_VECTORS * VEC_BEATS + 1),
+  localparam int STREAM_W = $clog2(STREAM_BEATS + 1),
+  localparam int NEED_W = RET_VECTORS_W + $clog2(VEC_BEATS)
+) (
+  input  logic                core_clk,
+  input  logic                rst,
+
+  // link port
+  input  logic                ret_valid,
+  input  logic [LINE_W-1:0]   ret_data,
+  input  logic [RANK_W-1:0]   ret_rank,
+  output logic                ret_ready,
+  output logic                ret_credit,
+  output logic [RANK_W-1:0]   ret_credit_rank,
+
+  // captured beats
+  output logic                link_valid,
+  output logic [LINE_W-1:0]   link_data,
+  output logic [RANK_W-1:0]   link_rank,
+
+  // reader state
+  input  logic                vector_done,
+  input  logic [RANK_W-1:0]   vector_rank,
+  input  logic                turn_active,
+  input  logic [RANK_W-1:0]   turn_rank,
+  input  logic [NEED_W-1:0]   turn_missing,
+  input  logic [STREAM_W-1:0] stream_count,
+  input  logic                refill_ok,
+  output logic [BEATS_W-1:0]  turn_outstanding,
+  output logic                link_up
+);
+
+  localparam int RANKS = DESTS_PER_SLICE;
+  localparam int GRANTS = RANKS * REGION_VECTORS;
+  localparam int GRANT_W = $clog2(GRANTS + 1);
+  localparam int OWED_W = $clog2(REGION_VECTORS + 1);
+  localparam int SUM_W = NEED_W + 1;
+
+  logic [GRANT_W-1:0]            grants_left;
+  logic [RANK_W-1:0]             grant_rank;
+  logic [RANKS-1:0][OWED_W-1:0]  owed;
+  logic [RANKS-1:0][BEATS_W-1:0] outstanding;
+
+  logic              granting;
+  logic              turn_ok;
+  logic [SUM_W-1:0]  stream_sum;
+  logic [SUM_W-1:0]  turn_sum;
+  logic [RANKS-1:0]  refill_want;
+  logic              refill_any;
+  logic [RANK_W-1:0] refill_rank;
+  logic              credit_next;
+  logic [RANKS-1:0]  credit_pending;
+  logic              credit_granted;
+  logic [RANK_W-1:0] credit_rank_next;
+
+  // link boundary registers
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ret_ready <= 1'b0;
+      link_valid <= 1'b0;
+    end else begin
+      ret_ready <= 1'b1;
+      link_valid <= ret_valid && ret_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    link_data <= ret_data;
+    link_rank <= ret_rank;
+  end
+
+  // credit of the rank being read
+  // The counters see a credit one cycle after its pulse, so a rank credited in the last cycle sits out one
+  // cycle, and the reader is given the outstanding beats including that credit.
+  assign credit_pending = {RANKS{ret_credit}} & (RANKS'(1) << ret_credit_rank);
+  assign turn_outstanding = outstanding[turn_rank] + (credit_pending[turn_rank] ? BEATS_W'(VEC_BEATS) : '0);
+  assign stream_sum = SUM_W'(outstanding[turn_rank]) + SUM_W'(stream_count) + SUM_W'(VEC_BEATS);
+  assign turn_sum = SUM_W'(outstanding[turn_rank]) + SUM_W'(VEC_BEATS);
+  assign turn_ok = turn_active
+                && owed[turn_rank] != '0
+                && !credit_pending[turn_rank]
+                && stream_sum <= SUM_W'(STREAM_BEATS)
+                && turn_sum <= SUM_W'(turn_missing);
+
+  // refill credits, ranks after the current one first
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      refill_want[r] = refill_ok
+                    && owed[r] != '0
+                    && !credit_pending[r]
+                    && !(turn_active && turn_rank == RANK_W'(r));
+    end
+  end
+
+  always_comb begin
+    int index;
+    refill_any = 1'b0;
+    refill_rank = '0;
+    for (int step = RANKS; step >= 1; step--) begin
+      index = int'(turn_rank) + step;
+      if (index >= RANKS) begin
+        index = index - RANKS;
+      end
+      if (refill_want[index]) begin
+        refill_any = 1'b1;
+        refill_rank = RANK_W'(index);
+      end
+    end
+  end
+
+  // credit choice
+  assign granting = grants_left != '0;
+  assign link_up = !granting;
+  assign credit_next = ret_ready && (granting || turn_ok || refill_any);
+
+  always_comb begin
+    if (granting) begin
+      credit_rank_next = grant_rank;
+    end else if (turn_ok) begin
+      credit_rank_next = turn_rank;
+    end else begin
+      credit_rank_next = refill_rank;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ret_credit <= 1'b0;
+      ret_credit_rank <= '0;
+      credit_granted <= 1'b0;
+      grants_left <= GRANT_W'(GRANTS);
+      grant_rank <= '0;
+    end else begin
+      ret_credit <= credit_next;
+      ret_credit_rank <= credit_rank_next;
+      credit_granted <= granting;
+      if (ret_ready && granting) begin
+        grants_left <= grants_left - 1'b1;
+        grant_rank <= (grant_rank == RANK_W'(RANKS - 1)) ? '0 : grant_rank + 1'b1;
+      end
+    end
+  end
+
+  // per-rank owed vectors and beats not yet arrived
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      owed <= '0;
+      outstanding <= '0;
+    end else begin
+      for (int r = 0; r < RANKS; r++) begin
+        owed[r] <= owed[r]
+                 + OWED_W'(vector_done && vector_rank == RANK_W'(r))
+                 - OWED_W'(credit_pending[r] && !credit_granted);
+        outstanding[r] <= outstanding[r]
+                        + (credit_pending[r] ? BEATS_W'(VEC_BEATS) : '0)
+                        - BEATS_W'(link_valid && link_rank == RANK_W'(r));
+      end
+    end
+  end
+
+  // credit bounds
+  always_ff @(posedge core_clk) begin
+    if (!rst) begin
+      for (int r = 0; r < RANKS; r++) begin
+        assert (!(credit_pending[r] && outstanding[r] > BEATS_W'(REGION_VECTORS * VEC_BEATS - VEC_BEATS)))
+          else $error("return_link: credit beyond region for rank %0d", r);
+        assert (!(link_valid && link_rank == RANK_W'(r) && outstanding[r] == '0))
+          else $error("return_link: beat without credit for rank %0d", r);
+      end
+    end
+  end
+
+endmodule

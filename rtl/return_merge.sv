@@ -1,0 +1,184 @@
+// Merge of the four slices' return streams onto out_*.
+// Each slice feeds a short FIFO whose registered mrg_ready reserves room for the beats already on their way.
+// The selector takes slice 0, 1, 2 and 3 in turn for each sample, moves on after a beat with mrg_end and skips
+// every slice whose RET_VECTORS are all zero. The output register has a skid register behind it, so out_tready
+// only steers flop enables.
+module return_merge
+  import jpe_pkg::*;
+#(
+  parameter int READY_DELAY = 2,
+  parameter int INPUT_BEATS = READY_DELAY + 2
+) (
+  input  logic                              core_clk,
+  input  logic                              rst,
+
+  // settings
+  input  logic                              cfg_enable,
+  input  logic [POD_SIZE*RET_VECTORS_W-1:0] cfg_ret_vectors,
+
+  // slice streams
+  input  logic [SLICES-1:0]                 mrg_valid,
+  output logic [SLICES-1:0]                 mrg_ready,
+  input  logic [SLICES-1:0][LINE_W-1:0]     mrg_data,
+  input  logic [SLICES-1:0][RANK_W-1:0]     mrg_rank,
+  input  logic [SLICES-1:0]                 mrg_last,
+  input  logic [SLICES-1:0]                 mrg_end,
+
+  // merged stream
+  output logic                              out_tvalid,
+  input  logic                              out_tready,
+  output logic [LINE_W-1:0]                 out_tdata,
+  output logic                              out_tlast,
+  output logic [DEST_W-1:0]                 out_tuser
+);
+
+  localparam int BEAT_W = LINE_W + RANK_W + 2;
+  localparam int COUNT_W = $clog2(INPUT_BEATS + 1);
+  localparam int LEVEL_W = $clog2(INPUT_BEATS + READY_DELAY + 3);
+  localparam int SLICE_BITS = DESTS_PER_SLICE * RET_VECTORS_W;
+
+  logic                               enable_q;
+  logic [SLICES-1:0]                  slice_active_q;
+  logic [SLICES-1:0][BEAT_W-1:0]      head;
+  logic [SLICES-1:0][COUNT_W-1:0]     count;
+  logic [SLICES-1:0]                  pop;
+  logic [SLICES-1:0][READY_DELAY-1:0] ready_history;
+  logic [SLICE_W-1:0]                 current;
+  logic [SLICE_W-1:0]                 next_slice;
+  logic                               take;
+  logic [BEAT_W-1:0]                  take_beat;
+  logic                               take_end;
+  logic [LINE_W-1:0]                  take_data;
+  logic [RANK_W-1:0]                  take_rank;
+  logic                               take_last;
+
+  // skid register
+  logic              skid_valid;
+  logic [LINE_W-1:0] skid_data;
+  logic              skid_last;
+  logic [DEST_W-1:0] skid_user;
+
+  // settings
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+      slice_active_q <= '0;
+    end else begin
+      enable_q <= cfg_enable;
+      for (int s = 0; s < SLICES; s++) begin
+        slice_active_q[s] <= cfg_ret_vectors[s * SLICE_BITS +: SLICE_BITS] != '0;
+      end
+    end
+  end
+
+  // input FIFOs
+  for (genvar s = 0; s < SLICES; s++) begin : g_input
+    logic [LEVEL_W-1:0] level;
+    logic [LEVEL_W-1:0] promised;
+
+    beat_fifo #(
+      .WIDTH (BEAT_W),
+      .DEPTH (INPUT_BEATS)
+    ) u_fifo (
+      .clk       (core_clk),
+      .rst       (rst),
+      .push      (mrg_valid[s]),
+      .push_data ({mrg_end[s], mrg_last[s], mrg_rank[s], mrg_data[s]}),
+      .pop       (pop[s]),
+      .head      (head[s]),
+      .count     (count[s])
+    );
+
+    // Each ready cycle lets one beat arrive READY_DELAY cycles later, so the recent ready cycles still hold
+    // room in the FIFO.
+    always_comb begin
+      promised = '0;
+      for (int i = 0; i < READY_DELAY; i++) begin
+        promised = promised + LEVEL_W'(ready_history[s][i]);
+      end
+    end
+
+    assign level = LEVEL_W'(count[s]) + LEVEL_W'(mrg_valid[s]) - LEVEL_W'(pop[s]) + promised + LEVEL_W'(1);
+
+    always_ff @(posedge core_clk) begin
+      if (rst) begin
+        ready_history[s] <= '0;
+      end else begin
+        ready_history[s] <= READY_DELAY'({ready_history[s], level <= LEVEL_W'(INPUT_BEATS)});
+      end
+    end
+
+    assign mrg_ready[s] = ready_history[s][0];
+  end
+
+  // next active slice after the current one
+  always_comb begin
+    int index;
+    next_slice = current;
+    for (int step = SLICES; step >= 1; step--) begin
+      index = int'(current) + step;
+      if (index >= SLICES) begin
+        index = index - SLICES;
+      end
+      if (slice_active_q[index]) begin
+        next_slice = SLICE_W'(index);
+      end
+    end
+  end
+
+  // selector
+  assign take = !skid_valid && count[current] != '0;
+  assign take_beat = head[current];
+  assign {take_end, take_last, take_rank, take_data} = take_beat;
+
+  always_comb begin
+    pop = '0;
+    pop[current] = take;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      current <= '0;
+    end else if (!enable_q) begin
+      current <= '0;
+    end else if ((take && take_end) || !slice_active_q[current]) begin
+      current <= next_slice;
+    end
+  end
+
+  // output register and skid register
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      out_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_tvalid || out_tready) begin
+      out_tvalid <= skid_valid || take;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!out_tvalid || out_tready) begin
+      if (skid_valid) begin
+        out_tdata <= skid_data;
+        out_tlast <= skid_last;
+        out_tuser <= skid_user;
+      end else if (take) begin
+        out_tdata <= take_data;
+        out_tlast <= take_last;
+        out_tuser <= {current, take_rank};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take && out_tvalid && !out_tready) begin
+      skid_data <= take_data;
+      skid_last <= take_last;
+      skid_user <= {current, take_rank};
+    end
+  end
+
+endmodule

@@ -1,0 +1,1752 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of barasat_jpe against the reference model
+module barasat_jpe_tb;
+
+  import jpe_pkg::*;
+  import jpe_model_pkg::*;
+
+  // register map
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL = 16'h0004;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
+  localparam logic [15:0] ADDR_IRQ_STATUS = 16'h000C;
+  localparam logic [15:0] ADDR_IRQ_ENABLE = 16'h0010;
+  localparam logic [15:0] ADDR_BATCH_FEATURES = 16'h0014;
+  localparam logic [15:0] ADDR_BATCH_SAMPLES = 16'h0018;
+  localparam logic [15:0] ADDR_BATCH_COUNT = 16'h001C;
+  localparam logic [15:0] ADDR_RET_VECTORS = 16'h0100;
+  localparam logic [15:0] ADDR_FEATURE_MAP = 16'h8000;
+  localparam logic [31:0] ID_VALUE = 32'h4A50_0000 | (SLICES << 8) | DESTS_PER_SLICE;
+
+  localparam int VECTOR_CREDITS = REGION_BEATS / VEC_BEATS;
+  localparam int MAX_BATCHES = 256;
+  localparam int CSR_TIMEOUT = 400;
+  localparam int WATCHDOG_CYCLES = 200000;
+
+  // tlast faults of a generated batch
+  localparam int TLAST_GOOD = 0;
+  localparam int TLAST_EARLY = 1;
+  localparam int TLAST_LATE = 2;
+
+  // check groups
+  localparam int GROUP_SEND = 0;
+  localparam int GROUP_CREDIT = 1;
+  localparam int GROUP_RETURN = 2;
+  localparam int GROUP_STREAM = 3;
+  localparam int GROUP_REGISTER = 4;
+  localparam int GROUP_IRQ = 5;
+  localparam int GROUP_RESET = 6;
+  localparam int GROUP_PROGRESS = 7;
+  localparam int GROUP_FIGURE = 8;
+  localparam int GROUPS = 9;
+
+`define CHECK(group, condition, message) \
+  if (condition) log.pass(group); else log.miss(group, $sformatf message);
+
+  // ports
+  logic core_clk = 0;
+  logic reg_clk = 0;
+  logic core_rst_n = 0;
+  logic reg_rst_n = 0;
+
+  logic in_tvalid = 0;
+  logic in_tready;
+  logic [LINE_W-1:0] in_tdata = '0;
+  logic in_tlast = 0;
+  logic in_tuser = 0;
+
+  logic snd_valid [SLICES];
+  logic [LINE_W-1:0] snd_data [SLICES];
+  logic [DEST_W-1:0] snd_dest [SLICES];
+  logic [3:0] snd_lanes [SLICES];
+  logic snd_last [SLICES];
+  logic snd_ready [SLICES];
+  logic snd_credit [SLICES] = '{default: 1'b0};
+
+  logic ret_valid [SLICES] = '{default: 1'b0};
+  logic [LINE_W-1:0] ret_data [SLICES] = '{default: '0};
+  logic [RANK_W-1:0] ret_rank [SLICES] = '{default: '0};
+  logic ret_ready [SLICES];
+  logic ret_credit [SLICES];
+  logic [RANK_W-1:0] ret_credit_rank [SLICES];
+
+  logic out_tvalid;
+  logic out_tready = 1;
+  logic [LINE_W-1:0] out_tdata;
+  logic out_tlast;
+  logic [DEST_W-1:0] out_tuser;
+
+  logic csr_req = 0;
+  logic csr_we = 0;
+  logic [15:0] csr_addr = '0;
+  logic [31:0] csr_wdata = '0;
+  logic csr_ack;
+  logic [31:0] csr_rdata;
+  logic csr_err;
+  logic csr_irq;
+
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  barasat_jpe dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .in_tvalid        (in_tvalid),
+    .in_tready        (in_tready),
+    .in_tdata         (in_tdata),
+    .in_tlast         (in_tlast),
+    .in_tuser         (in_tuser),
+    .snd0_valid       (snd_valid[0]),
+    .snd0_data        (snd_data[0]),
+    .snd0_dest        (snd_dest[0]),
+    .snd0_lanes       (snd_lanes[0]),
+    .snd0_last        (snd_last[0]),
+    .snd0_ready       (snd_ready[0]),
+    .snd0_credit      (snd_credit[0]),
+    .snd1_valid       (snd_valid[1]),
+    .snd1_data        (snd_data[1]),
+    .snd1_dest        (snd_dest[1]),
+    .snd1_lanes       (snd_lanes[1]),
+    .snd1_last        (snd_last[1]),
+    .snd1_ready       (snd_ready[1]),
+    .snd1_credit      (snd_credit[1]),
+    .snd2_valid       (snd_valid[2]),
+    .snd2_data        (snd_data[2]),
+    .snd2_dest        (snd_dest[2]),
+    .snd2_lanes       (snd_lanes[2]),
+    .snd2_last        (snd_last[2]),
+    .snd2_ready       (snd_ready[2]),
+    .snd2_credit      (snd_credit[2]),
+    .snd3_valid       (snd_valid[3]),
+    .snd3_data        (snd_data[3]),
+    .snd3_dest        (snd_dest[3]),
+    .snd3_lanes       (snd_lanes[3]),
+    .snd3_last        (snd_last[3]),
+    .snd3_ready       (snd_ready[3]),
+    .snd3_credit      (snd_credit[3]),
+    .ret0_valid       (ret_valid[0]),
+    .ret0_data        (ret_data[0]),
+    .ret0_rank        (ret_rank[0]),
+    .ret0_ready       (ret_ready[0]),
+    .ret0_credit      (ret_credit[0]),
+    .ret0_credit_rank (ret_credit_rank[0]),
+    .ret1_valid       (ret_valid[1]),
+    .ret1_data        (ret_data[1]),
+    .ret1_rank        (ret_rank[1]),
+    .ret1_ready       (ret_ready[1]),
+    .ret1_credit      (ret_credit[1]),
+    .ret1_credit_rank (ret_credit_rank[1]),
+    .ret2_valid       (ret_valid[2]),
+    .ret2_data        (ret_data[2]),
+    .ret2_rank        (ret_rank[2]),
+    .ret2_ready       (ret_ready[2]),
+    .ret2_credit      (ret_credit[2]),
+    .ret2_credit_rank (ret_credit_rank[2]),
+    .ret3_valid       (ret_valid[3]),
+    .ret3_data        (ret_data[3]),
+    .ret3_rank        (ret_rank[3]),
+    .ret3_ready       (ret_ready[3]),
+    .ret3_credit      (ret_credit[3]),
+    .ret3_credit_rank (ret_credit_rank[3]),
+    .out_tvalid       (out_tvalid),
+    .out_tready       (out_tready),
+    .out_tdata        (out_tdata),
+    .out_tlast        (out_tlast),
+    .out_tuser        (out_tuser),
+    .csr_req          (csr_req),
+    .csr_we           (csr_we),
+    .csr_addr         (csr_addr),
+    .csr_wdata        (csr_wdata),
+    .csr_ack          (csr_ack),
+    .csr_rdata        (csr_rdata),
+    .csr_err          (csr_err),
+    .csr_irq          (csr_irq),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // clocks
+  real period_ns = 1.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // reg_clk is 10.03 ns so that its edges drift across core_clk
+  initial begin
+    #3.3;
+    forever #5.015 reg_clk = ~reg_clk;
+  end
+
+  longint cycle = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // check bookkeeping
+  class check_log;
+    string names [GROUPS];
+    int checks [GROUPS];
+    int misses [GROUPS];
+    int printed;
+    longint now;
+
+    function new();
+      names = '{"send lines", "send credits", "return beats", "return stream", "registers", "interrupt",
+                "resets", "progress", "figures"};
+      foreach (checks[g]) begin
+        checks[g] = 0;
+        misses[g] = 0;
+      end
+      printed = 0;
+      now = 0;
+    endfunction
+
+    function void pass(int group);
+      checks[group]++;
+    endfunction
+
+    function void miss(int group, string message);
+      checks[group]++;
+      misses[group]++;
+      if (printed < 40) begin
+        printed++;
+        $display("ERROR %0s, cycle %0d: %0s", names[group], now, message);
+      end
+    endfunction
+
+    function int total_misses();
+      int count;
+      count = 0;
+      foreach (misses[g]) count += misses[g];
+      return count;
+    endfunction
+
+    function void summary();
+      for (int g = 0; g < GROUPS; g++) begin
+        if (checks[g] > 0) begin
+          $display("CHECK %0s: %0d checks, %0d misses", names[g], checks[g], misses[g]);
+        end
+      end
+    endfunction
+  endclass
+
+  check_log log = new();
+
+  always @(posedge core_clk) begin
+    log.now = cycle;
+  end
+
+  // models and run state
+  pack_model pm;
+  return_model rm;
+  string test_name = "workload";
+  int seed = 1;
+  bit checks_armed = 0;
+  bit core_reset_window = 0;
+  bit send_check_on = 0;
+  bit return_check_on = 0;
+  bit fresh_link = 1;
+  int batch_features = 1;
+  int batch_samples = 16;
+  bit map_pending [FEATURES] = '{default: 1'b0};
+  int rv_register [POD_SIZE] = '{default: 0};
+
+  // ingest driver
+  typedef struct {
+    logic [LINE_W-1:0] data;
+    bit last;
+    bit user;
+    int batch;
+  } beat_t;
+
+  beat_t ingest_queue [$];
+  int ingest_gap_percent = 0;
+  bit ingest_flush = 0;
+  longint tlast_cycle [MAX_BATCHES] = '{default: -1};
+
+  always @(posedge core_clk) begin
+    if (in_tvalid && in_tready && ingest_queue.size() > 0) begin
+      if (ingest_queue[0].last && ingest_queue[0].batch < MAX_BATCHES) begin
+        tlast_cycle[ingest_queue[0].batch] = cycle;
+      end
+      void'(ingest_queue.pop_front());
+    end
+    if (ingest_flush) begin
+      ingest_queue.delete();
+      ingest_flush = 0;
+      in_tvalid <= 0;
+      in_tlast <= 0;
+    end else if (!in_tvalid || in_tready) begin
+      if (ingest_queue.size() > 0 && $urandom_range(99) >= ingest_gap_percent) begin
+        in_tvalid <= 1;
+        in_tdata <= ingest_queue[0].data;
+        in_tlast <= ingest_queue[0].last;
+        in_tuser <= ingest_queue[0].last ? ingest_queue[0].user : 1'($urandom_range(1));
+      end else begin
+        in_tvalid <= 0;
+        in_tlast <= 1'($urandom_range(1));
+        in_tuser <= 1'($urandom_range(1));
+        in_tdata[31:0] <= $urandom();
+      end
+    end
+  end
+
+  // send-link partners and line scoreboard
+  int nic_depth [SLICES] = '{default: 64};
+  int nic_delay [SLICES] = '{default: 2};
+  bit nic_hold [SLICES] = '{default: 1'b0};
+  int nic_grant [SLICES] = '{default: 0};
+  longint nic_due [SLICES][$];
+  longint nic_granted [SLICES] = '{default: 0};
+  longint nic_received [SLICES] = '{default: 0};
+  longint lines_checked [SLICES] = '{default: 0};
+  longint first_line [SLICES][MAX_BATCHES];
+  longint last_line [SLICES][MAX_BATCHES];
+
+  function automatic void check_line(int slice);
+    send_line_t expected;
+    logic [LINE_W-1:0] mask;
+    if (pm.expected[slice].size() == 0) begin
+      log.miss(GROUP_SEND, $sformatf("slice %0d: unexpected line dest %0d lanes %0d last %0b",
+                                 slice, snd_dest[slice], snd_lanes[slice], snd_last[slice]));
+      return;
+    end
+    expected = pm.expected[slice].pop_front();
+    mask = (LINE_W'(1) << (LANE_W * expected.lanes)) - LINE_W'(1);
+    if (snd_dest[slice] == DEST_W'(expected.dest) && snd_lanes[slice] == 4'(expected.lanes) &&
+        snd_last[slice] == expected.last && ((snd_data[slice] ^ expected.data) & mask) == '0) begin
+      log.pass(GROUP_SEND);
+    end else begin
+      log.miss(GROUP_SEND, $sformatf({"slice %0d line %0d of batch %0d: expected dest %0d lanes %0d last %0b data %h, ",
+                                  "seen dest %0d lanes %0d last %0b data %h"},
+                                 slice, lines_checked[slice], expected.batch, expected.dest, expected.lanes,
+                                 expected.last, expected.data & mask, snd_dest[slice], snd_lanes[slice],
+                                 snd_last[slice], snd_data[slice] & mask));
+    end
+    lines_checked[slice]++;
+    if (expected.batch < MAX_BATCHES) begin
+      if (first_line[slice][expected.batch] < 0) begin
+        first_line[slice][expected.batch] = cycle;
+      end
+      last_line[slice][expected.batch] = cycle;
+    end
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : nic
+    always @(posedge core_clk) begin
+      snd_credit[s] <= 0;
+      if (!snd_ready[s]) begin
+        if (checks_armed) begin
+          `CHECK(GROUP_CREDIT, !snd_valid[s], ("slice %0d sends a line while snd_ready is low", s))
+        end
+        nic_due[s].delete();
+        nic_granted[s] = 0;
+        nic_received[s] = 0;
+        nic_grant[s] = nic_depth[s];
+      end else begin
+        if (snd_valid[s] && checks_armed) begin
+          nic_received[s]++;
+          `CHECK(GROUP_CREDIT, nic_received[s] <= nic_granted[s],
+                 ("slice %0d: line %0d arrives with only %0d credits granted", s, nic_received[s], nic_granted[s]))
+          if (send_check_on) begin
+            check_line(s);
+          end
+          nic_due[s].push_back(cycle + nic_delay[s]);
+        end
+        if (nic_grant[s] > 0) begin
+          snd_credit[s] <= 1;
+          nic_grant[s]--;
+          nic_granted[s]++;
+        end else if (!nic_hold[s] && nic_due[s].size() > 0 && nic_due[s][0] <= cycle) begin
+          void'(nic_due[s].pop_front());
+          snd_credit[s] <= 1;
+          nic_granted[s]++;
+        end
+      end
+    end
+  end
+
+  // return-link partners
+  int ret_delay = 8;
+  int ret_gap_percent = 0;
+  bit ret_interleave = 0;
+  int ret_credits [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
+  int ret_due_rank [SLICES][$];
+  longint ret_due_cycle [SLICES][$];
+  int ret_beat [SLICES][DESTS_PER_SLICE] = '{default: '{default: -1}};
+  int ret_sequence [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
+  int ret_turn [SLICES] = '{default: 0};
+  int credits_seen [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
+  int next_sequence [POD_SIZE] = '{default: 0};
+  int sent_vectors [POD_SIZE][$];
+
+  // Pick the rank of the next beat: finish an open vector, else open one for
+  // the next rank in turn that holds a credit. With interleaving, up to two
+  // vectors of different ranks are open and their beats are mixed.
+  function automatic int pick_rank(int slice);
+    int open [$];
+    int start;
+    start = -1;
+    for (int i = 0; i < DESTS_PER_SLICE; i++) begin
+      int r;
+      r = (ret_turn[slice] + i) % DESTS_PER_SLICE;
+      if (ret_beat[slice][r] >= 0) begin
+        open.push_back(r);
+      end else if (start < 0 && ret_credits[slice][r] > 0) begin
+        start = r;
+      end
+    end
+    if (open.size() > 0 && (!ret_interleave || open.size() >= 2 || start < 0 || $urandom_range(1) == 0)) begin
+      return ret_interleave ? open[$urandom_range(open.size() - 1)] : open[0];
+    end
+    if (start >= 0) begin
+      ret_turn[slice] = (start + 1) % DESTS_PER_SLICE;
+      ret_credits[slice][start]--;
+      ret_beat[slice][start] = 0;
+      ret_sequence[slice][start] = next_sequence[device_of(slice, start)];
+      next_sequence[device_of(slice, start)]++;
+      sent_vectors[device_of(slice, start)].push_back(ret_sequence[slice][start]);
+    end
+    return start;
+  endfunction
+
+  for (genvar s = 0; s < SLICES; s++) begin : partner
+    always @(posedge core_clk) begin
+      int rank;
+      ret_valid[s] <= 0;
+      ret_rank[s] <= RANK_W'($urandom_range(DESTS_PER_SLICE - 1));
+      ret_data[s][31:0] <= $urandom();
+      if (!ret_ready[s]) begin
+        if (checks_armed) begin
+          `CHECK(GROUP_CREDIT, !ret_credit[s], ("slice %0d returns a credit while ret_ready is low", s))
+        end
+        for (int r = 0; r < DESTS_PER_SLICE; r++) begin
+          ret_credits[s][r] = 0;
+          ret_beat[s][r] = -1;
+          credits_seen[s][r] = 0;
+          sent_vectors[device_of(s, r)].delete();
+        end
+        ret_due_rank[s].delete();
+        ret_due_cycle[s].delete();
+      end else begin
+        if (ret_credit[s]) begin
+          credits_seen[s][ret_credit_rank[s]]++;
+          ret_due_rank[s].push_back(int'(ret_credit_rank[s]));
+          ret_due_cycle[s].push_back(cycle + ret_delay);
+        end
+        while (ret_due_cycle[s].size() > 0 && ret_due_cycle[s][0] <= cycle) begin
+          ret_credits[s][ret_due_rank[s][0]]++;
+          void'(ret_due_rank[s].pop_front());
+          void'(ret_due_cycle[s].pop_front());
+        end
+        if ($urandom_range(99) >= ret_gap_percent) begin
+          rank = pick_rank(s);
+          if (rank >= 0) begin
+            ret_valid[s] <= 1;
+            ret_rank[s] <= RANK_W'(rank);
+            ret_data[s] <= return_beat(device_of(s, rank), ret_sequence[s][rank], ret_beat[s][rank]);
+            ret_beat[s][rank]++;
+            if (ret_beat[s][rank] == VEC_BEATS) begin
+              ret_beat[s][rank] = -1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // return stream scoreboard
+  int out_ready_percent = 100;
+  int out_beat = 0;
+  longint out_beats_checked = 0;
+  longint vectors_checked = 0;
+  longint window_first_beat = -1;
+  longint window_last_beat = -1;
+  longint window_first_cycle = -1;
+  longint window_last_cycle = -1;
+  logic held_valid = 0;
+  logic [LINE_W-1:0] held_data;
+  logic held_last;
+  logic [DEST_W-1:0] held_user;
+
+  always @(posedge core_clk) begin
+    out_tready <= ($urandom_range(99) < out_ready_percent);
+  end
+
+  always @(posedge core_clk) begin
+    int device;
+    if (checks_armed && !core_reset_window && held_valid) begin
+      `CHECK(GROUP_STREAM, out_tvalid && out_tdata == held_data && out_tlast == held_last && out_tuser == held_user,
+             ("out beat changed while out_tready was low: valid %0b user %0d last %0b", out_tvalid, out_tuser, out_tlast))
+    end
+    held_valid = out_tvalid && !out_tready && core_rst_n;
+    held_data = out_tdata;
+    held_last = out_tlast;
+    held_user = out_tuser;
+
+    if (checks_armed && !core_reset_window && out_tvalid && out_tready) begin
+      if (!return_check_on) begin
+        log.miss(GROUP_RETURN, $sformatf("out beat for device %0d while the engine is disabled", out_tuser));
+      end else begin
+        device = rm.next_device();
+        if (device < 0) begin
+          log.miss(GROUP_RETURN, $sformatf("out beat for device %0d but every RET_VECTORS is zero", out_tuser));
+        end else if (out_tuser != DEST_W'(device)) begin
+          log.miss(GROUP_RETURN, $sformatf("sample %0d vector %0d beat %0d: expected device %0d, seen %0d",
+                                       rm.sample, rm.position, out_beat, device, out_tuser));
+        end else if (sent_vectors[device].size() == 0) begin
+          log.miss(GROUP_RETURN, $sformatf("device %0d: out beat for a vector that was never sent", device));
+        end else if (out_tdata != return_beat(device, sent_vectors[device][0], out_beat)) begin
+          log.miss(GROUP_RETURN, $sformatf("device %0d vector %0d beat %0d: data %h, expected %h", device,
+                                       sent_vectors[device][0], out_beat, out_tdata,
+                                       return_beat(device, sent_vectors[device][0], out_beat)));
+        end else begin
+          log.pass(GROUP_RETURN);
+        end
+        `CHECK(GROUP_STREAM, out_tlast == (out_beat == VEC_BEATS - 1),
+               ("device %0d beat %0d: out_tlast %0b", device, out_beat, out_tlast))
+        if (out_beats_checked == window_first_beat) begin
+          window_first_cycle = cycle;
+        end
+        if (out_beats_checked == window_last_beat) begin
+          window_last_cycle = cycle;
+        end
+        out_beats_checked++;
+        out_beat++;
+        if (out_beat == VEC_BEATS) begin
+          out_beat = 0;
+          vectors_checked++;
+          if (device >= 0) begin
+            if (sent_vectors[device].size() > 0) begin
+              void'(sent_vectors[device].pop_front());
+            end
+            rm.advance();
+          end
+        end
+      end
+    end
+  end
+
+  // register port host
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+  } csr_request_t;
+
+  localparam int CSR_IDLE = 0;
+  localparam int CSR_WAIT_ACK = 1;
+  localparam int CSR_WAIT_RELEASE = 2;
+
+  csr_request_t csr_queue [$];
+  int csr_issued = 0;
+  int csr_completed = 0;
+  int csr_state = CSR_IDLE;
+  int csr_waited = 0;
+  logic [31:0] csr_result_data [64];
+  bit csr_result_err [64];
+  bit csr_result_done [64];
+
+  function automatic void csr_complete(bit done);
+    csr_result_done[csr_completed % 64] = done;
+    csr_completed++;
+    void'(csr_queue.pop_front());
+    csr_state = CSR_IDLE;
+  endfunction
+
+  // The host shares the register reset, so an access in flight is dropped
+  // together with csr_req when reg_rst_n falls.
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      csr_req <= 0;
+      if (csr_state != CSR_IDLE) begin
+        csr_complete(0);
+      end
+    end else begin
+      if (csr_state != CSR_WAIT_ACK) begin
+        csr_we <= 1'($urandom_range(1));
+        csr_addr <= 16'($urandom());
+        csr_wdata <= $urandom();
+      end
+      case (csr_state)
+        CSR_IDLE: begin
+          if (csr_queue.size() > 0) begin
+            csr_we <= csr_queue[0].write;
+            csr_addr <= csr_queue[0].address;
+            csr_wdata <= csr_queue[0].wdata;
+            csr_req <= 1;
+            csr_result_data[csr_completed % 64] = '0;
+            csr_result_err[csr_completed % 64] = 0;
+            csr_waited = 0;
+            csr_state = CSR_WAIT_ACK;
+          end
+        end
+        CSR_WAIT_ACK: begin
+          csr_waited++;
+          if (csr_ack) begin
+            csr_result_data[csr_completed % 64] = csr_rdata;
+            csr_result_err[csr_completed % 64] = csr_err;
+            csr_req <= 0;
+            csr_waited = 0;
+            csr_state = CSR_WAIT_RELEASE;
+          end else if (csr_waited > CSR_TIMEOUT) begin
+            log.miss(GROUP_REGISTER, $sformatf("no csr_ack for the access to 0x%04h", csr_addr));
+            csr_req <= 0;
+            csr_complete(0);
+          end
+        end
+        default: begin
+          csr_waited++;
+          if (!csr_ack) begin
+            csr_complete(1);
+          end else if (csr_waited > CSR_TIMEOUT) begin
+            log.miss(GROUP_REGISTER, $sformatf("csr_ack stays high after the access to 0x%04h", csr_queue[0].address));
+            csr_complete(0);
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output bit done);
+    int id;
+    id = csr_issued;
+    csr_issued++;
+    csr_queue.push_back('{write, address, wdata});
+    wait (csr_completed > id);
+    rdata = csr_result_data[id % 64];
+    err = csr_result_err[id % 64];
+    done = csr_result_done[id % 64];
+  endtask
+
+  task automatic csr_write(logic [15:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    csr_access(1, address, value, rdata, err, done);
+    `CHECK(GROUP_REGISTER, done && !err, ("write 0x%08h to 0x%04h: done %0b err %0b", value, address, done, err))
+  endtask
+
+  task automatic csr_write_rejected(logic [15:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    csr_access(1, address, value, rdata, err, done);
+    `CHECK(GROUP_REGISTER, done && err, ("write 0x%08h to 0x%04h should fail: done %0b err %0b", value, address, done, err))
+  endtask
+
+  task automatic csr_read(logic [15:0] address, output logic [31:0] value);
+    bit err;
+    bit done;
+    csr_access(0, address, 0, value, err, done);
+    `CHECK(GROUP_REGISTER, done && !err, ("read of 0x%04h: done %0b err %0b", address, done, err))
+  endtask
+
+  task automatic csr_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    csr_read(address, value);
+    `CHECK(GROUP_REGISTER, (value & mask) == (expected & mask),
+           ("read of 0x%04h: expected 0x%08h, seen 0x%08h (mask 0x%08h)", address, expected, value, mask))
+  endtask
+
+  // engine set-up
+  task automatic map_feature(int feature, int dest);
+    pm.set_map(feature, dest);
+    map_pending[feature] = 1;
+  endtask
+
+  function automatic void random_map(int features, int unsent_percent);
+    for (int f = 0; f < features; f++) begin
+      if ($urandom_range(99) < unsent_percent) begin
+        pm.set_map(f, $urandom_range(2 ** MAP_DEST_W - 1, POD_SIZE));
+      end else begin
+        pm.set_map(f, $urandom_range(POD_SIZE - 1));
+      end
+      map_pending[f] = 1;
+    end
+  endfunction
+
+  task automatic program_engine(int features, int samples);
+    csr_write(ADDR_CTRL, 0);
+    csr_write(ADDR_BATCH_FEATURES, features);
+    csr_write(ADDR_BATCH_SAMPLES, samples);
+    batch_features = features;
+    batch_samples = samples;
+    builder.features = features;
+    builder.samples = samples;
+    pm.features = features;
+    pm.samples = samples;
+    for (int f = 0; f < FEATURES; f++) begin
+      if (map_pending[f]) begin
+        csr_write(ADDR_FEATURE_MAP + 16'(4 * f), pm.feature_dest[f]);
+        map_pending[f] = 0;
+      end
+    end
+    for (int d = 0; d < POD_SIZE; d++) begin
+      if (rm.ret_vectors[d] != rv_register[d]) begin
+        csr_write(ADDR_RET_VECTORS + 16'(4 * d), rm.ret_vectors[d]);
+        rv_register[d] = rm.ret_vectors[d];
+      end
+    end
+  endtask
+
+  // After a reset no vector has left a slice, so each rank must hold exactly
+  // the credits of its region by the time the engine is enabled.
+  task automatic enable_engine();
+    if (fresh_link) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int r = 0; r < DESTS_PER_SLICE; r++) begin
+          `CHECK(GROUP_CREDIT, credits_seen[s][r] == VECTOR_CREDITS,
+                 ("slice %0d rank %0d: %0d initial vector credits, expected %0d", s, r, credits_seen[s][r], VECTOR_CREDITS))
+        end
+      end
+      fresh_link = 0;
+    end
+    rm.restart();
+    out_beat = 0;
+    out_beats_checked = 0;
+    return_check_on = 1;
+    csr_write(ADDR_CTRL, 1);
+  endtask
+
+  // batch generation
+  class batch_builder;
+    int features;
+    int samples;
+    pack_model model;
+
+    function new(pack_model model);
+      this.model = model;
+      features = 1;
+      samples = 16;
+    endfunction
+
+    function void spread(ref int unsigned lengths [], input int feature, input int total);
+      int base;
+      int sample;
+      base = feature * samples;
+      case ($urandom_range(2))
+        0: begin
+          sample = $urandom_range(samples - 1);
+          lengths[base + sample] += total;
+        end
+        1: begin
+          if (total <= 256) begin
+            for (int i = 0; i < total; i++) begin
+              sample = $urandom_range(samples - 1);
+              lengths[base + sample]++;
+            end
+          end else begin
+            sample = $urandom_range(samples - 1);
+            lengths[base + sample] += total;
+          end
+        end
+        default: begin
+          for (int s = 0; s < samples; s++) begin
+            lengths[base + s] += total / samples;
+          end
+          for (int i = 0; i < total % samples; i++) begin
+            sample = $urandom_range(samples - 1);
+            lengths[base + sample]++;
+          end
+        end
+      endcase
+    endfunction
+
+    // Build one batch's beats and add the batch to the model. An early tlast
+    // keeps fault_beats beats, a late one appends fault_beats beats.
+    function int build(int totals [], bit flush, int fault, int fault_beats, ref beat_t beats [$]);
+      int unsigned lengths [];
+      logic [LANE_W-1:0] indices [];
+      beat_t beat;
+      int total;
+      int length_beats;
+      int index_beats;
+      int number;
+      bit flagged;
+
+      lengths = new[features * samples];
+      foreach (lengths[i]) lengths[i] = 0;
+      total = 0;
+      for (int f = 0; f < features; f++) begin
+        if (totals[f] > 0) begin
+          spread(lengths, f, totals[f]);
+        end
+        total += totals[f];
+      end
+      indices = new[total];
+      foreach (indices[i]) indices[i] = $urandom();
+
+      beat.last = 0;
+      beat.user = 0;
+      beat.batch = 0;
+      length_beats = features * samples / 16;
+      for (int j = 0; j < length_beats; j++) begin
+        for (int l = 0; l < 16; l++) begin
+          beat.data[16 * l +: 16] = 16'(lengths[16 * j + l]);
+        end
+        beats.push_back(beat);
+      end
+      index_beats = (total + LANES - 1) / LANES;
+      for (int j = 0; j < index_beats; j++) begin
+        for (int k = 0; k < LANES; k++) begin
+          beat.data[LANE_W * k +: LANE_W] = (LANES * j + k < total) ? indices[LANES * j + k] : $urandom();
+        end
+        beats.push_back(beat);
+      end
+
+      flagged = total > MAX_INDICES;
+      if (fault == TLAST_EARLY) begin
+        while (beats.size() > fault_beats) void'(beats.pop_back());
+        flagged = 1;
+      end else if (fault == TLAST_LATE) begin
+        for (int j = 0; j < fault_beats; j++) begin
+          for (int k = 0; k < LANES; k++) beat.data[LANE_W * k +: LANE_W] = $urandom();
+          beats.push_back(beat);
+        end
+        flagged = 1;
+      end
+      beats[beats.size() - 1].last = 1;
+      beats[beats.size() - 1].user = flush;
+
+      number = model.add_batch(lengths, indices, flush, flagged);
+      foreach (beats[j]) beats[j].batch = number;
+      return number;
+    endfunction
+
+    // Random per-feature totals: zero_percent of the features stay empty and
+    // the rest share total, each getting at least one index.
+    function void random_totals(ref int totals [], input int total, input int zero_percent);
+      int chosen [$];
+      int remaining;
+      totals = new[features];
+      foreach (totals[f]) totals[f] = 0;
+      for (int f = 0; f < features; f++) begin
+        if ($urandom_range(99) >= zero_percent) chosen.push_back(f);
+      end
+      if (chosen.size() == 0) chosen.push_back($urandom_range(features - 1));
+      while (chosen.size() > total && chosen.size() > 1) void'(chosen.pop_back());
+      foreach (chosen[i]) totals[chosen[i]] = 1;
+      remaining = total - chosen.size();
+      while (remaining > 0) begin
+        int chunk;
+        int pick;
+        chunk = $urandom_range(64, 1);
+        if (chunk > remaining) chunk = remaining;
+        pick = chosen[$urandom_range(chosen.size() - 1)];
+        totals[pick] += chunk;
+        remaining -= chunk;
+      end
+    endfunction
+
+    // Mix of empty, one-index, short and longer runs at random offsets
+    function void mixed_totals(ref int totals []);
+      totals = new[features];
+      foreach (totals[f]) begin
+        int pick;
+        pick = $urandom_range(99);
+        if (pick < 15) totals[f] = 0;
+        else if (pick < 40) totals[f] = 1;
+        else if (pick < 65) totals[f] = $urandom_range(7, 2);
+        else totals[f] = $urandom_range(40, 8);
+      end
+    endfunction
+
+    function void fixed_totals(ref int totals [], input int values [$]);
+      totals = new[features];
+      foreach (totals[f]) totals[f] = (f < values.size()) ? values[f] : 0;
+    endfunction
+  endclass
+
+  batch_builder builder;
+
+  function automatic int queue_batch(int totals [], bit flush, int fault = TLAST_GOOD, int fault_beats = 0);
+    beat_t beats [$];
+    int number;
+    number = builder.build(totals, flush, fault, fault_beats, beats);
+    foreach (beats[j]) ingest_queue.push_back(beats[j]);
+    return number;
+  endfunction
+
+  // waiting
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while ((pm.pending_lines() > 0 || ingest_queue.size() > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, waited < limit,
+           ("%0d beats not taken and lines still expected %0d/%0d/%0d/%0d after %0d cycles", ingest_queue.size(),
+            pm.expected[0].size(), pm.expected[1].size(), pm.expected[2].size(), pm.expected[3].size(), limit))
+  endtask
+
+  task automatic wait_vectors(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (vectors_checked < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, waited < limit, ("%0d return vectors checked, %0d expected within %0d cycles",
+                                            vectors_checked, count, limit))
+  endtask
+
+  task automatic wait_irq_status(logic [31:0] expected);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    value = '0;
+    while (value == '0 && polls < 200) begin
+      csr_read(ADDR_IRQ_STATUS, value);
+      polls++;
+    end
+    `CHECK(GROUP_IRQ, value == expected, ("IRQ_STATUS 0x%08h, expected 0x%08h", value, expected))
+  endtask
+
+  // resets
+  function automatic void check_core_reset_outputs();
+    `CHECK(GROUP_RESET, in_tready == 0, ("in_tready %0b during core reset", in_tready))
+    `CHECK(GROUP_RESET, out_tvalid == 0, ("out_tvalid %0b during core reset", out_tvalid))
+    for (int s = 0; s < SLICES; s++) begin
+      `CHECK(GROUP_RESET, snd_ready[s] == 0 && snd_valid[s] == 0 && ret_ready[s] == 0 && ret_credit[s] == 0,
+             ("slice %0d link active during core reset: snd ready %0b valid %0b, ret ready %0b credit %0b",
+              s, snd_ready[s], snd_valid[s], ret_ready[s], ret_credit[s]))
+    end
+  endfunction
+
+  task automatic core_reset_assert();
+    core_reset_window = 1;
+    send_check_on = 0;
+    return_check_on = 0;
+    ingest_flush = 1;
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    repeat (16) @(posedge core_clk);
+    pm.core_reset();
+    out_beat = 0;
+    foreach (rv_register[d]) rv_register[d] = 0;
+    check_core_reset_outputs();
+  endtask
+
+  task automatic link_up_watch();
+    int waited;
+    bit up;
+    waited = 0;
+    up = 0;
+    while (!up && waited < 40) begin
+      @(posedge core_clk);
+      waited++;
+      up = 1;
+      for (int s = 0; s < SLICES; s++) up &= snd_ready[s] && ret_ready[s];
+    end
+    `CHECK(GROUP_RESET, up, ("links not up %0d cycles after the core reset", waited))
+  endtask
+
+  // Release just ahead of a reg_clk edge, so that a register access started
+  // at that edge reaches the core while its reset tree still lets go.
+  task automatic core_reset_release();
+    @(posedge reg_clk);
+    #9.5;
+    core_rst_n = 1;
+    core_reset_window = 0;
+    send_check_on = 1;
+    fresh_link = 1;
+    fork
+      link_up_watch();
+    join_none
+  endtask
+
+  task automatic start_up();
+    pm = new();
+    rm = new();
+    builder = new(pm);
+    foreach (first_line[s, b]) begin
+      first_line[s][b] = -1;
+      last_line[s][b] = -1;
+    end
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    repeat (100) @(posedge core_clk);
+    checks_armed = 1;
+    core_reset_window = 1;
+    check_core_reset_outputs();
+    `CHECK(GROUP_RESET, csr_ack == 0, ("csr_ack %0b during register reset", csr_ack))
+    @(posedge reg_clk);
+    #2.0;
+    reg_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_reset_window = 0;
+    send_check_on = 1;
+    link_up_watch();
+    csr_expect(ADDR_ID, ID_VALUE);
+  endtask
+
+  // summary
+  task automatic finish_run();
+    repeat (400) @(posedge core_clk);
+    `CHECK(GROUP_PROGRESS, pm.pending_lines() == 0, ("%0d send lines never arrived", pm.pending_lines()))
+    `CHECK(GROUP_PROGRESS, ingest_queue.size() == 0, ("%0d ingest beats never taken", ingest_queue.size()))
+    log.summary();
+    $display("RUN %0s: %0d core cycles, %0d send lines, %0d return vectors", test_name, cycle,
+             lines_checked[0] + lines_checked[1] + lines_checked[2] + lines_checked[3], vectors_checked);
+    if (log.total_misses() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    log.miss(GROUP_PROGRESS, "watchdog expired");
+    log.summary();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // figures
+
+  // The broadcast inside the core is not visible at the ports, so the batch
+  // span is taken on the send links. A bank drains one line per cycle with
+  // ample credits from a fixed time after its batch-end marker, so the
+  // spacing of two batches' first send lines on one slice equals the
+  // scheduler's cycles for the later batch: its broadcast lines, tails, four
+  // markers and the bubbles. Only batches that waited ready for the packer,
+  // on a slice whose link was idle at both closes, are counted. The figure
+  // also counts the idle cycles at the batch switch, so it is an upper bound.
+  task automatic report_pack_figure();
+    longint bubbles;
+    longint runs;
+    int measured;
+    bubbles = 0;
+    runs = 0;
+    measured = 0;
+    for (int k = 2; k < pm.stats.size() && k < MAX_BATCHES; k++) begin
+      if (pm.stats[k].flagged || pm.stats[k].tails > 0 || pm.stats[k].runs == 0 || pm.stats[k - 1].flagged) continue;
+      for (int s = 0; s < SLICES; s++) begin
+        bit usable;
+        usable = pm.stats[k - 1].lines[s] > 0 && pm.stats[k].lines[s] > 0 &&
+                 pm.stats[k - 1].lines[s] < BANK_LINES && pm.stats[k].lines[s] < BANK_LINES &&
+                 first_line[s][k - 1] >= 0 && first_line[s][k] >= 0 &&
+                 first_line[s][k] > last_line[s][k - 1] + 1 &&
+                 (pm.stats[k - 2].lines[s] == 0 || first_line[s][k - 1] > last_line[s][k - 2] + 1) &&
+                 tlast_cycle[k] >= 0 && tlast_cycle[k] + 64 < first_line[s][k - 1];
+        for (int t = 0; t < SLICES; t++) begin
+          if (pm.stats[k - 2].lines[t] > 0 && last_line[t][k - 2] >= first_line[s][k - 1]) usable = 0;
+        end
+        if (usable) begin
+          longint spent;
+          spent = first_line[s][k] - first_line[s][k - 1] - pm.stats[k].broadcast_lines - pm.stats[k].tails - SLICES;
+          $display("INFO batch %0d on slice %0d: %0d runs, %0d broadcast lines, %0d cycles between closes, %0d bubbles",
+                   k, s, pm.stats[k].runs, pm.stats[k].broadcast_lines, first_line[s][k] - first_line[s][k - 1], spent);
+          bubbles += spent;
+          runs += pm.stats[k].runs;
+          measured++;
+          break;
+        end
+      end
+    end
+    `CHECK(GROUP_FIGURE, measured > 0, ("no batch fit the pack measurement"))
+    if (measured > 0) begin
+      $display("FIGURE pack_bubbles_per_100_runs %0.1f", 100.0 * real'(bubbles) / real'(runs));
+    end
+  endtask
+
+  task automatic report_return_figure();
+    `CHECK(GROUP_FIGURE, window_first_cycle >= 0 && window_last_cycle > window_first_cycle,
+           ("return window beats %0d..%0d not seen", window_first_beat, window_last_beat))
+    if (window_first_cycle >= 0 && window_last_cycle > window_first_cycle) begin
+      $display("FIGURE return_beats_per_100_cycles %0.1f",
+               100.0 * real'(window_last_beat - window_first_beat + 1) / real'(window_last_cycle - window_first_cycle + 1));
+    end
+  endtask
+
+  // runs
+
+  // Sustained traffic on both paths. Large and small batches alternate, so a
+  // small one is ingested while the large one packs and then waits for the
+  // packer, which gives clean pack measurements on the small ones.
+  task automatic test_workload();
+    int totals [];
+    int vectors;
+    for (int f = 0; f < 28; f++) map_feature(f, (f * 5 + 1) % POD_SIZE);
+    map_feature(28, 3);
+    map_feature(29, 10);
+    map_feature(30, 40);
+    map_feature(31, 17);
+    // one vector per device and sample unless +vectors=N
+    vectors = 1;
+    void'($value$plusargs("vectors=%d", vectors));
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = vectors;
+    program_engine(32, 16);
+    window_first_beat = 16 * POD_SIZE * VEC_BEATS * vectors;
+    window_last_beat = 2 * 16 * POD_SIZE * VEC_BEATS * vectors - 1;
+    enable_engine();
+    for (int b = 0; b < 12; b++) begin
+      if (b % 2 == 0) begin
+        builder.random_totals(totals, MAX_INDICES, 10);
+      end else begin
+        builder.random_totals(totals, 480, 10);
+      end
+      void'(queue_batch(totals, b == 11));
+    end
+    wait_drained(20000);
+    wait_vectors(2 * 16 * POD_SIZE * vectors + 4, 30000 * vectors);
+    report_pack_figure();
+    report_return_figure();
+  endtask
+
+  task automatic test_misaligned();
+    int totals [];
+    ingest_gap_percent = 15;
+    random_map(64, 10);
+    for (int f = 0; f < 64; f += 2) map_feature(f, (f % 6 == 0) ? 7 : 30);
+    rm.ret_vectors[0] = 1;
+    rm.ret_vectors[9] = 1;
+    rm.ret_vectors[18] = 1;
+    rm.ret_vectors[27] = 1;
+    program_engine(64, 16);
+    enable_engine();
+    for (int b = 0; b < 6; b++) begin
+      builder.mixed_totals(totals);
+      void'(queue_batch(totals, b == 2 || b == 5));
+    end
+    totals = new[64];
+    foreach (totals[f]) totals[f] = 1;
+    void'(queue_batch(totals, 0));
+    void'(queue_batch(totals, 1));
+    wait_drained(20000);
+    wait_vectors(40, 5000);
+  endtask
+
+  // The largest batch to one destination fills a bank exactly, so its marker
+  // finds an empty open bank. Slice 0 runs on short credits throughout.
+  task automatic test_full_bank();
+    int totals [];
+    map_feature(0, 2);
+    map_feature(1, 13);
+    map_feature(2, 2);
+    map_feature(3, 3);
+    rm.ret_vectors[5] = 1;
+    rm.ret_vectors[30] = 2;
+    program_engine(4, 16);
+    enable_engine();
+    builder.fixed_totals(totals, '{2048, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{5, 2043, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{2043, 5, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 2047, 1});
+    void'(queue_batch(totals, 1));
+    builder.fixed_totals(totals, '{0, 0, 13, 0});
+    void'(queue_batch(totals, 1));
+    builder.fixed_totals(totals, '{7, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{2048, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 0, 0});
+    void'(queue_batch(totals, 1));
+
+    // a tail as the 257th line of one batch goes into the other bank
+    builder.fixed_totals(totals, '{0, 0, 0, 5});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{2048, 0, 0, 0});
+    void'(queue_batch(totals, 1));
+    builder.fixed_totals(totals, '{7, 0, 0, 2});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 2045, 0});
+    void'(queue_batch(totals, 1));
+    wait_drained(30000);
+    wait_vectors(20, 5000);
+  endtask
+
+  // Uneven batches leave partial lines (devices 3 and 5 with three lanes)
+  // that the flush writes out behind full lines of the same batch.
+  task automatic test_flush();
+    int totals [];
+    ingest_gap_percent = 10;
+    map_feature(0, 3);
+    map_feature(1, 5);
+    map_feature(2, 3);
+    map_feature(3, 12);
+    map_feature(4, 5);
+    map_feature(5, 50);
+    map_feature(6, 0);
+    map_feature(7, 31);
+    rm.ret_vectors[1] = 1;
+    rm.ret_vectors[12] = 1;
+    program_engine(8, 16);
+    enable_engine();
+    builder.fixed_totals(totals, '{11, 3, 0, 20, 0, 9, 7, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 8, 0, 8, 4, 0, 13});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{8, 8, 0, 0, 0, 0, 1, 2});
+    void'(queue_batch(totals, 1));
+    builder.fixed_totals(totals, '{5, 0, 0, 0, 0, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 0, 0, 0, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    void'(queue_batch(totals, 0));
+    void'(queue_batch(totals, 1));
+    builder.fixed_totals(totals, '{3, 3, 0, 0, 0, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{1016, 1016, 0, 0, 0, 0, 0, 0});
+    void'(queue_batch(totals, 1));
+    builder.fixed_totals(totals, '{6, 0, 9, 14, 21, 3, 2, 1});
+    void'(queue_batch(totals, 1));
+    wait_drained(20000);
+    wait_vectors(20, 5000);
+  endtask
+
+  // B = 16 with 2048 features, most of them empty and some unmapped. Only
+  // features that carry indices are mapped; the rest keep whatever the table
+  // holds, which must not matter.
+  task automatic test_many_features();
+    int totals [];
+    int used [$];
+    for (int f = 0; f < FEATURES; f++) begin
+      if ($urandom_range(99) < 5 || f == FEATURES - 1 || f == 0) used.push_back(f);
+    end
+    foreach (used[i]) begin
+      map_feature(used[i], ($urandom_range(99) < 15) ? $urandom_range(63, POD_SIZE) : $urandom_range(POD_SIZE - 1));
+    end
+    rm.ret_vectors[7] = 1;
+    rm.ret_vectors[24] = 1;
+    program_engine(FEATURES, 16);
+    csr_expect(ADDR_BATCH_FEATURES, FEATURES, 32'h0FFF);
+    enable_engine();
+    for (int b = 0; b < 2; b++) begin
+      totals = new[FEATURES];
+      foreach (totals[f]) totals[f] = 0;
+      foreach (used[i]) totals[used[i]] = (b == 1 && $urandom_range(3) == 0) ? 0 : $urandom_range(20, 1);
+      void'(queue_batch(totals, b == 1));
+    end
+
+    // the first lengths phase alone takes 4096 cycles
+    repeat (300) @(posedge core_clk);
+    csr_expect(ADDR_STATUS, 32'h1, 32'h3);
+    wait_drained(20000);
+    wait_vectors(20, 5000);
+
+    // one feature over the largest B, after a core reset that keeps the map
+    core_reset_assert();
+    repeat (20) @(posedge core_clk);
+    core_reset_release();
+    for (int i = 0; i < 6; i++) begin
+      csr_expect(ADDR_FEATURE_MAP + 16'(4 * used[i]), pm.feature_dest[used[i]], 32'h3F);
+    end
+    rm.ret_vectors[7] = 1;
+    rm.ret_vectors[24] = 1;
+    program_engine(1, 65520);
+    csr_expect(ADDR_BATCH_SAMPLES, 65520, 32'hFFFF);
+    enable_engine();
+    totals = new[1];
+    totals[0] = MAX_INDICES - 3;
+    void'(queue_batch(totals, 1));
+    wait_drained(20000);
+  endtask
+
+  // Each tlast fault and an oversized batch, each followed by a good batch,
+  // and the register port's error responses.
+  task automatic test_errors();
+    int totals [];
+    logic [31:0] value;
+    logic [31:0] count;
+    int good;
+    good = 0;
+    random_map(16, 10);
+    rm.ret_vectors[3] = 1;
+    rm.ret_vectors[21] = 1;
+    program_engine(16, 32);
+
+    // register responses while disabled
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_write_rejected(ADDR_ID, 32'h1234_5678);
+    csr_expect(ADDR_ID, ID_VALUE);
+    csr_write_rejected(ADDR_STATUS, 32'h7);
+    csr_write_rejected(ADDR_BATCH_COUNT, 32'hFFFF_FFFF);
+    csr_write_rejected(16'h0020, 32'h1);
+    csr_write_rejected(16'h0180, 32'h1);
+    csr_write_rejected(16'hA000, 32'h1);
+    csr_access(0, 16'hFFFC, 0, value, count[0], count[1]);
+    `CHECK(GROUP_REGISTER, count[1] && count[0], ("read of unused address 0xFFFC: done %0b err %0b", count[1], count[0]))
+    csr_access(0, 16'h0040, 0, value, count[0], count[1]);
+    `CHECK(GROUP_REGISTER, count[1] && count[0], ("read of unused address 0x0040: done %0b err %0b", count[1], count[0]))
+    csr_expect(ADDR_CTRL, 0);
+    csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
+    csr_expect(ADDR_BATCH_SAMPLES, 32, 32'hFFFF);
+    csr_expect(ADDR_RET_VECTORS + 16'(4 * 3), 1, 32'h0FFF);
+    csr_expect(ADDR_FEATURE_MAP + 16'(4 * 5), pm.feature_dest[5], 32'h3F);
+    csr_write(ADDR_IRQ_ENABLE, 32'h7);
+    csr_expect(ADDR_IRQ_ENABLE, 32'h7, 32'h7);
+    enable_engine();
+
+    // settings are locked while enabled
+    csr_write_rejected(ADDR_FEATURE_MAP + 16'(4 * 5), (pm.feature_dest[5] + 1) % POD_SIZE);
+    csr_write_rejected(ADDR_BATCH_FEATURES, 3);
+    csr_write_rejected(ADDR_BATCH_SAMPLES, 64);
+    csr_write_rejected(ADDR_RET_VECTORS + 16'(4 * 3), 9);
+    csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
+    csr_expect(ADDR_RET_VECTORS + 16'(4 * 3), 1, 32'h0FFF);
+
+    builder.random_totals(totals, 300, 20);
+    void'(queue_batch(totals, 0));
+    good++;
+
+    // total over 2048
+    builder.random_totals(totals, MAX_INDICES + 8, 0);
+    void'(queue_batch(totals, 0));
+    wait_irq_status(32'h4);
+    `CHECK(GROUP_IRQ, csr_irq == 1, ("csr_irq %0b with IRQ_STATUS set and enabled", csr_irq))
+    csr_write(ADDR_IRQ_STATUS, 32'h3);
+    csr_expect(ADDR_IRQ_STATUS, 32'h4);
+    csr_write(ADDR_IRQ_STATUS, 32'h4);
+    csr_expect(ADDR_IRQ_STATUS, 0);
+    repeat (4) @(posedge reg_clk);
+    `CHECK(GROUP_IRQ, csr_irq == 0, ("csr_irq %0b after IRQ_STATUS cleared", csr_irq))
+    builder.random_totals(totals, 250, 20);
+    void'(queue_batch(totals, 0));
+    good++;
+
+    // early tlast in the lengths phase of a flush batch
+    builder.random_totals(totals, 200, 20);
+    void'(queue_batch(totals, 1, TLAST_EARLY, 5));
+    wait_irq_status(32'h1);
+    csr_write(ADDR_IRQ_STATUS, 32'h1);
+    builder.random_totals(totals, 180, 20);
+    void'(queue_batch(totals, 0));
+    good++;
+
+    // early tlast in the index phase, with the interrupt masked
+    csr_write(ADDR_IRQ_ENABLE, 32'h0);
+    builder.random_totals(totals, 400, 20);
+    void'(queue_batch(totals, 0, TLAST_EARLY, batch_features * batch_samples / 16 + 7));
+    wait_irq_status(32'h1);
+    repeat (4) @(posedge reg_clk);
+    `CHECK(GROUP_IRQ, csr_irq == 0, ("csr_irq %0b with IRQ_ENABLE clear", csr_irq))
+    csr_write(ADDR_IRQ_ENABLE, 32'h7);
+    repeat (4) @(posedge reg_clk);
+    `CHECK(GROUP_IRQ, csr_irq == 1, ("csr_irq %0b after IRQ_ENABLE set", csr_irq))
+    csr_write(ADDR_IRQ_STATUS, 32'h1);
+    builder.random_totals(totals, 330, 20);
+    void'(queue_batch(totals, 0));
+    good++;
+
+    // tlast on the very first beat
+    builder.random_totals(totals, 90, 20);
+    void'(queue_batch(totals, 0, TLAST_EARLY, 1));
+    wait_irq_status(32'h1);
+    csr_write(ADDR_IRQ_STATUS, 32'h1);
+    builder.random_totals(totals, 60, 20);
+    void'(queue_batch(totals, 0));
+    good++;
+
+    // late tlast on a flush batch
+    builder.random_totals(totals, 120, 20);
+    void'(queue_batch(totals, 1, TLAST_LATE, 3));
+    wait_irq_status(32'h2);
+    csr_write(ADDR_IRQ_STATUS, 32'h2);
+    csr_expect(ADDR_IRQ_STATUS, 0);
+    builder.random_totals(totals, 270, 20);
+    void'(queue_batch(totals, 1));
+    good++;
+    wait_drained(20000);
+
+    // faults back to back with good batches, no pause between them
+    builder.random_totals(totals, 150, 20);
+    void'(queue_batch(totals, 0, TLAST_EARLY, batch_features * batch_samples / 16 + 2));
+    builder.random_totals(totals, 210, 20);
+    void'(queue_batch(totals, 0));
+    builder.random_totals(totals, 40, 20);
+    void'(queue_batch(totals, 0, TLAST_LATE, 40));
+    builder.random_totals(totals, MAX_INDICES + 100, 0);
+    void'(queue_batch(totals, 1));
+    builder.random_totals(totals, 170, 20);
+    void'(queue_batch(totals, 1));
+    good += 2;
+    wait_drained(20000);
+    csr_expect(ADDR_IRQ_STATUS, 32'h7);
+    csr_write(ADDR_IRQ_STATUS, 32'h7);
+    wait_vectors(20, 5000);
+
+    // Flagged batches are counted in the upper half. Whether the lower half
+    // also counts them is not settled, so both readings are accepted.
+    csr_read(ADDR_BATCH_COUNT, count);
+    $display("INFO BATCH_COUNT 0x%08h after %0d good batches", count, good);
+    `CHECK(GROUP_REGISTER, count[31:16] == 8 && (count[15:0] == good || count[15:0] == good + 8),
+           ("BATCH_COUNT 0x%08h after %0d good and 8 flagged batches", count, good))
+    csr_expect(ADDR_STATUS, 32'h6, 32'h7);
+    `CHECK(GROUP_IRQ, csr_irq == 0, ("csr_irq %0b with IRQ_STATUS clear", csr_irq))
+    csr_write(ADDR_CTRL, 0);
+    return_check_on = 0;
+    csr_expect(ADDR_FEATURE_MAP + 16'(4 * 5), pm.feature_dest[5], 32'h3F);
+    csr_expect(ADDR_FEATURE_MAP + 16'(4 * 15), pm.feature_dest[15], 32'h3F);
+  endtask
+
+  // Core reset alone in mid-traffic, twice: once with a register write
+  // waiting through the reset, once with an access at the first reg_clk edge
+  // after it ends.
+  task automatic test_core_reset();
+    int totals [];
+    logic [31:0] value;
+    bit err;
+    bit done;
+    longint ack_cycle;
+    longint release_cycle;
+    int keep_dest;
+    random_map(24, 10);
+    keep_dest = pm.feature_dest[6];
+    out_ready_percent = 70;
+    ret_interleave = 1;
+    ret_gap_percent = 10;
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = (d % 4 == 1) ? 1 : 0;
+    program_engine(24, 16);
+    csr_write(ADDR_IRQ_ENABLE, 32'h1);
+    enable_engine();
+
+    // pending interrupt ahead of the reset
+    builder.random_totals(totals, 100, 20);
+    void'(queue_batch(totals, 0, TLAST_EARLY, 3));
+    wait_irq_status(32'h1);
+    `CHECK(GROUP_IRQ, csr_irq == 1, ("csr_irq %0b before the core reset", csr_irq))
+    for (int b = 0; b < 6; b++) begin
+      builder.random_totals(totals, 600, 20);
+      void'(queue_batch(totals, 0));
+    end
+    while (nic_received[0] + nic_received[1] + nic_received[2] + nic_received[3] < 40) @(posedge core_clk);
+
+    // reset A: a write arrives during the reset and must wait for its end
+    core_reset_assert();
+    ack_cycle = 0;
+    release_cycle = 0;
+    fork
+      begin
+        csr_access(1, ADDR_RET_VECTORS + 16'(4 * 4), 3, value, err, done);
+        ack_cycle = cycle;
+      end
+      begin
+        repeat (60) begin
+          @(posedge core_clk);
+          check_core_reset_outputs();
+        end
+        `CHECK(GROUP_IRQ, csr_irq == 0, ("csr_irq %0b during the core reset", csr_irq))
+        core_reset_release();
+        release_cycle = cycle;
+      end
+    join
+    `CHECK(GROUP_RESET, done && !err && ack_cycle > release_cycle,
+           ("write during core reset: done %0b err %0b, completed at cycle %0d, reset ended at %0d",
+            done, err, ack_cycle, release_cycle))
+    rv_register[4] = 3;
+    rm.ret_vectors[4] = 3;
+    csr_expect(ADDR_RET_VECTORS + 16'(4 * 4), 3, 32'h0FFF);
+    csr_expect(ADDR_CTRL, 0);
+    csr_expect(ADDR_IRQ_STATUS, 0);
+    csr_expect(ADDR_BATCH_COUNT, 0);
+    csr_expect(ADDR_RET_VECTORS + 16'(4 * 1), 0, 32'h0FFF);
+    for (int f = 0; f < 24; f++) begin
+      csr_expect(ADDR_FEATURE_MAP + 16'(4 * f), pm.feature_dest[f], 32'h3F);
+    end
+    program_engine(24, 16);
+    enable_engine();
+    for (int b = 0; b < 3; b++) begin
+      builder.random_totals(totals, 500, 20);
+      void'(queue_batch(totals, b == 2));
+    end
+    wait_drained(20000);
+    wait_vectors(24, 5000);
+
+    // reset B: the first access comes in the first reg_clk cycle after it
+    for (int b = 0; b < 4; b++) begin
+      builder.random_totals(totals, 700, 20);
+      void'(queue_batch(totals, 0));
+    end
+    while (nic_received[0] + nic_received[1] + nic_received[2] + nic_received[3] < 30) @(posedge core_clk);
+    core_reset_assert();
+    repeat (40) begin
+      @(posedge core_clk);
+      check_core_reset_outputs();
+    end
+    core_reset_release();
+    csr_access(1, ADDR_RET_VECTORS + 16'(4 * 3), 5, value, err, done);
+    `CHECK(GROUP_RESET, done && !err, ("first access after the core reset: done %0b err %0b", done, err))
+    rv_register[3] = 5;
+    rm.ret_vectors[3] = 5;
+    csr_expect(ADDR_RET_VECTORS + 16'(4 * 3), 5, 32'h0FFF);
+    csr_expect(ADDR_RET_VECTORS + 16'(4 * 4), 0, 32'h0FFF);
+    csr_expect(ADDR_CTRL, 0);
+    program_engine(24, 16);
+    enable_engine();
+    for (int b = 0; b < 2; b++) begin
+      builder.random_totals(totals, 800, 20);
+      void'(queue_batch(totals, b == 1));
+    end
+    wait_drained(20000);
+    wait_vectors(30, 5000);
+  endtask
+
+  task automatic reg_reset_assert();
+    reg_rst_n = 0;
+  endtask
+
+  // Release just ahead of a reg_clk edge, where the next access starts
+  task automatic reg_reset_release();
+    @(posedge reg_clk);
+    #9.5;
+    reg_rst_n = 1;
+  endtask
+
+  // Register reset alone while both paths carry traffic: once while a read
+  // waits for its acknowledge, once in the acknowledge phase of a write.
+  task automatic test_reg_reset();
+    int totals [];
+    logic [31:0] value;
+    bit err;
+    bit done;
+    longint lines_before;
+    random_map(16, 0);
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = (d % 4 == 2) ? 1 : 0;
+    program_engine(16, 16);
+    enable_engine();
+    ingest_gap_percent = 40;
+    for (int b = 0; b < 8; b++) begin
+      builder.random_totals(totals, 300, 20);
+      void'(queue_batch(totals, b == 3 || b == 7));
+    end
+    while (nic_received[0] + nic_received[1] + nic_received[2] + nic_received[3] < 20) @(posedge core_clk);
+    lines_before = lines_checked[0] + lines_checked[1] + lines_checked[2] + lines_checked[3];
+
+    // reset A: during a read that waits for its acknowledge
+    fork
+      csr_access(0, ADDR_BATCH_COUNT, 0, value, err, done);
+      begin
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        #1.0;
+        reg_reset_assert();
+        repeat (6) @(posedge reg_clk);
+        `CHECK(GROUP_RESET, csr_ack == 0, ("csr_ack %0b during register reset", csr_ack))
+        @(posedge reg_clk);
+        `CHECK(GROUP_RESET, csr_ack == 0, ("csr_ack %0b during register reset", csr_ack))
+        reg_reset_release();
+      end
+    join
+    csr_access(0, ADDR_BATCH_SAMPLES, 0, value, err, done);
+    `CHECK(GROUP_RESET, done && !err && value[15:0] == 16,
+           ("first read after register reset: done %0b err %0b BATCH_SAMPLES 0x%08h", done, err, value))
+    csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
+
+    // reset B: in the acknowledge phase of a write
+    fork
+      csr_access(1, ADDR_IRQ_ENABLE, 32'h5, value, err, done);
+      begin
+        wait (csr_state == CSR_WAIT_RELEASE);
+        #1.0;
+        reg_reset_assert();
+        reg_reset_release();
+      end
+    join
+    csr_access(1, ADDR_IRQ_ENABLE, 32'h2, value, err, done);
+    `CHECK(GROUP_RESET, done && !err, ("first write after register reset: done %0b err %0b", done, err))
+    csr_expect(ADDR_IRQ_ENABLE, 32'h2, 32'h7);
+    csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
+    csr_expect(ADDR_CTRL, 1);
+
+    // the core must not notice
+    wait_drained(20000);
+    `CHECK(GROUP_RESET, lines_checked[0] + lines_checked[1] + lines_checked[2] + lines_checked[3] > lines_before,
+           ("send traffic stopped across the register resets"))
+    wait_vectors(60, 8000);
+  endtask
+
+  // Send credits short and stalled by turns, random out_tready, gaps and
+  // interleaved ranks on the return links.
+  task automatic test_backpressure();
+    int totals [];
+    bit stop;
+    random_map(24, 10);
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = $urandom_range(2);
+    rm.ret_vectors[0] = 2;
+    rm.ret_vectors[31] = 1;
+    program_engine(24, 16);
+    enable_engine();
+    out_ready_percent = 55;
+    ret_gap_percent = 25;
+    ret_interleave = 1;
+    ret_delay = 12;
+    ingest_gap_percent = 10;
+    stop = 0;
+    fork
+      while (!stop) begin
+        int s;
+        repeat ($urandom_range(400, 150)) @(posedge core_clk);
+        s = $urandom_range(SLICES - 1);
+        nic_hold[s] = 1;
+        repeat ($urandom_range(300, 80)) @(posedge core_clk);
+        nic_hold[s] = 0;
+      end
+    join_none
+    for (int b = 0; b < 8; b++) begin
+      builder.random_totals(totals, (b == 2) ? MAX_INDICES : 400, 20);
+      void'(queue_batch(totals, b == 3 || b == 7));
+    end
+    wait_drained(60000);
+    stop = 1;
+
+    // a long stall of the return stream, then every send link held at once
+    out_ready_percent = 0;
+    repeat (1500) @(posedge core_clk);
+    out_ready_percent = 55;
+    foreach (nic_hold[s]) nic_hold[s] = 1;
+    for (int b = 0; b < 4; b++) begin
+      builder.random_totals(totals, 900, 20);
+      void'(queue_batch(totals, b == 3));
+    end
+    repeat (2500) @(posedge core_clk);
+    foreach (nic_hold[s]) nic_hold[s] = 0;
+    wait_drained(30000);
+    wait_vectors(vectors_checked + 60, 20000);
+  endtask
+
+  task automatic set_slice_vectors(int slice, int values [DESTS_PER_SLICE]);
+    for (int r = 0; r < DESTS_PER_SLICE; r++) rm.ret_vectors[device_of(slice, r)] = values[r];
+  endtask
+
+  // Slice 1 returns nothing at all, other slices skip single ranks
+  task automatic test_return_zero_slice();
+    int totals [];
+    random_map(8, 0);
+    set_slice_vectors(0, '{2, 0, 1, 0, 3, 1, 0, 1});
+    set_slice_vectors(1, '{0, 0, 0, 0, 0, 0, 0, 0});
+    set_slice_vectors(2, '{0, 0, 0, 0, 0, 0, 0, 4});
+    set_slice_vectors(3, '{1, 1, 1, 1, 1, 1, 1, 1});
+    program_engine(8, 16);
+    enable_engine();
+    for (int b = 0; b < 2; b++) begin
+      builder.random_totals(totals, 200, 10);
+      void'(queue_batch(totals, b == 1));
+    end
+    wait_vectors(6 * 20, 8000);
+    wait_drained(5000);
+  endtask
+
+  // Two ranks take 64 vectors per sample against a region of four
+  task automatic test_return_over_region();
+    int totals [];
+    longint start_cycle;
+    longint start_beats;
+    random_map(8, 0);
+    rm.ret_vectors[2] = 64;
+    rm.ret_vectors[11] = 64;
+    rm.ret_vectors[20] = 6;
+    rm.ret_vectors[31] = 1;
+    program_engine(8, 16);
+    enable_engine();
+    builder.random_totals(totals, 200, 10);
+    void'(queue_batch(totals, 1));
+    wait_vectors(135, 8000);
+    start_cycle = cycle;
+    start_beats = out_beats_checked;
+    wait_vectors(2 * 135, 8000);
+    $display("INFO return over region: %0d beats in %0d cycles", out_beats_checked - start_beats, cycle - start_cycle);
+    out_ready_percent = 60;
+    ret_interleave = 1;
+    ret_gap_percent = 20;
+    ret_delay = 14;
+    wait_vectors(4 * 135, 16000);
+    wait_drained(5000);
+  endtask
+
+  // Slice 0's partner holds every credit while three batches arrive, the
+  // third with nothing for slice 0, so its marker meets two closed banks.
+  task automatic test_marker_hold();
+    int totals [];
+    map_feature(0, 1);
+    map_feature(1, 9);
+    map_feature(2, 17);
+    map_feature(3, 25);
+    map_feature(4, 2);
+    map_feature(5, 12);
+    map_feature(6, 20);
+    map_feature(7, 30);
+    rm.ret_vectors[9] = 1;
+    rm.ret_vectors[26] = 1;
+    program_engine(8, 16);
+    enable_engine();
+    builder.fixed_totals(totals, '{20, 30, 40, 50, 13, 9, 7, 5});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{9, 17, 3, 60, 33, 0, 12, 8});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 25, 31, 17, 0, 40, 22, 6});
+    void'(queue_batch(totals, 0));
+    begin
+      int waited;
+      waited = 0;
+      while ((pm.expected[1].size() > 0 || pm.expected[2].size() > 0 || pm.expected[3].size() > 0) && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      `CHECK(GROUP_PROGRESS, waited < 5000, ("slices 1 to 3 stall while slice 0 holds its credits"))
+    end
+    `CHECK(GROUP_CREDIT, nic_received[0] == 0, ("slice 0 sent %0d lines without credits", nic_received[0]))
+    nic_depth[0] = 64;
+    nic_grant[0] = 64;
+    builder.fixed_totals(totals, '{2048, 0, 0, 0, 0, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{3, 5, 7, 9, 11, 13, 15, 17});
+    void'(queue_batch(totals, 1));
+    wait_drained(10000);
+    wait_vectors(20, 5000);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (test_name == "full_bank") begin
+      nic_depth[0] = 4;
+      nic_delay[0] = 6;
+    end else if (test_name == "backpressure") begin
+      nic_depth = '{1, 2, 3, 6};
+      nic_delay = '{3, 9, 1, 15};
+    end else if (test_name == "marker_hold") begin
+      nic_depth[0] = 0;
+    end
+    $display("RUN %0s seed %0d core_clk %0.3f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "misaligned": test_misaligned();
+      "full_bank": test_full_bank();
+      "flush": test_flush();
+      "many_features": test_many_features();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "backpressure": test_backpressure();
+      "return_zero_slice": test_return_zero_slice();
+      "return_over_region": test_return_over_region();
+      "marker_hold": test_marker_hold();
+      default: log.miss(GROUP_PROGRESS, $sformatf("unknown test %0s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
+
+`undef CHECK

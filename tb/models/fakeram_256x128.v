@@ -1,0 +1,23 @@
+// Simulation model of fakeram_256x128 with plain writes and a read output that holds while idle
+module fakeram_256x128 (
+  input  wire          clk,
+  input  wire          ce_in,
+  input  wire          we_in,
+  input  wire [7:0]    addr_in,
+  input  wire [127:0]  wd_in,
+  output reg  [127:0]  rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -178,7 +178,7 @@ Ports
      - 16
      - south
      - reg
-     - byte address, bits 1:0 ignored
+     - byte address, word aligned
    * - ``csr_wdata``
      - in
      - 32
@@ -370,12 +370,12 @@ All registers are 32 bits wide, in the core domain. Fields not listed read as 0.
    * - 0x0014
      - ``BATCH_FEATURES``
      - RW
-     - 1
+     - 0
      - [11:0] ``F``, 1 to 2048
    * - 0x0018
      - ``BATCH_SAMPLES``
      - RW
-     - 16
+     - 0
      - [15:0] ``B``, a multiple of 16 from 16 to 65520
    * - 0x001C
      - ``BATCH_COUNT``
@@ -393,6 +393,8 @@ All registers are 32 bits wide, in the core domain. Fields not listed read as 0.
      - not reset
      - [5:0] destination device of feature ``f`` (0 to 2047); 32 to 63 means not sent
 
+Register bits outside the listed fields are ignored on writes and read as 0.
+
 ``csr_irq`` is 1 while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is 1, delayed by two
 ``reg_clk`` cycles through a synchronizer. A ``FEATURE_MAP`` write sets the feature's
 destination in both feature table banks. The map is kept in the feature table, which is
@@ -400,6 +402,19 @@ not cleared by reset. A read returns the destination held in bank 0.
 
 The values of ``F`` and ``B`` outside their ranges are not checked, and the outcome is
 undefined.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously, each in its own
+domain, and must be held low for at least eight cycles of their clock with the clock
+running. A core reset reaches every core flop within 5 ``core_clk`` cycles after
+``core_rst_n`` falls and is released in every core flop in the same cycle, 7 cycles after
+``core_rst_n`` rises. The link ``ready`` outputs rise 2 cycles after that. The register
+reset acts within 3 ``reg_clk`` cycles and is released 5 cycles after ``reg_rst_n``
+rises. A reset of one domain alone clears that domain only. Data registers that a valid
+flag qualifies have no reset, so their value is undefined until first written, while every
+control output is defined after reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -412,8 +427,8 @@ Outcomes where requests meet
    * - write of ``FEATURE_MAP``, ``BATCH_FEATURES``, ``BATCH_SAMPLES`` or ``RET_VECTORS`` while ``ENABLE`` is 1
      - ``csr_err`` = 1, the register is unchanged. The running batch is not affected.
    * - read of ``FEATURE_MAP`` while ``ENABLE`` is 1
-     - ``csr_err`` = 1, ``csr_rdata`` = 0, because the table port belongs to the engine
-   * - any other address, or a write to ``ID``, ``STATUS`` or ``BATCH_COUNT``
+     - ``csr_rdata`` = 0 and ``csr_err`` = 0. The table port belongs to the engine, so the map is not read
+   * - any other address, an address with bits 1:0 not 0, or a write to ``ID``, ``STATUS`` or ``BATCH_COUNT``
      - ``csr_err`` = 1, nothing changes, ``csr_rdata`` = 0
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle the engine sets it
      - the bit stays 1 (setting wins over clearing)

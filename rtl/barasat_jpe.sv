@@ -506,6 +506,7 @@ module barasat_jpe
   broadcast u_broadcast (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .line_valid (line_valid),
     .line_kind  (line_kind),
     .line_dest  (line_dest),
@@ -663,6 +664,7 @@ module barasat_jpe
   return_merge u_return_merge (
     .core_clk        (core_clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
     .cfg_ret_vectors (cfg_ret_vectors),
     .mrg_valid       (mrg_valid),

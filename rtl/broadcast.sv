@@ -5,6 +5,7 @@ module broadcast
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            scan_en,
 
   // rotated line from the key reader
   input  logic                            line_valid,
@@ -44,15 +45,24 @@ module broadcast
     end
   end
 
-  // fields are qualified by bc_valid and hold while another slice is addressed
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (select[s]) begin
-        bc_kind[s] <= line_kind;
-        bc_dest[s] <= line_rank;
-        bc_lanes[s] <= line_lanes;
-        bc_data[s] <= line_data;
-      end
+  // One clock gate per slice register group, so the fields load without a hold mux and
+  // the decoded select drives four gate enables instead of a thousand mux selects.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (select[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    // fields are qualified by bc_valid and hold while another slice is addressed
+    always_ff @(posedge slice_clk) begin
+      bc_kind[s] <= line_kind;
+      bc_dest[s] <= line_rank;
+      bc_lanes[s] <= line_lanes;
+      bc_data[s] <= line_data;
     end
   end
 

@@ -1,4 +1,4 @@
-// Barasat-JPE sizes and shared encodings
+// Barasat-JPE sizes and common encodings
 package jpe_pkg;
 
   // pod and slice

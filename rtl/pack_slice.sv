@@ -50,7 +50,7 @@ module pack_slice
 );
 
   localparam int REGION_VECTORS = REGION_BEATS / VEC_BEATS;
-  localparam int STREAM_BEATS = 16;
+  localparam int STREAM_BEATS = 24;
   localparam int BEATS_W = $clog2(REGION_VECTORS * VEC_BEATS + 1);
   localparam int STREAM_W = $clog2(STREAM_BEATS + 1);
   localparam int NEED_W = 12 + $clog2(VEC_BEATS);
@@ -91,6 +91,7 @@ module pack_slice
   logic [RANK_W-1:0]               link_rank;
   logic                            link_up;
   logic [BEATS_W-1:0]              turn_outstanding;
+  logic                            next_fits;
   logic                            vector_done;
   logic [RANK_W-1:0]               vector_rank;
   logic                            turn_active;
@@ -98,6 +99,8 @@ module pack_slice
   logic [NEED_W-1:0]               turn_missing;
   logic [STREAM_W-1:0]             stream_count;
   logic                            refill_ok;
+  logic                            stream_refill_ok;
+  logic [RANK_W-1:0]               next_turn_rank;
 
   // Two more reset stages here register the rst pin and leave room for the fanout
   // inside the slice. The top delays its own reset by as much.
@@ -208,7 +211,10 @@ module pack_slice
     .turn_missing     (turn_missing),
     .stream_count     (stream_count),
     .refill_ok        (refill_ok),
+    .stream_refill_ok (stream_refill_ok),
+    .next_rank        (next_turn_rank),
     .turn_outstanding (turn_outstanding),
+    .next_fits        (next_fits),
     .link_up          (link_up)
   );
 
@@ -217,12 +223,14 @@ module pack_slice
   ) u_rank_reorder (
     .core_clk         (core_clk),
     .rst              (slice_rst),
+    .scan_en          (scan_en),
     .cfg_enable       (cfg_enable),
     .cfg_ret_vectors  (cfg_ret_vectors),
     .link_valid       (link_valid),
     .link_data        (link_data),
     .link_rank        (link_rank),
     .turn_outstanding (turn_outstanding),
+    .next_fits        (next_fits),
     .link_up          (link_up),
     .vector_done      (vector_done),
     .vector_rank      (vector_rank),
@@ -231,6 +239,8 @@ module pack_slice
     .turn_missing     (turn_missing),
     .stream_count     (stream_count),
     .refill_ok        (refill_ok),
+    .stream_refill_ok (stream_refill_ok),
+    .next_turn_rank   (next_turn_rank),
     .mrg_valid        (mrg_valid),
     .mrg_ready        (mrg_ready),
     .mrg_data         (mrg_data),

@@ -1,12 +1,13 @@
 // Reorder buffer and reader for the return beats of one slice.
-// Link beats land in their rank's region of the buffer, in a small register FIFO when the rank is being read
-// and the beat is needed in this turn, or go straight to the output. For each sample the reader sends
-// RET_VECTORS[r] vectors of every rank r in rank order, taking the region first, then the FIFO, then the bypass.
+// Link beats land in their rank's region of the buffer, in a register FIFO when the rank is being read and the
+// beat is needed in this turn, or go straight to the output. For each sample the reader sends RET_VECTORS[r]
+// vectors of every rank r in rank order, taking the region first, then the FIFO, then the bypass. Once a turn
+// has no region beats left the port is free, and the link may then refill the next turn's region.
 // Every beat on mrg_* is taken by the merge, and a beat is sent only two cycles after mrg_ready was 1.
 module rank_reorder
   import jpe_pkg::*;
 #(
-  parameter  int STREAM_BEATS = 16,
+  parameter  int STREAM_BEATS = 24,
   localparam int REGION_VECTORS = REGION_BEATS / VEC_BEATS,
   localparam int BEATS_W = $clog2(REGION_VECTORS * VEC_BEATS + 1),
   localparam int STREAM_W = $clog2(STREAM_BEATS + 1),
@@ -14,6 +15,7 @@ module rank_reorder
 ) (
   input  logic                                     core_clk,
   input  logic                                     rst,
+  input  logic                                     scan_en,
 
   // settings
   input  logic                                     cfg_enable,
@@ -24,6 +26,7 @@ module rank_reorder
   input  logic [LINE_W-1:0]                        link_data,
   input  logic [RANK_W-1:0]                        link_rank,
   input  logic [BEATS_W-1:0]                       turn_outstanding,
+  input  logic                                     next_fits,
   input  logic                                     link_up,
 
   // reader state for the credits
@@ -34,6 +37,8 @@ module rank_reorder
   output logic [NEED_W-1:0]                        turn_missing,
   output logic [STREAM_W-1:0]                      stream_count,
   output logic                                     refill_ok,
+  output logic                                     stream_refill_ok,
+  output logic [RANK_W-1:0]                        next_turn_rank,
 
   // merged stream
   output logic                                     mrg_valid,
@@ -69,18 +74,28 @@ module rank_reorder
   logic [RANK_W-1:0]       next_rank;
   logic [RANK_W-1:0]       next_rank_q;
   logic [NEED_W-1:0]       need;
+  logic [NEED_W-1:0]       need_less;
+  logic [BEATS_W-1:0]      region_turn_more;
+  logic [BEATS_W-1:0]      region_turn_less;
+  logic [NEED_W-1:0]       missing_less;
+  logic                    missing_any;
   logic [BEATS_W-1:0]      region_turn;
   logic                    stream_mode;
   logic                    turn_done;
   logic                    turn_start;
   logic [RANK_W-1:0]       start_rank;
   logic [NEED_W-1:0]       start_need;
+  logic [4:0][NEED_W:0]    start_need_step;
+  logic [BEATS_W-1:0]      start_count;
   logic [4:0][BEATS_W-1:0] early_count;
   logic [4:0][NEED_W:0]    early_difference;
   logic [4:0][BEATS_W-1:0] early_turn_region;
   logic [4:0][NEED_W-1:0]  early_missing;
   logic [4:0][BEATS_W-1:0] early_turn_region_q;
   logic [4:0][NEED_W-1:0]  early_missing_q;
+  logic [4:0]              early_missing_any;
+  logic [4:0]              early_missing_any_q;
+  logic [2:0]              start_missing_any;
   logic [1:0]              start_change_q;
   logic [RANK_W-1:0]       start_rank_q;
   logic [2:0][BEATS_W-1:0] start_turn_region;
@@ -91,6 +106,9 @@ module rank_reorder
 
   // regions
   logic [RANKS-1:0][BEATS_W-1:0] region_count;
+  logic [RANKS-1:0][BEATS_W-1:0] region_count_more;
+  logic [RANKS-1:0][BEATS_W-1:0] region_count_less;
+  logic [RANKS-1:0]              region_write;
   logic [RANKS-1:0][PTR_W-1:0]   write_ptr;
   logic [RANKS-1:0][PTR_W-1:0]   read_ptr;
   logic [ADDR_W-1:0]             write_addr;
@@ -101,6 +119,8 @@ module rank_reorder
   logic [LINE_W-1:0]             ram_rdata;
 
   // routing and issue
+  logic              link_current;
+  logic              current_keep;
   logic              arrive_needed;
   logic              room;
   logic              bypass;
@@ -110,6 +130,7 @@ module rank_reorder
   logic              pop_stream;
   logic              issue;
   logic [LINE_W-1:0] stream_head;
+  logic              stream_empty;
 
   // output
   logic               pipe_valid;
@@ -118,8 +139,12 @@ module rank_reorder
   logic [RANK_W-1:0]  pipe_rank;
   logic               pipe_last;
   logic               pipe_end;
+  logic               pipe_enable;
+  logic               pipe_clk;
+  logic               out_clk;
   logic [BEAT_W-1:0]  queue_head;
   logic [QUEUE_W-1:0] queue_count;
+  logic               queue_empty;
   logic               queue_pop;
   logic [QUEUE_W:0]   queue_level;
   logic               ready_q;
@@ -178,18 +203,31 @@ module rank_reorder
   end
 
   // beat routing
-  assign arrive_needed = link_valid && turn_active && link_rank == turn_rank && turn_missing != '0;
-  assign queue_pop = ready_q && queue_count != '0;
+  assign link_current = link_rank == turn_rank;
+  assign arrive_needed = link_valid && turn_active && link_current && missing_any;
+  assign queue_pop = ready_q && !queue_empty;
   assign queue_level = (QUEUE_W + 1)'(queue_count) + (QUEUE_W + 1)'(pipe_valid) - (QUEUE_W + 1)'(queue_pop);
   assign room = queue_level < (QUEUE_W + 1)'(QUEUE_BEATS);
-  assign bypass = arrive_needed && region_turn == '0 && stream_count == '0 && room;
+  assign bypass = arrive_needed && region_turn == '0 && stream_empty && room;
   assign to_stream = arrive_needed && !bypass && stream_mode;
-  assign to_region = link_valid && !bypass && !to_stream;
+
+  // Beats of the rank being read stay out of the region when they bypass or stream. The region write is
+  // formed from this early term rather than from the bypass and FIFO decisions, which keeps it short.
+  assign current_keep = turn_active
+                     && missing_any
+                     && (stream_mode || (region_turn == '0 && stream_empty && room));
+  assign to_region = link_valid && !(link_current && current_keep);
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      region_write[r] = link_valid && link_rank == RANK_W'(r) && !(turn_rank == RANK_W'(r) && current_keep);
+    end
+  end
 
   // Output issue takes the oldest source first. A region write wins the macro port, because the link can't
   // be stalled.
   assign read_region = turn_active && region_turn != '0 && room && !to_region;
-  assign pop_stream = turn_active && region_turn == '0 && stream_count != '0 && room;
+  assign pop_stream = turn_active && region_turn == '0 && !stream_empty && room;
   assign issue = read_region || pop_stream || bypass;
   assign turn_done = issue && need == NEED_W'(1);
 
@@ -206,20 +244,28 @@ module rank_reorder
   always_ff @(posedge core_clk) begin
     start_rank_q <= start_rank;
     start_need <= {vectors_q[start_rank_q], VEC_W'(0)};
+    for (int k = 0; k < 5; k++) begin
+      start_need_step[k] <= {1'b0, vectors_q[start_rank_q], VEC_W'(0)} + (NEED_W + 1)'(2) - (NEED_W + 1)'(k);
+    end
   end
+
+  // The offset of each split is folded into the registered need, so one subtraction follows the count.
+  assign start_count = region_count[start_rank_q];
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      early_count[k] = region_count[start_rank_q] + BEATS_W'(k) - BEATS_W'(2);
-      early_difference[k] = {1'b0, start_need} - (NEED_W + 1)'(early_count[k]);
+      early_count[k] = start_count + BEATS_W'(k) - BEATS_W'(2);
+      early_difference[k] = start_need_step[k] - (NEED_W + 1)'(start_count);
       early_turn_region[k] = early_difference[k][NEED_W] ? start_need[BEATS_W-1:0] : early_count[k];
       early_missing[k] = early_difference[k][NEED_W] ? '0 : early_difference[k][NEED_W-1:0];
+      early_missing_any[k] = start_need_step[k] > (NEED_W + 1)'(start_count);
     end
   end
 
   always_ff @(posedge core_clk) begin
     early_turn_region_q <= early_turn_region;
     early_missing_q <= early_missing;
+    early_missing_any_q <= early_missing_any;
     start_change_q <= {start_write, start_read};
   end
 
@@ -229,20 +275,30 @@ module rank_reorder
         2'b10: begin
           start_turn_region[j] = early_turn_region_q[j + 2];
           start_missing[j] = early_missing_q[j + 2];
+          start_missing_any[j] = early_missing_any_q[j + 2];
         end
         2'b01: begin
           start_turn_region[j] = early_turn_region_q[j];
           start_missing[j] = early_missing_q[j];
+          start_missing_any[j] = early_missing_any_q[j];
         end
         default: begin
           start_turn_region[j] = early_turn_region_q[j + 1];
           start_missing[j] = early_missing_q[j + 1];
+          start_missing_any[j] = early_missing_any_q[j + 1];
         end
       endcase
     end
   end
 
   assign start_pick = start_write ? 2'd2 : (start_read ? 2'd0 : 2'd1);
+  assign next_turn_rank = start_rank_q;
+
+  // Counter steps are formed ahead, so the late issue and routing signals only pick a value.
+  assign need_less = need - 1'b1;
+  assign region_turn_more = region_turn + 1'b1;
+  assign region_turn_less = region_turn - 1'b1;
+  assign missing_less = turn_missing - 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -251,6 +307,7 @@ module rank_reorder
       need <= '0;
       region_turn <= '0;
       turn_missing <= '0;
+      missing_any <= 1'b0;
       stream_mode <= 1'b0;
     end else if (!enable_q || !any_active_q) begin
       turn_active <= 1'b0;
@@ -258,6 +315,7 @@ module rank_reorder
       need <= '0;
       region_turn <= '0;
       turn_missing <= '0;
+      missing_any <= 1'b0;
       stream_mode <= 1'b0;
     end else if (turn_start) begin
       turn_active <= 1'b1;
@@ -265,11 +323,21 @@ module rank_reorder
       need <= start_need;
       region_turn <= start_turn_region[start_pick];
       turn_missing <= start_missing[start_pick];
-      stream_mode <= 1'b0;
+      missing_any <= start_missing_any[start_pick];
+      stream_mode <= next_fits;
     end else begin
-      need <= need - NEED_W'(issue);
-      region_turn <= region_turn + BEATS_W'(arrive_needed && to_region) - BEATS_W'(read_region);
-      turn_missing <= turn_missing - NEED_W'(arrive_needed);
+      if (issue) begin
+        need <= need_less;
+      end
+      if (arrive_needed && to_region) begin
+        region_turn <= region_turn_more;
+      end else if (read_region) begin
+        region_turn <= region_turn_less;
+      end
+      if (arrive_needed) begin
+        turn_missing <= missing_less;
+        missing_any <= turn_missing != NEED_W'(1);
+      end
       // Once the rank's open credits fit the FIFO they keep fitting, so the mode holds to the end of the turn
       // and no region write can follow a FIFO beat.
       if (SUM_W'(turn_outstanding) + SUM_W'(stream_count) <= SUM_W'(STREAM_BEATS)) begin
@@ -279,6 +347,13 @@ module rank_reorder
   end
 
   // region pointers
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      region_count_more[r] = region_count[r] + 1'b1;
+      region_count_less[r] = region_count[r] - 1'b1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (rst) begin
       region_count <= '0;
@@ -286,10 +361,12 @@ module rank_reorder
       read_ptr <= '0;
     end else begin
       for (int r = 0; r < RANKS; r++) begin
-        region_count[r] <= region_count[r]
-                         + BEATS_W'(to_region && link_rank == RANK_W'(r))
-                         - BEATS_W'(read_region && turn_rank == RANK_W'(r));
-        if (to_region && link_rank == RANK_W'(r)) begin
+        if (region_write[r]) begin
+          region_count[r] <= region_count_more[r];
+        end else if (read_region && turn_rank == RANK_W'(r)) begin
+          region_count[r] <= region_count_less[r];
+        end
+        if (region_write[r]) begin
           write_ptr[r] <= (write_ptr[r] == PTR_W'(REGION_SIZE - 1)) ? '0 : write_ptr[r] + 1'b1;
         end
         if (read_region && turn_rank == RANK_W'(r)) begin
@@ -331,11 +408,13 @@ module rank_reorder
   ) u_stream (
     .clk       (core_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (to_stream),
     .push_data (link_data),
     .pop       (pop_stream),
     .head      (stream_head),
-    .count     (stream_count)
+    .count     (stream_count),
+    .empty     (stream_empty)
   );
 
   // issue register, one cycle for every source so the macro read lines up
@@ -351,14 +430,23 @@ module rank_reorder
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (issue) begin
-      pipe_data <= bypass ? link_data : stream_head;
-      pipe_rank <= turn_rank;
-      pipe_last <= need[VEC_W-1:0] == VEC_W'(1);
-      pipe_end <= need == NEED_W'(1) && turn_rank == last_rank_q;
-      vector_rank <= turn_rank;
-    end
+  // The issue register opens on every cycle that could issue, a superset of issue taken from registers, so the
+  // gate enable stays off the late routing logic. The register is read only behind pipe_valid.
+  assign pipe_enable = turn_active && room;
+
+  clock_gate u_pipe_gate (
+    .clk         (core_clk),
+    .enable      (pipe_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    pipe_data <= bypass ? link_data : stream_head;
+    pipe_rank <= turn_rank;
+    pipe_last <= need[VEC_W-1:0] == VEC_W'(1);
+    pipe_end <= need == NEED_W'(1) && turn_rank == last_rank_q;
+    vector_rank <= turn_rank;
   end
 
   // two-beat skid queue
@@ -368,11 +456,13 @@ module rank_reorder
   ) u_queue (
     .clk       (core_clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .push      (pipe_valid),
     .push_data ({pipe_end, pipe_last, pipe_rank, pipe_from_ram ? ram_rdata : pipe_data}),
     .pop       (queue_pop),
     .head      (queue_head),
-    .count     (queue_count)
+    .count     (queue_count),
+    .empty     (queue_empty)
   );
 
   // output registers
@@ -381,17 +471,24 @@ module rank_reorder
       ready_q <= 1'b0;
       mrg_valid <= 1'b0;
       refill_ok <= 1'b0;
+      stream_refill_ok <= 1'b0;
     end else begin
       ready_q <= mrg_ready;
       mrg_valid <= queue_pop;
       refill_ok <= !turn_active || !room;
+      stream_refill_ok <= turn_active && stream_mode && region_turn == '0;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (queue_pop) begin
-      {mrg_end, mrg_last, mrg_rank, mrg_data} <= queue_head;
-    end
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {mrg_end, mrg_last, mrg_rank, mrg_data} <= queue_head;
   end
 
   // region and FIFO bounds
@@ -403,6 +500,8 @@ module rank_reorder
         else $error("rank_reorder: read of empty region %0d", turn_rank);
       assert (!(turn_start && start_rank_q != start_rank))
         else $error("rank_reorder: turn started before its rank settled");
+      assert (missing_any == (turn_missing != '0))
+        else $error("rank_reorder: missing flag disagrees with the count");
       assert (!(turn_done && stream_count != STREAM_W'(pop_stream)))
         else $error("rank_reorder: FIFO beats left at the end of a turn");
     end

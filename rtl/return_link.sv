@@ -1,12 +1,13 @@
 // Return link port of a slice and its vector-credit accounting.
 // After reset each rank is granted its region's vector credits, one pulse per cycle with the ranks in turn.
 // Later, every vector that leaves the slice owes its rank one credit. Credits of the rank being read go back
-// as soon as their beats are needed in this turn and fit the stream FIFO, and those of other ranks wait until
-// the reader's output is stalled, so that refill writes stay off the buffer while it is being read.
+// as soon as their beats are needed in this turn and fit the stream FIFO. Those of other ranks wait until the
+// reader's output is stalled, or until the rank being read streams with all its remaining beats credited, so
+// that refill writes stay off the buffer while it is being read.
 module return_link
   import jpe_pkg::*;
 #(
-  parameter  int STREAM_BEATS = 16,
+  parameter  int STREAM_BEATS = 24,
   localparam int REGION_VECTORS = REGION_BEATS / VEC_BEATS,
   localparam int BEATS_W = $clog2(REGION_VECTORS * VEC_BEATS + 1),
   localparam int STREAM_W = $clog2(STREAM_BEATS + 1),
@@ -36,7 +37,10 @@ module return_link
   input  logic [NEED_W-1:0]   turn_missing,
   input  logic [STREAM_W-1:0] stream_count,
   input  logic                refill_ok,
+  input  logic                stream_refill_ok,
+  input  logic [RANK_W-1:0]   next_rank,
   output logic [BEATS_W-1:0]  turn_outstanding,
+  output logic                next_fits,
   output logic                link_up
 );
 
@@ -45,6 +49,8 @@ module return_link
   localparam int GRANT_W = $clog2(GRANTS + 1);
   localparam int OWED_W = $clog2(REGION_VECTORS + 1);
   localparam int SUM_W = NEED_W + 1;
+  localparam int KEEP_VECTORS = (REGION_VECTORS * VEC_BEATS > STREAM_BEATS)
+                              ? REGION_VECTORS - STREAM_BEATS / VEC_BEATS : 0;
 
   logic [GRANT_W-1:0]            grants_left;
   logic [RANK_W-1:0]             grant_rank;
@@ -53,6 +59,10 @@ module return_link
 
   logic              granting;
   logic              turn_ok;
+  logic              turn_covered;
+  logic              early_ok;
+  logic [SUM_W-1:0]  next_sum;
+  logic [SUM_W-1:0]  next_bound;
   logic [SUM_W-1:0]  stream_sum;
   logic [SUM_W-1:0]  turn_sum;
   logic [RANKS-1:0]  refill_want;
@@ -91,6 +101,18 @@ module return_link
                 && !credit_pending[turn_rank]
                 && stream_sum <= SUM_W'(STREAM_BEATS)
                 && turn_sum <= SUM_W'(turn_missing);
+  assign turn_covered = SUM_W'(turn_outstanding) + SUM_W'(VEC_BEATS) > SUM_W'(turn_missing);
+
+  // Early refill of the next turn's rank while this turn streams. Its beats queue behind the last ones of
+  // this turn on the link, so the next turn starts without a gap. It stops one vector short of the stream
+  // FIFO, so that the next turn can stream from its first cycle, and keeps one owed vector back besides.
+  assign next_sum = SUM_W'(outstanding[next_rank]) + (credit_pending[next_rank] ? SUM_W'(VEC_BEATS) : '0);
+  assign early_ok = stream_refill_ok
+                 && turn_covered
+                 && next_rank != turn_rank
+                 && owed[next_rank] > OWED_W'(KEEP_VECTORS)
+                 && !credit_pending[next_rank]
+                 && next_sum + SUM_W'(2 * VEC_BEATS) <= SUM_W'(STREAM_BEATS);
 
   // refill credits, ranks after the current one first
   always_comb begin
@@ -121,17 +143,24 @@ module return_link
   // credit choice
   assign granting = grants_left != '0;
   assign link_up = !granting;
-  assign credit_next = ret_ready && (granting || turn_ok || refill_any);
+  assign credit_next = ret_ready && (granting || turn_ok || refill_any || early_ok);
 
   always_comb begin
     if (granting) begin
       credit_rank_next = grant_rank;
     end else if (turn_ok) begin
       credit_rank_next = turn_rank;
-    end else begin
+    end else if (refill_any) begin
       credit_rank_next = refill_rank;
+    end else begin
+      credit_rank_next = next_rank;
     end
   end
+
+  // The next turn may stream from its first cycle if its open credits fit the FIFO. The bound counts one
+  // more credit that may be chosen in the cycle the turn starts.
+  assign next_bound = next_sum + SUM_W'(VEC_BEATS);
+  assign next_fits = next_bound <= SUM_W'(STREAM_BEATS);
 
   always_ff @(posedge core_clk) begin
     if (rst) begin

@@ -1,8 +1,8 @@
 // Merge of the four slices' return streams onto out_*.
 // Each slice feeds a short FIFO whose registered mrg_ready reserves room for the beats already on their way.
 // The selector takes slice 0, 1, 2 and 3 in turn for each sample, moves on after a beat with mrg_end and skips
-// every slice whose RET_VECTORS are all zero. The output register has a skid register behind it, so out_tready
-// only steers flop enables.
+// every slice whose RET_VECTORS are all zero. The output register has a skid register behind it, and both are
+// clock-gated, so out_tready only steers the two gate enables.
 module return_merge
   import jpe_pkg::*;
 #(
@@ -11,6 +11,7 @@ module return_merge
 ) (
   input  logic                              core_clk,
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // settings
   input  logic                              cfg_enable,
@@ -41,6 +42,7 @@ module return_merge
   logic [SLICES-1:0]                  slice_active_q;
   logic [SLICES-1:0][BEAT_W-1:0]      head;
   logic [SLICES-1:0][COUNT_W-1:0]     count;
+  logic [SLICES-1:0]                  empty;
   logic [SLICES-1:0]                  pop;
   logic [SLICES-1:0][READY_DELAY-1:0] ready_history;
   logic [SLICE_W-1:0]                 current;
@@ -57,6 +59,10 @@ module return_merge
   logic [LINE_W-1:0] skid_data;
   logic              skid_last;
   logic [DEST_W-1:0] skid_user;
+  logic              skid_load;
+  logic              skid_clk;
+  logic              out_load;
+  logic              out_clk;
 
   // settings
   always_ff @(posedge core_clk) begin
@@ -82,11 +88,13 @@ module return_merge
     ) u_fifo (
       .clk       (core_clk),
       .rst       (rst),
+      .scan_en   (scan_en),
       .push      (mrg_valid[s]),
       .push_data ({mrg_end[s], mrg_last[s], mrg_rank[s], mrg_data[s]}),
       .pop       (pop[s]),
       .head      (head[s]),
-      .count     (count[s])
+      .count     (count[s]),
+      .empty     (empty[s])
     );
 
     // Each ready cycle lets one beat arrive READY_DELAY cycles later, so the recent ready cycles still hold
@@ -127,7 +135,7 @@ module return_merge
   end
 
   // selector
-  assign take = !skid_valid && count[current] != '0;
+  assign take = !skid_valid && !empty[current];
   assign take_beat = head[current];
   assign {take_end, take_last, take_rank, take_data} = take_beat;
 
@@ -159,26 +167,42 @@ module return_merge
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!out_tvalid || out_tready) begin
-      if (skid_valid) begin
-        out_tdata <= skid_data;
-        out_tlast <= skid_last;
-        out_tuser <= skid_user;
-      end else if (take) begin
-        out_tdata <= take_data;
-        out_tlast <= take_last;
-        out_tuser <= {current, take_rank};
-      end
+  // gated output data
+  assign out_load = (!out_tvalid || out_tready) && (skid_valid || take);
+
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (skid_valid) begin
+      out_tdata <= skid_data;
+      out_tlast <= skid_last;
+      out_tuser <= skid_user;
+    end else begin
+      out_tdata <= take_data;
+      out_tlast <= take_last;
+      out_tuser <= {current, take_rank};
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (take && out_tvalid && !out_tready) begin
-      skid_data <= take_data;
-      skid_last <= take_last;
-      skid_user <= {current, take_rank};
-    end
+  // gated skid data
+  assign skid_load = take && out_tvalid && !out_tready;
+
+  clock_gate u_skid_gate (
+    .clk         (core_clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= take_data;
+    skid_last <= take_last;
+    skid_user <= {current, take_rank};
   end
 
 endmodule

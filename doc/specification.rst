@@ -76,6 +76,9 @@ Parameters and memories
    * - reorder region
      - 32 beats per rank
      - 256 beats shared by eight ranks, four vectors each
+   * - current-rank FIFO
+     - 24 beats
+     - register FIFO per slice, covers a credit round trip of 12 cycles
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +177,12 @@ up to its ``in_tlast`` and the extra beats are dropped. A flagged batch is passe
 scheduler as an empty batch with its flush flag, so a flush that arrives on a bad batch
 still reaches the slices.
 
+``in_tready`` is a register decided a cycle ahead, and the boundary register doubles as a
+one-beat buffer. So the first beat of the next batch can be taken in the cycle after an
+``in_tlast`` beat even if no bank is free yet. It then waits in that register until a
+bank frees. Banks are filled strictly in turn, and each batch, empty or flagged ones
+included, is handed over once and released once by the scheduler.
+
 Prefix sum
 ~~~~~~~~~~
 
@@ -194,6 +203,14 @@ destination's last run with a tail descriptor if that destination has a partial 
 also for a destination that had no run in this batch. After the last destination it
 issues one batch-end marker per slice.
 
+The walk reads one feature per cycle. The ``next`` field of the macro's read data drives
+the next read address through one compare and a multiplexer, which leaves about 190 ps
+of slack at the slow corner after the macro's 218 ps access. A destination's last run
+carries a tail flag, so the key reader issues the tail slot right after the run's lines
+and the FIFO holds one entry for both. A separate tail descriptor is pushed only for a
+destination that has a partial line but no run in the batch. A batch spends two cycles
+starting up, so that the destination search stays off the hand-off inputs.
+
 Key reader and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -201,7 +218,11 @@ The key reader issues a descriptor and reads the run's index lines. It rotates e
 pair of adjacent lines right by ``offset mod 8`` lanes, so the run starts at lane 0, and
 emits ``ceil(count / 8)`` lines. A misaligned run needs one more index line than it
 emits. That extra line is read in a bubble cycle before issue, so every line keeps the
-same latency and a run costs at most one bubble. The broadcast unit holds one register
+same latency and a run costs at most one bubble. The first line needs the read ahead
+whenever ``offset mod 8`` is not 0 and the run crosses an index line, even when it emits
+as many lines as it reads (13 indices at offset 3, for example). Where the previous
+item's last slot leaves the read port free (a tail, a marker, or a run that ends inside a
+line already held), the read ahead goes there and costs no bubble. The broadcast unit holds one register
 stage per slice at the west face of the slice block. It decodes the slice from ``dest``
 and drives that slice's ``bc_*`` port.
 
@@ -257,7 +278,11 @@ when its lines fit the open bank's free space, plus 256 if the other bank is fre
 nothing ever stalls after issue.
 
 The slice follows the same rules. It closes the open bank when the bank reaches 256
-lines and continues in the other bank. A batch-end marker closes the open bank only if
+lines and moves its write pointer to the other bank. That bank counts as open again
+only once it is free, and while both banks are closed the scheduler sees no free space
+until the next ``bc_bank_free``. The slice's open-bank line count restarts at 0 at every
+close, so a marker that arrives while both banks are closed finds an empty count and
+closes nothing. A batch-end marker closes the open bank only if
 the bank holds at least one line. A marker that finds an empty open bank changes
 nothing, and no ``bc_bank_free`` pulse follows. Each closed bank gives exactly one
 ``bc_bank_free`` pulse once the send link has sent its last line. Because scheduler and
@@ -311,19 +336,36 @@ is sending:
 1. A beat of the rank being read, arriving while that rank's region and the current-rank
    FIFO are empty, goes straight to the output (bypass).
 2. A beat of the rank being read that is still needed in this turn, but arrives while
-   older beats of that rank are still stored, waits in a 16-beat register FIFO instead of
-   the store.
+   older beats of that rank are still stored, waits in a 24-beat register FIFO instead of
+   the store. Once a turn streams through the FIFO, the store's port is free.
 3. Freed credits of other ranks are held while the slice is sending and returned while
    its output waits, so that their refill writes fall into the cycles when other slices
    have the output. Freed credits of the current rank are returned at once when the beats
    they bring are needed in this turn and fit the FIFO.
+4. While the current turn streams and all its remaining beats are already credited, the
+   rank of the next turn may get refill credits early, at most two vectors in flight, and
+   one owed credit is always kept back. The next turn can then stream from its first
+   cycle, so one slice keeps the output busy across turn changes.
+
+The FIFO covers the credit round trip plus about three cycles inside the slice and one
+vector. At 24 beats it holds full rate for a round trip of up to 12 cycles at the top's
+pins. We measured 100 beats per 100 cycles in steady state for ``RET_VECTORS`` from 1 to
+16 on every device (top-level testbench), and for 64 on every device and for 16 or 64 on a
+single slice (return-path unit test).
 
 Example. With ``RET_VECTORS`` = 64 for all devices, rank 0's turn is 512 beats, and its
 region holds 32. The first freed credit goes out after eight beats, and the partner's
 next vector arrives about ten cycles later while stored beats remain. It waits in the
-FIFO and is read right after the region drains. From then on beats bypass the store, so
-the turn runs at one beat per cycle. Without rules 1 and 2 every beat would take the port
-twice, and the rate would fall to about 50 beats per 100 cycles.
+FIFO and is read right after the region drains. From then on beats stream through the
+FIFO, so the turn runs at one beat per cycle. Without rules 1 and 2 every beat would take
+the port twice, and the rate would fall to about 50 beats per 100 cycles.
+
+Two cases stay below one beat per cycle. A round trip of 16 cycles at the pins gives
+about 86 to 90 beats per 100 cycles, because the FIFO would need about 32 beats. A single
+slice that returns alone with ``RET_VECTORS`` = 1 runs at about 43, because every beat is
+written and read through the single port (about 97 at 2). The register FIFOs, the
+merge's output and skid registers and the reorder's output registers are clock-gated, so
+their storage needs no hold multiplexer.
 
 Reset and clocks
 ----------------

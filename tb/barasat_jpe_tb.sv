@@ -22,7 +22,6 @@ module barasat_jpe_tb;
   localparam int VECTOR_CREDITS = REGION_BEATS / VEC_BEATS;
   localparam int MAX_BATCHES = 256;
   localparam int CSR_TIMEOUT = 400;
-  localparam int WATCHDOG_CYCLES = 200000;
 
   // tlast faults of a generated batch
   localparam int TLAST_GOOD = 0;
@@ -325,11 +324,11 @@ module barasat_jpe_tb;
         snd_last[slice] == expected.last && ((snd_data[slice] ^ expected.data) & mask) == '0) begin
       log.pass(GROUP_SEND);
     end else begin
-      log.miss(GROUP_SEND, $sformatf({"slice %0d line %0d of batch %0d: expected dest %0d lanes %0d last %0b data %h, ",
-                                  "seen dest %0d lanes %0d last %0b data %h"},
-                                 slice, lines_checked[slice], expected.batch, expected.dest, expected.lanes,
-                                 expected.last, expected.data & mask, snd_dest[slice], snd_lanes[slice],
-                                 snd_last[slice], snd_data[slice] & mask));
+      log.miss(GROUP_SEND, {$sformatf("slice %0d line %0d of batch %0d: expected dest %0d lanes %0d last %0b data %h, ",
+                                      slice, lines_checked[slice], expected.batch, expected.dest, expected.lanes,
+                                      expected.last, expected.data & mask),
+                            $sformatf("seen dest %0d lanes %0d last %0b data %h", snd_dest[slice], snd_lanes[slice],
+                                      snd_last[slice], snd_data[slice] & mask)});
     end
     lines_checked[slice]++;
     if (expected.batch < MAX_BATCHES) begin
@@ -378,6 +377,7 @@ module barasat_jpe_tb;
   int ret_delay = 8;
   int ret_gap_percent = 0;
   bit ret_interleave = 0;
+  bit ret_hold [SLICES] = '{default: 1'b0};
   int ret_credits [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
   int ret_due_rank [SLICES][$];
   longint ret_due_cycle [SLICES][$];
@@ -390,7 +390,9 @@ module barasat_jpe_tb;
 
   // Pick the rank of the next beat: finish an open vector, else open one for
   // the next rank in turn that holds a credit. With interleaving, up to two
-  // vectors of different ranks are open and their beats are mixed.
+  // vectors of different ranks are open and their beats are mixed. While
+  // the slice's ret_hold is set, open vectors are finished and no new one is
+  // started.
   function automatic int pick_rank(int slice);
     int open [$];
     int start;
@@ -400,7 +402,7 @@ module barasat_jpe_tb;
       r = (ret_turn[slice] + i) % DESTS_PER_SLICE;
       if (ret_beat[slice][r] >= 0) begin
         open.push_back(r);
-      end else if (start < 0 && ret_credits[slice][r] > 0) begin
+      end else if (start < 0 && !ret_hold[slice] && ret_credits[slice][r] > 0) begin
         start = r;
       end
     end
@@ -551,6 +553,13 @@ module barasat_jpe_tb;
   int csr_completed = 0;
   int csr_state = CSR_IDLE;
   int csr_waited = 0;
+
+  // reg_clk edges since the register reset rose, for accesses placed on
+  // exact edges of the reset release
+  int reg_edge = 0;
+  int csr_start_edge = 0;
+  int csr_stray_edge = -1;
+  csr_request_t csr_stray;
   logic [31:0] csr_result_data [64];
   bit csr_result_err [64];
   bit csr_result_done [64];
@@ -567,10 +576,12 @@ module barasat_jpe_tb;
   always @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       csr_req <= 0;
+      reg_edge = 0;
       if (csr_state != CSR_IDLE) begin
         csr_complete(0);
       end
     end else begin
+      reg_edge++;
       if (csr_state != CSR_WAIT_ACK) begin
         csr_we <= 1'($urandom_range(1));
         csr_addr <= 16'($urandom());
@@ -578,7 +589,16 @@ module barasat_jpe_tb;
       end
       case (csr_state)
         CSR_IDLE: begin
-          if (csr_queue.size() > 0) begin
+          // A request held for one cycle only, dropped before any acknowledge
+          if (reg_edge == csr_stray_edge) begin
+            csr_we <= csr_stray.write;
+            csr_addr <= csr_stray.address;
+            csr_wdata <= csr_stray.wdata;
+            csr_req <= 1;
+          end else if (reg_edge == csr_stray_edge + 1) begin
+            csr_req <= 0;
+            csr_stray_edge = -1;
+          end else if (csr_queue.size() > 0 && reg_edge >= csr_start_edge) begin
             csr_we <= csr_queue[0].write;
             csr_addr <= csr_queue[0].address;
             csr_wdata <= csr_queue[0].wdata;
@@ -633,7 +653,8 @@ module barasat_jpe_tb;
     bit err;
     bit done;
     csr_access(1, address, value, rdata, err, done);
-    `CHECK(GROUP_REGISTER, done && !err, ("write 0x%08h to 0x%04h: done %0b err %0b", value, address, done, err))
+    `CHECK(GROUP_REGISTER, done && !err && rdata == 0,
+           ("write 0x%08h to 0x%04h: done %0b err %0b rdata 0x%08h", value, address, done, err, rdata))
   endtask
 
   task automatic csr_write_rejected(logic [15:0] address, logic [31:0] value);
@@ -641,7 +662,17 @@ module barasat_jpe_tb;
     bit err;
     bit done;
     csr_access(1, address, value, rdata, err, done);
-    `CHECK(GROUP_REGISTER, done && err, ("write 0x%08h to 0x%04h should fail: done %0b err %0b", value, address, done, err))
+    `CHECK(GROUP_REGISTER, done && err && rdata == 0,
+           ("write 0x%08h to 0x%04h should fail: done %0b err %0b rdata 0x%08h", value, address, done, err, rdata))
+  endtask
+
+  task automatic csr_read_rejected(logic [15:0] address);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    csr_access(0, address, 0, rdata, err, done);
+    `CHECK(GROUP_REGISTER, done && err && rdata == 0,
+           ("read of 0x%04h should fail with data 0: done %0b err %0b rdata 0x%08h", address, done, err, rdata))
   endtask
 
   task automatic csr_read(logic [15:0] address, output logic [31:0] value);
@@ -901,6 +932,30 @@ module barasat_jpe_tb;
                                             vectors_checked, count, limit))
   endtask
 
+  // Ingest has taken every queued beat and the last batch has had time to
+  // reach its check
+  task automatic wait_settled();
+    int waited;
+    waited = 0;
+    while (ingest_queue.size() > 0 && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, waited < 20000, ("%0d beats not taken after %0d cycles", ingest_queue.size(), waited))
+    repeat (100) @(posedge core_clk);
+  endtask
+
+  task automatic wait_beats(longint count, int limit);
+    int waited;
+    waited = 0;
+    while (out_beats_checked < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, waited < limit, ("%0d return beats checked, %0d expected within %0d cycles",
+                                            out_beats_checked, count, limit))
+  endtask
+
   task automatic wait_irq_status(logic [31:0] expected);
     logic [31:0] value;
     int polls;
@@ -932,25 +987,34 @@ module barasat_jpe_tb;
     @(posedge core_clk);
     #(period_ns * 0.3);
     core_rst_n = 0;
-    repeat (16) @(posedge core_clk);
+
+    // The reset reaches every flop within five cycles, so the outputs it
+    // clears are low from the sixth edge on.
+    for (int edge_count = 1; edge_count <= 16; edge_count++) begin
+      @(posedge core_clk);
+      #(period_ns * 0.25);
+      if (edge_count >= 6) check_core_reset_outputs();
+    end
     pm.core_reset();
     out_beat = 0;
     foreach (rv_register[d]) rv_register[d] = 0;
     check_core_reset_outputs();
   endtask
 
+  // The core reset lets go seven edges after core_rst_n rises and every link
+  // ready rises two edges later, so all eight are low after edges 1 to 8 and
+  // high from edge 9 on.
   task automatic link_up_watch();
-    int waited;
-    bit up;
-    waited = 0;
-    up = 0;
-    while (!up && waited < 40) begin
+    for (int edge_count = 1; edge_count <= 12; edge_count++) begin
       @(posedge core_clk);
-      waited++;
-      up = 1;
-      for (int s = 0; s < SLICES; s++) up &= snd_ready[s] && ret_ready[s];
+      #(period_ns * 0.25);
+      for (int s = 0; s < SLICES; s++) begin
+        `CHECK(GROUP_RESET, snd_ready[s] == (edge_count >= 9) && ret_ready[s] == (edge_count >= 9),
+               ("slice %0d, edge %0d after core_rst_n rose: snd ready %0b ret ready %0b, expected %0b",
+                s, edge_count, snd_ready[s], ret_ready[s], edge_count >= 9))
+      end
+      if (edge_count < 9) check_core_reset_outputs();
     end
-    `CHECK(GROUP_RESET, up, ("links not up %0d cycles after the core reset", waited))
   endtask
 
   // Release just ahead of a reg_clk edge, so that a register access started
@@ -1009,8 +1073,30 @@ module barasat_jpe_tb;
     $finish;
   endtask
 
+  // About two and a half times each run's length
+  int watchdog_cycles = 0;
+
+  function automatic int watchdog_limit(string name);
+    case (name)
+      "workload": return 40000;
+      "misaligned": return 25000;
+      "full_bank": return 25000;
+      "flush": return 10000;
+      "many_features": return 80000;
+      "errors": return 40000;
+      "core_reset": return 30000;
+      "reg_reset": return 15000;
+      "backpressure": return 40000;
+      "return_zero_slice": return 15000;
+      "return_over_region": return 120000;
+      "marker_hold": return 10000;
+      default: return 10000;
+    endcase
+  endfunction
+
   initial begin
-    repeat (WATCHDOG_CYCLES) @(posedge core_clk);
+    wait (watchdog_cycles > 0);
+    repeat (watchdog_cycles) @(posedge core_clk);
     log.miss(GROUP_PROGRESS, "watchdog expired");
     log.summary();
     $display("BENCH FAIL");
@@ -1140,9 +1226,12 @@ module barasat_jpe_tb;
     map_feature(1, 13);
     map_feature(2, 2);
     map_feature(3, 3);
+    map_feature(4, 18);
+    map_feature(5, 20);
+    map_feature(6, 27);
     rm.ret_vectors[5] = 1;
     rm.ret_vectors[30] = 2;
-    program_engine(4, 16);
+    program_engine(7, 16);
     enable_engine();
     builder.fixed_totals(totals, '{2048, 0, 0, 0});
     void'(queue_batch(totals, 0));
@@ -1169,6 +1258,18 @@ module barasat_jpe_tb;
     builder.fixed_totals(totals, '{7, 0, 0, 2});
     void'(queue_batch(totals, 0));
     builder.fixed_totals(totals, '{0, 0, 2045, 0});
+    void'(queue_batch(totals, 1));
+
+    // an exact bank on each of the other slices, once with a carried partial line
+    builder.fixed_totals(totals, '{0, 2048, 0, 0, 0, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 0, 0, 1000, 1048, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 0, 0, 0, 0, 4});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 0, 0, 0, 0, 2044});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 3, 0, 0, 2040, 0, 5});
     void'(queue_batch(totals, 1));
     wait_drained(30000);
     wait_vectors(20, 5000);
@@ -1283,10 +1384,21 @@ module barasat_jpe_tb;
     csr_write_rejected(16'h0020, 32'h1);
     csr_write_rejected(16'h0180, 32'h1);
     csr_write_rejected(16'hA000, 32'h1);
-    csr_access(0, 16'hFFFC, 0, value, count[0], count[1]);
-    `CHECK(GROUP_REGISTER, count[1] && count[0], ("read of unused address 0xFFFC: done %0b err %0b", count[1], count[0]))
-    csr_access(0, 16'h0040, 0, value, count[0], count[1]);
-    `CHECK(GROUP_REGISTER, count[1] && count[0], ("read of unused address 0x0040: done %0b err %0b", count[1], count[0]))
+    csr_read_rejected(16'hFFFC);
+    csr_read_rejected(16'h0040);
+
+    // addresses with bits 1:0 set change nothing and read as 0
+    for (int offset = 1; offset < 4; offset++) begin
+      csr_read_rejected(ADDR_RET_VECTORS + 16'(4 * 3 + offset));
+      csr_read_rejected(ADDR_FEATURE_MAP + 16'(4 * 5 + offset));
+    end
+    csr_write_rejected(ADDR_CTRL + 16'd1, 32'h1);
+    csr_write_rejected(ADDR_IRQ_ENABLE + 16'd2, 32'h5);
+    csr_write_rejected(ADDR_BATCH_FEATURES + 16'd3, 32'h3);
+    csr_write_rejected(ADDR_BATCH_SAMPLES + 16'd1, 32'h40);
+    csr_write_rejected(ADDR_RET_VECTORS + 16'(4 * 3 + 2), 32'h9);
+    csr_write_rejected(ADDR_FEATURE_MAP + 16'(4 * 5 + 1), (pm.feature_dest[5] + 1) % POD_SIZE);
+    csr_expect(ADDR_IRQ_ENABLE, 32'h0);
     csr_expect(ADDR_CTRL, 0);
     csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
     csr_expect(ADDR_BATCH_SAMPLES, 32, 32'hFFFF);
@@ -1303,6 +1415,17 @@ module barasat_jpe_tb;
     csr_write_rejected(ADDR_RET_VECTORS + 16'(4 * 3), 9);
     csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
     csr_expect(ADDR_RET_VECTORS + 16'(4 * 3), 1, 32'h0FFF);
+
+    // every register at each unaligned address, with the engine enabled
+    for (int index = 0; index < 8; index++) begin
+      for (int offset = 1; offset < 4; offset++) begin
+        csr_read_rejected(16'(4 * index + offset));
+      end
+    end
+    csr_write_rejected(ADDR_CTRL + 16'd2, 32'h0);
+    csr_write_rejected(ADDR_IRQ_ENABLE + 16'd3, 32'h0);
+    csr_expect(ADDR_CTRL, 1);
+    csr_expect(ADDR_IRQ_ENABLE, 32'h7);
 
     builder.random_totals(totals, 300, 20);
     void'(queue_batch(totals, 0));
@@ -1392,6 +1515,36 @@ module barasat_jpe_tb;
            ("BATCH_COUNT 0x%08h after %0d good and 8 flagged batches", count, good))
     csr_expect(ADDR_STATUS, 32'h6, 32'h7);
     `CHECK(GROUP_IRQ, csr_irq == 0, ("csr_irq %0b with IRQ_STATUS clear", csr_irq))
+
+    // A batch of zero total ends on its last lengths beat. The same tlast in
+    // a batch with indices is early.
+    totals = new[batch_features];
+    foreach (totals[f]) totals[f] = 0;
+    void'(queue_batch(totals, 0));
+    wait_settled();
+    csr_expect(ADDR_IRQ_STATUS, 0);
+    builder.random_totals(totals, 120, 20);
+    void'(queue_batch(totals, 0, TLAST_EARLY, batch_features * batch_samples / 16));
+    wait_irq_status(32'h1);
+    csr_write(ADDR_IRQ_STATUS, 32'h1);
+    foreach (totals[f]) totals[f] = 0;
+    void'(queue_batch(totals, 1));
+    wait_settled();
+    csr_expect(ADDR_IRQ_STATUS, 0);
+    void'(queue_batch(totals, 0, TLAST_EARLY, 1));
+    wait_irq_status(32'h1);
+    csr_write(ADDR_IRQ_STATUS, 32'h1);
+    void'(queue_batch(totals, 0, TLAST_LATE, 2));
+    wait_irq_status(32'h2);
+    csr_write(ADDR_IRQ_STATUS, 32'h2);
+    builder.random_totals(totals, 90, 20);
+    void'(queue_batch(totals, 1));
+    wait_drained(5000);
+    wait_settled();
+    csr_expect(ADDR_IRQ_STATUS, 0);
+    csr_read(ADDR_BATCH_COUNT, value);
+    `CHECK(GROUP_REGISTER, value[31:16] == count[31:16] + 3,
+           ("BATCH_COUNT 0x%08h after 3 more flagged batches, was 0x%08h", value, count))
     csr_write(ADDR_CTRL, 0);
     return_check_on = 0;
     csr_expect(ADDR_FEATURE_MAP + 16'(4 * 5), pm.feature_dest[5], 32'h3F);
@@ -1567,6 +1720,32 @@ module barasat_jpe_tb;
     csr_expect(ADDR_BATCH_FEATURES, 16, 32'h0FFF);
     csr_expect(ADDR_CTRL, 1);
 
+    // Reset C: the reset lets go five edges after reg_rst_n rises. A request
+    // raised at edge 4 and dropped at edge 5 lies wholly inside it and is
+    // never seen.
+    reg_reset_assert();
+    repeat (10) @(posedge reg_clk);
+    csr_stray = '{1, ADDR_IRQ_ENABLE, 32'h5};
+    csr_stray_edge = 4;
+    reg_reset_release();
+    repeat (40) begin
+      @(posedge reg_clk);
+      `CHECK(GROUP_RESET, csr_ack == 0, ("csr_ack %0b for a request dropped inside the register reset", csr_ack))
+    end
+    csr_expect(ADDR_IRQ_ENABLE, 32'h2, 32'h7);
+
+    // Reset D: a request raised at edge 5, in the first cycle after the reset
+    csr_start_edge = 5;
+    reg_reset_assert();
+    repeat (10) @(posedge reg_clk);
+    fork
+      csr_access(1, ADDR_IRQ_ENABLE, 32'h4, value, err, done);
+      reg_reset_release();
+    join
+    csr_start_edge = 0;
+    `CHECK(GROUP_RESET, done && !err, ("write in the first cycle after the register reset: done %0b err %0b", done, err))
+    csr_expect(ADDR_IRQ_ENABLE, 32'h4, 32'h7);
+
     // the core must not notice
     wait_drained(20000);
     `CHECK(GROUP_RESET, lines_checked[0] + lines_checked[1] + lines_checked[2] + lines_checked[3] > lines_before,
@@ -1643,6 +1822,36 @@ module barasat_jpe_tb;
     end
     wait_vectors(6 * 20, 8000);
     wait_drained(5000);
+    check_return_restart();
+  endtask
+
+  // ENABLE cleared while the read-out waits for vectors that slice 0's
+  // partner holds back, and the other slices have theirs ready. After it is
+  // set again the stream starts over at sample 0, device 0, with whole
+  // vectors.
+  task automatic check_return_restart();
+    ret_hold[0] = 1;
+    begin
+      longint seen;
+      int quiet;
+      int waited;
+      seen = out_beats_checked;
+      quiet = 0;
+      waited = 0;
+      while (quiet < 200 && waited < 5000) begin
+        @(posedge core_clk);
+        quiet = (out_beats_checked == seen) ? quiet + 1 : 0;
+        seen = out_beats_checked;
+        waited++;
+      end
+      `CHECK(GROUP_PROGRESS, quiet >= 200, ("return stream still running while slice 0's partner holds its vectors"))
+    end
+    csr_write(ADDR_CTRL, 0);
+    return_check_on = 0;
+    repeat (100) @(posedge core_clk);
+    enable_engine();
+    ret_hold[0] = 0;
+    wait_vectors(vectors_checked + 3 * 20, 8000);
   endtask
 
   // Two ranks take 64 vectors per sample against a region of four
@@ -1650,6 +1859,7 @@ module barasat_jpe_tb;
     int totals [];
     longint start_cycle;
     longint start_beats;
+    int settings [$] = '{1, 2, 4, 16, 0};
     random_map(8, 0);
     rm.ret_vectors[2] = 64;
     rm.ret_vectors[11] = 64;
@@ -1664,12 +1874,85 @@ module barasat_jpe_tb;
     start_beats = out_beats_checked;
     wait_vectors(2 * 135, 8000);
     $display("INFO return over region: %0d beats in %0d cycles", out_beats_checked - start_beats, cycle - start_cycle);
+    `CHECK(GROUP_RETURN, 100 * (out_beats_checked - start_beats) >= 99 * (cycle - start_cycle),
+           ("return over region: %0d beats in %0d cycles, below 99 per 100", out_beats_checked - start_beats,
+            cycle - start_cycle))
     out_ready_percent = 60;
     ret_interleave = 1;
     ret_gap_percent = 20;
     ret_delay = 14;
     wait_vectors(4 * 135, 16000);
     wait_drained(5000);
+
+    // steady-state rate with every device at one setting from 1 to 16, then
+    // with random settings, then with long turns on one slice alone
+    out_ready_percent = 100;
+    ret_interleave = 0;
+    ret_gap_percent = 0;
+    ret_delay = 8;
+    foreach (settings[i]) begin
+      int values [POD_SIZE];
+      foreach (values[d]) values[d] = (settings[i] > 0) ? settings[i] : $urandom_range(16, 1);
+      return_rate_phase(values, (settings[i] > 0) ? $sformatf("RET_VECTORS %0d", settings[i]) : "RET_VECTORS 1 to 16");
+    end
+    begin
+      int values [POD_SIZE];
+      foreach (values[d]) values[d] = 0;
+      values[device_of(2, 1)] = 40;
+      values[device_of(2, 6)] = 24;
+      return_rate_phase(values, "long turns on slice 2");
+    end
+    check_stalled_first_turn();
+  endtask
+
+  // Rank 1's turn starts while all four of its credits are out. The
+  // partners send only once the engine is enabled, rank 0's single vector
+  // first, and out_tready is held low, so the path to the output is full by
+  // the time rank 1's beats arrive. They must be stored, and none may be
+  // lost.
+  task automatic check_stalled_first_turn();
+    core_reset_assert();
+    foreach (ret_hold[s]) ret_hold[s] = 1;
+    foreach (ret_turn[s]) ret_turn[s] = 0;
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = (d % DESTS_PER_SLICE == 0) ? 1 : 2 + d % 3;
+    program_engine(batch_features, batch_samples);
+    out_ready_percent = 0;
+    enable_engine();
+    foreach (ret_hold[s]) ret_hold[s] = 0;
+    repeat (400) @(posedge core_clk);
+    out_ready_percent = 100;
+    wait_vectors(vectors_checked + 3 * rm.order.size(), 10000);
+  endtask
+
+  // A core reset between settings leaves no beat of the last ones in the
+  // engine, then the rate is measured after a settling period.
+  task automatic return_rate_phase(int values [POD_SIZE], string name);
+    int sample_beats;
+    int settle;
+    int window;
+    longint start_cycle;
+    longint start_beats;
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (values[d]) rm.ret_vectors[d] = values[d];
+    program_engine(batch_features, batch_samples);
+    enable_engine();
+
+    sample_beats = rm.beats_per_sample();
+    settle = (sample_beats < 1024) ? 1024 : sample_beats;
+    window = 2048;
+    wait_beats(settle, 20000);
+    start_cycle = cycle;
+    start_beats = out_beats_checked;
+    wait_beats(settle + window, 20000);
+    $display("INFO return rate, %0s: %0d beats in %0d cycles", name, out_beats_checked - start_beats,
+             cycle - start_cycle);
+    `CHECK(GROUP_RETURN, 100 * (out_beats_checked - start_beats) >= 99 * (cycle - start_cycle),
+           ("return rate, %0s: %0d beats in %0d cycles, below 99 per 100", name, out_beats_checked - start_beats,
+            cycle - start_cycle))
   endtask
 
   // Slice 0's partner holds every credit while three batches arrive, the
@@ -1726,6 +2009,12 @@ module barasat_jpe_tb;
       nic_delay = '{3, 9, 1, 15};
     end else if (test_name == "marker_hold") begin
       nic_depth[0] = 0;
+    end
+    begin
+      int vectors;
+      vectors = 1;
+      void'($value$plusargs("vectors=%d", vectors));
+      watchdog_cycles = watchdog_limit(test_name) * ((test_name == "workload" && vectors > 1) ? vectors : 1);
     end
     $display("RUN %0s seed %0d core_clk %0.3f ns", test_name, seed, period_ns);
     start_up();

@@ -93,10 +93,10 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - None. The marker arrives after the full bank has closed, and the NIC can count lines instead. The behaviour is stated in the interface document.
      - ``full_bank``
    * - S2
-     - low
-     - Clearing ``CTRL.ENABLE`` while return vectors are buffered restarts the read-out at device 0, while the buffers still hold vectors from mid-sample.
-     - None in hardware. ``ENABLE`` may be cleared only while no return vectors are outstanding, as the interface document states.
-     - not tested
+     - medium
+     - Clearing ``CTRL.ENABLE`` while the read-out waits restarted every slice's turn, though idle slices had already passed up to six beats of their next turn to the merge. Those beats were counted twice and the vectors on ``out_*`` lost their boundaries.
+     - A slice that has not yet issued a whole vector of its sample keeps its progress across the restart, and the merge holds its FIFOs and sends nothing while disabled. A restart is clean only between vectors, so the interface document states when ``ENABLE`` may be cleared.
+     - ``return_zero_slice`` (restart check)
    * - S3
      - medium
      - A single slice that sends every sample alone (the other 24 devices return nothing) must refill and read one single-ported buffer, so it can't deliver one beat per cycle.

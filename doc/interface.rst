@@ -313,7 +313,21 @@ skipped. A beat is taken in a cycle with ``out_tvalid`` and ``out_tready`` both 
 ``out_tvalid`` never falls without a beat being taken, and the data is held while
 ``out_tready`` is 0.
 
-The sample count restarts at device 0 after a core reset and while ``CTRL.ENABLE`` is 0.
+The sample count restarts at device 0 after a core reset and when ``CTRL.ENABLE`` is
+cleared. Clearing ``ENABLE`` stops the read-out three core cycles after the write takes
+effect. No new beat is put on ``out_*`` after that, though a beat already presented is
+still delivered. Beats that a slice has already passed towards the merge are kept, so
+each device's vectors keep their own order, and when ``ENABLE`` is set again the stream
+starts at device 0 of a new sample.
+
+A clean restart is possible only between vectors, so the host may clear ``ENABLE`` only
+while the return stream waits between vectors: the last beat taken carried ``out_tlast``
+(or none was taken since the reset or the last enable), ``out_tvalid`` has been 0 for at
+least 16 core cycles, and the partner of the slice being read has finished every vector
+it started and sends no further beat until the engine has seen ``ENABLE`` = 0. Otherwise
+the order of the return stream is undefined until the next core reset. ``RET_VECTORS``
+written while ``ENABLE`` is 0 take a clean effect only after a core reset, because beats
+already kept were read under the old counts.
 
 Register port
 -------------
@@ -433,7 +447,7 @@ Outcomes where requests meet
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle the engine sets it
      - the bit stays 1 (setting wins over clearing)
    * - ``CTRL.ENABLE`` cleared while a batch is in flight
-     - ``in_tready`` falls at once, and beats not yet taken wait. Batches already taken are packed and sent. The return read-out restarts at sample 0, device 0
+     - ``in_tready`` falls at once, and beats not yet taken wait. Batches already taken are packed and sent. The return read-out restarts as described under Return stream
    * - a destination head for the linked lists
      - there is no host register. The heads are built per batch by the prefix sum, so no host write can meet the scheduler's walk
    * - register request while the core is in reset

@@ -83,6 +83,9 @@ module rank_reorder
   logic                    stream_mode;
   logic                    turn_done;
   logic                    turn_start;
+  logic                    vector_end;
+  logic                    sample_vector;
+  logic                    restart;
   logic [RANK_W-1:0]       start_rank;
   logic [NEED_W-1:0]       start_need;
   logic [4:0][NEED_W:0]    start_need_step;
@@ -230,6 +233,7 @@ module rank_reorder
   assign pop_stream = turn_active && region_turn == '0 && !stream_empty && room;
   assign issue = read_region || pop_stream || bypass;
   assign turn_done = issue && need == NEED_W'(1);
+  assign vector_end = issue && need[VEC_W-1:0] == VEC_W'(1);
 
   // Turns wait for the initial grant, because a grant to the rank being read could overfill its FIFO.
   assign turn_start = enable_q && any_active_q && link_up && (!turn_active || turn_done);
@@ -294,6 +298,23 @@ module rank_reorder
   assign start_pick = start_write ? 2'd2 : (start_read ? 2'd0 : 2'd1);
   assign next_turn_rank = start_rank_q;
 
+  // Restart while disabled. The skid queue and the merge's FIFO hold at most six beats, so a slice that the
+  // merge is not reading has issued less than one vector of its current sample, and those beats open the new
+  // sample as well. Such a slice keeps its turn. A slice with a whole vector of the sample issued is the one
+  // being read, which at a permitted restart has had every issued beat taken, so its turn is dropped and the
+  // next one starts at the first rank.
+  assign restart = !enable_q && sample_vector;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      sample_vector <= 1'b0;
+    end else if (restart || !any_active_q || (turn_start && start_rank_q == first_rank_q)) begin
+      sample_vector <= 1'b0;
+    end else if (vector_end) begin
+      sample_vector <= 1'b1;
+    end
+  end
+
   // Counter steps are formed ahead, so the late issue and routing signals only pick a value.
   assign need_less = need - 1'b1;
   assign region_turn_more = region_turn + 1'b1;
@@ -309,7 +330,7 @@ module rank_reorder
       turn_missing <= '0;
       missing_any <= 1'b0;
       stream_mode <= 1'b0;
-    end else if (!enable_q || !any_active_q) begin
+    end else if (restart || !any_active_q) begin
       turn_active <= 1'b0;
       turn_rank <= '0;
       need <= '0;
@@ -426,7 +447,7 @@ module rank_reorder
     end else begin
       pipe_valid <= issue;
       pipe_from_ram <= read_region;
-      vector_done <= issue && need[VEC_W-1:0] == VEC_W'(1);
+      vector_done <= vector_end;
     end
   end
 
@@ -504,6 +525,12 @@ module rank_reorder
         else $error("rank_reorder: missing flag disagrees with the count");
       assert (!(turn_done && stream_count != STREAM_W'(pop_stream)))
         else $error("rank_reorder: FIFO beats left at the end of a turn");
+      assert (!(!enable_q && vector_end))
+        else $error("rank_reorder: vector finished while the read-out is stopped");
+      assert (!(restart && turn_active && (issue || pipe_valid || !queue_empty || stream_count != '0)))
+        else $error("rank_reorder: restart with beats of the turn in flight");
+      assert (!(restart && turn_active && need[VEC_W-1:0] != '0))
+        else $error("rank_reorder: restart inside a vector");
     end
   end
 

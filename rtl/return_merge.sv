@@ -38,6 +38,7 @@ module return_merge
   localparam int LEVEL_W = $clog2(INPUT_BEATS + READY_DELAY + 3);
   localparam int SLICE_BITS = DESTS_PER_SLICE * RET_VECTORS_W;
 
+  logic [2:0]                         enable_delay;
   logic                               enable_q;
   logic [SLICES-1:0]                  slice_active_q;
   logic [SLICES-1:0][BEAT_W-1:0]      head;
@@ -67,15 +68,19 @@ module return_merge
   // settings
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      enable_q <= 1'b0;
+      enable_delay <= '0;
       slice_active_q <= '0;
     end else begin
-      enable_q <= cfg_enable;
+      enable_delay <= {enable_delay[1:0], cfg_enable};
       for (int s = 0; s < SLICES; s++) begin
         slice_active_q[s] <= cfg_ret_vectors[s * SLICE_BITS +: SLICE_BITS] != '0;
       end
     end
   end
+
+  // The enable is delayed like the slices' own, so that the merge stops and restarts in the same cycle as
+  // their read-out.
+  assign enable_q = enable_delay[2];
 
   // input FIFOs
   for (genvar s = 0; s < SLICES; s++) begin : g_input
@@ -134,8 +139,8 @@ module return_merge
     end
   end
 
-  // selector
-  assign take = !skid_valid && !empty[current];
+  // selector, stopped while disabled so that the beats kept for the new sample wait in the FIFOs
+  assign take = !skid_valid && enable_q && !empty[current];
   assign take_beat = head[current];
   assign {take_end, take_last, take_rank, take_data} = take_beat;
 

@@ -31,7 +31,7 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - high
      - Six 16.72 um macros in a row in a 127 um wide slice left 8.9 um channels for 534 nets each. Stacking two macros needed 168 um of a 166 um height. The top's macro column was 501 um tall in a 495 um core.
      - Both outlines are landscape. The slice has three mirrored macro pairs with 23 um channels, and the top has the feature-table pair side by side and the index pair stacked.
-     - first global route of each level (not yet run)
+     - slice global route with no overflow (run 3); the top is not yet routed
    * - R4
      - high
      - A core reset alone cleared rank 3's region while the partner held no credit for it, and a beat sent during the reset was dropped, so the merge waited for rank 3 forever. On the send side, credits for lines still in the NIC came back after the reset and overran its buffer.
@@ -41,7 +41,7 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - medium
      - At ``B`` = 8 every group of eight lengths ends a feature, so the single-ported feature table needed a read and a write in every cycle. At ``F`` = 3 the lengths phase was 1.5 beats.
      - ``B`` is a multiple of 16, from 16 to 65520.
-     - ``small_b``
+     - ``many_features``
    * - R6
      - medium
      - The last batch of a step had 2,049 indices or an early ``in_tlast`` and was dropped. Its flush never reached the slices, and the next step was packed onto the old partial lines.
@@ -60,23 +60,23 @@ testbench run (``+test=NAME``), model or flow run that covers it.
    * - R9
      - low
      - The plan sized cells at 0.1 um2 each, but the top's flops alone take far more.
-     - The area basis is 0.3645 um2 per scan flop plus the combinational cells, and both outlines are recomputed from synthesized area.
-     - first synthesis record in runs/
+     - The area basis is 0.3645 um2 per scan flop plus the combinational cells, and both outlines are recomputed from synthesized area. Synthesis found 11,223 flops in a slice, so the slice core grew to 194.5 x 149.6 um and both levels are far above the cell estimates.
+     - first synthesis record (runs 1 to 4)
    * - P1
      - high
      - With 64 vectors per device, rank 0's turn is 512 beats against a region of 32. Freed credits bring beats back while stored beats remain, so every new beat took the port twice and the rate fell to about 50 beats per 100 cycles.
      - Beats of the current rank that are needed in this turn wait in a register FIFO while stored beats drain, and then bypass. Credits of the current rank go out only as far as the FIFO can take the beats they bring. Credits of other ranks are held while the slice sends.
-     - ``deep_return``, return-path model
+     - ``return_over_region``, return-path model
    * - P2
      - high
      - With the NIC holding credits back, batches 1 and 2 each close one bank of slice 0, and batch 3 has nothing for slice 0. Its marker found no open bank. Closing the next bank in turn would overwrite bank A's counts, and ignoring the marker while the scheduler counted a close would hang the scheduler.
      - A marker closes the open bank only if it holds a line. Otherwise nothing changes and no free pulse follows. Scheduler and slice apply the same rule.
-     - ``marker_no_bank``, send-path model
+     - ``marker_hold``, send-path model
    * - P3
      - high
      - Devices 8 to 15 return nothing, so slice 1 sends no beat in any sample and the merge waited for its turn to end, forever.
      - The merge skips every slice whose eight ``RET_VECTORS`` are all zero.
-     - ``idle_slice``, return-path model
+     - ``return_zero_slice``, return-path model
    * - P4
      - medium
      - The chip's clock spine balances this block with its neighbours at 600 ps. A tree built to 430 ps launches send-link data 170 ps early at the NIC, and port budgets referred to the block's own latency pass while the links fail on the chip.
@@ -86,7 +86,7 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - medium
      - A device whose list holds 64 features, of which only the first and last have indices, made the scheduler spend about 124 cycles on empty features between two runs, far beyond one bubble per run.
      - The prefix sum links only non-empty features, and a feature-table word holds ``{dest, next, offset, count - 1}``. Each device's features arrive in descending feature order within a batch.
-     - ``small_b`` (many empty features), ``workload`` (figure ``pack_bubbles_per_100_runs``)
+     - ``many_features`` (many empty features), ``workload`` (figure ``pack_bubbles_per_100_runs``)
    * - S1
      - low
      - A batch whose last line exactly fills a bank closes the bank at 256 lines, and its marker then finds an empty bank, so no ``sndS_last`` marks that batch's end on that link.

@@ -459,14 +459,23 @@ flop (``SDFHx1``) plus the combinational cells, and recomputed from each synthes
 Slice
 ~~~~~
 
-The six macros stand in a row along the north edge as three mirrored pairs, in data-flow
-order: send bank 0, send bank 1, reorder buffer. A pair faces its pin edges toward a
+The six macros stand in a row along the north edge as three mirrored pairs. The first
+pair holds the low halves of both send banks, the second their high halves, and the third
+the reorder buffer beside the return link. Pairing by half rather than by bank keeps
+every bit of the write data and of the read multiplexer inside one channel, because
+wires can't cross a macro on the slice's layers. A pair faces its pin edges toward a
 shared channel of 23 um, which also holds the pair's data registers. One pair is
 2 x 16.72 + 23 = 56.4 um wide, so the row is 169.3 um, which sets the slice width. The
 height is 169.3 / 1.3 = 130.2 um. The core is then 22,040 um2, of which the macros take
 6 x 1,404.5 = 8,427 um2. At 52% there is room for 3,034 um2 of cells, for example about
 4,500 scan flops (1,640 um2) and 18,000 other cells. Merge and link logic fill the south
 part, below the macros.
+
+The first synthesis found 11,223 flops and 6,537 um2 of cells in a slice, about twice
+the estimate, mostly storage that does not scale with the number of devices (the 24-beat
+current-rank FIFO alone is 6,144 flops). The slice core is therefore 194.5 x 149.6 um at
+52%, with the channels kept at 23 um and the spare width at the ends of the row. The top
+core follows at 591.1 x 454.7 um, with the same arrangement as below.
 
 Pins: ``core_clk`` on the west edge at mid-height, the broadcast, merge and settings pins
 on the west edge, and the send and return links on the east edge. The slice routes on M1

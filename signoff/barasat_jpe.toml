@@ -3,9 +3,9 @@ include = "signoff/barasat_jpe.limits.toml"
 design = "designs/barasat_jpe.json"
 
 [files]
-synth = "build/barasat_jpe/results/asap7/barasat_jpe/base/1_synth.v"
-odb = "build/barasat_jpe/results/asap7/barasat_jpe/base/6_final.odb"
-gds = "build/barasat_jpe/results/asap7/barasat_jpe/base/6_final.gds"
+synth = "build/barasat_jpe/results/1_2_yosys.v"
+odb = "build/barasat_jpe/results/6_final.odb"
+gds = "build/barasat_jpe/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,9 +30,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "pack_slice"
-lef = "build/pack_slice/views/pack_slice.lef"
-gds = "build/pack_slice/results/asap7/pack_slice/base/6_final.gds"
-lib = { slow = "build/pack_slice/views/pack_slice_slow.lib", fast = "build/pack_slice/views/pack_slice_fast.lib" }
+lef = "build/pack_slice/results/views/pack_slice.lef"
+gds = "build/pack_slice/results/6_final.gds"
+lib = { slow = "build/pack_slice/results/views/pack_slice_slow.lib", typical = "build/pack_slice/results/views/pack_slice_typical.lib", fast = "build/pack_slice/results/views/pack_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,9 +3,9 @@ include = "signoff/pack_slice.limits.toml"
 design = "designs/pack_slice.json"
 
 [files]
-synth = "build/pack_slice/results/asap7/pack_slice/base/1_synth.v"
-odb = "build/pack_slice/results/asap7/pack_slice/base/6_final.odb"
-gds = "build/pack_slice/results/asap7/pack_slice/base/6_final.gds"
+synth = "build/pack_slice/results/1_2_yosys.v"
+odb = "build/pack_slice/results/6_final.odb"
+gds = "build/pack_slice/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,3 @@
+# Setup repair on placement parasitics, ahead of legalization
+estimate_parasitics -placement
+repair_timing_helper -setup

@@ -1,0 +1,222 @@
+# Scan chain stitching by location
+# The scan flops are split into SCAN_CHAINS regions of equal count by alternate cuts in x
+# and y, and each region is chained from flop to nearest flop. Each synchronizer's second
+# stage follows its first stage, so no chain ends on a first stage and no first stage
+# feeds a foreign flop. At the top, chain 2s+k runs through chain k of slice s after its
+# own flops.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count $::env(SCAN_CHAINS)
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+
+# Splits {inst x y} entries into equal parts, cutting across the longer spread.
+proc bisect {entries parts} {
+  if {$parts == 1} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+                 [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+# Orders one region from its westernmost-southern flop, always to the nearest flop left,
+# searching outward over a grid of 5 um bins.
+proc nearest_order {entries} {
+  upvar dbu dbu
+  set bin [expr {5 * $dbu}]
+  set grid {}
+  foreach entry $entries {
+    lassign $entry inst x y
+    dict lappend grid "[expr {$x / $bin}],[expr {$y / $bin}]" $entry
+  }
+  set current [lindex [lsort -integer -index 1 [lsort -integer -index 2 $entries]] 0]
+  set order {}
+  set left [llength $entries]
+  while {1} {
+    lassign $current inst x y
+    lappend order $inst
+    set key "[expr {$x / $bin}],[expr {$y / $bin}]"
+    set members [dict get $grid $key]
+    set members [lreplace $members [lsearch -exact $members $current] [lsearch -exact $members $current]]
+    if {[llength $members]} {
+      dict set grid $key $members
+    } else {
+      dict unset grid $key
+    }
+    incr left -1
+    if {$left == 0} {
+      break
+    }
+    set column [expr {$x / $bin}]
+    set row [expr {$y / $bin}]
+    set best ""
+    set best_distance 0
+    for {set ring 0} {$best eq "" || $best_distance > ($ring - 1) * $bin} {incr ring} {
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        set step [expr {abs($i - $column) == $ring ? 1 : 2 * $ring}]
+        for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
+          if {![dict exists $grid "$i,$j"]} {
+            continue
+          }
+          foreach entry [dict get $grid "$i,$j"] {
+            set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+              set best $entry
+              set best_distance $distance
+            }
+          }
+        }
+      }
+    }
+    set current $best
+  }
+  return $order
+}
+
+set chains [lmap region [bisect $flops $chain_count] {nearest_order $region}]
+
+# Follows a net through up to depth combinational cells to the flops whose D it drives.
+proc data_loads {net depth} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend flops $inst
+    } elseif {$depth > 0 && ![string match SDFH* $master] && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend flops {*}[data_loads [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# synchronizer pairs: the second stage moves right behind its first stage
+set pattern $::env(SCAN_SYNC_FIRST_STAGE)
+set pairs 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach inst [lindex $chains $chain] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set prefix [regsub {\.meta[^.]*$} [$inst getName] {}]
+    set second ""
+    foreach load [data_loads [[$inst findITerm QN] getNet] 2] {
+      if {[string first "$prefix." [$load getName]] == 0 && $load ne $inst} {
+        set second $load
+        break
+      }
+    }
+    if {$second eq ""} {
+      utl::error FLW 920 "Synchronizer first stage [$inst getName] drives no second stage."
+    }
+    set chains [lmap order $chains {lsearch -all -inline -not -exact $order $second}]
+    set order [lindex $chains $chain]
+    lset chains $chain [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+    incr pairs
+  }
+}
+
+# The net that really reaches a port's pin, past an input buffer.
+proc port_input_net {block name} {
+  set net [[$block findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Moves a load off its tie cell (through output buffers) onto a chain net.
+proc drive_from_chain {block load net} {
+  while {1} {
+    set old [$load getNet]
+    if {$old eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set load [$inst findITerm A]
+      continue
+    }
+    $load disconnect
+    if {[string match TIE* $master] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $old
+    }
+    break
+  }
+  $load connect $net
+}
+
+# stitch
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flops [lindex $chains $chain]
+  set previous [port_input_net $block "scan_in\[$chain\]"]
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set through ""
+  if {[info exists ::env(SCAN_SLICE_CHAINS)]} {
+    set slice [$block findInst "u_slice_[expr {$chain / $::env(SCAN_SLICE_CHAINS)}]"]
+    set inner [expr {$chain % $::env(SCAN_SLICE_CHAINS)}]
+    set slice_in [$slice findITerm "scan_in\[$inner\]"]
+    if {[$slice_in getNet] ne "NULL"} {
+      $slice_in disconnect
+    }
+    $slice_in connect $previous
+    set out [$slice findITerm "scan_out\[$inner\]"]
+    if {[$out getNet] eq "NULL"} {
+      $out connect [odb::dbNet_create $block "scan_link_$chain"]
+    }
+    set previous [$out getNet]
+    set through " then [$slice getName] chain $inner"
+  }
+  drive_from_chain $block [$block findBTerm "scan_out\[$chain\]"] $previous
+  puts $report "chain $chain: [llength $flops] flops$through"
+  foreach inst $flops {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+utl::info FLW 921 "Stitched [llength [concat {*}$chains]] scan flops into $chain_count chains, $pairs synchronizer pairs kept together."

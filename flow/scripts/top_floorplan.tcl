@@ -1,0 +1,202 @@
+# barasat_jpe floorplan: slice block, SRAM cluster and pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set middle [expr {([$core yMin] + [$core yMax]) / 2 / $row_height * $row_height}]
+
+proc um {value} {
+  upvar dbu dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Slice block
+# The 2x2 block stands against the east side, 15 um from the core edge, with plain 12 um
+# channels between the slices. The south row is mirrored about x, so both rows keep
+# their logic next to the middle channel and their SRAMs on the block's outer edges.
+set slice_master [[$block findInst u_slice_0] getMaster]
+set slice_width [$slice_master getWidth]
+set slice_height [$slice_master getHeight]
+set channel [expr {12 * $dbu}]
+set east_strip [expr {15 * $dbu}]
+set outer_x [expr {([$core xMax] - $east_strip - $slice_width) / $site_width * $site_width}]
+set inner_x [expr {$outer_x - $channel - $slice_width}]
+set north_y [expr {$middle + $channel / 2}]
+set south_y [expr {$middle - $channel / 2 - $slice_height}]
+foreach {name x y orient} [list \
+    u_slice_0 $inner_x $north_y R0 \
+    u_slice_1 $outer_x $north_y R0 \
+    u_slice_2 $inner_x $south_y MX \
+    u_slice_3 $outer_x $south_y MX] {
+  place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orient
+  [$block findInst $name] setPlacementStatus FIRM
+}
+set block_west $inner_x
+
+# SRAM cluster
+# At mid-height beside the clock root, every pin edge facing east (MY, since the kit's
+# SRAMs have their pins on the west edge). The index pair is stacked 30 um west of the
+# slice block, leaving room for the key reader, the broadcast registers and the clock
+# root. The feature-table pair stands side by side 25 um further west, with the prefix
+# sum's table port and the scheduler in the channel between the pairs.
+set index_srams {}
+set table_srams {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 { lappend index_srams $inst }
+    fakeram7_2048x39 { lappend table_srams $inst }
+  }
+}
+if {[llength $index_srams] != 2 || [llength $table_srams] != 2} {
+  utl::error FLW 930 "Expected two index and two feature-table SRAMs."
+}
+
+set index_master [[lindex $index_srams 0] getMaster]
+set index_x [expr {($block_west - 30 * $dbu - [$index_master getWidth]) / $site_width * $site_width}]
+set lower_y [expr {($middle - [$index_master getHeight]) / $row_height * $row_height}]
+foreach inst $index_srams y [list $middle $lower_y] {
+  place_macro -macro_name [$inst getName] -location [list [um $index_x] [um $y]] -orientation MY
+  $inst setPlacementStatus FIRM
+}
+
+set table_master [[lindex $table_srams 0] getMaster]
+set table_y [expr {($middle - [$table_master getHeight] / 2) / $row_height * $row_height}]
+set x [expr {($index_x - 25 * $dbu - [$table_master getWidth]) / $site_width * $site_width}]
+foreach inst [lreverse $table_srams] {
+  place_macro -macro_name [$inst getName] -location [list [um $x] [um $table_y]] -orientation MY
+  $inst setPlacementStatus FIRM
+  set x [expr {($x - 12 * $dbu - [$table_master getWidth]) / $site_width * $site_width}]
+}
+
+# Placement regions
+# The key reader stands beside the index buffers' pins and the broadcast registers on the
+# block's west face, so that every slice's broadcast wires start at the block edge. The
+# link port registers stand in the east strip. Each group gets an inclusive region, which
+# other cells may share.
+proc region_of {block name x1 y1 x2 y2 pattern} {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 932 "Region $name holds $members instances."
+}
+
+set halo [expr {6 * $dbu}]
+set block_east [expr {$outer_x + $slice_width}]
+region_of $block west_face [expr {$index_x + [$index_master getWidth] + $halo}] [expr {$middle - 100 * $dbu}] \
+  [expr {$block_west - $halo}] [expr {$middle + 100 * $dbu}] {^u_(broadcast|key_reader)\.}
+region_of $block east_strip [expr {$block_east + $halo}] [$core yMin] [$core xMax] [$core yMax] \
+  {^(snd|slice_snd|ret)[0-9]?_}
+
+# The return merge stands at the block's south-west corner, beside the out_* pins.
+region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 60 * $dbu}] \
+  [expr {$south_y + 40 * $dbu}] {^u_return_merge\.}
+
+# The register port and the registers behind it stay in the south-west corner. Left free,
+# the slice settings follow their slice pins and drag the register read mux across the die.
+region_of $block register_port [$core xMin] [$core yMin] [expr {$block_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
+  {^u_csr_(port|regs)\.}
+
+# Bus bits in index order, for the ports that match a pattern
+proc port_bits {block pattern} {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match $pattern $name]} {
+      set index 0
+      regexp {\[(\d+)\]$} $name -> index
+      lappend bits [list $index $name]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+set west_x [um [$die xMin]]
+set east_x [um [$die xMax]]
+set die_south [um [$die yMin]]
+
+# west edge: ingest stream around mid-height, clock and reset in the middle
+set ingest {}
+foreach pattern {in_tvalid in_tready in_tlast in_tuser in_tdata*} {
+  lappend ingest {*}[port_bits $block $pattern]
+}
+set pitch 0.48
+set y [expr {0.012 + round(([um $middle] - [llength $ingest] * $pitch / 2 - 0.012) / 0.048) * 0.048}]
+set skip [expr {[llength $ingest] / 2}]
+foreach name $ingest {
+  if {$skip == 0} {
+    place_pin -pin_name core_clk -layer M4 -location [list $west_x $y] -pin_size {0.2 0.024} -force_to_die_boundary
+    place_pin -pin_name core_rst_n -layer M4 -location [list $west_x [expr {$y + $pitch}]] -pin_size {0.2 0.024} -force_to_die_boundary
+    set y [expr {$y + 2 * $pitch}]
+  }
+  place_pin -pin_name $name -layer M4 -location [list $west_x $y] -pin_size {0.2 0.024} -force_to_die_boundary
+  set y [expr {$y + $pitch}]
+  incr skip -1
+}
+
+# south edge: the return stream under the block's south-west corner, the register port,
+# its clock and reset and the scan pins in the south-west corner
+proc place_row {names x pitch} {
+  upvar die_south die_south
+  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list $x $die_south] -pin_size {0.024 0.2} -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+set stream {}
+foreach pattern {out_tready out_tvalid out_tlast out_tuser* out_tdata*} {
+  lappend stream {*}[port_bits $block $pattern]
+}
+place_row $stream [expr {[um $block_west] - [llength $stream] * 0.192 / 2}] 0.192
+
+set register {}
+foreach pattern {reg_clk reg_rst_n csr_req csr_we csr_ack csr_err csr_irq csr_addr* csr_wdata* csr_rdata* scan_en scan_in* scan_out*} {
+  lappend register {*}[port_bits $block $pattern]
+}
+place_row $register [expr {[um [$core xMin]] + 10}] 0.192
+
+# East edge
+# The link pins of each slice row spread over that row's half of the edge, in the order
+# of the slices' own pins, so that the port registers spread along the east strip. Packed
+# at the height of the slice pins they did not fit the strip. The inner slices' pins are
+# on M6, because their wires pass over the outer slices, and the outer slices' on M4.
+# The device id's slice bits have no slice pin and come first.
+foreach {inner outer low high} [list 0 1 [expr {$middle + $channel / 2}] [$die yMax] \
+                                     2 3 [$die yMin] [expr {$middle - $channel / 2}]] {
+  set slots {}
+  foreach iterm [[$block findInst u_slice_$outer] getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(snd|ret)_} $pin]} {
+      set box [$iterm getBBox]
+      lappend slots [list [expr {[$box yMin] + [$box yMax]}] $pin]
+    }
+  }
+  set slots [lmap slot [lsort -integer -index 0 $slots] {lindex $slot 1}]
+  set slots [concat {snd_dest[3] snd_dest[4]} $slots]
+  set pitch [expr {double($high - $low) / [llength $slots]}]
+  set y [expr {$low + $pitch / 2}]
+  foreach pin $slots {
+    regexp {^(snd|ret)_(.*)$} $pin -> link field
+    set y4 [expr {0.012 + round(([um $y] - 0.012) / 0.048) * 0.048}]
+    set y6 [expr {0.016 + round(([um $y] - 0.016) / 0.064) * 0.064}]
+    place_pin -pin_name "$link$outer\_$field" -layer M4 -location [list $east_x $y4] -pin_size {0.2 0.024} -force_to_die_boundary
+    place_pin -pin_name "$link$inner\_$field" -layer M6 -location [list $east_x $y6] -pin_size {0.2 0.032} -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+  }
+}
+
+set unplaced [lmap bterm [$block getBTerms] {expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]}}]
+if {[llength $unplaced]} {
+  utl::error FLW 931 "Ports without a pin: [lrange $unplaced 0 9]"
+}

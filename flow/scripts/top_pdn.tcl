@@ -1,0 +1,36 @@
+# barasat_jpe power grid: signals keep M1 to M7, and M8 and M9 carry power only
+
+# global connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell rails and the mesh up to M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays here break the deck's cut spacing, so the cuts get their own pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The slices bring their supplies as M5 straps; the M6 straps that pass over them drop onto those.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells pack_slice \
+  -orient {R0 MX MY R180} -halo {6.0 6.0 6.0 6.0}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+# The SRAMs carry their supplies on M4 across the macro; the M5 straps drop onto them.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_2048x39 fakeram7_256x256} \
+  -orient {R0 MX MY R180} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid srams -layers {M4 M5}

@@ -1,0 +1,48 @@
+Top level placed around four slices
+===================================
+
+The top was placed with four copies of the placed slice's abstract and Liberty views
+(``make top-place``, 4 threads). The layout picture of run 4 is
+``img/barasat_jpe_placed.png``.
+
+.. image:: img/barasat_jpe_placed.png
+   :width: 600
+
+Floorplan. The slices grew to 196.6 x 151.7 um, so the top's core is 591.1 x 454.7 um
+(ratio 1.300, 52.0%: the slices and top macros take 131,697 um2). The four slices form a
+2 x 2 block against the east edge with 12 um channels, and the top macros stand at
+mid-height west of the block, as planned.
+
+Run 2 missed setup by 1,182 ps. Its worst paths all started at the key reader's
+destination register and ended at the broadcast registers::
+
+  -1182.3 ps  depth 13  u_key_reader.line_dest[3] -> u_broadcast.bc_kind[3]
+  -1103.8 ps  depth 14  u_key_reader.line_dest[3] -> u_broadcast.bc_data[272]
+
+The decoded slice select drove the hold multiplexers of about 1,100 flops spread along
+the block's west face (a 119 fF net and a 423 ps buffer in that path). The broadcast
+registers are now loaded through one clock gate per slice, so the select drives four gate
+enables. Run 4 no longer shows that path.
+
+Run 4 misses setup by 1,777 ps (``build/barasat_jpe/reports/placed_summary.rpt``)::
+
+  cells 74684 (flops 11414, clock gates 22, buffers 35462), taps 15568, macros 8
+  utilization 53.8% (cells and taps 12823 um2, macros 131697 um2, core 268779 um2)
+  slow: setup WNS -1776.8 ps, TNS -1111372.9 ps; hold WNS 0.0 ps
+  -1776.8 ps  depth 20  u_index_store.g_bank[0].u_index.u_macro/rd_out[150] -> u_key_reader.data_line[150]
+  -1656.7 ps  depth 33  u_return_merge.current[0] -> u_return_merge.out_tdata[193]
+
+Diagnosis. The logic paths are short (a two-way bank multiplexer after the index macro,
+and a four-way slice select in the merge), but the delay is in wires: the macro's
+``rd_out[150]`` drives a 97.5 fF net into a gate that takes 968 ps, and the path then
+passes eleven wire buffers of 20 to 340 ps each. The picture shows why. The top's own
+logic, about 6,800 um2 of cells, is spread thinly over the whole free area, west of the
+block and in the strips north and south of it, instead of standing beside the macros and
+the block's west face. Repair then added 35,000 buffers on the long nets.
+
+Next steps, not yet run: a placement density that keeps the top's logic together
+(the free area is about 137,000 um2 for 13,000 um2 of cells and taps), the key reader and
+the index store's read multiplexer held beside the index macros' pin edge, the return
+merge held at the block's south-west corner by the ``out_*`` pins, and a register stage
+between the merge's slice select and its output register if the corner is still too far
+from the slices.

@@ -1,0 +1,72 @@
+Barasat-JPE runs
+================
+
+One row per run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C)
+with ideal clocks before the clock tree, 5% derate, 30 ps setup and 10 ps hold
+uncertainty, scan flops and clock gates in place. WNS and TNS are setup figures, hold is
+the worst hold slack, overflow is global-route overflow, and area is standard cells and
+taps. Empty cells were not measured in that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 1
+     - pack_slice
+     - detailed placement
+     - 0 (worst path +66)
+     - 0
+     - -4.6
+     -
+     -
+     - 44,017
+     - 6,593
+   * - 2
+     - barasat_jpe
+     - detailed placement
+     - -1,182
+     - -229,796
+     - 0
+     -
+     -
+     - 64,398
+     - 9,734
+   * - 3
+     - pack_slice
+     - detailed placement, global route
+     - 0 (worst path +54)
+     - 0
+     - -4.9
+     - 0
+     -
+     - 40,341
+     - 6,730
+   * - 4
+     - barasat_jpe
+     - detailed placement
+     - -1,777
+     - -1,111,373
+     - 0
+     -
+     -
+     - 74,684
+     - 12,823
+
+Records of the runs that decided something:
+
+- ``001_first_synthesis.rst``: cell counts and the choice of ``DESTS_PER_SLICE`` (runs 1 and 2)
+- ``002_slice_placement.rst``: the slice placed on its floorplan (runs 1 and 3)
+- ``003_top_placement.rst``: the top placed around four slices, and why it misses (runs 2 and 4)
+
+Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 and 4
+on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast
+registers.

@@ -33,3 +33,45 @@ model = ["tb/models/fakeram7_2048x39.v"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
+
+# Port budgets, derived from the top's paths (specification, Floorplan and Clock tree
+# budget): the broadcast registers, return merge and link registers stand up to about
+# 350 um from an outer slice's pins, across an inner slice.
+[[timing.port]]
+name = ["bc_*", "mrg_*", "rst"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["snd_*", "ret_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Clock latency budget from the slice's clock pin to its sinks
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.25

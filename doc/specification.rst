@@ -503,6 +503,55 @@ Core area: 509 x 392 = 199,500 um2. Macros: four slices at 22,040 um2 and the to
 at 2 x 3,387 + 2 x 2,793 = 12,360 um2, so 100,520 um2. At 52% that leaves 3,220 um2 for
 the top's own cells. The top routes signals on M1 to M7. M8 and M9 carry power only.
 
+Slice budgets
+~~~~~~~~~~~~~
+
+The slice is timed on its own with these budgets, counted from the mean clock arrival at
+its registers. Each comes from the top's path to or from the pin: the top's register that
+completes the path stands up to about 350 um away (an outer slice's pins are reached
+across an inner slice), which costs up to about 200 ps of buffered wire at SS, and the
+top's own register then needs about 100 ps of clock-to-output or setup and skew margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - Direction
+     - Budget
+     - Path completed at the top
+   * - ``bc_*``
+     - in
+     - 450 ps
+     - broadcast register at the block's west face
+   * - ``bc_bank_free``
+     - out
+     - 450 ps
+     - scheduler's pointer accounting beside the macro cluster
+   * - ``cfg_*``
+     - in
+     - 500 ps
+     - ``csr_regs`` in the south-west corner, quasi-static settings
+   * - ``mrg_*`` out, ``mrg_ready`` in
+     - out, in
+     - 450 ps
+     - return merge FIFOs at the block's south-west corner
+   * - ``snd_*``, ``ret_*``
+     - out, in
+     - 500 ps
+     - link port registers in the 15 um east strip
+   * - ``rst``
+     - in
+     - 450 ps
+     - one branch of the top's registered reset tree
+   * - scan ports, shift mode
+     - in, out
+     - 40% of 10 ns
+     - neighbouring chain segment
+
+The slice's clock budget is 250 ps from its clock pin to its sinks, with a spread of
+50 ps. Together with 180 ps from the top's root to each slice pin and the 130 ps trunk,
+every slice sink arrives at about 560 ps.
+
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -407,6 +407,18 @@ The ``func`` mode holds ``scan_en`` at 0 and the ``shift`` mode holds it at 1. S
 uncertainty is 30 ps and hold uncertainty 10 ps, with 5% on-chip variation, in both
 modes.
 
+Scan
+~~~~
+
+Every flop except the four reset synchronizer flops (which have an asynchronous reset and
+no scan twin) is swapped to ``SDFHx1`` after synthesis and stitched by location. A slice
+has two chains of about 5,600 flops, and the top has eight chains, chain ``2s + k``
+running through about 1,400 top flops and then through chain ``k`` of slice ``s``. The
+scan cell's output is inverted (``QN``), so each stage inverts the shifted data, and a
+shift test must expect that. A synchronizer's second stage always follows its first
+stage in a chain, so no chain ends on a first stage. The clock gates' test enables are
+tied to ``scan_en``, so every gated register shifts.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 

@@ -23,17 +23,22 @@ Results of run 3 (``build/pack_slice/reports/placed_summary.rpt``)::
   cells 40341 (flops 11223, clock gates 36, buffers 3154), taps 4494, macros 6
   SLVT 9.1% of cells
   utilization 52.1% (cells and taps 6730 um2, macros 8427 um2, core 29086 um2)
-  slow: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -4.9 ps
-  fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -9.5 ps
+  slow: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -9.4 ps
+  fast: setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -12.0 ps
 
 The worst setup paths run from the capture register's destination field through the
-fill select and the lane rotation into a destination's partial line, with 54 ps to
-spare::
+fill select and the lane rotation into a destination's partial line, with 100 ps to
+spare (an earlier placement of the same netlist left 54 ps)::
 
-  53.8 ps  depth 12  u_bc_capture.item_dest[0] -> u_run_merge.g_dest[0].held_lanes[179]
+  100.5 ps  depth 11  u_bc_capture.item_dest[1] -> u_run_merge.g_dest[2].held_lanes[171]
 
-Global routing of the placed slice (``grt_place.log``) finished with no overflow, at
-26.7% of the M2 to M5 resources (M2 30.4%, M3 33.1%, M4 31.4%, M5 9.4%), 443 mm of wire.
+Global routing of the placed slice finished with no overflow, at 26.3% of the M2 to M5
+resources and 439 mm of wire. Before the macro pairs were changed (see above) the same
+check gave 5,466 overflows and 592 mm of wire.
+
+The scan chains are two of 5,611 and 5,612 flops, stitched nearest-neighbour within
+equal regions (mean hop 1.5 um). A first order by location alone left hops of up to
+102 um on functional outputs.
 
 ``signoff run signoff/pack_slice.toml --early build/pack_slice/results/3_place.odb``
 passed its lock, placement (taps), exceptions, constrained and sdc checks (47,684 timed

@@ -43,9 +43,9 @@ taps. Empty cells were not measured in that run.
    * - 3
      - pack_slice
      - detailed placement, global route
-     - 0 (worst path +54)
+     - 0 (worst path +100)
      - 0
-     - -4.9
+     - -9.4
      - 0
      -
      - 40,341
@@ -60,13 +60,33 @@ taps. Empty cells were not measured in that run.
      -
      - 74,684
      - 12,823
+   * - 5
+     - barasat_jpe
+     - detailed placement
+     - -1,213
+     - -611,983
+     - 0
+     -
+     -
+     - 76,886
+     - 13,085
+   * - 6
+     - barasat_jpe
+     - detailed placement
+     - -1,319
+     - -691,369
+     - 0
+     -
+     -
+     - 82,025
+     - 13,728
 
 Records of the runs that decided something:
 
 - ``001_first_synthesis.rst``: cell counts and the choice of ``DESTS_PER_SLICE`` (runs 1 and 2)
 - ``002_slice_placement.rst``: the slice placed on its floorplan (runs 1 and 3)
-- ``003_top_placement.rst``: the top placed around four slices, and why it misses (runs 2 and 4)
+- ``003_top_placement.rst``: the top placed around four slices, and why it misses (runs 2, 4, 5 and 6)
 
-Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 and 4
+Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast
-registers.
+registers. Run 6 is the committed flow.

@@ -330,7 +330,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     if {$previous ne "" && $pattern ne "" && [string match $pattern [$previous getName]]} {
-      if {[lsearch -exact [chain_loads [[$previous findITerm QN] getNet] 2] [$inst getName]] < 0} {
+      if {[lsearch -exact [chain_loads [[$previous findITerm QN] getNet] 12] [$inst getName]] < 0} {
         fail "synchronizer first stage [$previous getName] is followed by [$inst getName], not its second stage"
       }
     }

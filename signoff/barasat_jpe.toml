@@ -42,7 +42,7 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr_port.request_level", "u_csr_regs.ack_level", "u_csr_regs.irq_level"]
+from = ["u_csr_port.req_level", "u_csr_regs.ack_level", "u_csr_regs.irq_level"]
 reason = "four-phase register handshake levels and the interrupt level, each into a sync_2ff"
 
 [[crossing]]

@@ -62,7 +62,7 @@ export PRE_RESIZE_TCL = flow/scripts/release_regions.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 
 # Repair puts some buffers of the long wires over the slices, up to 100 um from a row.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+export DETAIL_PLACEMENT_ARGS = -max_displacement {110 90}
 export POST_DETAIL_PLACE_TCL = flow/scripts/report_placed.tcl
 export HOLD_SLACK_MARGIN = 20
 

@@ -167,25 +167,27 @@ foreach pattern {reg_clk reg_rst_n csr_req csr_we csr_ack csr_err csr_irq csr_ad
 place_row $register [expr {[um [$core xMin]] + 10}] 0.192
 
 # East edge
-# The link pins of each slice row spread over that row's half of the edge, in the order
-# of the slices' own pins, so that the port registers spread along the east strip. Packed
-# at the height of the slice pins they did not fit the strip. The inner slices' pins are
-# on M6, because their wires pass over the outer slices, and the outer slices' on M4.
-# The device id's slice bits have no slice pin and come first.
-foreach {inner outer low high} [list 0 1 [expr {$middle + $channel / 2}] [$die yMax] \
-                                     2 3 [$die yMin] [expr {$middle - $channel / 2}]] {
+# Each slice row's link pins spread over a 110 um band centred on the slices' own link
+# pins, in the same order, so that the port registers have room in the east strip and
+# still sit close to the slices. Packed at the height of the slice pins they did not fit
+# the strip, and spread over half the edge their wires grew to 400 um. The inner slices'
+# pins are on M6, because their wires pass over the outer slices, and the outer slices'
+# on M4. The device id's slice bits have no slice pin and come first.
+foreach {inner outer} {0 1 2 3} {
   set slots {}
   foreach iterm [[$block findInst u_slice_$outer] getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[regexp {^(snd|ret)_} $pin]} {
       set box [$iterm getBBox]
-      lappend slots [list [expr {[$box yMin] + [$box yMax]}] $pin]
+      lappend slots [list [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
     }
   }
-  set slots [lmap slot [lsort -integer -index 0 $slots] {lindex $slot 1}]
-  set slots [concat {snd_dest[3] snd_dest[4]} $slots]
-  set pitch [expr {double($high - $low) / [llength $slots]}]
-  set y [expr {$low + $pitch / 2}]
+  set slots [lsort -integer -index 0 $slots]
+  set centre [expr {([lindex $slots 0 0] + [lindex $slots end 0]) / 2}]
+  set slots [concat {snd_dest[3] snd_dest[4]} [lmap slot $slots {lindex $slot 1}]]
+  set band [expr {110 * $dbu}]
+  set pitch [expr {double($band) / [llength $slots]}]
+  set y [expr {$centre - $band / 2 + $pitch / 2}]
   foreach pin $slots {
     regexp {^(snd|ret)_(.*)$} $pin -> link field
     set y4 [expr {0.012 + round(([um $y] - 0.012) / 0.048) * 0.048}]

@@ -19,16 +19,16 @@ and sign-off runs have not been made, and the figures below say which run made e
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz at SS | placed, setup WNS 0 ps (worst path +54 ps), ideal clocks | run 3 |
-| core clock, top | 1.0 GHz at SS | placed, setup WNS -1,777 ps, ideal clocks (open) | run 4 |
+| core clock, slice | 1.0 GHz at SS | placed, setup WNS 0 ps (worst path +100 ps), ideal clocks | run 3 |
+| core clock, top | 1.0 GHz at SS | placed, setup WNS -1,319 ps, ideal clocks (open; best -1,213 in run 5) | run 6 |
 | pack throughput | at most 100 bubbles per 100 runs | 29.9 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 (and 100 for 1 to 16 vectors per device) | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertion on every line | all testbench runs |
-| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 3, 4 |
-| outline | 1.3:1 | slice 194.5 x 149.6 um, top 591.1 x 454.7 um | runs 3, 4 |
-| SLVT share | at most 28% of cells | slice 9.1%, top 6.3% (placed) | runs 3, 4 |
+| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 3, 6 |
+| outline | 1.3:1 | slice 194.5 x 149.6 um, top 591.1 x 454.7 um | runs 3, 6 |
+| SLVT share | at most 28% of cells | slice 9.1%, top 4.7% (placed) | runs 3, 6 |
 | slice cells | about 25,000 | 40,341 placed (open, see runs/001) | run 3 |
-| top cells | about 17,000 own | 74,684 placed with repair buffers (open) | run 4 |
+| top cells | about 17,000 own | 42,590 synthesized, 82,025 placed with repair buffers (open) | run 6 |
 | insertion delay, skew, hold buffers | 600 ps, 100 ps, under 10% | not measured, no clock tree yet | |
 | port budgets, slack in both modes and corners | specification | not measured, no routed layout | |
 | static IR drop | 3% (top 2.0%, slice 1.0%) | not measured | |
@@ -46,8 +46,8 @@ mutants (30 of 30 and 20 of 20 in control logic caught), line and branch coverag
 the constraints of both modes, the floorplans, power grids, scan swap and stitching, and
 placement of both levels.
 
-Open: top-level timing after placement (the top's own logic is spread over the free area,
-see `runs/003_top_placement.rst`), the cell counts against the estimates, the clock trees,
+Open: top-level timing after placement (a reset tree merged into one flop, long wires
+over the slices and five RTL paths, see `runs/003_top_placement.rst`), the cell counts against the estimates, the clock trees,
 routing, GDS, views for hand-off, flat timing and every post-layout sign-off check.
 
 ## Layout of the repository

@@ -203,9 +203,15 @@ destination's last run with a tail descriptor if that destination has a partial 
 also for a destination that had no run in this batch. After the last destination it
 issues one batch-end marker per slice.
 
-The walk reads one feature per cycle. The ``next`` field of the macro's read data drives
-the next read address through one compare and a multiplexer, which leaves about 190 ps
-of slack at the slow corner after the macro's 218 ps access. A destination's last run
+The walk reads one feature per cycle, plus one cycle at the end of each list. While a
+run's word is on the macro output, the scheduler already reads the word that its
+``next`` field points to, without waiting for the compare that tells whether the list
+ends there. The feature table takes that address from the bank's own read data, so a
+single multiplexer stands between the macro's ``rd_out`` and its ``addr_in``. At the end
+of a list ``next`` points to the feature itself, so the extra read repeats that feature
+and is dropped, and the next destination's head is read in the following cycle. A list
+of three features thus takes four cycles. With this walk the testbench's workload run
+measures 37.4 bubbles per 100 runs. A destination's last run
 carries a tail flag, so the key reader issues the tail slot right after the run's lines
 and the FIFO holds one entry for both. A separate tail descriptor is pushed only for a
 destination that has a partial line but no run in the batch. A batch spends two cycles
@@ -222,9 +228,16 @@ same latency and a run costs at most one bubble. The first line needs the read a
 whenever ``offset mod 8`` is not 0 and the run crosses an index line, even when it emits
 as many lines as it reads (13 indices at offset 3, for example). Where the previous
 item's last slot leaves the read port free (a tail, a marker, or a run that ends inside a
-line already held), the read ahead goes there and costs no bubble. The broadcast unit holds one register
-stage per slice at the west face of the slice block. It decodes the slice from ``dest``
-and drives that slice's ``bc_*`` port.
+line already held), the read ahead goes there and costs no bubble.
+
+The index store's bank multiplexer and the key reader's rotation take their selects
+from one flop copy per lane, so no select flop drives more than one lane (32 bits) of a
+multiplexer. The read data registers and the rotated line register are clock-gated
+rather than held through a multiplexer, so the index macro's read data reaches its
+register through the bank multiplexer alone.
+
+The broadcast unit holds one register stage per slice at the west face of the slice
+block. It decodes the slice from ``dest`` and drives that slice's ``bc_*`` port.
 
 Fixed latency
 ~~~~~~~~~~~~~
@@ -326,6 +339,13 @@ for each sample, and skips a slice whose eight counts are all zero. The output i
 sample-major and rank-ordered within each sample, which spreads the reads over all four
 slices.
 
+The merge moves the head of the selected slice's input FIFO into a stage register, and
+the stage register feeds the output register and the skid register behind it. The slice
+select and the skid select thus fall into different cycles, at the cost of one cycle of
+latency, and the merge passes one beat per cycle while ``out_tready`` is high. The
+selector sees the engine enable one cycle ahead of the slices' read-out, which makes up
+for the stage, so ``out_*`` stops three core cycles after ``ENABLE`` is cleared.
+
 Bypass, current-rank FIFO and credit holding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -364,8 +384,8 @@ Two cases stay below one beat per cycle. A round trip of 16 cycles at the pins g
 about 86 to 90 beats per 100 cycles, because the FIFO would need about 32 beats. A single
 slice that returns alone with ``RET_VECTORS`` = 1 runs at about 43, because every beat is
 written and read through the single port (about 97 at 2). The register FIFOs, the
-merge's output and skid registers and the reorder's output registers are clock-gated, so
-their storage needs no hold multiplexer.
+merge's stage, output and skid registers and the reorder's output registers are
+clock-gated, so their storage needs no hold multiplexer.
 
 Reset and clocks
 ----------------
@@ -374,7 +394,49 @@ There are two clock domains: ``core_clk`` (1.0 GHz) for everything but the regis
 port, and ``reg_clk`` (100 MHz, asynchronous) for ``csr_port``. Each domain has its own
 ``reset_sync`` with asynchronous assertion, synchronous release and a registered reset
 tree. All other flops use a synchronous reset, so every other flop can become a scan
-flop. The slices take ``rst`` from the top's core reset tree.
+flop.
+
+The core reset tree has twelve branches, each a chain of three flops after the
+synchronizer. Four branches drive the slices' ``rst`` pins, and each slice registers its
+pin twice more. The other eight serve one region of the top each and add two flops of
+their own, so every core flop leaves reset in the same cycle, five cycles after the
+synchronizer. Synthesis would merge identical chains into one flop that drives the whole
+die, so the branch flops carry the ``keep`` attribute. The register domain has a single
+branch of three flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core branch
+     - Flops
+     - Loads
+   * - slice 0 to slice 3
+     - 3 each
+     - ``rst`` pin of ``u_slice_0`` to ``u_slice_3``
+   * - ingest
+     - 5
+     - ingest
+   * - table
+     - 5
+     - prefix sum, feature table
+   * - pack
+     - 5
+     - run scheduler, key reader, index store
+   * - broadcast
+     - 5
+     - broadcast registers
+   * - merge
+     - 5
+     - return merge
+   * - registers
+     - 5
+     - ``csr_regs``
+   * - links 0 and 1
+     - 5
+     - link pin registers of slices 0 and 1
+   * - links 2 and 3
+     - 5
+     - link pin registers of slices 2 and 3
 
 A reset of one domain alone clears that domain only. While the core is in reset,
 ``in_tready`` and every link ``ready`` are 0, no link sends, takes or returns anything, and

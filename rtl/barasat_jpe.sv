@@ -111,10 +111,27 @@ module barasat_jpe
 
   localparam int SLICE_VECTORS_W = DESTS_PER_SLICE * RET_VECTORS_W;
 
+  // top reset branches
+  localparam int RESET_INGEST = 0;
+  localparam int RESET_TABLE = 1;
+  localparam int RESET_PACK = 2;
+  localparam int RESET_BROADCAST = 3;
+  localparam int RESET_MERGE = 4;
+  localparam int RESET_REGS = 5;
+  localparam int RESET_LINKS = 6;
+  localparam int LINK_GROUPS = 2;
+  localparam int TOP_RESETS = RESET_LINKS + LINK_GROUPS;
+
   // resets
-  logic [SLICES:0]                          core_rst_tree;
-  logic [1:0]                               top_reset_stage;
-  logic                                     core_rst;
+  logic [SLICES+TOP_RESETS-1:0]             core_rst_tree;
+  logic [TOP_RESETS-1:0]                    top_rst;
+  logic                                     ingest_rst;
+  logic                                     table_rst;
+  logic                                     pack_rst;
+  logic                                     broadcast_rst;
+  logic                                     merge_rst;
+  logic                                     regs_rst;
+  logic [SLICES-1:0]                        link_rst;
   logic                                     reg_rst;
 
   // register port
@@ -169,6 +186,7 @@ module barasat_jpe
   logic [TABLE_W-1:0]                       fill_rdata;
   logic                                     pack_bank;
   logic                                     pack_read;
+  logic                                     pack_follow;
   logic [FEATURE_W-1:0]                     pack_addr;
   logic [TABLE_W-1:0]                       pack_rdata;
 
@@ -253,7 +271,9 @@ module barasat_jpe
   logic [SLICES-1:0][LANE_COUNT_W-1:0]      snd_lanes_q;
   logic [SLICES-1:0]                        snd_last_q;
   logic [SLICES-1:0]                        snd_ready_q;
+  logic [SLICES-1:0]                        snd_credit_in;
   logic [SLICES-1:0]                        snd_credit_pin;
+  logic [SLICES-1:0]                        ret_valid_in;
   logic [SLICES-1:0]                        ret_valid_pin;
   logic [SLICES-1:0][LINE_W-1:0]            ret_data_pin;
   logic [SLICES-1:0][RANK_W-1:0]            ret_rank_pin;
@@ -265,20 +285,38 @@ module barasat_jpe
   // reset trees
   reset_sync #(
     .STAGES   (3),
-    .BRANCHES (SLICES + 1)
+    .BRANCHES (SLICES + TOP_RESETS)
   ) u_core_reset (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .rst   (core_rst_tree)
   );
 
-  // Each slice registers its rst pin twice more, so the top's own branch gets the same
-  // two stages and every core flop leaves reset in the same cycle.
-  always_ff @(posedge core_clk) begin
-    top_reset_stage <= {top_reset_stage[0], core_rst_tree[SLICES]};
+  // Each slice registers its rst pin twice more, so every top branch gets the same two
+  // stages and every core flop leaves reset in the same cycle. The branches serve one
+  // region each and are kept apart in synthesis like those of reset_sync.
+  for (genvar branch = 0; branch < TOP_RESETS; branch++) begin : g_top_reset
+    logic [1:0] stage;
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      stage <= {stage[0], core_rst_tree[SLICES + branch]};
+    end
+
+    assign top_rst[branch] = stage[1];
   end
 
-  assign core_rst = top_reset_stage[1];
+  assign ingest_rst = top_rst[RESET_INGEST];
+  assign table_rst = top_rst[RESET_TABLE];
+  assign pack_rst = top_rst[RESET_PACK];
+  assign broadcast_rst = top_rst[RESET_BROADCAST];
+  assign merge_rst = top_rst[RESET_MERGE];
+  assign regs_rst = top_rst[RESET_REGS];
+
+  // slices 0 and 1 share one link branch, slices 2 and 3 the other
+  for (genvar s = 0; s < SLICES; s++) begin : g_link_reset
+    assign link_rst[s] = top_rst[RESET_LINKS + s * LINK_GROUPS / SLICES];
+  end
 
   reset_sync #(
     .STAGES   (3),
@@ -313,7 +351,7 @@ module barasat_jpe
 
   csr_regs u_csr_regs (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (regs_rst),
     .req_level          (req_level),
     .req_we             (req_we),
     .req_addr           (req_addr),
@@ -343,7 +381,7 @@ module barasat_jpe
 
   // A batch counts as packing from its take until its last index read.
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (pack_rst) begin
       batches_packing <= '0;
     end else begin
       batches_packing <= batches_packing + 2'(batch_take) - 2'(pack_done);
@@ -355,7 +393,7 @@ module barasat_jpe
   // batch intake
   ingest u_ingest (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (ingest_rst),
     .in_tvalid          (in_tvalid),
     .in_tready          (in_tready),
     .in_tdata           (in_tdata),
@@ -394,7 +432,7 @@ module barasat_jpe
 
   prefix_sum u_prefix_sum (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (table_rst),
     .batch_start   (batch_start),
     .group_valid   (group_valid),
     .group_first   (group_first),
@@ -413,29 +451,30 @@ module barasat_jpe
   );
 
   feature_table u_feature_table (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .map_write  (map_write),
-    .map_read   (map_read),
-    .map_addr   (map_addr),
-    .map_wdata  (map_wdata),
-    .map_rdata  (map_rdata),
-    .map_rvalid (map_rvalid),
-    .fill_bank  (fill_bank),
-    .fill_read  (fill_read),
-    .fill_write (fill_write),
-    .fill_addr  (fill_addr),
-    .fill_wdata (fill_wdata),
-    .fill_rdata (fill_rdata),
-    .pack_bank  (pack_bank),
-    .pack_read  (pack_read),
-    .pack_addr  (pack_addr),
-    .pack_rdata (pack_rdata)
+    .clk         (core_clk),
+    .rst         (table_rst),
+    .map_write   (map_write),
+    .map_read    (map_read),
+    .map_addr    (map_addr),
+    .map_wdata   (map_wdata),
+    .map_rdata   (map_rdata),
+    .map_rvalid  (map_rvalid),
+    .fill_bank   (fill_bank),
+    .fill_read   (fill_read),
+    .fill_write  (fill_write),
+    .fill_addr   (fill_addr),
+    .fill_wdata  (fill_wdata),
+    .fill_rdata  (fill_rdata),
+    .pack_bank   (pack_bank),
+    .pack_read   (pack_read),
+    .pack_follow (pack_follow),
+    .pack_addr   (pack_addr),
+    .pack_rdata  (pack_rdata)
   );
 
   index_store u_index_store (
     .clk         (core_clk),
-    .rst         (core_rst),
+    .rst         (pack_rst),
     .index_bank  (index_bank),
     .index_write (index_write),
     .index_addr  (index_addr),
@@ -449,7 +488,7 @@ module barasat_jpe
   // packing
   run_scheduler u_run_scheduler (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (pack_rst),
     .batch_valid  (batch_valid),
     .batch_bank   (batch_bank),
     .batch_flush  (batch_flush),
@@ -459,6 +498,7 @@ module barasat_jpe
     .pack_done    (pack_done),
     .pack_bank    (pack_bank),
     .pack_read    (pack_read),
+    .pack_follow  (pack_follow),
     .pack_addr    (pack_addr),
     .pack_rdata   (pack_rdata),
     .desc_valid   (desc_valid),
@@ -477,7 +517,8 @@ module barasat_jpe
 
   key_reader u_key_reader (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (pack_rst),
+    .scan_en      (scan_en),
     .desc_valid   (desc_valid),
     .desc_present (desc_present),
     .desc_ready   (desc_ready),
@@ -505,7 +546,7 @@ module barasat_jpe
 
   broadcast u_broadcast (
     .clk        (core_clk),
-    .rst        (core_rst),
+    .rst        (broadcast_rst),
     .scan_en    (scan_en),
     .line_valid (line_valid),
     .line_kind  (line_kind),
@@ -663,7 +704,7 @@ module barasat_jpe
   // return merge
   return_merge u_return_merge (
     .core_clk        (core_clk),
-    .rst             (core_rst),
+    .rst             (merge_rst),
     .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
     .cfg_ret_vectors (cfg_ret_vectors),
@@ -682,21 +723,26 @@ module barasat_jpe
 
   // Link pins get their own registers at the top edge, besides those in the slice.
   // Credits and beats that arrive while the pin's ready is low are dropped here.
+  assign snd_credit_in = {snd3_credit, snd2_credit, snd1_credit, snd0_credit};
+  assign ret_valid_in = {ret3_valid, ret2_valid, ret1_valid, ret0_valid};
+
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      snd_valid_q <= '0;
-      snd_ready_q <= '0;
-      snd_credit_pin <= '0;
-      ret_valid_pin <= '0;
-      ret_ready_q <= '0;
-      ret_credit_q <= '0;
-    end else begin
-      snd_valid_q <= slice_snd_valid;
-      snd_ready_q <= slice_snd_ready;
-      snd_credit_pin <= {snd3_credit, snd2_credit, snd1_credit, snd0_credit} & snd_ready_q;
-      ret_valid_pin <= {ret3_valid, ret2_valid, ret1_valid, ret0_valid} & ret_ready_q;
-      ret_ready_q <= slice_ret_ready;
-      ret_credit_q <= slice_ret_credit;
+    for (int s = 0; s < SLICES; s++) begin
+      if (link_rst[s]) begin
+        snd_valid_q[s] <= 1'b0;
+        snd_ready_q[s] <= 1'b0;
+        snd_credit_pin[s] <= 1'b0;
+        ret_valid_pin[s] <= 1'b0;
+        ret_ready_q[s] <= 1'b0;
+        ret_credit_q[s] <= 1'b0;
+      end else begin
+        snd_valid_q[s] <= slice_snd_valid[s];
+        snd_ready_q[s] <= slice_snd_ready[s];
+        snd_credit_pin[s] <= snd_credit_in[s] && snd_ready_q[s];
+        ret_valid_pin[s] <= ret_valid_in[s] && ret_ready_q[s];
+        ret_ready_q[s] <= slice_ret_ready[s];
+        ret_credit_q[s] <= slice_ret_credit[s];
+      end
     end
   end
 
@@ -765,42 +811,42 @@ module barasat_jpe
 
   // The send-buffer macro write of every line must come exactly seven cycles after the
   // key reader issued its slot. A tail always writes, a run line may complete no line.
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !(|(u_slice_0.u_send_buffer.macro_ce & u_slice_0.u_send_buffer.macro_we)
       && !$past(issue && issue_slice == SLICE_W'(0) && issue_kind != KIND_MARKER, 7)))
     else $error("slice 0 send-buffer write without an issue seven cycles earlier");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !($past(issue && issue_slice == SLICE_W'(0) && issue_kind == KIND_TAIL, 7)
       && !(|(u_slice_0.u_send_buffer.macro_ce & u_slice_0.u_send_buffer.macro_we))))
     else $error("slice 0 tail not written seven cycles after its issue");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !(|(u_slice_1.u_send_buffer.macro_ce & u_slice_1.u_send_buffer.macro_we)
       && !$past(issue && issue_slice == SLICE_W'(1) && issue_kind != KIND_MARKER, 7)))
     else $error("slice 1 send-buffer write without an issue seven cycles earlier");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !($past(issue && issue_slice == SLICE_W'(1) && issue_kind == KIND_TAIL, 7)
       && !(|(u_slice_1.u_send_buffer.macro_ce & u_slice_1.u_send_buffer.macro_we))))
     else $error("slice 1 tail not written seven cycles after its issue");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !(|(u_slice_2.u_send_buffer.macro_ce & u_slice_2.u_send_buffer.macro_we)
       && !$past(issue && issue_slice == SLICE_W'(2) && issue_kind != KIND_MARKER, 7)))
     else $error("slice 2 send-buffer write without an issue seven cycles earlier");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !($past(issue && issue_slice == SLICE_W'(2) && issue_kind == KIND_TAIL, 7)
       && !(|(u_slice_2.u_send_buffer.macro_ce & u_slice_2.u_send_buffer.macro_we))))
     else $error("slice 2 tail not written seven cycles after its issue");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !(|(u_slice_3.u_send_buffer.macro_ce & u_slice_3.u_send_buffer.macro_we)
       && !$past(issue && issue_slice == SLICE_W'(3) && issue_kind != KIND_MARKER, 7)))
     else $error("slice 3 send-buffer write without an issue seven cycles earlier");
 
-  assert property (@(posedge core_clk) disable iff (core_rst)
+  assert property (@(posedge core_clk) disable iff (pack_rst)
     !($past(issue && issue_slice == SLICE_W'(3) && issue_kind == KIND_TAIL, 7)
       && !(|(u_slice_3.u_send_buffer.macro_ce & u_slice_3.u_send_buffer.macro_we))))
     else $error("slice 3 tail not written seven cycles after its issue");

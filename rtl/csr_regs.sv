@@ -1,7 +1,9 @@
 // Core-domain register file. A request level from csr_port is synchronized, the held
 // request bundle is copied into core flops, decoded in the next cycle and executed in the
 // one after, and the acknowledge level is raised with the response held stable until the
-// request level falls. Feature-map accesses go to the feature table over the map port.
+// request level falls. The RET_VECTORS read multiplexer works in the decode cycle, so the
+// read data is built in two register stages. Feature-map accesses go to the feature table
+// over the map port.
 module csr_regs
   import jpe_pkg::*;
 (
@@ -207,7 +209,13 @@ module csr_regs
   end
 
   // read data
-  assign ret_read = ret_vectors[access_addr[6:2]];
+  // RET_VECTORS only change in the execute cycle of a write, so the entry picked during
+  // decode is still current when the read completes.
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      ret_read <= ret_vectors[access_addr[6:2]];
+    end
+  end
 
   always_comb begin
     read_value = '0;

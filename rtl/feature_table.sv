@@ -1,8 +1,8 @@
 // Feature table: two 2048 x 39 banks used in turn by batch. The prefix sum fills one bank
 // while the run scheduler walks the other, and the register port writes the map into both
-// banks while the engine is disabled. The pack port goes through a single mux level in
-// front of the macro and takes its read data straight from the macro output, so the
-// scheduler can follow a list one feature per cycle.
+// banks while the engine is disabled. The pack port takes its read data straight from the
+// macro output, and with pack_follow set the bank reads the next field of its own output,
+// so the scheduler can follow a list one feature per cycle.
 module feature_table
   import jpe_pkg::FEATURE_W, jpe_pkg::MAP_DEST_W, jpe_pkg::TABLE_W;
 (
@@ -28,9 +28,12 @@ module feature_table
   // pack port from run_scheduler
   input  logic                  pack_bank,
   input  logic                  pack_read,
+  input  logic                  pack_follow,
   input  logic [FEATURE_W-1:0]  pack_addr,
   output logic [TABLE_W-1:0]    pack_rdata
 );
+
+  localparam int NEXT_LSB = 2 * FEATURE_W;
 
   logic                 map_active;
   logic [TABLE_W-1:0]   map_word;
@@ -38,6 +41,7 @@ module feature_table
   logic [TABLE_W-1:0]   shared_wdata;
 
   logic [1:0]           pack_use;
+  logic [1:0]           follow_use;
   logic [1:0]           map_use;
   logic [1:0]           fill_use;
   logic [1:0]           bank_ce;
@@ -56,13 +60,17 @@ module feature_table
   assign shared_wdata = map_active ? map_word : fill_wdata;
 
   // bank ports, pack first
+  // A followed list reads the next field of the bank's own read data, so the macro output
+  // reaches its address pins through one multiplexer and never crosses to the other bank.
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign pack_use[b] = pack_read && pack_bank == 1'(b);
+    assign follow_use[b] = pack_use[b] && pack_follow;
     assign map_use[b] = map_write || (map_read && b == 0);
     assign fill_use[b] = (fill_read || fill_write) && fill_bank == 1'(b);
     assign bank_ce[b] = pack_use[b] || map_use[b] || fill_use[b];
     assign bank_we[b] = !pack_use[b] && (map_active ? map_write : fill_write && fill_bank == 1'(b));
-    assign bank_addr[b] = pack_use[b] ? pack_addr : shared_addr;
+    assign bank_addr[b] = follow_use[b] ? bank_rdata[b][NEXT_LSB +: FEATURE_W]
+                        : pack_use[b] ? pack_addr : shared_addr;
 
     sram_2048x39 u_table (
       .clk   (clk),

@@ -1,6 +1,6 @@
 // Ping-pong index buffer, two 256 x 256 banks
 module index_store
-  import jpe_pkg::INDEX_ADDR_W, jpe_pkg::LINE_W;
+  import jpe_pkg::INDEX_ADDR_W, jpe_pkg::LANES, jpe_pkg::LANE_W, jpe_pkg::LINE_W;
 (
   input  logic                    clk,
   input  logic                    rst,
@@ -23,7 +23,6 @@ module index_store
   logic [1:0]              bank_read;
   logic [INDEX_ADDR_W-1:0] bank_addr [2];
   logic [LINE_W-1:0]       bank_rdata [2];
-  logic                    last_read_bank;
 
   // bank ports
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -43,14 +42,22 @@ module index_store
   end
 
   // read data of the bank read last
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      last_read_bank <= 1'b0;
-    end else if (read_enable) begin
-      last_read_bank <= read_bank;
-    end
-  end
+  // The bank select is kept as one flop per lane, so each copy drives 32 multiplexers
+  // beside the macro pins instead of one flop driving all 256 across the macro pair.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic last_read_bank;
 
-  assign read_rdata = last_read_bank ? bank_rdata[1] : bank_rdata[0];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last_read_bank <= 1'b0;
+      end else if (read_enable) begin
+        last_read_bank <= read_bank;
+      end
+    end
+
+    assign read_rdata[lane*LANE_W +: LANE_W] = last_read_bank ? bank_rdata[1][lane*LANE_W +: LANE_W]
+                                                              : bank_rdata[0][lane*LANE_W +: LANE_W];
+  end
 
 endmodule

@@ -10,6 +10,7 @@ module key_reader
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // descriptors from the run scheduler
   input  logic                          desc_valid,
@@ -80,10 +81,11 @@ module key_reader
   logic [1:0]                  stage2_kind;
   logic [DEST_W-1:0]           stage2_dest;
   logic [LANE_COUNT_W-1:0]     stage2_lanes;
-  logic [2:0]                  stage2_rotate;
-  logic                        stage2_pair;
+  logic                        stage2_load;
+  logic                        data_clk;
   logic [LINE_W-1:0]           data_line;
   logic [LINE_W-1:0]           prior_line;
+  logic                        line_clk;
 
   logic [LINE_W-1:0]           first_line;
   logic [2*LINE_W-1:0]         line_pair;
@@ -202,41 +204,58 @@ module key_reader
   // read data registers
   // Every read shifts the pair, so prior_line is the index line read in the cycle before
   // the one in data_line. Reads come in consecutive cycles within a pair-rotated run.
-  always_ff @(posedge clk) begin
-    if (stage1_shift) begin
-      data_line <= read_rdata;
-      prior_line <= data_line;
-    end
+  // The registers are clock-gated, so the macro output reaches them through the bank
+  // multiplexer alone.
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (stage1_shift),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_line <= read_rdata;
+    prior_line <= data_line;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage2_valid <= 1'b0;
+      stage2_load <= 1'b0;
       stage2_kind <= KIND_RUN;
       stage2_dest <= '0;
       stage2_lanes <= '0;
-      stage2_rotate <= '0;
-      stage2_pair <= 1'b0;
     end else begin
       stage2_valid <= stage1_valid;
+      stage2_load <= stage1_valid && stage1_kind == KIND_RUN;
       if (stage1_valid) begin
         stage2_kind <= stage1_kind;
         stage2_dest <= stage1_dest;
         stage2_lanes <= stage1_lanes;
-        stage2_rotate <= stage1_rotate;
-        stage2_pair <= stage1_pair;
       end
     end
   end
 
   // rotation
-  assign first_line = stage2_pair ? prior_line : data_line;
+  // Each lane keeps its own copy of the rotate and pair selects, so that no select flop
+  // drives more than one lane of the multiplexer.
   assign line_pair = {data_line, first_line};
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      rotated[lane*LANE_W +: LANE_W] = line_pair[(lane + 32'(stage2_rotate))*LANE_W +: LANE_W];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [2:0] rotate;
+    logic       pair;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (stage1_valid) begin
+        rotate <= stage1_rotate;
+        pair <= stage1_pair;
+      end
     end
+
+    assign first_line[lane*LANE_W +: LANE_W] = pair ? prior_line[lane*LANE_W +: LANE_W]
+                                                    : data_line[lane*LANE_W +: LANE_W];
+    assign rotated[lane*LANE_W +: LANE_W] = line_pair[(lane + 32'(rotate))*LANE_W +: LANE_W];
   end
 
   always_ff @(posedge clk) begin
@@ -255,10 +274,16 @@ module key_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid && stage2_kind == KIND_RUN) begin
-      line_data <= rotated;
-    end
+  // rotated line, loaded for run lines only
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (stage2_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_data <= rotated;
   end
 
   // checks

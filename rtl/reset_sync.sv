@@ -1,8 +1,8 @@
 // Reset synchronizer and registered reset tree for one clock domain.
 // The two synchronizer flops are the only flops with an asynchronous reset in the
-// design. The tree stages after them are plain flops, so reset reaches the rest of the
-// domain STAGES cycles after the synchronizer, and each branch can be placed near its
-// own loads.
+// design. Every branch of the tree is its own chain of STAGES plain flops, so reset
+// reaches the rest of the domain STAGES cycles after the synchronizer, and each branch
+// can be placed near its own loads.
 module reset_sync #(
   parameter int STAGES = 3,
   parameter int BRANCHES = 1
@@ -13,7 +13,6 @@ module reset_sync #(
 );
 
   logic [1:0] sync;
-  logic [BRANCHES-1:0] tree [STAGES];
 
   // asynchronous assert, synchronous release
   always_ff @(posedge clk or negedge rst_n) begin
@@ -24,14 +23,17 @@ module reset_sync #(
     end
   end
 
-  // reset tree
-  always_ff @(posedge clk) begin
-    tree[0] <= {BRANCHES{sync[1]}};
-    for (int stage = 1; stage < STAGES; stage++) begin
-      tree[stage] <= tree[stage-1];
-    end
-  end
+  // Synthesis would merge the identical branches into one chain, which then drives the
+  // whole domain. The keep attribute on each branch's flops holds them apart.
+  for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_branch
+    logic [STAGES-1:0] chain;
 
-  assign rst = tree[STAGES-1];
+    (* keep *)
+    always_ff @(posedge clk) begin
+      chain <= {chain[STAGES-2:0], sync[1]};
+    end
+
+    assign rst[branch] = chain[STAGES-1];
+  end
 
 endmodule

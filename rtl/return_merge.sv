@@ -1,8 +1,9 @@
 // Merge of the four slices' return streams onto out_*.
 // Each slice feeds a short FIFO whose registered mrg_ready reserves room for the beats already on their way.
 // The selector takes slice 0, 1, 2 and 3 in turn for each sample, moves on after a beat with mrg_end and skips
-// every slice whose RET_VECTORS are all zero. The output register has a skid register behind it, and both are
-// clock-gated, so out_tready only steers the two gate enables.
+// every slice whose RET_VECTORS are all zero. The selected beat goes into a stage register, and from there into
+// the output register or the skid register behind it. All three are clock-gated, so out_tready only steers gate
+// enables, and the slice select and the skid select fall into different cycles.
 module return_merge
   import jpe_pkg::*;
 #(
@@ -38,7 +39,7 @@ module return_merge
   localparam int LEVEL_W = $clog2(INPUT_BEATS + READY_DELAY + 3);
   localparam int SLICE_BITS = DESTS_PER_SLICE * RET_VECTORS_W;
 
-  logic [2:0]                         enable_delay;
+  logic [1:0]                         enable_delay;
   logic                               enable_q;
   logic [SLICES-1:0]                  slice_active_q;
   logic [SLICES-1:0][BEAT_W-1:0]      head;
@@ -54,6 +55,14 @@ module return_merge
   logic [LINE_W-1:0]                  take_data;
   logic [RANK_W-1:0]                  take_rank;
   logic                               take_last;
+
+  // stage register
+  logic              stage_valid;
+  logic [LINE_W-1:0] stage_data;
+  logic              stage_last;
+  logic [DEST_W-1:0] stage_user;
+  logic              stage_move;
+  logic              stage_clk;
 
   // skid register
   logic              skid_valid;
@@ -71,16 +80,16 @@ module return_merge
       enable_delay <= '0;
       slice_active_q <= '0;
     end else begin
-      enable_delay <= {enable_delay[1:0], cfg_enable};
+      enable_delay <= {enable_delay[0], cfg_enable};
       for (int s = 0; s < SLICES; s++) begin
         slice_active_q[s] <= cfg_ret_vectors[s * SLICE_BITS +: SLICE_BITS] != '0;
       end
     end
   end
 
-  // The enable is delayed like the slices' own, so that the merge stops and restarts in the same cycle as
-  // their read-out.
-  assign enable_q = enable_delay[2];
+  // The slices delay the enable by three cycles. The selector takes it a cycle earlier, because its beats pass
+  // the stage register on the way out, so out_* stops and restarts in the same cycle as the slices' read-out.
+  assign enable_q = enable_delay[1];
 
   // input FIFOs
   for (genvar s = 0; s < SLICES; s++) begin : g_input
@@ -140,7 +149,7 @@ module return_merge
   end
 
   // selector, stopped while disabled so that the beats kept for the new sample wait in the FIFOs
-  assign take = !skid_valid && enable_q && !empty[current];
+  assign take = enable_q && !empty[current] && (!stage_valid || !skid_valid);
   assign take_beat = head[current];
   assign {take_end, take_last, take_rank, take_data} = take_beat;
 
@@ -159,21 +168,47 @@ module return_merge
     end
   end
 
+  // stage register
+  assign stage_move = stage_valid && !skid_valid;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else if (take) begin
+      stage_valid <= 1'b1;
+    end else if (stage_move) begin
+      stage_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (core_clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= take_data;
+    stage_last <= take_last;
+    stage_user <= {current, take_rank};
+  end
+
   // output register and skid register
   always_ff @(posedge core_clk) begin
     if (rst) begin
       out_tvalid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_tvalid || out_tready) begin
-      out_tvalid <= skid_valid || take;
+      out_tvalid <= skid_valid || stage_move;
       skid_valid <= 1'b0;
-    end else if (take) begin
+    end else if (stage_move) begin
       skid_valid <= 1'b1;
     end
   end
 
   // gated output data
-  assign out_load = (!out_tvalid || out_tready) && (skid_valid || take);
+  assign out_load = (!out_tvalid || out_tready) && (skid_valid || stage_move);
 
   clock_gate u_out_gate (
     .clk         (core_clk),
@@ -188,14 +223,14 @@ module return_merge
       out_tlast <= skid_last;
       out_tuser <= skid_user;
     end else begin
-      out_tdata <= take_data;
-      out_tlast <= take_last;
-      out_tuser <= {current, take_rank};
+      out_tdata <= stage_data;
+      out_tlast <= stage_last;
+      out_tuser <= stage_user;
     end
   end
 
   // gated skid data
-  assign skid_load = take && out_tvalid && !out_tready;
+  assign skid_load = stage_move && out_tvalid && !out_tready;
 
   clock_gate u_skid_gate (
     .clk         (core_clk),
@@ -205,9 +240,9 @@ module return_merge
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= take_data;
-    skid_last <= take_last;
-    skid_user <= {current, take_rank};
+    skid_data <= stage_data;
+    skid_last <= stage_last;
+    skid_user <= stage_user;
   end
 
 endmodule

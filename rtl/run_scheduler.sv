@@ -1,6 +1,7 @@
 // Run scheduler. It takes a batch from the prefix sum, visits the destinations with a
 // valid list head in order and walks each list through the pack port of the feature
-// table, one feature per cycle, turning every feature into a run descriptor. In a flush
+// table, one feature per cycle and one more cycle at the end of each list, turning every
+// feature into a run descriptor. In a flush
 // batch a destination's last run carries a tail, and a destination without runs but with
 // a partial line gets a tail of its own, and the batch ends with one marker per slice.
 // Descriptors wait in a four-entry FIFO and leave it only when their send-buffer lines
@@ -25,6 +26,7 @@ module run_scheduler
   // feature table pack port
   output logic                          pack_bank,
   output logic                          pack_read,
+  output logic                          pack_follow,
   output logic [FEATURE_W-1:0]          pack_addr,
   input  logic [TABLE_W-1:0]            pack_rdata,
 
@@ -203,22 +205,26 @@ module run_scheduler
   assign batch_take = state == WALK_IDLE && batch_valid;
 
   // list step
-  // The next field of the word on the pack port goes straight back to the pack address,
-  // so this path is only a compare and a mux after the macro's clock-to-output.
+  // While a run's word is on the pack port, its next field is read at once, before the
+  // compare has decided whether the list goes on. The feature table takes that address
+  // from its own macro output (pack_follow), so the loop is one multiplexer long and no
+  // read decision waits for the read data. At the end of a list the extra read repeats
+  // the last feature and is dropped, which costs one cycle per destination.
   assign word_next = pack_rdata[NEXT_LSB +: FEATURE_W];
   assign word_live = read_valid && read_kind == KIND_RUN;
   assign list_end = word_next == read_addr;
   assign list_continue = word_live && !list_end;
-  assign take_next = !list_continue && !cursor_valid && state == WALK_LISTS;
+  assign take_next = !word_live && !cursor_valid && state == WALK_LISTS;
   assign take_marker = (take_next && !next_valid) || state == WALK_MARKERS;
   assign spare_addr = cursor_valid ? cursor_addr : next_head;
-  assign pack_addr = list_continue ? word_next : spare_addr;
+  assign pack_addr = word_live ? word_next : spare_addr;
+  assign pack_follow = word_live;
 
   always_comb begin
     step_valid = 1'b1;
     step_kind = KIND_RUN;
     step_dest = read_dest;
-    if (list_continue) begin
+    if (word_live) begin
       step_kind = KIND_RUN;
       step_dest = read_dest;
     end else if (cursor_valid) begin
@@ -306,9 +312,9 @@ module run_scheduler
 
   // next destinations to visit
   // The lowest pending destination is first picked as a one-hot vector, then its head is
-  // selected into a two-entry look-ahead. Whether the walk took the front entry depends
-  // on the pack port's read data, so that decision only sets ahead_used, and the shift
-  // and refill happen one cycle later while next_* already points past the taken entry.
+  // selected into a two-entry look-ahead. Taking the front entry only sets ahead_used,
+  // and the shift and refill happen one cycle later while next_* already points past the
+  // taken entry.
   assign pick_fill = ahead_fill || !pick_valid;
 
   always_ff @(posedge clk) begin
@@ -403,7 +409,7 @@ module run_scheduler
       read_bank <= 1'b0;
       read_flush <= 1'b0;
     end else begin
-      read_valid <= step_go;
+      read_valid <= step_go && !(word_live && list_end);
       if (step_go) begin
         read_kind <= step_kind;
         read_dest <= step_dest;

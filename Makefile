@@ -4,30 +4,38 @@
 # when that hash changes. File dates play no part.
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+# Placement and routing results depend on the thread count, which is part of every stage hash.
+NUM_CORES ?= 8
 BUILD := build
 export TMPDIR ?= /tmp
 
 # The platform overwrites DONT_USE_CELLS, so the whole list goes on make's command line.
-# DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# DFFHQx4 has no scan twin. After the scan swap, repair may size scan flops and clock
+# gates, but never picks a plain flop or a negative-edge scan flop. The platform's
+# fractional cells stay barred, except the HB delay cells, which hold repair needs at
+# every SRAM input.
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE := *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* X*xp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* HAxp*_ASAP7* *DC_ASAP7* DFF* SDFL*
 
 ORFS_FILES := $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# $(1) level
-define orfs
+# $(1) level, $(2) list of cells not to use
+define orfs_with
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS="$(DONT_USE)" SLICE_VIEWS=$(BUILD)/pack_slice/results/views \
+  DONT_USE_CELLS="$(2)" SLICE_VIEWS=$(BUILD)/pack_slice/results/views \
   RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
   REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects
 endef
+orfs = $(call orfs_with,$(1),$(DONT_USE))
+orfs_synth = $(call orfs_with,$(1),$(DONT_USE_SYNTH))
 
 # $(1) hash file, $(2) inputs; the file is rewritten only when the hash changes
 define stamp
 @mkdir -p $(dir $(1))
-@{ echo "$(DONT_USE) $(NUM_CORES)"; sha256sum $(2); } | sha256sum > $(1).new
+@{ echo "$(DONT_USE_SYNTH) $(DONT_USE) $(NUM_CORES)"; sha256sum $(2); } | sha256sum > $(1).new
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
 endef
 
@@ -37,33 +45,54 @@ all: slice-place top-place
 # pack_slice
 SLICE := $(BUILD)/pack_slice/results
 SLICE_SCRIPTS := flow/pack_slice/config.mk constraints/pack_slice.func.sdc $(ORFS_FILES)
+SLICE_RTL := $(addprefix rtl/,jpe_pkg.sv pack_slice.sv bc_capture.sv run_merge.sv send_buffer.sv \
+  send_link.sv return_link.sv rank_reorder.sv beat_fifo.sv clock_gate.sv sram_256x128.sv)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
+slice-cts: $(SLICE)/4_cts.odb
+slice-route: $(SLICE)/5_route.odb
+slice-final: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/pack_slice.lef
 
 $(SLICE)/synth.sha256: FORCE
-	$(call stamp,$@,$(RTL) $(SLICE_SCRIPTS) flow/scripts/scan_swap.tcl)
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SCRIPTS) flow/scripts/scan_swap.tcl flow/scripts/scan_enable_free.tcl)
 $(SLICE)/1_synth.odb: $(SLICE)/synth.sha256
-	$(call orfs,pack_slice) clean_synth
-	$(call orfs,pack_slice) do-yosys-canonicalize do-yosys do-1_synth
+	$(call orfs_synth,pack_slice) clean_synth
+	$(call orfs_synth,pack_slice) do-yosys-canonicalize do-yosys do-1_synth
 	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap
 
 $(SLICE)/floorplan.sha256: $(SLICE)/1_synth.odb FORCE
-	$(call stamp,$@,$(SLICE)/1_synth.odb $(SLICE_SCRIPTS) flow/scripts/outline.tcl flow/scripts/slice_floorplan.tcl flow/scripts/slice_pdn.tcl)
+	$(call stamp,$@,$(SLICE)/1_synth.odb $(SLICE_SCRIPTS) flow/pack_slice/floorplan.mk flow/scripts/outline.tcl flow/scripts/slice_floorplan.tcl flow/scripts/slice_pdn.tcl)
 $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.sha256
 	$(call orfs,pack_slice) do-floorplan
 
 $(SLICE)/place.sha256: $(SLICE)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(SLICE)/2_floorplan.odb $(SLICE_SCRIPTS) flow/scripts/scan_stitch.tcl flow/scripts/place_repair.tcl flow/scripts/report_placed.tcl)
+	$(call stamp,$@,$(SLICE)/2_floorplan.odb $(SLICE_SCRIPTS) flow/pack_slice/place.mk flow/scripts/scan_stitch.tcl flow/scripts/release_regions.tcl flow/scripts/place_repair.tcl flow/scripts/report_placed.tcl)
 $(SLICE)/3_place.odb: $(SLICE)/place.sha256
 	$(call orfs,pack_slice) do-place
 
-# Timing views of the placed slice, one session a corner, with an undriven clock port
-$(SLICE)/views/abstract.sha256: $(SLICE)/3_place.odb FORCE
-	$(call stamp,$@,$(SLICE)/3_place.odb $(SLICE_SCRIPTS) flow/scripts/write_views.tcl)
+$(SLICE)/cts.sha256: $(SLICE)/3_place.odb FORCE
+	$(call stamp,$@,$(SLICE)/3_place.odb $(SLICE_SCRIPTS) flow/pack_slice/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_finish.tcl)
+$(SLICE)/4_cts.odb: $(SLICE)/cts.sha256
+	$(call orfs,pack_slice) do-cts
+
+$(SLICE)/route.sha256: $(SLICE)/4_cts.odb FORCE
+	$(call stamp,$@,$(SLICE)/4_cts.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk)
+$(SLICE)/5_route.odb: $(SLICE)/route.sha256
+	$(call orfs,pack_slice) do-route
+
+$(SLICE)/final.sha256: $(SLICE)/5_route.odb FORCE
+	$(call stamp,$@,$(SLICE)/5_route.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk)
+$(SLICE)/6_final.gds: $(SLICE)/final.sha256
+	$(call orfs,pack_slice) do-finish
+	$(call orfs,pack_slice) do-gds
+
+# Timing views of the routed slice, one session a corner, with an undriven clock port
+$(SLICE)/views/abstract.sha256: $(SLICE)/6_final.gds FORCE
+	$(call stamp,$@,$(SLICE)/6_final.odb $(SLICE)/6_final.spef $(SLICE_SCRIPTS) flow/scripts/write_views.tcl)
 $(SLICE)/views/pack_slice.lef: $(SLICE)/views/abstract.sha256
 	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  VIEWS_CORNER=slow VIEWS_DIR=$(SLICE)/views
@@ -78,28 +107,59 @@ TOP_SCRIPTS := flow/barasat_jpe/config.mk constraints/barasat_jpe.func.sdc $(ORF
 SLICE_VIEWS := $(SLICE)/views/pack_slice.lef $(SLICE)/views/pack_slice_slow.lib \
   $(SLICE)/views/pack_slice_typical.lib $(SLICE)/views/pack_slice_fast.lib
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final
+top-netlist: $(TOP)/1_2_yosys.v
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.gds
 
-$(TOP)/synth.sha256: $(SLICE)/views/pack_slice.lef FORCE
-	$(call stamp,$@,$(RTL) $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl flow/scripts/slice_blackbox.tcl)
+# The netlist needs only the RTL, with the slice as a black box, so it can be built and
+# checked before the slice's views exist.
+$(TOP)/netlist.sha256: FORCE
+	$(call stamp,$@,$(RTL) $(TOP_SCRIPTS) flow/scripts/slice_blackbox.tcl)
+$(TOP)/1_2_yosys.v: $(TOP)/netlist.sha256
+	$(call orfs_synth,barasat_jpe) clean_synth
+	$(call orfs_synth,barasat_jpe) do-yosys-canonicalize do-yosys
+
+$(TOP)/synth.sha256: $(TOP)/1_2_yosys.v $(SLICE)/views/pack_slice.lef FORCE
+	$(call stamp,$@,$(TOP)/1_2_yosys.v $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl)
 $(TOP)/1_synth.odb: $(TOP)/synth.sha256
-	$(call orfs,barasat_jpe) clean_synth
-	$(call orfs,barasat_jpe) do-yosys-canonicalize do-yosys do-1_synth
+	$(call orfs,barasat_jpe) do-1_synth
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap
 
 $(TOP)/floorplan.sha256: $(TOP)/1_synth.odb FORCE
-	$(call stamp,$@,$(TOP)/1_synth.odb $(TOP_SCRIPTS) flow/scripts/outline.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl)
+	$(call stamp,$@,$(TOP)/1_synth.odb $(TOP_SCRIPTS) flow/barasat_jpe/floorplan.mk flow/scripts/outline.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	$(call orfs,barasat_jpe) do-floorplan
 
 $(TOP)/place.sha256: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/scripts/scan_stitch.tcl flow/scripts/release_regions.tcl \
+	$(call stamp,$@,$(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/barasat_jpe/place.mk flow/scripts/scan_stitch.tcl flow/scripts/top_scan.tcl flow/scripts/release_regions.tcl flow/scripts/resize_prepare.tcl \
 	  flow/scripts/place_repair.tcl flow/scripts/report_placed.tcl)
+# With scan flops, clock gates and delay cells open to sizing, the top's timing-driven
+# global placement spent over 25 minutes in repair without finishing, so the top is
+# placed with the synthesis list and opens them from the clock tree on.
 $(TOP)/3_place.odb: $(TOP)/place.sha256
-	$(call orfs,barasat_jpe) do-place
+	$(call orfs_synth,barasat_jpe) do-place
+
+$(TOP)/cts.sha256: $(TOP)/3_place.odb FORCE
+	$(call stamp,$@,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/barasat_jpe/cts.mk $(SLICE)/views/clock_latency_slow.txt \
+	  flow/scripts/top_clock_prepare.tcl flow/scripts/top_clock_finish.tcl flow/scripts/cts_finish.tcl)
+$(TOP)/4_cts.odb: $(TOP)/cts.sha256
+	$(call orfs,barasat_jpe) do-cts
+
+$(TOP)/route.sha256: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$@,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk)
+$(TOP)/5_route.odb: $(TOP)/route.sha256
+	$(call orfs,barasat_jpe) do-route
+
+$(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP)/5_route.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/layer_rc.tcl)
+$(TOP)/6_final.gds: $(TOP)/final.sha256
+	$(call orfs,barasat_jpe) do-finish
+	$(call orfs,barasat_jpe) do-gds
 
 # placed levels against the floorplan and scan targets
 .PHONY: check-floorplan
@@ -113,3 +173,21 @@ check-floorplan-slice: $(SLICE)/3_place.odb
 
 # protocol models, outside CI
 include murphi/model.mk
+
+# the project's own checks of the built levels
+include scripts/checks_sim.mk
+include scripts/checks_timing.mk
+
+# Every level to GDS, the sign-off command on each, then the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: $(SLICE)/views/pack_slice.lef $(TOP)/6_final.gds
+	@status=0; \
+	signoff run signoff/pack_slice.toml -j $(NUM_CORES) > $(BUILD)/signoff_pack_slice.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff_pack_slice.log; \
+	signoff run signoff/barasat_jpe.toml -j $(NUM_CORES) > $(BUILD)/signoff_barasat_jpe.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff_barasat_jpe.log; \
+	for check in flat-timing clock-table cell-shares scan-shift-slice scan-shift-top four-state; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status

@@ -21,7 +21,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
+# Outputs drive up to 230 um of M6 at the top, where the wires of an inner slice's links
+# and an outer slice's merge port cross the other slice and cannot be buffered.
+set_load 45 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]

@@ -481,6 +481,18 @@ shift test must expect that. A synchronizer's second stage always follows its fi
 stage in a chain, so no chain ends on a first stage. The clock gates' test enables are
 tied to ``scan_en``, so every gated register shifts.
 
+The last flop of a slice chain holds data that no reset clears, so each slice drives its
+``scan_out`` through an AND gate with ``scan_en``. In functional mode ``scan_out`` is then
+0, as the RTL's tie is, and a four-state simulation sees no unknown there. The top's
+chains end in the slices, so the same holds at the top's pins.
+
+``scan_en`` reaches about 11,000 pins in a slice and 12,000 at the top. The slice's flow
+leaves it free, so that repair buffers the net. At the top repair took too long on a net
+of that size, so the flow holds ``scan_en`` at 0 there, as the functional mode does, and a
+script builds a two-level tree after placement: one buffer for the pins in each 10 um
+square and one for those buffers in each 60 um square. Both levels leave it free once
+the clock tree is built, so the final repair times the enable's own paths.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
@@ -521,6 +533,22 @@ macros. Four branch buffers there drive the slice pins. The outer slices are rea
 the inner ones on M6, and the inner branches get extra delay to match. The top's register
 tree is balanced to arrive with the slice sinks, and the top macros' clock pins hang on
 that tree rather than on a macro tree of their own.
+
+In the flow this is built in three steps. Before the tree builder runs, a script inserts
+the root buffer, the four branch buffers and the head buffer of the top's register tree,
+all at the block's west face, and takes the SRAM clock pins off the net. The tree
+builder then works only below the head and behind each clock gate, and on ``reg_clk``.
+After it, a second script measures at SS with placement parasitics, delays the early
+branches with chains of small buffers until the four slice pins match, delays the head
+until the top's registers arrive with the slice sinks (slice pin plus the slice's mean
+insertion from its timing views), and finally puts a delay trunk ahead of the root until
+the sinks arrive at 560 ps. The slice's own tree is built by the tree builder with SLVT
+buffers.
+
+In both levels the SRAM clock pins are hung on the tree after it is built. Each joins
+the tree buffer nearest to it whose output arrives about 150 ps before the registers'
+mean at SS. Clocked that early, an SRAM meets the 50 ps hold of its inputs without hold
+buffers, and its 218 ps clock-to-output still covers the hold of its read paths.
 
 Floorplan
 ---------

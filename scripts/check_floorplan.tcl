@@ -272,7 +272,7 @@ proc chain_loads {net depth} {
 
 # scan chains
 # Each chain is traced from its scan input through SI and QN (and any buffers that repair
-# put in between) to its scan output.
+# put in between, and the scan_en gate at a slice's end) to its scan output.
 proc chain_step {net depth} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -291,7 +291,8 @@ proc chain_step {net depth} {
   if {$depth > 0} {
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+      set gate [string match scan_out_gate* [[$iterm getInst] getName]]
+      if {[$iterm isInputSignal] && ([regexp {^(BUF|HB)} $master] || $gate)} {
         set found [chain_step [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]
         if {$found ne ""} {
           return $found

@@ -35,36 +35,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_BLACKBOXES = pack_slice
 export SYNTH_CANONICALIZE_TCL = flow/scripts/slice_blackbox.tcl
 
-# floorplan
-export OUTLINE_UTILIZATION = 52
-export OUTLINE_ASPECT = 1.3
-export OUTLINE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
-export FOOTPRINT_TCL = flow/scripts/top_floorplan.tcl
-# A halo of 6 um cuts every row out of the 12 um channels between the slices.
-export MACRO_ROWS_HALO_X = 6
-export MACRO_ROWS_HALO_Y = 6
-export PDN_TCL = flow/scripts/top_pdn.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
-
-# placement
-export SCAN_CHAINS = 8
-export SCAN_SLICE_CHAINS = 2
-export SCAN_SYNC_FIRST_STAGE = *sync*.meta*
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
-
-# Routability-driven placement could not reach its target over the slice block and
-# scattered the top's logic over the strips around it, so placement is timing-driven only.
-export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_RESIZE_TCL = flow/scripts/release_regions.tcl
-export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
-
-# Repair puts some buffers of the long wires over the slices, up to 100 um from a row.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {110 90}
-export POST_DETAIL_PLACE_TCL = flow/scripts/report_placed.tcl
-export HOLD_SLACK_MARGIN = 20
-
-# final report
-export PRE_FINAL_REPORT_TCL = flow/scripts/layer_rc.tcl
+# settings of each stage, hashed by the stage that reads them
+include flow/barasat_jpe/floorplan.mk
+include flow/barasat_jpe/place.mk
+include flow/barasat_jpe/cts.mk
+include flow/barasat_jpe/route.mk

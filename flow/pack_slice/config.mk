@@ -5,7 +5,8 @@ export DESIGN_NAME = pack_slice
 export DESIGN_NICKNAME = pack_slice
 
 # sources
-export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export VERILOG_FILES ?= $(addprefix rtl/,jpe_pkg.sv pack_slice.sv bc_capture.sv run_merge.sv \
+  send_buffer.sv send_link.sv return_link.sv rank_reorder.sv beat_fifo.sv clock_gate.sv sram_256x128.sv)
 export SDC_FILE = constraints/pack_slice.func.sdc
 export FUNC_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -27,24 +28,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# floorplan
-export OUTLINE_UTILIZATION = 52
-export OUTLINE_ASPECT = 1.3
-export OUTLINE_MARGIN = 1.08
-export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
-export FOOTPRINT_TCL = flow/scripts/slice_floorplan.tcl
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
-export PDN_TCL = flow/scripts/slice_pdn.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M5
-export MIN_CLK_ROUTING_LAYER = M4
+# The flow's constraints leave scan_en free, so that repair buffers its net and mends
+# hold on the shift paths. Sign-off holds it in each mode.
+export POST_SYNTH_TCL = flow/scripts/scan_enable_free.tcl
 
-# placement
-export SCAN_CHAINS = 2
-export SCAN_SYNC_FIRST_STAGE = *sync*.meta*
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
-export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = flow/scripts/report_placed.tcl
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# settings of each stage, hashed by the stage that reads them
+include flow/pack_slice/floorplan.mk
+include flow/pack_slice/place.mk
+include flow/pack_slice/cts.mk
+include flow/pack_slice/route.mk

@@ -211,6 +211,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set previous [$out getNet]
     set through " then [$slice getName] chain $inner"
+  } else {
+    # The chain's last flop holds data that no reset clears, so scan_out is gated with
+    # scan_en and reads 0 in functional mode, as the RTL's tie does.
+    set last [lindex $flops end]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+    $gate setLocation {*}[$last getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [port_input_net $block scan_en]
+    set previous [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm Y] connect $previous
+    set through ", gated by scan_en"
   }
   drive_from_chain $block [$block findBTerm "scan_out\[$chain\]"] $previous
   puts $report "chain $chain: [llength $flops] flops$through"

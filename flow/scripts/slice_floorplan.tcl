@@ -58,6 +58,58 @@ dict for {pair members} $pairs {
   $west setPlacementStatus FIRM
   $east setPlacementStatus FIRM
 }
+
+# Channel regions
+# The cells wired to a pair's macros (write data registers, read multiplexers) are held
+# in that pair's channel and up to 20 um below it. Left free, the placer spilled some of
+# them into the next channel, and their wires then had to cross two macros, which no
+# horizontal layer of the slice can. Nets of more than two other cells are left out: the
+# reorder buffer's read data fans out to all 24 entries of the current-rank FIFO, which
+# would not fit in a channel.
+
+# cells on small nets of a set of pins, with the pair that claims them
+proc claim {owner pins pair} {
+  upvar $owner claimed
+  set found {}
+  foreach pin $pins {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set cells [lmap iterm [$net getITerms] {expr {[[$iterm getInst] isBlock] ? [continue] : $iterm}}]
+    if {[llength $cells] > 2} continue
+    foreach iterm $cells {
+      set inst [$iterm getInst]
+      if {[dict exists $claimed $inst] && [dict get $claimed $inst] ne $pair} {
+        dict set claimed $inst shared
+      } elseif {![dict exists $claimed $inst]} {
+        dict set claimed $inst $pair
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Two steps out from the macro pins, which takes in the write data registers behind a
+# gate as well.
+set owner {}
+dict for {pair members} $pairs {
+  set first [claim owner [concat {*}[lmap macro $members {$macro getITerms}]] $pair]
+  claim owner [concat {*}[lmap inst $first {$inst getITerms}]] $pair
+}
+dict for {pair members} $pairs {
+  lassign $members west east
+  set region [odb::dbRegion_create $block channel_$pair]
+  odb::dbBox_create $region [[$west getBBox] xMax] [expr {$y - 20 * $dbu}] [[$east getBBox] xMin] [$core yMax]
+  set group [odb::dbGroup_create $region channel_$pair]
+  set held 0
+  dict for {inst name} $owner {
+    if {$name eq $pair} {
+      $group addInst $inst
+      incr held
+    }
+  }
+  utl::info FLW 913 "Channel of $pair holds $held cells."
+}
 utl::info FLW 911 [format "SRAM row: channels %.2f um, edge gaps %.2f um." \
   [expr {double($channel) / $dbu}] [expr {double($edge_gap) / $dbu}]]
 

@@ -97,9 +97,11 @@ region_of $block west_face [expr {$index_x + [$index_master getWidth] + $halo}] 
 region_of $block east_strip [expr {$block_east + $halo}] [$core yMin] [$core xMax] [$core yMax] \
   {^(snd|slice_snd|ret)[0-9]?_}
 
-# The return merge stands at the block's south-west corner, beside the out_* pins.
-region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 60 * $dbu}] \
-  [expr {$south_y + 40 * $dbu}] {^u_return_merge\.}
+# The return merge stands under the block's south-west corner, beside the out_* pins.
+# The strip between the index buffers and the block is too narrow for its FIFOs as well
+# as the broadcast registers and the key reader.
+region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 30 * $dbu}] \
+  [expr {$south_y - $halo}] {^u_return_merge\.}
 
 # The register port and the registers behind it stay in the south-west corner. Left free,
 # the slice settings follow their slice pins and drag the register read mux across the die.

@@ -1,18 +1,27 @@
-# Timing view of the placed slice at one corner, and its abstract
+# Timing view of the routed slice at one corner, and its abstract
 # One corner is loaded per session, since with several loaded every view takes the slow
 # corner's clock-to-output and hides hold at the top.
 set corner $::env(VIEWS_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
+# The SDC leaves the clock port undriven with block_views set, and counts its port
+# budgets from the mean arrival of the built tree.
 set ::block_views 1
+set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
+set_propagated_clock [all_clocks]
 file mkdir $::env(VIEWS_DIR)
+report_clock_skew -setup
+
+# The top balances its own tree against this mean insertion.
+set latency_file [open $::env(VIEWS_DIR)/clock_latency_$corner.txt w]
+puts $latency_file [format %.1f [mean_clock_arrival core_clk]]
+close $latency_file
+
 write_timing_model -library_name pack_slice_$corner $::env(VIEWS_DIR)/pack_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/pack_slice.lef

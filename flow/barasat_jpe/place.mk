@@ -1,0 +1,16 @@
+# placement
+export SCAN_CHAINS = 8
+export SCAN_SLICE_CHAINS = 2
+export SCAN_SYNC_FIRST_STAGE = *sync*.meta*
+export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan.tcl
+
+# Routability-driven placement could not reach its target over the slice block and
+# scattered the top's logic over the strips around it, so placement is timing-driven only.
+export GPL_ROUTABILITY_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_RESIZE_TCL = flow/scripts/resize_prepare.tcl
+export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
+
+# Repair puts some buffers of the long wires over the slices, up to 100 um from a row.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {110 90}
+export POST_DETAIL_PLACE_TCL = flow/scripts/report_placed.tcl

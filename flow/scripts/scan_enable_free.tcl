@@ -1,0 +1,2 @@
+# scan_en left free in the flow's constraints
+unset_case_analysis [get_ports scan_en]

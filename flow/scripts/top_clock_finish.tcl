@@ -1,0 +1,77 @@
+# Top clock balance after the tree builder
+# The four slice pins are matched to the latest of them, and the register tree is then
+# delayed at its head until the top's registers arrive with the slices' own sinks (slice
+# pin plus the slice's insertion from its timing views). Each round measures at the slow
+# corner and adds a chain of small buffers ahead of a branch or the head, at about 20 ps
+# each, so three rounds settle it.
+source /opt/signoff/sdc.tcl
+set step_buffer BUFx2_ASAP7_75t_R
+set step_delay 20.0
+set_propagated_clock [all_clocks]
+
+# A slice's clock pin is a timing-check pin of its view, where the arrival is read as a
+# pin property. The late arrival stands for the slow corner.
+proc pin_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# count buffers in a chain ahead of a cell's input, placed beside it
+proc delay_input {cell_name count step_buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [[$block findInst $cell_name] getLocation]
+  set x [expr {double([lindex $location 0]) / $dbu - 1}]
+  set y [expr {double([lindex $location 1]) / $dbu}]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -load_pins [get_pins $cell_name/A] -buffer_cell $step_buffer -location [list $x $y] \
+      -buffer_name clock_delay -net_name clock_delay_net
+  }
+}
+
+set slice_insertion [string trim [read [open $::env(SLICE_VIEWS)/clock_latency_slow.txt]]]
+
+# slice pins matched
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  dict for {slice branch} $::clock_branches {
+    dict set arrivals $slice [pin_arrival $slice/core_clk]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set moved 0
+  dict for {slice arrival} $arrivals {
+    set count [expr {int(($latest - $arrival) / $step_delay + 0.5)}]
+    if {$count > 0} {
+      delay_input [dict get $::clock_branches $slice] $count $step_buffer
+      set moved 1
+    }
+  }
+  if {!$moved} break
+}
+dict for {slice arrival} $arrivals {
+  utl::info FLW 951 [format "%s clock pin at %.1f ps (slow)" $slice $arrival]
+}
+
+# register tree to the slice sinks
+set target [expr {$latest + $slice_insertion}]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+  set count [expr {int(($target - $mean) / $step_delay + 0.5)}]
+  if {$count <= 0} break
+  delay_input $::clock_head $count $step_buffer
+}
+utl::info FLW 952 [format "Top registers at %.1f ps mean, slice sinks at %.1f ps (slow)" $mean $target]
+
+# delay trunk
+# The chip's clock spine expects this block's sinks at about 560 ps, so a chain ahead of
+# the root makes up what the branches and trees leave.
+set trunk [expr {int((560.0 - $target) / $step_delay + 0.5)}]
+if {$trunk > 0} {
+  delay_input $::clock_root $trunk $step_buffer
+  estimate_parasitics -placement
+}
+utl::info FLW 953 [format "Delay trunk of %d buffers, top registers now at %.1f ps mean (slow)" \
+  [expr {max($trunk, 0)}] [mean_clock_arrival core_clk slow]]
+
+source flow/scripts/cts_finish.tcl

@@ -1,0 +1,3 @@
+# Structural netlist of a database
+read_db $::env(DATABASE)
+write_verilog $::env(NETLIST)

@@ -573,6 +573,11 @@ height is 169.3 / 1.3 = 130.2 um. The core is then 22,040 um2, of which the macr
 4,500 scan flops (1,640 um2) and 18,000 other cells. Merge and link logic fill the south
 part, below the macros.
 
+A placement region over each channel holds the cells wired to that pair's macros (the
+write data registers and the first stage of the read multiplexer). Without it the placer
+put some high-half write data registers in the low halves' channel, and 109 wires then
+had to cross a macro pair, which global routing could not resolve.
+
 The first synthesis found 11,223 flops and 6,537 um2 of cells in a slice, about twice
 the estimate, mostly storage that does not scale with the number of devices (the 24-beat
 current-rank FIFO alone is 6,144 flops). The slice core is therefore 194.5 x 149.6 um at
@@ -600,6 +605,20 @@ the scheduler sit in the channel between the pairs, and the key reader between t
 buffers and the slice block. The ingest stands along the west edge, the broadcast
 registers on the block's west face, the return merge at the block's south-west corner
 next to the ``out_*`` pins, and the register port in the south-west corner.
+
+The wires between the top and a slice's far side cross the neighbouring slice on M6,
+where no cell can stand: an inner slice's links run over the outer slice to the east
+strip, and an outer slice's broadcast, merge and settings pins are reached over the inner
+slice. Each such wire gets one strong buffer (``BUFx12f``) on the top's side, beside its
+driver or at the centre of its loads, and repair leaves the wire itself alone. About
+2,600 wires are driven this way. Repair would otherwise put buffers over the slices,
+which legalization then scattered up to 100 um away.
+
+Placement is guided by regions, which global placement treats as fences: the key reader
+and the broadcast registers at the block's west face, the link port registers in the
+east strip, the return merge under the block's south-west corner and the register port
+in the south-west corner. The regions are released before repair, and the port buffers
+are made only then, so that they can stand at their pins in the east strip.
 
 Core area: 509 x 392 = 199,500 um2. Macros: four slices at 22,040 um2 and the top macros
 at 2 x 3,387 + 2 x 2,793 = 12,360 um2, so 100,520 um2. At 52% that leaves 3,220 um2 for

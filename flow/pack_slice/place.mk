@@ -2,6 +2,10 @@
 export SCAN_CHAINS = 2
 export SCAN_SYNC_FIRST_STAGE = *sync*.meta*
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+
+# With the channel regions, routability-driven placement diverged (GPL-0305); the regions
+# already keep the wires that caused the congestion off the macros.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = flow/scripts/release_regions.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/report_placed.tcl

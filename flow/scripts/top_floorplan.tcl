@@ -74,16 +74,24 @@ foreach inst [lreverse $table_srams] {
 # Placement regions
 # The key reader stands beside the index buffers' pins and the broadcast registers on the
 # block's west face, so that every slice's broadcast wires start at the block edge. The
-# link port registers stand in the east strip. Each group gets an inclusive region, which
-# other cells may share.
+# link port registers stand in the east strip. Global placement treats each region as a
+# fence, so a register's output inverter (the scan flop has only QN) and the reset branch
+# of the region join its group too. Left out, they were kept outside and stood up to
+# 200 um from their registers.
 proc region_of {block name x1 y1 x2 y2 pattern} {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
-    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+    $group addInst $inst
+    incr members
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match INV* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      $group addInst [[lindex $loads 0] getInst]
       incr members
     }
   }
@@ -93,20 +101,20 @@ proc region_of {block name x1 y1 x2 y2 pattern} {
 set halo [expr {6 * $dbu}]
 set block_east [expr {$outer_x + $slice_width}]
 region_of $block west_face [expr {$index_x + [$index_master getWidth] + $halo}] [expr {$middle - 100 * $dbu}] \
-  [expr {$block_west - $halo}] [expr {$middle + 100 * $dbu}] {^u_(broadcast|key_reader)\.}
+  [expr {$block_west - $halo}] [expr {$middle + 100 * $dbu}] {^(u_(broadcast|key_reader)\.|g_top_reset\[3\]\.)}
 region_of $block east_strip [expr {$block_east + $halo}] [$core yMin] [$core xMax] [$core yMax] \
-  {^(snd|slice_snd|ret)[0-9]?_}
+  {^((snd|slice_snd|ret)[0-9]?_|g_top_reset\[[67]\]\.)}
 
 # The return merge stands under the block's south-west corner, beside the out_* pins.
 # The strip between the index buffers and the block is too narrow for its FIFOs as well
 # as the broadcast registers and the key reader.
 region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 30 * $dbu}] \
-  [expr {$south_y - $halo}] {^u_return_merge\.}
+  [expr {$south_y - $halo}] {^(u_return_merge\.|g_top_reset\[4\]\.)}
 
 # The register port and the registers behind it stay in the south-west corner. Left free,
 # the slice settings follow their slice pins and drag the register read mux across the die.
 region_of $block register_port [$core xMin] [$core yMin] [expr {$block_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
-  {^u_csr_(port|regs)\.}
+  {^(u_csr_(port|regs)\.|g_top_reset\[5\]\.)}
 
 # Bus bits in index order, for the ports that match a pattern
 proc port_bits {block pattern} {

@@ -48,10 +48,19 @@ proc drive_bins {block bins master prefix source_net} {
 set loads [lmap iterm [$enable_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set leaves [drive_bins $block [bin_loads $loads [expr {10 * $dbu}]] BUFx4f_ASAP7_75t_R scan_enable_leaf $enable_net]
 set branches [drive_bins $block [bin_loads $leaves [expr {60 * $dbu}]] BUFx12f_ASAP7_75t_R scan_enable_branch $enable_net]
+
 # The port itself drives one strong buffer at its pin, since port buffering skips an
 # input under case analysis.
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-insert_buffer -net [$enable_net getName] -buffer_cell BUFx16f_ASAP7_75t_R -buffer_name scan_enable_root \
-  -location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu + 1}]]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] scan_enable_root]
+$root setLocation [$pin_box xMin] [expr {[$pin_box yMin] + $dbu}]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block scan_enable_root_net]
+foreach pin $branches {
+  $pin disconnect
+  $pin connect $root_net
+}
+[$root findITerm Y] connect $root_net
+[$root findITerm A] connect $enable_net
 
 utl::info FLW 925 "scan_en tree: [llength $loads] pins under [llength $leaves] leaf and [llength $branches] branch buffers."

@@ -31,11 +31,14 @@ proc setting {name} {
 }
 
 set top_layer [expr {$level eq "pack_slice" ? "M5" : "M7"}]
-set halo [expr {$level eq "pack_slice" ? 2.0 : 6.0}]
+# keep-out halos (x, y): the top keeps rows out of the channel between the slice columns
+# and leaves rows in the channel between the slice rows, for the clock's repeaters
+set halo_x [expr {$level eq "pack_slice" ? 2.0 : 6.0}]
+set halo_y 2.0
 set chain_count [expr {$level eq "pack_slice" ? 2 : 8}]
 set reset_pattern {*_reset.sync*}
 foreach {name wanted} [list MAX_ROUTING_LAYER $top_layer OUTLINE_UTILIZATION 52 OUTLINE_ASPECT 1.3 \
-    MACRO_ROWS_HALO_X $halo MACRO_ROWS_HALO_Y $halo SCAN_CHAINS $chain_count] {
+    MACRO_ROWS_HALO_X $halo_x MACRO_ROWS_HALO_Y $halo_y SCAN_CHAINS $chain_count] {
   set value [setting $name]
   if {$value eq "" || ([string is double $wanted] ? $value != $wanted : $value ne $wanted)} {
     fail "setting $name is '$value', expected $wanted"
@@ -84,26 +87,27 @@ if {$utilization < 50.0 || $utilization > 58.0} {
 }
 
 # keep-outs: no cell within the halo of a macro
-set halo_dbu [expr {int($halo * $dbu)}]
+set halo_x_dbu [expr {int($halo_x * $dbu)}]
+set halo_y_dbu [expr {int($halo_y * $dbu)}]
 set intruders 0
 foreach macro $macros {
   set box [$macro getBBox]
-  set x1 [expr {[$box xMin] - $halo_dbu}]
-  set y1 [expr {[$box yMin] - $halo_dbu}]
-  set x2 [expr {[$box xMax] + $halo_dbu}]
-  set y2 [expr {[$box yMax] + $halo_dbu}]
+  set x1 [expr {[$box xMin] - $halo_x_dbu}]
+  set y1 [expr {[$box yMin] - $halo_y_dbu}]
+  set x2 [expr {[$box xMax] + $halo_x_dbu}]
+  set y2 [expr {[$box yMax] + $halo_y_dbu}]
   foreach inst $cells {
     set cell [$inst getBBox]
     if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
       incr intruders
       if {$intruders <= 5} {
-        fail "[$inst getName] lies within $halo um of [$macro getName]"
+        fail "[$inst getName] lies within the $halo_x x $halo_y um halo of [$macro getName]"
       }
     }
   }
 }
 if {$intruders == 0} {
-  pass "no cell within $halo um of a macro"
+  pass "no cell within the $halo_x x $halo_y um halo of a macro"
 } elseif {$intruders > 5} {
   fail "[expr {$intruders - 5}] more cells within the keep-outs"
 }

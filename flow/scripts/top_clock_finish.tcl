@@ -1,9 +1,8 @@
 # Top clock balance after the tree builder
-# The four slice pins are matched to the latest of them, and the register tree is then
-# delayed at its head until the top's registers arrive with the slices' own sinks (slice
-# pin plus the slice's insertion from its timing views). Each round measures at the slow
-# corner and adds a chain of small buffers ahead of a branch or the head, at about 20 ps
-# each, so three rounds settle it.
+# The slice sinks (each slice pin plus the slice's insertion from its timing views) and the
+# top's register groups are matched to the latest of them. Each round measures at the
+# slow corner and adds a chain of small buffers ahead of a slice branch or a group head,
+# at about 20 ps each, so a few rounds settle it.
 source /opt/signoff/sdc.tcl
 set step_buffer BUFx2_ASAP7_75t_R
 set step_delay 20.0
@@ -28,40 +27,46 @@ proc delay_input {cell_name count step_buffer} {
   }
 }
 
+# mean slow arrival at a group's register clock pins
+proc group_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
 set slice_insertion [string trim [read [open $::env(SLICE_VIEWS)/clock_latency_slow.txt]]]
 
-# slice pins matched
-for {set round 0} {$round < 3} {incr round} {
+# Slice sinks (pin plus the slice's insertion) and the top's register groups are matched
+# to the latest of them: each early one gets a chain ahead of its branch or head.
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
-  set arrivals {}
+  set sinks {}
   dict for {slice branch} $::clock_branches {
-    dict set arrivals $slice [pin_arrival $slice/core_clk]
+    dict set sinks $branch [expr {[pin_arrival $slice/core_clk] + $slice_insertion}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  dict for {side head} $::clock_heads {
+    dict set sinks $head [group_mean [dict get $::clock_group_pins $side]]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $sinks]]
   set moved 0
-  dict for {slice arrival} $arrivals {
-    set count [expr {int(($latest - $arrival) / $step_delay + 0.5)}]
+  dict for {cell arrival} $sinks {
+    set count [expr {int(($target - $arrival) / $step_delay + 0.5)}]
     if {$count > 0} {
-      delay_input [dict get $::clock_branches $slice] $count $step_buffer
+      delay_input $cell $count $step_buffer
       set moved 1
     }
   }
   if {!$moved} break
 }
-dict for {slice arrival} $arrivals {
-  utl::info FLW 951 [format "%s clock pin at %.1f ps (slow)" $slice $arrival]
+dict for {slice branch} $::clock_branches {
+  utl::info FLW 951 [format "%s clock pin at %.1f ps, its sinks at %.1f ps (slow)" $slice \
+    [pin_arrival $slice/core_clk] [dict get $sinks $branch]]
 }
-
-# register tree to the slice sinks
-set target [expr {$latest + $slice_insertion}]
-for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival core_clk slow]
-  set count [expr {int(($target - $mean) / $step_delay + 0.5)}]
-  if {$count <= 0} break
-  delay_input $::clock_head $count $step_buffer
+dict for {side head} $::clock_heads {
+  utl::info FLW 952 [format "Top registers %s at %.1f ps mean (slow)" $side [dict get $sinks $head]]
 }
-utl::info FLW 952 [format "Top registers at %.1f ps mean, slice sinks at %.1f ps (slow)" $mean $target]
 
 # delay trunk
 # The chip's clock spine expects this block's sinks at about 560 ps, so a chain ahead of

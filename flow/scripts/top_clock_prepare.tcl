@@ -1,70 +1,206 @@
 # Top clock structure ahead of the tree builder
-# One root buffer at the slice block's west face, at mid-height, feeds four branch
-# buffers, one per slice clock pin, and the head of the top's register tree. The tree
-# builder then works below that head only, and the branches stay as placed here.
+# The core_clk pin drives a buffer at the pin, and that buffer one root buffer at the
+# slice block's west face, at mid-height. The root feeds four branch buffers, one per
+# slice clock pin, and one head buffer for each group of the top's registers: those west,
+# south, east and north of the slice block. Every branch buffer stands level with the
+# root, in the column of its slice's clock pin, so that all four drive the same 80 um
+# wire up or down to their pins; the east column's pair is reached along the channel
+# between the slice rows. Each head stands at its group's centre. Branches and heads away
+# from the root get a spine back to it, along the strips and that channel, with a
+# repeater every 100 um where there are rows. The
+# tree builder then works below the heads only, and the branches and spines stay as
+# placed here.
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::spine_step 100.0
 
 set slices [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "pack_slice"} continue
   $inst getName
 }]]
 set block_west 1e18
+set block_east 0
 set block_south 1e18
 set block_north 0
 foreach name $slices {
   set box [[$block findInst $name] getBBox]
-  set block_west [expr {min($block_west, [$box xMin])}]
-  set block_south [expr {min($block_south, [$box yMin])}]
-  set block_north [expr {max($block_north, [$box yMax])}]
+  set block_west [expr {min($block_west, double([$box xMin]) / $dbu)}]
+  set block_east [expr {max($block_east, double([$box xMax]) / $dbu)}]
+  set block_south [expr {min($block_south, double([$box yMin]) / $dbu)}]
+  set block_north [expr {max($block_north, double([$box yMax]) / $dbu)}]
 }
-set root_x [expr {double($block_west) / $dbu - 4}]
-set root_y [expr {double($block_south + $block_north) / 2 / $dbu}]
+set ::clock_block [list $block_west $block_east $block_south $block_north]
+set root_x [expr {$block_west - 4}]
+set root_y [expr {($block_south + $block_north) / 2}]
+
+# A point within a slice's keep-out halo has no rows. (Hook scripts are sourced inside a
+# procedure, so what the procedures share is global.)
+set ::clock_keepouts [lmap name $slices {
+  set box [[$block findInst $name] getBBox]
+  list [expr {double([$box xMin]) / $dbu - $::env(MACRO_ROWS_HALO_X)}] \
+    [expr {double([$box yMin]) / $dbu - $::env(MACRO_ROWS_HALO_Y)}] \
+    [expr {double([$box xMax]) / $dbu + $::env(MACRO_ROWS_HALO_X)}] \
+    [expr {double([$box yMax]) / $dbu + $::env(MACRO_ROWS_HALO_Y)}]
+}]
+proc over_block {x y} {
+  foreach box $::clock_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spine from a set of load pins back to the root along a path of points (the first at
+# the loads, the last at the root): a repeater every step where there are rows. The root
+# drives the first repeater. Returns the number of repeaters.
+proc build_spine {load_pins path name} {
+  set travelled 0.0
+  set next $::spine_step
+  set repeaters 0
+  foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$length > 0 && $next < $travelled + $length - 20} {
+      set t [expr {($next - $travelled) / $length}]
+      set x [expr {$x0 + $t * ($x1 - $x0)}]
+      set y [expr {$y0 + $t * ($y1 - $y0)}]
+      if {![over_block $x $y]} {
+        set repeater [insert_buffer -load_pins $load_pins -buffer_cell BUFx16f_ASAP7_75t_SL \
+          -location [list $x $y] -buffer_name clock_spine_$name -net_name clock_spine_${name}_net]
+        set load_pins [get_pins [get_full_name $repeater]/A]
+        incr repeaters
+      }
+      set next [expr {$next + $::spine_step}]
+    }
+    set travelled [expr {$travelled + $length}]
+  }
+  return $repeaters
+}
+
+# the side of the slice block that a point lies on
+proc side_of {x y} {
+  lassign $::clock_block west east south north
+  if {$x < $west} { return west }
+  if {$x > $east} { return east }
+  if {$y < $south} { return south }
+  if {$y > $north} { return north }
+  return west
+}
+
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # SRAM clock pins held out, as in the slice
-set sram_pins {}
+set ::sram_clock_pins {}
+set sram_sides {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  lappend sram_pins [$inst getName]
+  lappend sram_sides [$inst getName] [side_of {*}[location_of $inst]]
   [$inst findITerm clk] disconnect
 }
 
-# root
-set root [insert_buffer -net core_clk -buffer_cell BUFx16f_ASAP7_75t_R \
+# root, with a buffer at the pin
+set root [insert_buffer -net core_clk -buffer_cell BUFx16f_ASAP7_75t_SL \
   -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root_net]
 set ::clock_root [get_full_name $root]
 set root_net [get_nets -of_objects [get_pins $::clock_root/Y]]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+insert_buffer -load_pins [get_pins $::clock_root/A] -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -location [list [expr {double([$port_box xMax]) / $dbu + 2}] [expr {double([$port_box yMin]) / $dbu}]] \
+  -buffer_name clock_port -net_name clock_port_net
 
-# one branch per slice, each beside the root
+# one branch per slice, level with the root in the column of the slice's clock pin
 set ::clock_branches {}
-set offset -3
+set columns {}
 foreach name $slices {
-  set branch [insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell BUFx12f_ASAP7_75t_R \
-    -location [list $root_x [expr {$root_y + $offset}]] -buffer_name clock_branch_$name \
-    -net_name clock_branch_${name}_net]
-  dict set ::clock_branches $name [get_full_name $branch]
-  incr offset 2
+  lassign [[[$block findInst $name] findITerm core_clk] getAvgXY] found pin_x pin_y
+  set pin_x [expr {double($pin_x) / $dbu}]
+  set pin_y [expr {double($pin_y) / $dbu}]
+  set branch_x [expr {$pin_x - $block_west < 1 ? $root_x : $pin_x - $::env(MACRO_ROWS_HALO_X)}]
+  set branch_y [expr {$root_y + ($pin_y > $root_y ? 1.5 : -1.5)}]
+  set branch [insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell BUFx16f_ASAP7_75t_SL \
+    -location [list $branch_x $branch_y] -buffer_name clock_branch_$name -net_name clock_branch_${name}_net]
+  set branch [get_full_name $branch]
+  dict set ::clock_branches $name $branch
+  dict lappend columns [format %.1f $branch_x] [get_pins $branch/A]
 }
-
-# head of the top's register tree
-set register_pins {}
-foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-  if {![string match clock_branch_* [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend register_pins $pin
+dict for {column pins} $columns {
+  if {$column - $root_x > 20} {
+    set repeaters [build_spine $pins [list [list $column $root_y] [list $root_x $root_y]] slices_$column]
+    utl::info FLW 955 "Slice column at x = $column um: [llength $pins] branches, $repeaters repeaters on its spine"
   }
 }
-set head [insert_buffer -load_pins $register_pins -buffer_cell BUFx16f_ASAP7_75t_R \
-  -location [list [expr {$root_x - 4}] $root_y] -buffer_name clock_registers -net_name clock_registers_net]
-set ::clock_head [get_full_name $head]
-set tree_net [get_full_name [get_nets -of_objects [get_pins $::clock_head/Y]]]
-set ::sram_clock_pins [lmap name $sram_pins {list $name $tree_net}]
-utl::info FLW 950 "Clock root at ($root_x, $root_y) um: [llength $slices] slice branches,\
-  [llength $register_pins] register clock pins under $tree_net, [llength $sram_pins] SRAMs held out."
 
-# The tree builder works only on the nets listed: below the register head, behind each
-# clock gate (a gated net left out gets no tree), and on reg_clk.
-set tree_nets [list $tree_net reg_clk]
+# the top's register clock pins, grouped by the side of the block they stand on
+set groups {}
+foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell]} continue
+  dict lappend groups [side_of {*}[location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]] $pin
+}
+
+# A head at each group's centre, and a spine back to the root: along the strip to the
+# root's column, then along that column, with repeaters where rows are.
+set ::clock_heads {}
+set ::clock_group_pins {}
+set tree_nets {}
+dict for {side pins} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  set names {}
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    lassign [location_of [sta::sta_to_db_inst $cell]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set head_x [expr {$side eq "west" ? $root_x - 4 : $sum_x / [llength $pins]}]
+  set head_y [expr {$side eq "west" ? $root_y : $sum_y / [llength $pins]}]
+  set head [insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $head_x $head_y] \
+    -buffer_name clock_head_$side -net_name clock_head_${side}_net]
+  set head [get_full_name $head]
+  dict set ::clock_heads $side $head
+  dict set ::clock_group_pins $side $names
+  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $head/Y]]]
+
+  # spine: along the strip to the root's column (the east one along the channel to the
+  # root's row), then to the root
+  set repeaters 0
+  if {$side ne "west"} {
+    set corner [list $root_x $head_y]
+    if {$side eq "east"} {
+      set corner [list $head_x $root_y]
+    }
+    set repeaters [build_spine [get_pins $head/A] [list [list $head_x $head_y] $corner [list $root_x $root_y]] $side]
+  }
+  utl::info FLW 954 [format "Clock head %s at (%.1f, %.1f) um: %d clock pins, %d repeaters on its spine" \
+    $side $head_x $head_y [llength $pins] $repeaters]
+}
+
+# The SRAMs hang on the tree of their side's head after the tree builder.
+foreach {name side} $sram_sides {
+  if {![dict exists $::clock_heads $side]} {
+    set side [lindex [dict keys $::clock_heads] 0]
+  }
+  set head [dict get $::clock_heads $side]
+  lappend ::sram_clock_pins [list $name [get_full_name [get_nets -of_objects [get_pins $head/Y]]]]
+}
+utl::info FLW 950 "Clock root at ($root_x, $root_y) um: [llength $slices] slice branches,\
+  [dict size $::clock_heads] register heads, [llength $::sram_clock_pins] SRAMs held out."
+
+# The tree builder works only on the nets listed: below each head, behind each clock
+# gate (a gated net left out gets no tree), and on reg_clk.
+lappend tree_nets reg_clk
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -72,3 +208,13 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets " "]]
+
+# Clock and hold buffers crowd the strips beside the slice block, so every legalization of
+# this stage, the tree builder's and the finishing script's, gets the top's displacement
+# limits from placement (DETAIL_PLACEMENT_ARGS).
+if {[info commands detailed_placement_bare] eq ""} {
+  rename detailed_placement detailed_placement_bare
+  proc detailed_placement {args} {
+    detailed_placement_bare {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+  }
+}

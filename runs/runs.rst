@@ -80,12 +80,44 @@ taps. Empty cells were not measured in that run.
      -
      - 82,025
      - 13,728
+   * - 7 to 10
+     - pack_slice
+     - clock tree, global route
+     - see ``004_slice_clock_tree.rst``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - pack_slice
+     - GDS, sign-off
+     - +12.5 (after routing)
+     - 0
+     - -4.7 (FF)
+     - 0
+     - 0
+     - 40,706
+     - 7,924
+   * - 12
+     - barasat_jpe
+     - detailed placement
+     - -103.7 (functional -57.3)
+     - -322
+     - 0
+     -
+     -
+     - 53,074
+     - 9,711
 
 Records of the runs that decided something:
 
 - ``001_first_synthesis.rst``: cell counts and the choice of ``DESTS_PER_SLICE`` (runs 1 and 2)
 - ``002_slice_placement.rst``: the slice placed on its floorplan (runs 1 and 3)
 - ``003_top_placement.rst``: the top placed around four slices, and why it misses (runs 2, 4, 5 and 6)
+- ``004_slice_clock_tree.rst``: the slice's clock tree, hold repair and routing overflow (runs 7 to 10)
+- ``005_first_pass.rst``: the slice routed and signed off whole, and the top's clock structure (runs 11 and 12)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -16,14 +16,22 @@ proc pass {what} {
 }
 
 # flow settings
+# The level's config.mk and the stage files that it includes
 set settings {}
-set file [open $config]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+proc read_settings {path} {
+  global settings
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    } elseif {[regexp {^include\s+(\S+)$} $line -> included]} {
+      read_settings $included
+    }
   }
 }
-close $file
+read_settings $config
 
 proc setting {name} {
   global settings

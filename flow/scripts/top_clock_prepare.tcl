@@ -36,12 +36,14 @@ set root_y [expr {($block_south + $block_north) / 2}]
 
 # A point within a slice's keep-out halo has no rows. (Hook scripts are sourced inside a
 # procedure, so what the procedures share is global.)
+# The flow passes the floorplan's halos (flow/barasat_jpe/floorplan.mk) to the
+# floorplan stage only, so they are repeated here.
+set halo_x 6.0
+set halo_y 2.0
 set ::clock_keepouts [lmap name $slices {
   set box [[$block findInst $name] getBBox]
-  list [expr {double([$box xMin]) / $dbu - $::env(MACRO_ROWS_HALO_X)}] \
-    [expr {double([$box yMin]) / $dbu - $::env(MACRO_ROWS_HALO_Y)}] \
-    [expr {double([$box xMax]) / $dbu + $::env(MACRO_ROWS_HALO_X)}] \
-    [expr {double([$box yMax]) / $dbu + $::env(MACRO_ROWS_HALO_Y)}]
+  list [expr {double([$box xMin]) / $dbu - $halo_x}] [expr {double([$box yMin]) / $dbu - $halo_y}] \
+    [expr {double([$box xMax]) / $dbu + $halo_x}] [expr {double([$box yMax]) / $dbu + $halo_y}]
 }]
 proc over_block {x y} {
   foreach box $::clock_keepouts {
@@ -123,7 +125,7 @@ foreach name $slices {
   lassign [[[$block findInst $name] findITerm core_clk] getAvgXY] found pin_x pin_y
   set pin_x [expr {double($pin_x) / $dbu}]
   set pin_y [expr {double($pin_y) / $dbu}]
-  set branch_x [expr {$pin_x - $block_west < 1 ? $root_x : $pin_x - $::env(MACRO_ROWS_HALO_X)}]
+  set branch_x [expr {$pin_x - $block_west < 1 ? $root_x : $pin_x - $halo_x}]
   set branch_y [expr {$root_y + ($pin_y > $root_y ? 1.5 : -1.5)}]
   set branch [insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list $branch_x $branch_y] -buffer_name clock_branch_$name -net_name clock_branch_${name}_net]

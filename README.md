@@ -12,15 +12,16 @@ project's own Tcl hooks.
 ![pack_slice placed](runs/img/pack_slice_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at full size.
-The slice meets timing after placement. The top does not yet, the clock trees, routing
-and sign-off runs have not been made, and the figures below say which run made each one.
+The slice is routed to GDS and was signed off whole once (run 11): it is not signed off,
+with eight checks open in `signoff/pending`. The top is placed (run 12) and its clock
+tree and routing are not finished. The figures below say which run made each one.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz at SS | placed, setup WNS 0 ps (worst path +100 ps), ideal clocks | run 3 |
-| core clock, top | 1.0 GHz at SS | placed, setup WNS -1,319 ps, ideal clocks (open; best -1,213 in run 5) | run 6 |
+| core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +12.5 ps at SS; hold -4.7 ps at FF on 17 endpoints (open) | run 11 |
+| core clock, top | 1.0 GHz at SS | placed, setup WNS -103.7 ps (functional -57.3 ps), ideal clocks (open) | run 12 |
 | pack throughput | at most 100 bubbles per 100 runs | 29.9 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 (and 100 for 1 to 16 vectors per device) | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertion on every line | all testbench runs |
@@ -29,10 +30,11 @@ and sign-off runs have not been made, and the figures below say which run made e
 | SLVT share | at most 28% of cells | slice 9.1%, top 4.7% (placed) | runs 3, 6 |
 | slice cells | about 25,000 | 40,341 placed (open, see runs/001) | run 3 |
 | top cells | about 17,000 own | 42,590 synthesized, 82,025 placed with repair buffers (open) | run 6 |
-| insertion delay, skew, hold buffers | 600 ps, 100 ps, under 10% | not measured, no clock tree yet | |
-| port budgets, slack in both modes and corners | specification | not measured, no routed layout | |
-| static IR drop | 3% (top 2.0%, slice 1.0%) | not measured | |
-| DRC, LVS | clean | not run | |
+| slice clock latency | 250 ps | 294 ps at SS (open) | run 11 |
+| insertion delay, skew, hold buffers (both levels) | 600 ps, 100 ps, under 10% | not measured, top clock tree not finished | |
+| port budgets, slack in both modes and corners | specification | slice: slack fails on FF hold only (run 11); top not routed | run 11 |
+| static IR drop | 3% (top 2.0%, slice 1.0%) | slice: not measured, the activity run does not build (open) | run 11 |
+| DRC, LVS | clean | slice: DRC 0 judged, LVS passes; top not routed | run 11 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.

@@ -213,10 +213,11 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 
 # Clock and hold buffers crowd the strips beside the slice block, so every legalization of
 # this stage, the tree builder's and the finishing script's, gets the top's displacement
-# limits from placement (DETAIL_PLACEMENT_ARGS).
+# limits from placement (DETAIL_PLACEMENT_ARGS in flow/barasat_jpe/place.mk, which the
+# flow passes to the placement stage only, so they are repeated here).
 if {[info commands detailed_placement_bare] eq ""} {
   rename detailed_placement detailed_placement_bare
   proc detailed_placement {args} {
-    detailed_placement_bare {*}$::env(DETAIL_PLACEMENT_ARGS) {*}$args
+    detailed_placement_bare -max_displacement {110 90} {*}$args
   }
 }

@@ -56,7 +56,7 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - low
      - A misaligned run's first line needs two index reads, so it was written nine cycles after issue and a fixed eight-cycle assertion fired.
      - The key reader reads a misaligned run's first line in the bubble before issue, so every line takes exactly eight cycles.
-     - latency assertion in ``barasat_jpe`` on every run, ``misaligned``
+     - latency assertions in ``barasat_jpe`` (issue to slice port) and ``pack_slice`` (slice port to send-buffer write) on every run, ``misaligned``
    * - R9
      - low
      - The plan sized cells at 0.1 um2 each, but the top's flops alone take far more.

@@ -276,8 +276,12 @@ Every line is written into the send buffer exactly eight cycles after its issue:
      - ``send_buffer``
 
 The limit is ten cycles. The latency is the same for all four slices because the
-scheduler's pointer accounting predicts each bank's line count from it, and an assertion
-in the RTL holds it for every written line.
+scheduler's pointer accounting predicts each bank's line count from it. Two pairs of
+assertions in the RTL hold it for every written line, split at the slice boundary so that
+each level's netlist can stand in for its RTL in simulation: ``barasat_jpe`` holds that a
+run or tail line reaches its slice's ``bc_*`` port exactly four cycles after its issue,
+with its kind, and ``pack_slice`` holds that the send-buffer macro write comes exactly
+three cycles after a run or tail line on that port, and that every tail writes.
 
 Pointer accounting
 ~~~~~~~~~~~~~~~~~~

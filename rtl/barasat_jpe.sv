@@ -809,46 +809,20 @@ module barasat_jpe
   assign scan_out = '0;
   assign unused_scan = ^slice_scan_out;
 
-  // The send-buffer macro write of every line must come exactly seven cycles after the
-  // key reader issued its slot. A tail always writes, a run line may complete no line.
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !(|(u_slice_0.u_send_buffer.macro_ce & u_slice_0.u_send_buffer.macro_we)
-      && !$past(issue && issue_slice == SLICE_W'(0) && issue_kind != KIND_MARKER, 7)))
-    else $error("slice 0 send-buffer write without an issue seven cycles earlier");
+  // Issue-to-write latency, top half: a line for slice s reaches its broadcast port
+  // exactly four cycles after the key reader issued its slot, and every tail does. Each
+  // slice holds the other half (three cycles from its broadcast port to the send-buffer
+  // macro write), so every line is written seven cycles after its issue.
+  for (genvar s = 0; s < SLICES; s++) begin : g_latency
+    assert property (@(posedge core_clk) disable iff (pack_rst)
+      !(bc_valid[s] && bc_kind[s] != KIND_MARKER
+        && !$past(issue && issue_slice == SLICE_W'(s) && issue_kind != KIND_MARKER, 4)))
+      else $error("slice %0d broadcast line without an issue four cycles earlier", s);
 
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !($past(issue && issue_slice == SLICE_W'(0) && issue_kind == KIND_TAIL, 7)
-      && !(|(u_slice_0.u_send_buffer.macro_ce & u_slice_0.u_send_buffer.macro_we))))
-    else $error("slice 0 tail not written seven cycles after its issue");
-
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !(|(u_slice_1.u_send_buffer.macro_ce & u_slice_1.u_send_buffer.macro_we)
-      && !$past(issue && issue_slice == SLICE_W'(1) && issue_kind != KIND_MARKER, 7)))
-    else $error("slice 1 send-buffer write without an issue seven cycles earlier");
-
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !($past(issue && issue_slice == SLICE_W'(1) && issue_kind == KIND_TAIL, 7)
-      && !(|(u_slice_1.u_send_buffer.macro_ce & u_slice_1.u_send_buffer.macro_we))))
-    else $error("slice 1 tail not written seven cycles after its issue");
-
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !(|(u_slice_2.u_send_buffer.macro_ce & u_slice_2.u_send_buffer.macro_we)
-      && !$past(issue && issue_slice == SLICE_W'(2) && issue_kind != KIND_MARKER, 7)))
-    else $error("slice 2 send-buffer write without an issue seven cycles earlier");
-
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !($past(issue && issue_slice == SLICE_W'(2) && issue_kind == KIND_TAIL, 7)
-      && !(|(u_slice_2.u_send_buffer.macro_ce & u_slice_2.u_send_buffer.macro_we))))
-    else $error("slice 2 tail not written seven cycles after its issue");
-
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !(|(u_slice_3.u_send_buffer.macro_ce & u_slice_3.u_send_buffer.macro_we)
-      && !$past(issue && issue_slice == SLICE_W'(3) && issue_kind != KIND_MARKER, 7)))
-    else $error("slice 3 send-buffer write without an issue seven cycles earlier");
-
-  assert property (@(posedge core_clk) disable iff (pack_rst)
-    !($past(issue && issue_slice == SLICE_W'(3) && issue_kind == KIND_TAIL, 7)
-      && !(|(u_slice_3.u_send_buffer.macro_ce & u_slice_3.u_send_buffer.macro_we))))
-    else $error("slice 3 tail not written seven cycles after its issue");
+    assert property (@(posedge core_clk) disable iff (pack_rst)
+      !($past(issue && issue_slice == SLICE_W'(s) && issue_kind != KIND_MARKER, 4)
+        && !(bc_valid[s] && bc_kind[s] == $past(issue_kind, 4))))
+      else $error("slice %0d issue not broadcast four cycles later with its kind", s);
+  end
 
 endmodule

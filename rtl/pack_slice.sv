@@ -249,4 +249,17 @@ module pack_slice
     .mrg_end          (mrg_end)
   );
 
+  // Issue-to-write latency, slice half: a send-buffer macro write comes exactly three
+  // cycles after a run or tail line on the broadcast port, and every tail line writes.
+  // The top holds the other half (four cycles from the issue to this port).
+  assert property (@(posedge core_clk) disable iff (rst)
+    !(|(u_send_buffer.macro_ce & u_send_buffer.macro_we)
+      && !$past(bc_valid && bc_kind != KIND_MARKER, 3)))
+    else $error("send-buffer write without a line on the broadcast port three cycles earlier");
+
+  assert property (@(posedge core_clk) disable iff (rst)
+    !($past(bc_valid && bc_kind == KIND_TAIL, 3)
+      && !(|(u_send_buffer.macro_ce & u_send_buffer.macro_we))))
+    else $error("tail line not written three cycles after the broadcast port");
+
 endmodule

@@ -10,3 +10,6 @@ export PRE_RESIZE_TCL = flow/scripts/release_regions.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/report_placed.tcl
 export SETUP_SLACK_MARGIN = 0
+# Run 11's routed slice had 30 data pins over the 0.32 ns slew limit at SS (worst
+# 0.384 ns), so repair_design aims 20% under the limit at every stage that runs it.
+export SLEW_MARGIN = 20

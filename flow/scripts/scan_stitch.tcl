@@ -183,6 +183,41 @@ proc drive_from_chain {block load net} {
   $load connect $net
 }
 
+# The flow buffers output ports before placement, when scan_out is still tied, and a tie
+# gets no buffer. A port that no buffer drives gets one here, beside its driver.
+proc buffer_output_port {block name} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return
+  }
+  set index [string map {\[ _ \] ""} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] ${index}_port_buffer]
+  # at the driving pin (a block's pin sits on its edge), else at the port
+  set found 0
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] found x y
+  }
+  if {!$found} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $port disconnect
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${index}_port]
+  [$buffer findITerm Y] connect $out
+  $port connect $out
+}
+
 # stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -225,6 +260,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set through ", gated by scan_en"
   }
   drive_from_chain $block [$block findBTerm "scan_out\[$chain\]"] $previous
+  # The top buffers its ports itself, after this step.
+  if {![info exists ::env(SCAN_SLICE_CHAINS)]} {
+    buffer_output_port $block "scan_out\[$chain\]"
+  }
   puts $report "chain $chain: [llength $flops] flops$through"
   foreach inst $flops {
     puts $report "  [$inst getName]"

@@ -79,4 +79,16 @@ if {$trunk > 0} {
 utl::info FLW 953 [format "Delay trunk of %d buffers, top registers now at %.1f ps mean (slow)" \
   [expr {max($trunk, 0)}] [mean_clock_arrival core_clk slow]]
 
+# The wires across a slice were kept from placement repair (resize_prepare.tcl). Repair
+# after the tree stopped on them (ODB-0372: it disconnects a load of a dont-touch net
+# while mending hold at a top register), so they are opened to repair from here on.
+set opened 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr opened
+  }
+}
+utl::info FLW 954 "$opened dont-touch nets opened to repair."
+
 source flow/scripts/cts_finish.tcl

@@ -595,12 +595,14 @@ to M5 and has its supply pins on M5.
 Top
 ~~~
 
-The four slices form a 2 x 2 block against the east side: 2 x 169.3 + 12 = 350.6 um wide
-and 2 x 130.2 + 12 = 272.4 um tall, with plain channels of 12 um (routing only). The
-south row is mirrored about the x axis, so both rows face their link pins east and their
-west pins toward the top logic. A 15 um strip between the block and the east edge holds
-the link port buffers. With a core of 509 x 392 um the top logic fills a region 143 um
-wide west of the block.
+The four slices form a 2 x 2 block against the east side: 2 x 196.6 + 12 = 405.2 um wide
+and 2 x 151.7 + 12 = 315.5 um tall (the routed slice's abstract), with plain channels of
+12 um (routing only). The south row is mirrored about the x axis, so both rows face their
+link pins east and their west pins toward the top logic. A 40 um strip between the block
+and the east edge holds the link port registers. It was 15 um at first, and global
+routing overflowed there, since some 2,300 port registers and the ends of the wires across
+the outer slices shared it. With a core of 591.4 x 455.0 um the top logic fills a region
+146 um wide west of the block.
 
 The four top macros form one cluster at mid-height beside the clock root: the feature
 table pair side by side (about 45 x 167 um) and, east of it, the index buffer pair stacked
@@ -663,7 +665,7 @@ top's own register then needs about 100 ps of clock-to-output or setup and skew 
    * - ``snd_*``, ``ret_*``
      - out, in
      - 500 ps
-     - link port registers in the 15 um east strip
+     - link port registers in the 40 um east strip
    * - ``rst``
      - in
      - 450 ps

@@ -378,6 +378,7 @@ module barasat_jpe_tb;
   int ret_gap_percent = 0;
   bit ret_interleave = 0;
   bit ret_hold [SLICES] = '{default: 1'b0};
+  bit ret_rank_hold [SLICES][DESTS_PER_SLICE] = '{default: '{default: 1'b0}};
   int ret_credits [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
   int ret_due_rank [SLICES][$];
   longint ret_due_cycle [SLICES][$];
@@ -392,7 +393,7 @@ module barasat_jpe_tb;
   // the next rank in turn that holds a credit. With interleaving, up to two
   // vectors of different ranks are open and their beats are mixed. While
   // the slice's ret_hold is set, open vectors are finished and no new one is
-  // started.
+  // started. ret_rank_hold does the same for single ranks.
   function automatic int pick_rank(int slice);
     int open [$];
     int start;
@@ -402,7 +403,7 @@ module barasat_jpe_tb;
       r = (ret_turn[slice] + i) % DESTS_PER_SLICE;
       if (ret_beat[slice][r] >= 0) begin
         open.push_back(r);
-      end else if (start < 0 && !ret_hold[slice] && ret_credits[slice][r] > 0) begin
+      end else if (start < 0 && !ret_hold[slice] && !ret_rank_hold[slice][r] && ret_credits[slice][r] > 0) begin
         start = r;
       end
     end
@@ -1039,9 +1040,14 @@ module barasat_jpe_tb;
       first_line[s][b] = -1;
       last_line[s][b] = -1;
     end
+    // Until the power-on reset has passed each domain's synchronizer and reset tree, the
+    // registers hold their power-up values (random in the netlist runs), which the
+    // design's own assertions would judge; they are off while both resets are held.
+    $assertoff;
     core_rst_n = 0;
     reg_rst_n = 0;
     repeat (100) @(posedge core_clk);
+    $asserton;
     checks_armed = 1;
     core_reset_window = 1;
     check_core_reset_outputs();
@@ -1088,7 +1094,7 @@ module barasat_jpe_tb;
       "reg_reset": return 15000;
       "backpressure": return 40000;
       "return_zero_slice": return 15000;
-      "return_over_region": return 120000;
+      "return_over_region": return 160000;
       "marker_hold": return 10000;
       default: return 10000;
     endcase
@@ -1822,35 +1828,48 @@ module barasat_jpe_tb;
     end
     wait_vectors(6 * 20, 8000);
     wait_drained(5000);
-    check_return_restart();
+
+    // slice 0 stopped at its first rank, then at rank 4 inside a sample
+    check_return_restart(-1);
+    check_return_restart(4);
+  endtask
+
+  task automatic wait_return_quiet(string holder);
+    longint seen;
+    int quiet;
+    int waited;
+    seen = out_beats_checked;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 200 && waited < 5000) begin
+      @(posedge core_clk);
+      quiet = (out_beats_checked == seen) ? quiet + 1 : 0;
+      seen = out_beats_checked;
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, quiet >= 200, ("return stream still running while %0s", holder))
   endtask
 
   // ENABLE cleared while the read-out waits for vectors that slice 0's
   // partner holds back, and the other slices have theirs ready. After it is
   // set again the stream starts over at sample 0, device 0, with whole
-  // vectors.
-  task automatic check_return_restart();
-    ret_hold[0] = 1;
-    begin
-      longint seen;
-      int quiet;
-      int waited;
-      seen = out_beats_checked;
-      quiet = 0;
-      waited = 0;
-      while (quiet < 200 && waited < 5000) begin
-        @(posedge core_clk);
-        quiet = (out_beats_checked == seen) ? quiet + 1 : 0;
-        seen = out_beats_checked;
-        waited++;
-      end
-      `CHECK(GROUP_PROGRESS, quiet >= 200, ("return stream still running while slice 0's partner holds its vectors"))
+  // vectors. With held_rank, that rank is held alone first, so the read-out
+  // stops there after the earlier ranks of the sample.
+  task automatic check_return_restart(int held_rank);
+    if (held_rank >= 0) begin
+      ret_rank_hold[0][held_rank] = 1;
+      wait_return_quiet($sformatf("rank %0d of slice 0 is held", held_rank));
     end
+    ret_hold[0] = 1;
+    wait_return_quiet("slice 0's partner holds its vectors");
     csr_write(ADDR_CTRL, 0);
     return_check_on = 0;
     repeat (100) @(posedge core_clk);
     enable_engine();
     ret_hold[0] = 0;
+    if (held_rank >= 0) begin
+      ret_rank_hold[0][held_rank] = 0;
+    end
     wait_vectors(vectors_checked + 3 * 20, 8000);
   endtask
 
@@ -1902,7 +1921,72 @@ module barasat_jpe_tb;
       values[device_of(2, 6)] = 24;
       return_rate_phase(values, "long turns on slice 2");
     end
+    check_long_turn();
+    check_stored_turn();
     check_stalled_first_turn();
+  endtask
+
+  // Turns of over 2048 and 4096 beats use the top bits of the reader's
+  // counts. Slice 0's rank 1 returns 513 vectors (4104 beats) per sample.
+  task automatic check_long_turn();
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = 0;
+    rm.ret_vectors[device_of(0, 1)] = 513;
+    rm.ret_vectors[device_of(0, 6)] = 2;
+    rm.ret_vectors[device_of(3, 0)] = 1;
+    program_engine(batch_features, batch_samples);
+    enable_engine();
+    wait_vectors(vectors_checked + 2 * rm.order.size() + 2, 25000);
+  endtask
+
+  // one rank's partner released for a number of vectors
+  task automatic release_vectors(int slice, int rank, int count);
+    int device;
+    int target;
+    int waited;
+    device = device_of(slice, rank);
+    target = next_sequence[device] + count;
+    waited = 0;
+    ret_rank_hold[slice][rank] = 0;
+    while (next_sequence[device] < target && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    ret_rank_hold[slice][rank] = 1;
+    `CHECK(GROUP_PROGRESS, waited < 2000, ("slice %0d rank %0d: %0d vectors not started", slice, rank,
+                                           target - next_sequence[device]))
+  endtask
+
+  // Slice 0's ranks 0 and 1 return two vectors per sample. Rank 1's first
+  // two are stored and rank 0's turn is stalled by out_tready with part of
+  // its second vector in the FIFO. out_tready then rises as rank 1's
+  // partner sends its next two vectors, so rank 1's turn opens, already
+  // stored whole, while those beats arrive. They belong to the next sample
+  // and must wait behind the stored ones.
+  task automatic check_stored_turn();
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = 0;
+    rm.ret_vectors[device_of(0, 0)] = 2;
+    rm.ret_vectors[device_of(0, 1)] = 2;
+    foreach (ret_rank_hold[0][r]) ret_rank_hold[0][r] = 1;
+    program_engine(batch_features, batch_samples);
+    out_ready_percent = 0;
+    enable_engine();
+
+    release_vectors(0, 1, 2);
+    repeat (40) @(posedge core_clk);
+    release_vectors(0, 0, 2);
+    repeat (100) @(posedge core_clk);
+    out_ready_percent = 100;
+    release_vectors(0, 1, 2);
+    repeat (100) @(posedge core_clk);
+
+    foreach (ret_rank_hold[0][r]) ret_rank_hold[0][r] = 0;
+    wait_vectors(vectors_checked + 4 * rm.order.size(), 5000);
   endtask
 
   // Rank 1's turn starts while all four of its credits are out. The

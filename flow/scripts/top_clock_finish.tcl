@@ -1,11 +1,13 @@
 # Top clock balance after the tree builder
 # The slice sinks (each slice pin plus the slice's insertion from its timing views) and the
 # top's register groups are matched to the latest of them. Each round measures at the
-# slow corner and adds a chain of small buffers ahead of a slice branch or a group head,
-# at about 20 ps each, so a few rounds settle it.
+# slow corner and adds a chain of small buffers ahead of a slice branch, a group head or
+# a clock gate's branch. A buffer takes 26 to 40 ps, the more the heavier its load, and
+# each chain is counted at 40 ps, so that none passes the target: the latest sink would
+# then set a new target, and the tree crept 120 ps later each round.
 source /opt/signoff/sdc.tcl
 set step_buffer BUFx2_ASAP7_75t_R
-set step_delay 20.0
+set step_delay 40.0
 set_propagated_clock [all_clocks]
 
 # A slice's clock pin is a timing-check pin of its view, where the arrival is read as a
@@ -38,9 +40,34 @@ proc group_mean {pins} {
 
 set slice_insertion [string trim [read [open $::env(SLICE_VIEWS)/clock_latency_slow.txt]]]
 
+# registers below each clock gate, through the gate's own tree
+proc gated_registers {gate_name} {
+  set pins {}
+  set nets [list [[[[ord::get_db_block] findInst $gate_name] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match *BUF* [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+set gate_pins {}
+dict for {gate branch} $::clock_gate_branches {
+  dict set gate_pins $branch [gated_registers $gate]
+}
+
 # Slice sinks (pin plus the slice's insertion) and the top's register groups are matched
 # to the latest of them: each early one gets a chain ahead of its branch or head.
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set sinks {}
   dict for {slice branch} $::clock_branches {
@@ -49,10 +76,16 @@ for {set round 0} {$round < 4} {incr round} {
   dict for {side head} $::clock_heads {
     dict set sinks $head [group_mean [dict get $::clock_group_pins $side]]
   }
+  dict for {branch pins} $gate_pins {
+    dict set sinks $branch [group_mean $pins]
+  }
   set target [tcl::mathfunc::max {*}[dict values $sinks]]
+  set latest [lindex [lsort -stride 2 -index 1 -real -decreasing $sinks] 0]
+  utl::info FLW 958 [format "Balance round %d: target %.1f ps (slow), set by %s; earliest %.1f ps" \
+    $round $target $latest [tcl::mathfunc::min {*}[dict values $sinks]]]
   set moved 0
   dict for {cell arrival} $sinks {
-    set count [expr {int(($target - $arrival) / $step_delay + 0.5)}]
+    set count [expr {int(($target - $arrival) / $step_delay)}]
     if {$count > 0} {
       delay_input $cell $count $step_buffer
       set moved 1
@@ -79,6 +112,21 @@ if {$trunk > 0} {
 utl::info FLW 953 [format "Delay trunk of %d buffers, top registers now at %.1f ps mean (slow)" \
   [expr {max($trunk, 0)}] [mean_clock_arrival core_clk slow]]
 
+# SRAM feeds, about 150 ps ahead of the registers
+set sram_target [expr {[mean_clock_arrival core_clk slow] - 150}]
+for {set round 0} {$round < 4} {incr round} {
+  dict for {sram feed} $::sram_feeds {
+    set count [expr {int(($sram_target - [pin_arrival $feed/Y]) / $step_delay)}]
+    if {$count > 0} {
+      delay_input $feed $count $step_buffer
+    }
+  }
+  estimate_parasitics -placement
+}
+dict for {sram feed} $::sram_feeds {
+  utl::info FLW 959 [format "%s clock feed at %.1f ps (target %.1f, slow)" $sram [pin_arrival $feed/Y] $sram_target]
+}
+
 # The wires across a slice were kept from placement repair (resize_prepare.tcl). Repair
 # after the tree stopped on them (ODB-0372: it disconnects a load of a dont-touch net
 # while mending hold at a top register), so they are opened to repair from here on.
@@ -89,6 +137,6 @@ foreach net [[ord::get_db_block] getNets] {
     incr opened
   }
 }
-utl::info FLW 954 "$opened dont-touch nets opened to repair."
+utl::info FLW 960 "$opened dont-touch nets opened to repair."
 
 source flow/scripts/cts_finish.tcl

@@ -140,11 +140,61 @@ dict for {column pins} $columns {
   }
 }
 
+# clock gates
+# A gate's own tree adds 110 to 145 ps below it at SS, so a gate hung on its side's
+# tree clocked its registers that much after the rest. Each gate gets a branch buffer
+# of its own beside it, which the finishing script delays to the common target. The
+# branches of the gates within 40 um of each other share a cluster buffer and one spine
+# up their column and along the root's row, so that the root drives a few wires only.
+proc feed_clusters {feeds name} {
+  upvar root_x root_x root_y root_y
+  set clusters {}
+  foreach {pin x y} $feeds {
+    dict lappend clusters "[expr {int($x / 40)}],[expr {int($y / 40)}]" [list $pin $x $y]
+  }
+  set index 0
+  dict for {key members} $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member pin x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins $pin
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set cluster [insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $x $y] \
+      -buffer_name clock_${name}_cluster -net_name clock_${name}_cluster_net]
+    set repeaters [build_spine [get_pins [get_full_name $cluster]/A] \
+      [list [list $x $y] [list $x $root_y] [list $root_x $root_y]] ${name}_$index]
+    utl::info FLW 956 [format "Clock %s cluster at (%.1f, %.1f) um: %d feeds, %d repeaters on its spine" \
+      $name $x $y [llength $pins] $repeaters]
+    incr index
+  }
+}
+
+set ::clock_gate_branches {}
+set gate_feeds {}
+foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} continue
+  lassign [location_of [sta::sta_to_db_inst $cell]] gate_x gate_y
+  set branch [insert_buffer -load_pins $pin -buffer_cell BUFx12f_ASAP7_75t_SL \
+    -location [list [expr {$gate_x - 2}] $gate_y] -buffer_name clock_gate_branch -net_name clock_gate_branch_net]
+  set branch [get_full_name $branch]
+  dict set ::clock_gate_branches [[sta::sta_to_db_inst $cell] getName] $branch
+  lappend gate_feeds [get_pins $branch/A] $gate_x $gate_y
+}
+feed_clusters $gate_feeds gate
+
 # the top's register clock pins, grouped by the side of the block they stand on
 set groups {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   set cell [get_full_name [get_cells -of_objects $pin]]
-  if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell]} continue
+  if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell] ||
+      [string match clock_gate_* $cell]} continue
   dict lappend groups [side_of {*}[location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]] $pin
 }
 
@@ -189,14 +239,31 @@ dict for {side pins} $groups {
     $side $head_x $head_y [llength $pins] $repeaters]
 }
 
-# The SRAMs hang on the tree of their side's head after the tree builder.
+# SRAM clock feeds
+# Hung on their side's tree, the SRAMs took a buffer whose arrival suited them from up
+# to 290 um away, and the wire put them 450 ps late. Each SRAM gets a buffer beside its
+# clock pin instead, which the finishing script delays to its target and the SRAM joins.
+set ::sram_feeds {}
+set sram_feed_pins {}
+set sram_index 0
 foreach {name side} $sram_sides {
-  if {![dict exists $::clock_heads $side]} {
-    set side [lindex [dict keys $::clock_heads] 0]
-  }
-  set head [dict get $::clock_heads $side]
-  lappend ::sram_clock_pins [list $name [get_full_name [get_nets -of_objects [get_pins $head/Y]]]]
+  set sram [$block findInst $name]
+  lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+  set feed_x [expr {double($pin_x) / $dbu - 3}]
+  set feed_y [expr {double($pin_y) / $dbu}]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_sram_clock_$sram_index]
+  $feed setLocation [expr {int($feed_x * $dbu)}] [expr {int($feed_y * $dbu)}]
+  $feed setPlacementStatus PLACED
+  [$feed findITerm A] connect [sta::sta_to_db_net $root_net]
+  set feed_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm Y] connect $feed_net
+  lappend sram_feed_pins [get_pins clkbuf_sram_clock_$sram_index/A] $feed_x $feed_y
+  lappend ::sram_clock_pins [list $name sram_clock_$sram_index]
+  dict set ::sram_feeds $name clkbuf_sram_clock_$sram_index
+  incr sram_index
 }
+feed_clusters $sram_feed_pins sram
 utl::info FLW 950 "Clock root at ($root_x, $root_y) um: [llength $slices] slice branches,\
   [dict size $::clock_heads] register heads, [llength $::sram_clock_pins] SRAMs held out."
 

@@ -110,6 +110,46 @@ taps. Empty cells were not measured in that run.
      -
      - 53,074
      - 9,711
+   * - 13
+     - pack_slice
+     - GDS, sign-off
+     - +20.8 (after routing)
+     - 0
+     - -3.9 (FF)
+     - 0
+     - 0
+     - 40,713
+     - 7,997
+   * - 14
+     - barasat_jpe
+     - clock tree, global route stopped
+     - -99.1 (functional -48.9, placed)
+     - -496
+     - -456 (after the tree)
+     - 97,183 at iteration 10
+     -
+     - 53,065
+     - 9,704
+   * - 15
+     - barasat_jpe
+     - clock tree (trial on run 14)
+     - -158.3 (scan input)
+     -
+     - +8.0
+     -
+     -
+     -
+     -
+   * - 16
+     - barasat_jpe
+     - clock tree, global route stopped
+     - -159.9 (placed); -110.0 after the tree
+     - -1,678 (placed)
+     - -171.4 (after the tree)
+     - 54,475 at iteration 10
+     -
+     - 52,877
+     - 9,690
 
 Records of the runs that decided something:
 
@@ -118,6 +158,7 @@ Records of the runs that decided something:
 - ``003_top_placement.rst``: the top placed around four slices, and why it misses (runs 2, 4, 5 and 6)
 - ``004_slice_clock_tree.rst``: the slice's clock tree, hold repair and routing overflow (runs 7 to 10)
 - ``005_first_pass.rst``: the slice routed and signed off whole, and the top's clock structure (runs 11 and 12)
+- ``006_rebuild_and_top_clock.rst``: the rebuild, the slice signed off whole again, the top's clock gates, SRAM feeds and balancing, and the east strip (runs 13 to 16)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -15,10 +15,11 @@ proc um {value} {
 
 # Slice block
 # The 2x2 block stands against the east side, 40 um from the core edge, with plain 12 um
-# channels between the slices. The east strip holds the four links' port registers and
-# the ends of the wires across the outer slices; at 15 um wide it overflowed global
-# routing (three quarters of 97,000 overflows at iteration 10, in that strip). The south row is mirrored about x, so both rows keep
+# channels between the slices. The south row is mirrored about x, so both rows keep
 # their logic next to the middle channel and their SRAMs on the block's outer edges.
+# The east strip holds the four links' port registers and the ends of the wires across
+# the outer slices. At 15 um wide it overflowed global routing (three quarters of 97,000
+# overflows at iteration 10 were in that strip).
 set slice_master [[$block findInst u_slice_0] getMaster]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]

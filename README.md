@@ -9,32 +9,35 @@ built in ASAP7 for 1.0 GHz at SS as the top level `barasat_jpe` around four hard
 `pack_slice` partitions, with 28 SRAM macros, using OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![pack_slice placed](runs/img/pack_slice_placed.png)
+![pack_slice routed](runs/img/pack_slice_final.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at full size.
-The slice is routed to GDS and was signed off whole once (run 11): it is not signed off,
-with eight checks open in `signoff/pending`. The top is placed (run 12) and its clock
-tree and routing are not finished. The figures below say which run made each one.
+The slice is routed to GDS and signed off whole (run 13): not signed off, with four
+checks open in `signoff/pending`. The top is placed and has its clock tree (run 16); its
+global routing overflowed under the slice block's south-west corner, where the return
+merge stands, and was stopped, so the top has no routed figure and no whole sign-off. The figures below say which run made each one.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +12.5 ps at SS; hold -4.7 ps at FF on 17 endpoints (open) | run 11 |
-| core clock, top | 1.0 GHz at SS | placed, setup WNS -103.7 ps (functional -57.3 ps), ideal clocks (open) | run 12 |
-| pack throughput | at most 100 bubbles per 100 runs | 29.9 | testbench `workload` |
-| return throughput | 100 beats per 100 cycles | 100 (and 100 for 1 to 16 vectors per device) | testbench `workload`, `return_over_region` |
-| issue to send-buffer write | at most 10 cycles | 8, held by assertion on every line | all testbench runs |
-| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 3, 6 |
-| outline | 1.3:1 | slice 194.5 x 149.6 um, top 591.1 x 454.7 um | runs 3, 6 |
-| SLVT share | at most 28% of cells | slice 9.1%, top 4.7% (placed) | runs 3, 6 |
-| slice cells | about 25,000 | 40,341 placed (open, see runs/001) | run 3 |
-| top cells | about 17,000 own | 42,590 synthesized, 82,025 placed with repair buffers (open) | run 6 |
-| slice clock latency | 250 ps | 294 ps at SS (open) | run 11 |
-| insertion delay, skew, hold buffers (both levels) | 600 ps, 100 ps, under 10% | not measured, top clock tree not finished | |
-| port budgets, slack in both modes and corners | specification | slice: slack fails on FF hold only (run 11); top not routed | run 11 |
-| static IR drop | 3% (top 2.0%, slice 1.0%) | slice: not measured, the activity run does not build (open) | run 11 |
-| DRC, LVS | clean | slice: DRC 0 judged, LVS passes; top not routed | run 11 |
+| core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +20.8 ps at SS; hold -3.9 ps at FF on 3 endpoints (open) | run 13 |
+| core clock, top | 1.0 GHz at SS | placed, functional setup WNS -159.9 ps, ideal clocks; -110.0 ps after the tree (open) | run 16 |
+| pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
+| return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
+| issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
+| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 16 |
+| outline | 1.3:1 | slice 196.6 x 151.7 um (die), top core 591.4 x 455.0 um | runs 13, 16 |
+| SLVT share | at most 28% of cells | slice 10.3% (routed), top 5.3% (placed) | runs 13, 16 |
+| slice cells | about 25,000 | 40,713 placed (open, see runs/001) | run 13 |
+| top cells | about 17,000 own | 52,877 placed with repair buffers (open) | run 16 |
+| slice clock latency | 250 ps | 298 ps at SS (open) | run 13 |
+| insertion delay through both levels | at most 600 ps | group means 575 to 602 ps at SS on placement parasitics (slice sinks: pin plus the views' mean); spread within groups not yet measured | run 16 |
+| four slice clock pins | within 15 ps | 314.9 to 337.3 ps, 22.4 ps apart (open) | run 16 |
+| hold buffers | under 10% of cell area | slice 10.31% (open); top not routed | run 13 |
+| port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top not routed | run 13 |
+| static IR drop | 3% | slice passes (sign-off `ir`) | run 13 |
+| DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top not routed | run 13 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -44,13 +47,27 @@ The run numbers refer to `runs/runs.rst`. Testbench figures come from
 Closed: the specification and interface documents, the design review table, two Murphi
 models of the send and return protocols (both pass, `make model`), the RTL of both
 levels, the self-checking testbench with its reference model (twelve runs, all pass),
-mutants (30 of 30 and 20 of 20 in control logic caught), line and branch coverage (passes),
-the constraints of both modes, the floorplans, power grids, scan swap and stitching, and
-placement of both levels.
+mutants (top: all caught; slice: 49 caught, 1 equivalent, 1 survivor), line and branch
+coverage in CI, the constraints of both modes, the floorplans, power grids, scan swap and
+stitching, placement of both levels, the slice's clock tree, routing, GDS and timing
+views, and the slice's gate-level, power and IR runs.
 
-Open: top-level timing after placement (a reset tree merged into one flop, long wires
-over the slices and five RTL paths, see `runs/003_top_placement.rst`), the cell counts against the estimates, the clock trees,
-routing, GDS, views for hand-off, flat timing and every post-layout sign-off check.
+Open, each with its figure in `signoff/pending`: the slice's FF hold (3 endpoints), data
+slew after routing, clock slew on 4 pins and clock latency; the slice's hold-buffer share;
+the top's functional setup (key reader lane pair to line data); the top's routing, GDS
+and whole sign-off; flat timing and the clock table on final netlists, which need the
+routed top. RTL freeze is not declared, since the top's worst path calls for an RTL
+change in the key reader.
+
+Known weaknesses:
+
+- One slice mutant survives: an inverted clock on one entry of the reorder buffer's
+  two-entry skid queue. By reasoning (not proven), no input can show it, since the entry
+  is never read in the cycle it is written and its inputs change only at rising edges
+  (`runs/006_rebuild_and_top_clock.rst`).
+- The flow times the scan shift paths at the core clock, since its constraints leave
+  `scan_en` free for hold repair; its reports show those paths among the worst, while
+  sign-off's shift mode clocks them at 100 MHz.
 
 ## Layout of the repository
 
@@ -73,6 +90,8 @@ in `$FLOW_HOME`, Yosys, Verilator and OpenROAD. `rumur` (Debian's package) is ne
 only for `make model`.
 
     make                      # both levels through placement
+    make top-final            # the top to GDS (the slice's views first)
+    make signoff              # every level to GDS, sign-off and the project's checks
     make slice-place          # one level, one stage (see the Makefile for the others)
     make model                # protocol models, outside CI
     .ci/run                   # the landing checks

@@ -1,5 +1,5 @@
-Rebuild, slice sign-off and the top's clock and east strip
-=========================================================
+Rebuild, slice sign-off and the top's clock, east strip and return merge
+=======================================================================
 
 The build folder was lost with the machine, so both levels were rebuilt from the
 committed files with ``make`` (8 threads). Before the rebuild the RTL and the slice flow
@@ -168,12 +168,56 @@ and y = 0 to 100 um, under the block's south-west corner, where the return merge
 region, the four slices' merge ports and the output stream meet. At iteration 10 it
 held 54,475 (53,362 horizontal), 94% of them in that corner, so the run was stopped
 there. The next floorplan change is the return merge's room: its region ends 30 um
-east of the block's west face, and the band of rows under the block, which is nearly
-empty in the picture, is not used.
+east of the block's west face, and the band of rows under the block, which held almost
+no cells after placement, is not used.
+
+Run 17: the return merge along the band under the block
+--------------------------------------------------------
+
+Most of run 16's overflow in that corner was on the return merge's own nets (unnamed
+logic nets and ``u_return_merge`` registers, spread evenly over y = 0 to 80 um), in a
+region of 90 x 64 um that ended 30 um past the block's west face, while the band of rows
+under the block stood nearly empty. The region now runs 150 um past the west face along
+that band (``make top-route``).
+
+Placed::
+
+  cells 51693 (flops 11766, clock gates 25, buffers 11612), taps 14995, macros 8
+  SLVT 2.6% of cells
+  utilization 52.4% (cells and taps 9296 um2, macros 131697 um2, core 269061 um2)
+  slow: setup WNS -51.8 ps, TNS -183.2 ps; hold WNS 0.0 ps
+    -51.8 ps  depth  2  in_tdata[76] -> u_ingest.index_wdata[76]$_DFFE_PP_/D
+    -29.8 ps  depth 15  u_key_reader.g_lane[7].pair$_DFFE_PP_/QN -> u_key_reader.line_data[213]$_DFF_P_/D
+
+The key reader's path came out at -29.8 ps, against -159.9 ps in run 16 with the same
+key reader region: this path moves by more than 100 ps with the placement of the logic
+around it, which is a further reason for the RTL change.
+
+Clock tree::
+
+  [INFO FLW-0958] Balance round 3: target 592.6 ps (slow), set by clock_branch_u_slice_332354; earliest 552.9 ps
+  [INFO FLW-0951] u_slice_0 clock pin at 305.4 ps, its sinks at 570.0 ps (slow)
+  [INFO FLW-0951] u_slice_3 clock pin at 328.0 ps, its sinks at 592.6 ps (slow)
+  [INFO FLW-0952] Top registers west at 553.6 ps mean (slow)
+  [INFO FLW-0952] Top registers south at 563.3 ps mean (slow)
+  [INFO FLW-0952] Top registers east at 563.0 ps mean (slow)
+  [INFO RSZ-0032] Inserted 6692 hold buffers.      (hold +8.0 ps after repair)
+
+Setup after the tree left one endpoint, a scan input of ``u_csr_port`` at -178.7 ps (a
+shift path, timed here at the core clock). The slice pins are 22.6 ps apart, against
+15 ps.
+
+Global routing: at extra iteration 5 the congestion report held 14,625 overflows
+(13,869 horizontal), against 46,401 in run 16; the return merge corner is clear. At
+iteration 10 it held 9,300 (8,942 horizontal), so the overflow was still falling. Most
+of it lies at x = 150 to 175 um and y = 200 to 250 um, just inside the block's west face
+around the channel between the slice rows, on the key reader's own nets (its registers
+and unnamed logic nets), which spill out of its 18 um region. Global routing was still
+running when this record was written.
 
 .. figure:: img/barasat_jpe_cts.png
 
-   Run 16, the top after the clock tree (``scripts/layout_picture.tcl`` on ``4_cts.odb``).
+   Run 17, the top after the clock tree (``scripts/layout_picture.tcl`` on ``4_cts.odb``).
 
 Project checks on the routed slice
 ----------------------------------

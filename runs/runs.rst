@@ -150,6 +150,16 @@ taps. Empty cells were not measured in that run.
      -
      - 52,877
      - 9,690
+   * - 17
+     - barasat_jpe
+     - clock tree, global route (running)
+     - -51.8 (placed); -178.7 after the tree (scan input only)
+     - -183 (placed)
+     - +8.0 (after the tree)
+     - 9,300 at iteration 10
+     -
+     - 51,693
+     - 9,296
 
 Records of the runs that decided something:
 
@@ -158,7 +168,7 @@ Records of the runs that decided something:
 - ``003_top_placement.rst``: the top placed around four slices, and why it misses (runs 2, 4, 5 and 6)
 - ``004_slice_clock_tree.rst``: the slice's clock tree, hold repair and routing overflow (runs 7 to 10)
 - ``005_first_pass.rst``: the slice routed and signed off whole, and the top's clock structure (runs 11 and 12)
-- ``006_rebuild_and_top_clock.rst``: the rebuild, the slice signed off whole again, the top's clock gates, SRAM feeds and balancing, and the east strip (runs 13 to 16)
+- ``006_rebuild_and_top_clock.rst``: the rebuild, the slice signed off whole again, the top's clock gates, SRAM feeds and balancing, and the east strip (runs 13 to 17)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -110,8 +110,10 @@ region_of $block east_strip [expr {$block_east + $halo}] [$core yMin] [$core xMa
 
 # The return merge stands under the block's south-west corner, beside the out_* pins.
 # The strip between the index buffers and the block is too narrow for its FIFOs as well
-# as the broadcast registers and the key reader.
-region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 30 * $dbu}] \
+# as the broadcast registers and the key reader. Its region runs 150 um along the band
+# of rows under the block: ending 30 um past the block's west face, its own nets
+# overflowed global routing there.
+region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 150 * $dbu}] \
   [expr {$south_y - $halo}] {^(u_return_merge\.|g_top_reset\[4\]\.)}
 
 # The register port and the registers behind it stay in the south-west corner. Left free,

@@ -13,28 +13,28 @@ project's own Tcl hooks.
 
 The design is **not signed off**. Both levels are synthesized and placed at full size.
 The slice is routed to GDS and signed off whole (run 13): not signed off, with four
-checks open in `signoff/pending`. The top is placed and has its clock tree (run 16); its
-global routing overflowed under the slice block's south-west corner, where the return
-merge stands, and was stopped, so the top has no routed figure and no whole sign-off. The figures below say which run made each one.
+checks open in `signoff/pending`. The top is placed and has its clock tree (run 17), and was in global
+routing when this was written, its overflow falling; it has no routed figure and no
+whole sign-off yet. The figures below say which run made each one.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +20.8 ps at SS; hold -3.9 ps at FF on 3 endpoints (open) | run 13 |
-| core clock, top | 1.0 GHz at SS | placed, functional setup WNS -159.9 ps, ideal clocks; -110.0 ps after the tree (open) | run 16 |
+| core clock, top | 1.0 GHz at SS | placed, setup WNS -51.8 ps (input port to ingest), ideal clocks; after the tree one scan input misses (open) | run 17 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
-| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 16 |
-| outline | 1.3:1 | slice 196.6 x 151.7 um (die), top core 591.4 x 455.0 um | runs 13, 16 |
-| SLVT share | at most 28% of cells | slice 10.3% (routed), top 5.3% (placed) | runs 13, 16 |
+| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 17 |
+| outline | 1.3:1 | slice 196.6 x 151.7 um (die), top core 591.4 x 455.0 um | runs 13, 17 |
+| SLVT share | at most 28% of cells | slice 10.3% (routed), top 2.6% (placed) | runs 13, 17 |
 | slice cells | about 25,000 | 40,713 placed (open, see runs/001) | run 13 |
-| top cells | about 17,000 own | 52,877 placed with repair buffers (open) | run 16 |
+| top cells | about 17,000 own | 51,693 placed with repair buffers (open) | run 17 |
 | slice clock latency | 250 ps | 298 ps at SS (open) | run 13 |
-| insertion delay through both levels | at most 600 ps | group means 575 to 602 ps at SS on placement parasitics (slice sinks: pin plus the views' mean); spread within groups not yet measured | run 16 |
-| four slice clock pins | within 15 ps | 314.9 to 337.3 ps, 22.4 ps apart (open) | run 16 |
-| hold buffers | under 10% of cell area | slice 10.31% (open); top not routed | run 13 |
+| insertion delay through both levels | at most 600 ps | group means 554 to 593 ps at SS on placement parasitics (slice sinks: pin plus the views' mean); spread within groups not yet measured | run 17 |
+| four slice clock pins | within 15 ps | 305.4 to 328.0 ps, 22.6 ps apart (open) | run 17 |
+| hold buffers | under 10% of cell area | slice 10.31% (open); top 6,692 after the tree, not routed | runs 13, 17 |
 | port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top not routed | run 13 |
 | static IR drop | 3% | slice passes (sign-off `ir`) | run 13 |
 | DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top not routed | run 13 |
@@ -54,7 +54,7 @@ views, and the slice's gate-level, power and IR runs.
 
 Open, each with its figure in `signoff/pending`: the slice's FF hold (3 endpoints), data
 slew after routing, clock slew on 4 pins and clock latency; the slice's hold-buffer share;
-the top's functional setup (key reader lane pair to line data); the top's routing, GDS
+the top's setup (input ports to ingest, and the key reader's lane pair to line data, which moves by over 100 ps with placement); the top's routing, GDS
 and whole sign-off; flat timing and the clock table on final netlists, which need the
 routed top. RTL freeze is not declared, since the top's worst path calls for an RTL
 change in the key reader.

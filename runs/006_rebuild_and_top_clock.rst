@@ -212,7 +212,8 @@ Global routing: at extra iteration 5 the congestion report held 14,625 overflows
 iteration 10 it held 9,300 (8,942 horizontal), so the overflow was still falling. Most
 of it lies at x = 150 to 175 um and y = 200 to 250 um, just inside the block's west face
 around the channel between the slice rows, on the key reader's own nets (its registers
-and unnamed logic nets), which spill out of its 18 um region. Global routing was still
+and unnamed logic nets), which spill out of its 18 um region. At iteration 15 it held
+4,279 (4,209 horizontal), in the same place. Global routing was still
 running when this record was written.
 
 .. figure:: img/barasat_jpe_cts.png

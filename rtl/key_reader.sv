@@ -84,10 +84,9 @@ module key_reader
   logic                        stage2_load;
   logic                        data_clk;
   logic [LINE_W-1:0]           data_line;
-  logic [LINE_W-1:0]           prior_line;
+  logic [LINE_W-1:0]           first_line;
   logic                        line_clk;
 
-  logic [LINE_W-1:0]           first_line;
   logic [2*LINE_W-1:0]         line_pair;
   logic [LINE_W-1:0]           rotated;
 
@@ -202,10 +201,14 @@ module key_reader
   end
 
   // read data registers
-  // Every read shifts the pair, so prior_line is the index line read in the cycle before
-  // the one in data_line. Reads come in consecutive cycles within a pair-rotated run.
-  // The registers are clock-gated, so the macro output reaches them through the bank
-  // multiplexer alone.
+  // data_line takes every index line read. first_line is the low line of the rotated pair:
+  // for a pair-rotated slot the index line read in the cycle before (the previous
+  // data_line, since reads come in consecutive cycles within a pair-rotated run), else
+  // the line just read. A run slot always reads, so both registers load in the cycle
+  // that the slot's select registers load, and the pair choice is made ahead of the
+  // registers rather than behind them. The registers are clock-gated, so the macro output
+  // reaches data_line through the bank multiplexer alone and first_line through one
+  // multiplexer more.
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (stage1_shift),
@@ -215,7 +218,7 @@ module key_reader
 
   always_ff @(posedge data_clk) begin
     data_line <= read_rdata;
-    prior_line <= data_line;
+    first_line <= stage1_pair ? data_line : read_rdata;
   end
 
   always_ff @(posedge clk) begin
@@ -237,24 +240,20 @@ module key_reader
   end
 
   // rotation
-  // Each lane keeps its own copy of the rotate and pair selects, so that no select flop
-  // drives more than one lane of the multiplexer.
+  // Each lane keeps its own copy of the rotate select, so that no select flop drives more
+  // than one lane of the multiplexer.
   assign line_pair = {data_line, first_line};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [2:0] rotate;
-    logic       pair;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (stage1_valid) begin
         rotate <= stage1_rotate;
-        pair <= stage1_pair;
       end
     end
 
-    assign first_line[lane*LANE_W +: LANE_W] = pair ? prior_line[lane*LANE_W +: LANE_W]
-                                                    : data_line[lane*LANE_W +: LANE_W];
     assign rotated[lane*LANE_W +: LANE_W] = line_pair[(lane + 32'(rotate))*LANE_W +: LANE_W];
   end
 

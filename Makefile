@@ -156,7 +156,7 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 	$(call orfs,barasat_jpe) do-route
 
 $(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP)/5_route.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/layer_rc.tcl)
+	$(call stamp,$@,$(TOP)/5_route.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/layer_rc.tcl $(SLICE)/6_final.gds)
 $(TOP)/6_final.gds: $(TOP)/final.sha256
 	$(call orfs,barasat_jpe) do-finish
 	$(call orfs,barasat_jpe) do-gds

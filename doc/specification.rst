@@ -233,8 +233,13 @@ line already held), the read ahead goes there and costs no bubble.
 The index store's bank multiplexer and the key reader's rotation take their selects
 from one flop copy per lane, so no select flop drives more than one lane (32 bits) of a
 multiplexer. The read data registers and the rotated line register are clock-gated
-rather than held through a multiplexer, so the index macro's read data reaches its
-register through the bank multiplexer alone.
+rather than held through a multiplexer. Two read data registers load on every read: the
+line just read, and the low line of the pair to rotate, which is the line read in the
+cycle before for a misaligned run and the line just read otherwise. Making that choice
+ahead of the registers keeps it off the rotation path, which placement had put at up to
+160 ps over the cycle when the choice followed the registers. The index macro's read
+data reaches the first register through the bank multiplexer alone and the second
+through one multiplexer more.
 
 The broadcast unit holds one register stage per slice at the west face of the slice
 block. It decodes the slice from ``dest`` and drives that slice's ``bc_*`` port.
@@ -597,8 +602,13 @@ Top
 
 The four slices form a 2 x 2 block against the east side: 2 x 196.6 + 12 = 405.2 um wide
 and 2 x 151.7 + 12 = 315.5 um tall (the routed slice's abstract), with plain channels of
-12 um (routing only). The south row is mirrored about the x axis, so both rows face their
-link pins east and their west pins toward the top logic. A 40 um strip between the block
+12 um (routing only). A slice has its west pins (broadcast, settings, merge) in the
+lowest 62 um of its west face and its link pins at the same height on the east face.
+The inner slices keep those pins next to the middle channel (the south one mirrored
+about the x axis), and the outer slices are mirrored the other way (the north one about
+the x axis), so that the wires that cross a neighbouring slice run beside, not through,
+that slice's own pin band. With all four bands at the middle channel, global routing
+overflowed across the inner slices' west edge. A 40 um strip between the block
 and the east edge holds the link port registers. It was 15 um at first, and global
 routing overflowed there, since some 2,300 port registers and the ends of the wires across
 the outer slices shared it. With a core of 591.4 x 455.0 um the top logic fills a region
@@ -729,3 +739,7 @@ from this specification and the interface document. The slice is tested where it
 by the top's testbench. The testbench prints ``FIGURE pack_bubbles_per_100_runs`` and
 ``FIGURE return_beats_per_100_cycles``. Two Murphi models check the send and return
 protocols (see Barasat-JPE protocol models).
+
+The RTL is frozen. The last change before the freeze moved the key reader's choice of
+the pair's low line ahead of its read registers, which placement had asked for. From
+here on an RTL change needs a reason from a report, a review or a failing test.

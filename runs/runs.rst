@@ -152,7 +152,7 @@ taps. Empty cells were not measured in that run.
      - 9,690
    * - 17
      - barasat_jpe
-     - clock tree, global route (running)
+     - clock tree, global route (ended at iteration 15 with the session)
      - -51.8 (placed); -178.7 after the tree (scan input only)
      - -183 (placed)
      - +8.0 (after the tree)
@@ -160,6 +160,56 @@ taps. Empty cells were not measured in that run.
      -
      - 51,693
      - 9,296
+   * - 18
+     - barasat_jpe
+     - global route (run 17's tree, stopped at iteration 19)
+     -
+     -
+     -
+     - 4,279 at iteration 15
+     -
+     - 51,693
+     - 9,296
+   * - 19
+     - barasat_jpe
+     - global route (M6 and M7 at 0.05, stopped at iteration 6)
+     -
+     -
+     -
+     - 14,999 at iteration 5
+     -
+     - 51,693
+     - 9,296
+   * - 20
+     - barasat_jpe
+     - global route (outer slices mirrored, stopped at iteration 16)
+     -
+     -
+     -
+     - 1,911 at iteration 15
+     -
+     - 51,693
+     - 9,296
+   * - 21
+     - barasat_jpe
+     - detailed placement (stopped)
+     - -1,097.1 (placed)
+     - -1,273,750 (placed)
+     - 0
+     -
+     -
+     - 77,689
+     - 14,515
+   * - 22
+     - barasat_jpe
+     - clock tree, global route (running)
+     - -26.3 (placed); -149.1 after the tree (scan paths only)
+     - -154 (placed)
+     - +1.1 (after the tree)
+     - 1,281 at iteration 15
+     -
+     - 52,257
+     - 9,378
 
 Records of the runs that decided something:
 
@@ -169,6 +219,7 @@ Records of the runs that decided something:
 - ``004_slice_clock_tree.rst``: the slice's clock tree, hold repair and routing overflow (runs 7 to 10)
 - ``005_first_pass.rst``: the slice routed and signed off whole, and the top's clock structure (runs 11 and 12)
 - ``006_rebuild_and_top_clock.rst``: the rebuild, the slice signed off whole again, the top's clock gates, SRAM feeds and balancing, and the east strip (runs 13 to 17)
+- ``007_outer_slices_mirrored.rst``: the outer slices mirrored against the overflow at the inner slices' west edge, the key reader's pair choice ahead of its registers, and the top's routing (runs 18 to 22)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -241,10 +241,13 @@ if {$level eq "pack_slice"} {
   }
   set block_east [tcl::mathfunc::max {*}[lmap macro [dict values $slices] {[$macro getBBox] xMax}]]
   set strip [um [expr {[$core xMax] - $block_east}]]
-  if {abs($strip - 15.0) > 0.5} {
-    fail [format "strip between the slice block and the east edge is %.1f um, expected 15" $strip]
+  # The plan's 15 um strip overflowed global routing (run 14) and was widened to 40 um.
+  # The outer slices are mirrored against their inner neighbours, so that the four pin
+  # bands do not share rows (run 17's overflow across the inner slices' west edge).
+  if {abs($strip - 40.0) > 0.5} {
+    fail [format "strip between the slice block and the east edge is %.1f um, expected 40" $strip]
   }
-  foreach {name orient} {u_slice_0 R0 u_slice_1 R0 u_slice_2 MX u_slice_3 MX} {
+  foreach {name orient} {u_slice_0 R0 u_slice_1 MX u_slice_2 MX u_slice_3 R0} {
     if {![dict exists $slices $name] || [[dict get $slices $name] getOrient] ne $orient} {
       fail "$name is not placed $orient"
     }

@@ -1,2 +1,10 @@
+# global route
+# The top's residual overflow after the extra iterations is left to the detailed router,
+# which reroutes locally, rather than stopping the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/layer_rc.tcl
+
+# GDS: the routed slice's own GDS is merged for its four copies
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/../6_final.gds

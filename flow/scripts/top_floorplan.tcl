@@ -15,11 +15,18 @@ proc um {value} {
 
 # Slice block
 # The 2x2 block stands against the east side, 40 um from the core edge, with plain 12 um
-# channels between the slices. The south row is mirrored about x, so both rows keep
-# their logic next to the middle channel and their SRAMs on the block's outer edges.
-# The east strip holds the four links' port registers and the ends of the wires across
-# the outer slices. At 15 um wide it overflowed global routing (three quarters of 97,000
-# overflows at iteration 10 were in that strip).
+# channels between the slices. The east strip holds the four links' port registers and
+# the ends of the wires across the outer slices. At 15 um wide it overflowed global
+# routing (three quarters of 97,000 overflows at iteration 10 were in that strip).
+# A slice has all its west-face pins (broadcast, settings, merge) in the lowest 62 um of
+# its face and its link pins at the same height on the east face. The inner slices keep
+# those pins next to the middle channel (north R0, south mirrored about x). The outer
+# slices are mirrored the other way (north MX, south R0), so that their broadcast and
+# merge wires cross the inner slices on M6 above and below the inner slices' own pin
+# bands, and the inner slices' link wires cross the outer slices away from the outer
+# slices' link pins. With all four bands at the middle channel, global routing kept
+# 4,279 overflows at iteration 15, nearly all across the inner slices' west edge within
+# the pin bands.
 set slice_master [[$block findInst u_slice_0] getMaster]
 set slice_width [$slice_master getWidth]
 set slice_height [$slice_master getHeight]
@@ -29,13 +36,32 @@ set outer_x [expr {([$core xMax] - $east_strip - $slice_width) / $site_width * $
 set inner_x [expr {$outer_x - $channel - $slice_width}]
 set north_y [expr {$middle + $channel / 2}]
 set south_y [expr {$middle - $channel / 2 - $slice_height}]
-foreach {name x y orient} [list \
-    u_slice_0 $inner_x $north_y R0 \
-    u_slice_1 $outer_x $north_y R0 \
-    u_slice_2 $inner_x $south_y MX \
-    u_slice_3 $outer_x $south_y MX] {
+# The slice's pins are on M4 at twice the track pitch, so a slice's height puts them on
+# the top's M4 tracks in one orientation only. Mirrored the other way, a slice moves by
+# the remainder (12 nm here), away from the middle channel; off the tracks, its pins had
+# no access point (DRT-0073).
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+foreach {name x y orient away} [list \
+    u_slice_0 $inner_x $north_y R0 1 \
+    u_slice_1 $outer_x $north_y MX 1 \
+    u_slice_2 $inner_x $south_y MX -1 \
+    u_slice_3 $outer_x $south_y R0 -1] {
   place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orient
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  set box [[$inst findITerm bc_valid] getBBox]
+  set off [expr {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_step}]
+  if {$off != 0} {
+    set shift [expr {$away > 0 ? $m4_step - $off : -$off}]
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation $origin_x [expr {$origin_y + $shift}]
+    set box [[$inst findITerm bc_valid] getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $m4_origin) % $m4_step != 0} {
+      utl::error FLW 933 "$name pins stay off the M4 tracks."
+    }
+    utl::info FLW 934 "$name moved [expr {$shift}] dbu to put its pins on the M4 tracks."
+  }
+  $inst setPlacementStatus FIRM
 }
 set block_west $inner_x
 
@@ -76,7 +102,9 @@ foreach inst [lreverse $table_srams] {
 
 # Placement regions
 # The key reader stands beside the index buffers' pins and the broadcast registers on the
-# block's west face, so that every slice's broadcast wires start at the block edge. The
+# block's west face, so that every slice's broadcast wires start at the block edge. Run
+# over the block's full height, the region let global placement spread the key reader's
+# rotation over 316 um, and the placed top missed setup by 1,097 ps. The
 # link port registers stand in the east strip. Global placement treats each region as a
 # fence, so a register's output inverter (the scan flop has only QN) and the reset branch
 # of the region join its group too. Left out, they were kept outside and stood up to
@@ -182,15 +210,15 @@ foreach pattern {reg_clk reg_rst_n csr_req csr_we csr_ack csr_err csr_irq csr_ad
 place_row $register [expr {[um [$core xMin]] + 10}] 0.192
 
 # East edge
-# Each slice row's link pins spread over a 110 um band centred on the slices' own link
-# pins, in the same order, so that the port registers have room in the east strip and
-# still sit close to the slices. Packed at the height of the slice pins they did not fit
-# the strip, and spread over half the edge their wires grew to 400 um. The inner slices'
+# Each slice's link pins spread over a 110 um band centred on the slice's own link pins,
+# in the same order, so that the port registers have room in the east strip and still
+# sit close to the slice. Packed at the height of the slice pins they did not fit the
+# strip, and spread over half the edge their wires grew to 400 um. The inner slices'
 # pins are on M6, because their wires pass over the outer slices, and the outer slices'
 # on M4. The device id's slice bits have no slice pin and come first.
-foreach {inner outer} {0 1 2 3} {
+foreach {slice layer} {0 M6 1 M4 2 M6 3 M4} {
   set slots {}
-  foreach iterm [[$block findInst u_slice_$outer] getITerms] {
+  foreach iterm [[$block findInst u_slice_$slice] getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[regexp {^(snd|ret)_} $pin]} {
       set box [$iterm getBBox]
@@ -205,10 +233,14 @@ foreach {inner outer} {0 1 2 3} {
   set y [expr {$centre - $band / 2 + $pitch / 2}]
   foreach pin $slots {
     regexp {^(snd|ret)_(.*)$} $pin -> link field
-    set y4 [expr {0.012 + round(([um $y] - 0.012) / 0.048) * 0.048}]
-    set y6 [expr {0.016 + round(([um $y] - 0.016) / 0.064) * 0.064}]
-    place_pin -pin_name "$link$outer\_$field" -layer M4 -location [list $east_x $y4] -pin_size {0.2 0.024} -force_to_die_boundary
-    place_pin -pin_name "$link$inner\_$field" -layer M6 -location [list $east_x $y6] -pin_size {0.2 0.032} -force_to_die_boundary
+    if {$layer eq "M4"} {
+      set y_pin [expr {0.012 + round(([um $y] - 0.012) / 0.048) * 0.048}]
+      set size {0.2 0.024}
+    } else {
+      set y_pin [expr {0.016 + round(([um $y] - 0.016) / 0.064) * 0.064}]
+      set size {0.2 0.032}
+    }
+    place_pin -pin_name "$link$slice\_$field" -layer $layer -location [list $east_x $y_pin] -pin_size $size -force_to_die_boundary
     set y [expr {$y + $pitch}]
   }
 }

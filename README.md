@@ -13,28 +13,29 @@ project's own Tcl hooks.
 
 The design is **not signed off**. Both levels are synthesized and placed at full size.
 The slice is routed to GDS and signed off whole (run 13): not signed off, with four
-checks open in `signoff/pending`. The top is placed and has its clock tree (run 17), and was in global
-routing when this was written, its overflow falling; it has no routed figure and no
-whole sign-off yet. The figures below say which run made each one.
+checks open in `signoff/pending`. The top is placed with the outer slices mirrored and
+has its clock tree (run 22); its routing and whole sign-off are described below and in
+`runs/007_outer_slices_mirrored.rst`. The RTL is frozen. The figures below say which
+run made each one.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +20.8 ps at SS; hold -3.9 ps at FF on 3 endpoints (open) | run 13 |
-| core clock, top | 1.0 GHz at SS | placed, setup WNS -51.8 ps (input port to ingest), ideal clocks; after the tree one scan input misses (open) | run 17 |
+| core clock, top | 1.0 GHz at SS | placed, setup WNS -26.3 ps (key reader rotation), ideal clocks; after the tree only scan paths miss in the flow, which times them at the core clock (open) | run 22 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
-| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 17 |
-| outline | 1.3:1 | slice 196.6 x 151.7 um (die), top core 591.4 x 455.0 um | runs 13, 17 |
-| SLVT share | at most 28% of cells | slice 10.3% (routed), top 2.6% (placed) | runs 13, 17 |
+| starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
+| outline | 1.3:1 | slice 196.6 x 151.7 um (die), top core 591.4 x 455.0 um | runs 13, 22 |
+| SLVT share | at most 28% of cells | slice 10.3% (routed), top 2.2% (placed) | runs 13, 22 |
 | slice cells | about 25,000 | 40,713 placed (open, see runs/001) | run 13 |
-| top cells | about 17,000 own | 51,693 placed with repair buffers (open) | run 17 |
+| top cells | about 17,000 own | 52,257 placed with repair buffers (open) | run 22 |
 | slice clock latency | 250 ps | 298 ps at SS (open) | run 13 |
-| insertion delay through both levels | at most 600 ps | group means 554 to 593 ps at SS on placement parasitics (slice sinks: pin plus the views' mean); spread within groups not yet measured | run 17 |
-| four slice clock pins | within 15 ps | 305.4 to 328.0 ps, 22.6 ps apart (open) | run 17 |
-| hold buffers | under 10% of cell area | slice 10.31% (open); top 6,692 after the tree, not routed | runs 13, 17 |
+| insertion delay through both levels | at most 600 ps | group means 571 to 609 ps at SS on placement parasitics (slice sinks: pin plus the views' mean), the outer slices' sinks over (open) | run 22 |
+| four slice clock pins | within 15 ps | 315.3 to 344.1 ps, 28.8 ps apart (open) | run 22 |
+| hold buffers | under 10% of cell area | slice 10.31% (open); top 6,589 after the tree | runs 13, 22 |
 | port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top not routed | run 13 |
 | static IR drop | 3% | slice passes (sign-off `ir`) | run 13 |
 | DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top not routed | run 13 |
@@ -54,10 +55,13 @@ views, and the slice's gate-level, power and IR runs.
 
 Open, each with its figure in `signoff/pending`: the slice's FF hold (3 endpoints), data
 slew after routing, clock slew on 4 pins and clock latency; the slice's hold-buffer share;
-the top's setup (input ports to ingest, and the key reader's lane pair to line data, which moves by over 100 ps with placement); the top's routing, GDS
-and whole sign-off; flat timing and the clock table on final netlists, which need the
-routed top. RTL freeze is not declared, since the top's worst path calls for an RTL
-change in the key reader.
+the top's placed setup (key reader rotation, -26.3 ps with ideal clocks), its clock
+insertion (the outer slices' sinks at 608.7 ps) and the spread of the four slice clock
+pins (28.8 ps).
+
+RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
+its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later
+RTL changes need a reason from a report, a review or a failing test.
 
 Known weaknesses:
 

@@ -132,13 +132,50 @@ Global routing, against run 18 at the same iterations:
    * - 10
      - 9,300
      - 1,860
+   * - 15
+     - 4,279
+     - 1,281
+   * - 20
+     -
+     - 1,746
+   * - 25
+     -
+     - 1,046
+   * - 30
+     -
+     - 115
 
 The west edge of the inner slices is no longer the hot spot. At iteration 10 the rest
-lies under the block's south-west corner (return merge and the merge wires, x = 100 to
-150 um and 275 um, y = 0 to 100 um) and in the key reader's strip. The first attempt at
-run 22's global routing was stopped at iteration 6 and restarted from the same clock
-tree with ``-allow_congestion``, so that an overflow left after the 30 iterations goes to
-the detailed router instead of stopping the flow.
+lay under the block's south-west corner (return merge and the merge wires, x = 100 to
+150 um and 275 um, y = 0 to 100 um) and in the key reader's strip; from iteration 20 on
+it lay mostly over the north outer slice (x = 350 to 525 um, y = 250 to 300 um), where
+the north inner slice's link wires cross it on M6. The first attempt at run 22's global
+routing was stopped at iteration 6 and restarted from the same clock tree with
+``-allow_congestion``, so that an overflow left after the 30 iterations goes to the
+detailed router instead of stopping the flow. It ended with 32::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             3850620        814316           21.15%             1 /  0 /  3
+  M4             3764250        756317           20.09%             1 /  0 /  4
+  M6             3632526        582191           16.03%             1 /  0 / 25
+  Total         24761424       4361415           17.61%             3 /  0 / 32
+  [INFO GRT-0018] Total wirelength: 2727641 um
+  [INFO GRT-0303] Global routing runtime = 02:34:16
+
+The iterations grew from 3.5 to 9 minutes each, so global routing took two and a half
+hours of the run.
+
+The slice pins' spread comes from the balancing step: a chain is counted at 40 ps a
+buffer so that none passes the target, and the inner slices' pins, 25 to 29 ps ahead of
+the outer ones, got no buffer. A finer last step (a delay cell for the remainder) is
+the next change to the tree. The outer slices' own latency sets the 608.7 ps.
+
+An ECO on the routed slice was tried for its last hold and slew misses (123 hold
+buffers, 3 slew buffers, no cell or net at a port touched). Its incremental detailed
+route reached about 778,000 violations at 30% of the first pass, twice, and was
+stopped, so the slice stays as run 13. Every data pin over the slew limit in run 13 is
+on one net (``net6215``, driven by the BUFx10 ``place6217`` with 126 loads and 106 ps of
+wire delay).
 
 .. figure:: img/barasat_jpe_run22_cts.png
 

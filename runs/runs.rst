@@ -202,11 +202,11 @@ taps. Empty cells were not measured in that run.
      - 14,515
    * - 22
      - barasat_jpe
-     - clock tree, global route (running)
+     - global route, detailed route (running)
      - -26.3 (placed); -149.1 after the tree (scan paths only)
      - -154 (placed)
      - +1.1 (after the tree)
-     - 1,281 at iteration 15
+     - 32 (final)
      -
      - 52,257
      - 9,378

@@ -163,7 +163,24 @@ detailed router instead of stopping the flow. It ended with 32::
   [INFO GRT-0303] Global routing runtime = 02:34:16
 
 The iterations grew from 3.5 to 9 minutes each, so global routing took two and a half
-hours of the run.
+hours of the run. The flow's repair on global-route parasitics then crawled, since it
+reroutes every net that it changes::
+
+  Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+          0 |     +0.0% |       0 |       0 |             0 |     64505
+       3000 |     +0.0% |      12 |      57 |            35 |     61505
+       6000 |     +0.0% |      64 |     260 |           136 |     58505
+
+From 3,000 to 6,000 drivers took 17 minutes, which put the whole repair at over five
+hours, so run 22 was stopped there.
+
+Run 23: global routing without the repair
+-----------------------------------------
+
+The top's route stage now skips that repair (``SKIP_INCREMENTAL_REPAIR``), and the
+routed database is to get its repair as an ECO. Global routing started again from run
+22's clock tree; since the runs are deterministic, it is expected to end with run 22's
+32 overflows after the same two and a half hours.
 
 The slice pins' spread comes from the balancing step: a chain is counted at 40 ps a
 buffer so that none passes the target, and the inner slices' pins, 25 to 29 ps ahead of

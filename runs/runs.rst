@@ -202,11 +202,21 @@ taps. Empty cells were not measured in that run.
      - 14,515
    * - 22
      - barasat_jpe
-     - global route, detailed route (running)
+     - global route (32 overflows), then stopped in repair on global-route parasitics
      - -26.3 (placed); -149.1 after the tree (scan paths only)
      - -154 (placed)
      - +1.1 (after the tree)
      - 32 (final)
+     -
+     - 52,257
+     - 9,378
+   * - 23
+     - barasat_jpe
+     - global route without repair (running)
+     -
+     -
+     -
+     -
      -
      - 52,257
      - 9,378
@@ -219,7 +229,7 @@ Records of the runs that decided something:
 - ``004_slice_clock_tree.rst``: the slice's clock tree, hold repair and routing overflow (runs 7 to 10)
 - ``005_first_pass.rst``: the slice routed and signed off whole, and the top's clock structure (runs 11 and 12)
 - ``006_rebuild_and_top_clock.rst``: the rebuild, the slice signed off whole again, the top's clock gates, SRAM feeds and balancing, and the east strip (runs 13 to 17)
-- ``007_outer_slices_mirrored.rst``: the outer slices mirrored against the overflow at the inner slices' west edge, the key reader's pair choice ahead of its registers, and the top's routing (runs 18 to 22)
+- ``007_outer_slices_mirrored.rst``: the outer slices mirrored against the overflow at the inner slices' west edge, the key reader's pair choice ahead of its registers, and the top's routing (runs 18 to 23)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -3,6 +3,11 @@
 # which reroutes locally, rather than stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Repair on global-route parasitics reroutes every net that it changes. At the top it
+# covered 6,000 of 64,500 drivers in 20 minutes, so it is skipped, and the routed
+# database gets its repair as an ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/layer_rc.tcl
 

@@ -31,13 +31,13 @@ run made each one.
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1 | slice 196.6 x 151.7 um (die), top core 591.4 x 455.0 um | runs 13, 22 |
-| SLVT share | at most 28% of cells | slice 10.3% (routed), top 2.2% (placed) | runs 13, 22 |
+| SLVT share | at most 28% of cells | slice 10.3% (routed), top 3.8% (after the tree, `scripts/cell_shares.tcl` on `4_cts.odb`) | runs 13, 22 |
 | slice cells | about 25,000 | 40,713 placed (open, see runs/001) | run 13 |
 | top cells | about 17,000 own | 52,257 placed with repair buffers (open) | run 22 |
 | slice clock latency | 250 ps | 298 ps at SS (open) | run 13 |
 | insertion delay through both levels | at most 600 ps | group means 571 to 609 ps at SS on placement parasitics (slice sinks: pin plus the views' mean), the outer slices' sinks over (open) | run 22 |
 | four slice clock pins | within 15 ps | 315.3 to 344.1 ps, 28.8 ps apart (open) | run 22 |
-| hold buffers | under 10% of cell area | slice 10.31% (open); top 6,589 after the tree | runs 13, 22 |
+| hold buffers | under 10% of cell area | slice 10.31% (open); top 6.77% after the tree (6,589 buffers, 672.4 um2; `scripts/cell_shares.tcl` on `4_cts.odb`) | runs 13, 22 |
 | port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top not routed | run 13 |
 | static IR drop | 3% | slice passes (sign-off `ir`) | run 13 |
 | DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top not routed | run 13 |

@@ -107,12 +107,13 @@ TOP_SCRIPTS := flow/barasat_jpe/config.mk constraints/barasat_jpe.func.sdc $(ORF
 SLICE_VIEWS := $(SLICE)/views/pack_slice.lef $(SLICE)/views/pack_slice_slow.lib \
   $(SLICE)/views/pack_slice_typical.lib $(SLICE)/views/pack_slice_fast.lib
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-netlist: $(TOP)/1_2_yosys.v
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.gds
 
@@ -150,10 +151,16 @@ $(TOP)/cts.sha256: $(TOP)/3_place.odb FORCE
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
 	$(call orfs,barasat_jpe) do-cts
 
-$(TOP)/route.sha256: $(TOP)/4_cts.odb FORCE
+# Global routing of the top takes hours, so it keeps a database of its own.
+$(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$@,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk)
+$(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
+	$(call orfs,barasat_jpe) do-5_1_grt
+
+$(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(TOP)/5_1_grt.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk)
 $(TOP)/5_route.odb: $(TOP)/route.sha256
-	$(call orfs,barasat_jpe) do-route
+	$(call orfs,barasat_jpe) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
 	$(call stamp,$@,$(TOP)/5_route.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/layer_rc.tcl $(SLICE)/6_final.gds)

@@ -96,6 +96,7 @@ in `$FLOW_HOME`, Yosys, Verilator and OpenROAD. `rumur` (Debian's package) is ne
 only for `make model`.
 
     make                      # both levels through placement
+    make top-grt              # the top through global routing, which takes hours
     make top-final            # the top to GDS (the slice's views first)
     make signoff              # every level to GDS, sign-off and the project's checks
     make slice-place          # one level, one stage (see the Makefile for the others)

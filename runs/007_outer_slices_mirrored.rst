@@ -179,8 +179,21 @@ Run 23: global routing without the repair
 
 The top's route stage now skips that repair (``SKIP_INCREMENTAL_REPAIR``), and the
 routed database is to get its repair as an ECO. Global routing started again from run
-22's clock tree; since the runs are deterministic, it is expected to end with run 22's
-32 overflows after the same two and a half hours.
+22's clock tree and ended as run 22's did, with 32 overflows after 2 hours 43 minutes.
+The stage then stopped without writing ``5_1_grt.odb``::
+
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file build/barasat_jpe/reports/congestion_post_recover_power.rpt
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The stock script's incremental step after power recovery runs ``global_route
+-end_incremental`` without ``-allow_congestion``, so any overflow left after the main
+call stops the stage. Run 22 would have met the same step after its repair. The next
+global route needs either no overflow at the end or a route stage whose incremental
+calls allow it; neither was tried. ``signoff run signoff/barasat_jpe.toml --early`` on
+run 22's ``4_cts.odb`` passed its four groups (placement, exceptions, constrained,
+sdc).
 
 The slice pins' spread comes from the balancing step: a chain is counted at 40 ps a
 buffer so that none passes the target, and the inner slices' pins, 25 to 29 ps ahead of

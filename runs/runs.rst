@@ -212,11 +212,11 @@ taps. Empty cells were not measured in that run.
      - 9,378
    * - 23
      - barasat_jpe
-     - global route without repair (running)
+     - global route (32 overflows), stopped by GRT-0116 in the incremental step
      -
      -
      -
-     -
+     - 32 (final)
      -
      - 52,257
      - 9,378

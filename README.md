@@ -15,9 +15,10 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 The slice is routed to GDS and signed off whole (run 13): not signed off, with four
 checks open in `signoff/pending`. The top is placed with the outer slices mirrored and
 has its clock tree (run 22). Its global routing ended with 32 overflows, and the
-flow's repair on global-route parasitics was too slow to finish, so global routing is
-being repeated without it (run 23). Detailed routing, GDS and the whole sign-off of the
-top are still to come (`runs/007_outer_slices_mirrored.rst`). The RTL is frozen. The figures below say which
+flow's repair on global-route parasitics was too slow to finish. Repeated without that
+repair (run 23), the stage stopped on the remaining overflow in its incremental step
+(GRT-0116), so the top has no global-route database yet. Detailed routing, GDS and the
+whole sign-off of the top are still to come (`runs/007_outer_slices_mirrored.rst`). The RTL is frozen. The figures below say which
 run made each one.
 
 ## Targets and results

@@ -151,11 +151,15 @@ $(TOP)/cts.sha256: $(TOP)/3_place.odb FORCE
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
 	$(call orfs,barasat_jpe) do-cts
 
-# Global routing of the top takes hours, so it keeps a database of its own.
+# Global routing of the top takes hours, so it keeps a database of its own. It runs the
+# project's script (flow/scripts/top_global_route.tcl), which leaves out the flow's
+# incremental step; the check after it fails the target when no database was written.
 $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$@,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk)
+	$(call stamp,$@,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/top_global_route.tcl)
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
-	$(call orfs,barasat_jpe) do-5_1_grt
+	rm -f $@
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -s $@
 
 $(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
 	$(call stamp,$@,$(TOP)/5_1_grt.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk)

@@ -48,12 +48,13 @@ SLICE_SCRIPTS := flow/pack_slice/config.mk constraints/pack_slice.func.sdc $(ORF
 SLICE_RTL := $(addprefix rtl/,jpe_pkg.sv pack_slice.sv bc_capture.sv run_merge.sv send_buffer.sv \
   send_link.sv return_link.sv rank_reorder.sv beat_fifo.sv clock_gate.sv sram_256x128.sv)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco slice-final slice-abstract
 slice-synth: $(SLICE)/1_synth.odb
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-place: $(SLICE)/3_place.odb
 slice-cts: $(SLICE)/4_cts.odb
 slice-route: $(SLICE)/5_route.odb
+slice-eco: $(SLICE)/5_4_eco.odb
 slice-final: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/pack_slice.lef
 
@@ -84,7 +85,16 @@ $(SLICE)/route.sha256: $(SLICE)/4_cts.odb FORCE
 $(SLICE)/5_route.odb: $(SLICE)/route.sha256
 	$(call orfs,pack_slice) do-route
 
-$(SLICE)/final.sha256: $(SLICE)/5_route.odb FORCE
+# Hold and slew ECO on the routed slice. ORFS makes 5_route.odb a copy of its last
+# route step, 5_3_fillcell.odb. The ECO reads that step and its result takes the copy's
+# place, so the finish stage reads it unchanged and a rerun of the ECO starts afresh.
+$(SLICE)/eco.sha256: $(SLICE)/5_route.odb FORCE
+	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/scripts/slice_eco.tcl)
+$(SLICE)/5_4_eco.odb: $(SLICE)/eco.sha256
+	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
+
+$(SLICE)/final.sha256: $(SLICE)/5_4_eco.odb FORCE
 	$(call stamp,$@,$(SLICE)/5_route.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk)
 $(SLICE)/6_final.gds: $(SLICE)/final.sha256
 	$(call orfs,pack_slice) do-finish

@@ -58,3 +58,13 @@ cell-shares:
 	  openroad -no_init -exit scripts/cell_shares.tcl > $(CHECKS)/cell_shares.barasat_jpe.log 2>&1 || status=1; \
 	cat $(CHECKS)/cell_shares.pack_slice.rpt $(CHECKS)/cell_shares.barasat_jpe.rpt; \
 	exit $$status
+
+# Clock figures of the slice after the tree stage, with placement parasitics
+SLICE_CLOCK_DATABASE ?= $(BUILD)/pack_slice/results/4_cts.odb
+.PHONY: slice-clock
+slice-clock:
+	@mkdir -p $(CHECKS)
+	@DATABASE=$(SLICE_CLOCK_DATABASE) \
+	  SLOW_LIBS="$(call orfs_setting,pack_slice,SLOW_LIB_FILES)" FAST_LIBS="$(call orfs_setting,pack_slice,FAST_LIB_FILES)" \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/slice_clock.tcl > $(CHECKS)/slice_clock.log 2>&1
+	@grep -E '^(slice_clock|insertion|clock slew|cells|hold|clock buffers|slack|core_clk load| Total capacitance)' $(CHECKS)/slice_clock.log

@@ -1,12 +1,168 @@
-# SRAM clock pins onto the register tree
-# Each pin joins the tree buffer nearest to it whose output arrives about 150 ps before
-# the registers' mean at SS. Clocked early, an SRAM meets its 50 ps input hold without
-# hold buffers, and its 218 ps clock-to-output still covers the hold of its read paths.
+# Clock tree set-up
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
+
+# Registers on branch buffers
+# The builder leaves a few registers on a buffer that feeds leaves, about 30 ps ahead
+# of their branch. Each moves to the nearest of those leaves.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaves {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf* [$inst getName]]} {
+      lappend leaves $inst
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $leaves] || ![llength $registers]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts [format "cts_finish: %s clock from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
 estimate_parasitics -placement
+
+# Clock gates onto the tree
+# The tree builder balances each gated branch against the free registers only roughly,
+# up to 25 ps apart at SS. Each gate moves to the ungated tree's buffer whose output
+# arrives when the gate's registers then meet the free registers' mean, at a cost of
+# 1 ps a micron of new wire. Each gate that a buffer gains counts 1 ps on its output
+# until the parasitics are estimated again, after each of two rounds.
+proc slow_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times core_clk slow]} {
+    return 1e6
+  }
+  return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+proc gate_of {net} {
+  global gate_cache
+  set name [$net getName]
+  if {![info exists gate_cache($name)]} {
+    set gate_cache($name) ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gate_cache($name) [$inst getName]
+      } elseif {[string match BUF* $master]} {
+        set gate_cache($name) [gate_of [[$inst findITerm A] getNet]]
+      }
+    }
+  }
+  return $gate_cache($name)
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+foreach round {1 2} {
+  array unset gate_cache
+  set free {}
+  set gated {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    set time [expr {[dict get $corners slow] * 1e12}]
+    if {$gate eq ""} {
+      lappend free $time
+    } else {
+      dict lappend gated $gate $time
+    }
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [gate_of $output] ne ""} continue
+    lassign [$inst getLocation] x y
+    dict set candidates [$inst getName] [list $output [slow_arrival [get_pins [$inst getName]/Y]] $x $y]
+  }
+
+  set moves 0
+  dict for {name times} $gated {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set old_driver [[driver_of [$clock_pin getNet]] getName]
+    if {![dict exists $candidates $old_driver]} continue
+    set wanted [expr {[lindex [dict get $candidates $old_driver] 1] + $free_mean - $mean}]
+    lassign [$gate getLocation] x y
+    set best ""
+    set best_cost [expr {abs($free_mean - $mean)}]
+    dict for {buffer candidate} $candidates {
+      lassign $candidate net arrival buffer_x buffer_y
+      set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]
+      set cost [expr {abs($arrival - $wanted) + $distance}]
+      if {$cost < $best_cost} {
+        set best $buffer
+        set best_cost $cost
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    lassign [dict get $candidates $best] net arrival
+    $clock_pin disconnect
+    $clock_pin connect $net
+    dict set candidates $best [lreplace [dict get $candidates $best] 1 1 [expr {$arrival + 1}]]
+    dict set candidates $old_driver [lreplace [dict get $candidates $old_driver] 1 1 \
+      [expr {[lindex [dict get $candidates $old_driver] 1] - 1}]]
+    puts [format "cts_finish: round %d, %s from %s to %s, %.0f ps at its output (wanted %.0f), %.1f um away" \
+      $round $name $old_driver $best $arrival $wanted $best_distance]
+    incr moves
+  }
+
+  # Tree buffers left without loads go.
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match delaybuf* [$inst getName]] && ![string match clkbuf* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "cts_finish: round %d, free registers' mean %.1f ps, %d gates moved" $round $free_mean $moves]
+}
+
+# SRAM clock pins onto the register tree
+# Each pin joins the tree buffer nearest to it whose output arrives about 150 ps before
+# the registers' mean at SS. Clocked early, an SRAM meets its 50 ps input hold without
+# hold buffers, and its 218 ps clock-to-output still covers the hold of its read paths.
 set target [expr {[mean_clock_arrival core_clk slow] - 150}]
 
 foreach entry $::sram_clock_pins {
@@ -17,7 +173,7 @@ foreach entry $::sram_clock_pins {
   set best_cost 1e18
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![string match clkbuf*_$root_name $name]} continue
+    if {![string match clkbuf*_$root_name* $name]} continue
     set arrival [get_property [get_pins $name/Y] arrival_max_rise]
     lassign [$inst getLocation] buffer_x buffer_y
     set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]

@@ -160,9 +160,11 @@ foreach round {1 2} {
 }
 
 # SRAM clock pins onto the register tree
-# Each pin joins the tree buffer nearest to it whose output arrives about 150 ps before
-# the registers' mean at SS. Clocked early, an SRAM meets its 50 ps input hold without
-# hold buffers, and its 218 ps clock-to-output still covers the hold of its read paths.
+# Each pin joins the tree buffer that best trades an arrival about 150 ps before the
+# registers' mean at SS against 2 ps for each micron of wire. Clocked early, an SRAM
+# meets its 50 ps input hold without hold buffers, and its 218 ps clock-to-output still
+# covers the hold of its read paths. At 0.5 ps a micron the pins took buffers up to
+# 147 um away, which saw up to 610 ps of slew and slowed the trees above the gates.
 set target [expr {[mean_clock_arrival core_clk slow] - 150}]
 
 foreach entry $::sram_clock_pins {
@@ -177,7 +179,7 @@ foreach entry $::sram_clock_pins {
     set arrival [get_property [get_pins $name/Y] arrival_max_rise]
     lassign [$inst getLocation] buffer_x buffer_y
     set distance [expr {double(abs($buffer_x - $x) + abs($buffer_y - $y)) / $dbu}]
-    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    set cost [expr {abs($arrival - $target) + 2.0 * $distance}]
     if {$cost < $best_cost} {
       set best $inst
       set best_cost $cost

@@ -2,6 +2,25 @@
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock port buffer
+# The port fed the tree's roots 30 and 120 um away, which showed the top 21 fF and a
+# 184 ps slew. One buffer beside the pin drives them now.
+set port_net [$block findNet core_clk]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set core [$block getCoreArea]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {double(max([$port_box xCenter], [$core xMin])) / $dbu + 1}]
+set port_y [expr {double(min(max([$port_box yCenter], [$core yMin]), [$core yMax])) / $dbu}]
+insert_buffer -load_pins $port_loads -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $port_x $port_y] \
+  -buffer_name clock_port -net_name clock_port_net
+foreach iterm [$port_net getITerms] {
+  [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+}
+
 set_propagated_clock [all_clocks]
 
 # Registers on branch buffers

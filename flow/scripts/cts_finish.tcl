@@ -1,4 +1,4 @@
-# Clock tree set-up
+# Tree finishing
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,7 +25,8 @@ set_propagated_clock [all_clocks]
 
 # Registers on branch buffers
 # The builder leaves a few registers on a buffer that feeds leaves, about 30 ps ahead
-# of their branch. Each moves to the nearest of those leaves.
+# of their branch and at the end of its longest wire (80 ps of slew at SS in the stream
+# entries). Each moves to the nearest of those leaves.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set leaves {}

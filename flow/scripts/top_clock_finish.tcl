@@ -65,14 +65,16 @@ dict for {gate branch} $::clock_gate_branches {
   dict set gate_pins $branch [gated_registers $gate]
 }
 
-# Slice sinks (pin plus the slice's insertion) and the top's register groups are matched
-# to the latest of them: each early one gets a chain ahead of its branch or head.
+# The slices (the latest pin plus the slice's insertion) and the top's register groups
+# are matched to the latest of them: each early one gets a chain ahead of the slices'
+# root buffer or its head. The four slices share one chain, so that they stay matched.
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set sinks {}
-  dict for {slice branch} $::clock_branches {
-    dict set sinks $branch [expr {[pin_arrival $slice/core_clk] + $slice_insertion}]
-  }
+  set slice_sinks [lmap slice [dict keys $::clock_branches] {
+    expr {[pin_arrival $slice/core_clk] + $slice_insertion}
+  }]
+  dict set sinks $::clock_slice_root [tcl::mathfunc::max {*}$slice_sinks]
   dict for {side head} $::clock_heads {
     dict set sinks $head [group_mean [dict get $::clock_group_pins $side]]
   }
@@ -95,7 +97,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 dict for {slice branch} $::clock_branches {
   utl::info FLW 951 [format "%s clock pin at %.1f ps, its sinks at %.1f ps (slow)" $slice \
-    [pin_arrival $slice/core_clk] [dict get $sinks $branch]]
+    [pin_arrival $slice/core_clk] [expr {[pin_arrival $slice/core_clk] + $slice_insertion}]]
 }
 dict for {side head} $::clock_heads {
   utl::info FLW 952 [format "Top registers %s at %.1f ps mean (slow)" $side [dict get $sinks $head]]
@@ -105,10 +107,15 @@ dict for {side head} $::clock_heads {
 # The chip's clock spine expects this block's sinks at about 560 ps, so a chain ahead of
 # the root makes up what the branches and trees leave.
 set trunk [expr {int((560.0 - $target) / $step_delay + 0.5)}]
-if {$trunk > 0} {
-  delay_input $::clock_root $trunk $step_buffer
-  estimate_parasitics -placement
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set root_location [[[ord::get_db_block] findInst $::clock_root] getLocation]
+set root_location [list [expr {double([lindex $root_location 0]) / $dbu - 1}] \
+  [expr {double([lindex $root_location 1]) / $dbu}]]
+for {set i 0} {$i < $trunk} {incr i} {
+  insert_buffer -load_pins [get_pins [list $::clock_root/A $::clock_slice_root/A]] -buffer_cell $step_buffer \
+    -location $root_location -buffer_name clock_delay -net_name clock_delay_net
 }
+estimate_parasitics -placement
 utl::info FLW 953 [format "Delay trunk of %d buffers, top registers now at %.1f ps mean (slow)" \
   [expr {max($trunk, 0)}] [mean_clock_arrival core_clk slow]]
 

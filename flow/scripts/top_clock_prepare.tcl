@@ -1,15 +1,15 @@
 # Top clock structure ahead of the tree builder
-# The core_clk pin drives a buffer at the pin, and that buffer one root buffer at the
-# slice block's west face, at mid-height. The root feeds four branch buffers, one per
-# slice clock pin, and one head buffer for each group of the top's registers: those west,
-# south, east and north of the slice block. Every branch buffer stands level with the
-# root, in the column of its slice's clock pin, so that all four drive the same 80 um
-# wire up or down to their pins; the east column's pair is reached along the channel
-# between the slice rows. Each head stands at its group's centre. Branches and heads away
-# from the root get a spine back to it, along the strips and that channel, with a
-# repeater every 100 um where there are rows. The
-# tree builder then works below the heads only, and the branches and spines stay as
-# placed here.
+# The core_clk pin drives a buffer at the pin, and that buffer two root buffers side by
+# side at the slice block's west face, at mid-height. The slices' root feeds a trunk
+# buffer midway between the slice columns, in the channel between the slice rows, and
+# the trunk feeds four branch buffers, one per slice clock pin. Every branch stands level
+# with the root in the column of its slice's clock pin, so that all four drive the same
+# 80 um wire up or down to their pins. The registers' root feeds one head buffer for each
+# group of the top's registers (west, south, east and north of the slice block), a branch
+# for each clock gate and a feed for each SRAM. Heads and clusters away from the root get
+# a spine back to it, along the strips and that channel, with a repeater every 100 um
+# where there are rows. The tree builder then works below the heads only, and the
+# branches and spines stay as placed here.
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -120,6 +120,7 @@ insert_buffer -load_pins [get_pins $::clock_root/A] -buffer_cell BUFx16f_ASAP7_7
 
 # one branch per slice, level with the root in the column of the slice's clock pin
 set ::clock_branches {}
+set branch_pins {}
 set columns {}
 foreach name $slices {
   lassign [[[$block findInst $name] findITerm core_clk] getAvgXY] found pin_x pin_y
@@ -131,14 +132,35 @@ foreach name $slices {
     -location [list $branch_x $branch_y] -buffer_name clock_branch_$name -net_name clock_branch_${name}_net]
   set branch [get_full_name $branch]
   dict set ::clock_branches $name $branch
-  dict lappend columns [format %.1f $branch_x] [get_pins $branch/A]
+  lappend branch_pins [get_pins $branch/A]
+  lappend columns $branch_x
 }
-dict for {column pins} $columns {
-  if {$column - $root_x > 20} {
-    set repeaters [build_spine $pins [list [list $column $root_y] [list $root_x $root_y]] slices_$column]
-    utl::info FLW 955 "Slice column at x = $column um: [llength $pins] branches, $repeaters repeaters on its spine"
-  }
+
+# slice trunk
+# One buffer midway between the two columns, in the channel between the slice rows,
+# drives all four branches, so that every branch hangs on an equal arm of wire and the
+# four pins stay matched at every corner. Fed from the root, the west pair came about
+# 100 ps ahead of the east one (a spine, its repeater and 200 um of wire), and delay
+# buffers matched that at SS only. A second root buffer beside the root, on the port's
+# net, feeds the trunk alone: on the root's own net the tree builder's wire repair put
+# a buffer ahead of the trunk (37 ps and 31 ps of wire). The trunk's nets are held from
+# that repair, which would buffer one arm.
+set columns [lsort -real -unique $columns]
+set trunk_x [expr {([lindex $columns 0] + [lindex $columns end]) / 2}]
+set trunk [insert_buffer -load_pins $branch_pins -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -location [list $trunk_x $root_y] -buffer_name clock_slice_trunk -net_name clock_slice_trunk_net]
+set trunk [get_full_name $trunk]
+set slice_root [insert_buffer -load_pins [get_pins $trunk/A] -buffer_cell BUFx16f_ASAP7_75t_SL \
+  -location [list $root_x [expr {$root_y + 1.5}]] -buffer_name clock_slice_root -net_name clock_slice_root_net]
+set ::clock_slice_root [get_full_name $slice_root]
+set slice_root_input [[$block findInst $::clock_slice_root] findITerm A]
+$slice_root_input disconnect
+$slice_root_input connect [sta::sta_to_db_net [get_nets -of_objects [get_pins $::clock_root/A]]]
+foreach cell [list $trunk $::clock_slice_root] {
+  [sta::sta_to_db_net [get_nets -of_objects [get_pins $cell/Y]]] setDoNotTouch 1
 }
+utl::info FLW 955 [format "Slice trunk at x = %.1f um: %d branches, fed by its own root buffer" $trunk_x \
+  [llength $branch_pins]]
 
 # clock gates
 # A gate's own tree adds 110 to 145 ps below it at SS, so a gate hung on its side's
@@ -194,7 +216,7 @@ set groups {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell] ||
-      [string match clock_gate_* $cell]} continue
+      [string match clock_gate_* $cell] || [string match clock_slice_* $cell]} continue
   dict lappend groups [side_of {*}[location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]] $pin
 }
 

@@ -208,9 +208,7 @@ write_db $::env(RESULTS_DIR)/5_4_2_eco_grt.odb
 
 if {![llength $added] && ![llength $resized]} {
   puts "slice_eco: nothing to change, the routed slice stands"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
@@ -290,6 +288,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Extraction drops the router's patches from the wires, so the database is written first.
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
 read_extracted 5_4_eco_after
 report_eco after
-write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -220,6 +220,56 @@ taps. Empty cells were not measured in that run.
      -
      - 52,257
      - 9,378
+   * - 24
+     - barasat_jpe
+     - global route (32 overflows, own stage script); detailed route running at landing (4,765 violations after iteration 1)
+     - -2,570.1 (global-route parasitics, clock spines detoured)
+     - -1,003,053
+     - -488.1 (fast, global-route parasitics)
+     - 32 (final)
+     - 4,765 (router, iteration 1)
+     - as run 22
+     - as run 22
+   * - 25
+     - pack_slice
+     - ECO on run 13's routed slice (123 hold and 3 slew buffers, routed again); database not used
+     - +27.4 (extracted)
+     - 0
+     - +3.8 (fast, extracted)
+     -
+     - 23,267 (sign-off routing check, patches dropped by extraction)
+     - 40,839
+     -
+   * - 26
+     - pack_slice
+     - clock-tree trials on run 13's placement
+     - +14.8 (after the tree, func)
+     -
+     - +7.5 (after the tree)
+     -
+     -
+     - 45,201
+     - 7,244
+   * - 27
+     - barasat_jpe
+     - clock-tree trials on run 22's placement (slice trunk)
+     - -135.7 after the tree (scan paths only)
+     - -1,780
+     - +3.2 (fast, after the tree)
+     -
+     -
+     -
+     -
+   * - 28
+     - pack_slice
+     - clock tree of run 26, global route, detailed route stopped by the memory guard (85 violations at the last report)
+     - -287.6 after the tree (scan ports at the core clock, run 13: -322.8)
+     - -60,640
+     -
+     - 0
+     - 85 (router, stopped)
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -230,6 +280,8 @@ Records of the runs that decided something:
 - ``005_first_pass.rst``: the slice routed and signed off whole, and the top's clock structure (runs 11 and 12)
 - ``006_rebuild_and_top_clock.rst``: the rebuild, the slice signed off whole again, the top's clock gates, SRAM feeds and balancing, and the east strip (runs 13 to 17)
 - ``007_outer_slices_mirrored.rst``: the outer slices mirrored against the overflow at the inner slices' west edge, the key reader's pair choice ahead of its registers, and the top's routing (runs 18 to 23)
+- ``008_clock_trees_and_slice_eco.rst``: the slice's ECO on its routed database, and clock-tree trials at both levels (runs 25 to 27)
+- ``009_top_routing.rst``: the top's global route saved, its clock spines detoured, and its detailed route (runs 24 and 28)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

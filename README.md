@@ -14,19 +14,27 @@ project's own Tcl hooks.
 The design is **not signed off**. Both levels are synthesized and placed at full size.
 The slice is routed to GDS and signed off whole (run 13): not signed off, with four
 checks open in `signoff/pending`. The top is placed with the outer slices mirrored and
-has its clock tree (run 22). Its global routing ended with 32 overflows, and the
-flow's repair on global-route parasitics was too slow to finish. Repeated without that
-repair (run 23), the stage stopped on the remaining overflow in its incremental step
-(GRT-0116), so the top has no global-route database yet. Detailed routing, GDS and the
-whole sign-off of the top are still to come (`runs/007_outer_slices_mirrored.rst`). The RTL is frozen. The figures below say which
-run made each one.
+has its clock tree (run 22). Its global route is now saved by the project's own stage
+script (run 24, 32 overflows), and its detailed route was still running when this was
+written (4,765 violations after the router's second pass). On global-route parasitics
+the top's clock spines are detoured three to five times their length, so the routed
+top will miss timing until its clock nets get reserved tracks
+(`runs/009_top_routing.rst`). GDS and the whole sign-off of the top are still to come.
+
+The committed flow is ahead of the last full runs. The slice has a new clock tree
+(gates upsized, larger leaves, a buffer at the clock pin) and an ECO stage on its
+routed database, and the top's slice branches hang on one trunk. These were judged at
+the clock-tree stage and, for the ECO, on run 13's routed slice
+(`runs/008_clock_trees_and_slice_eco.rst`). The slice's route with the new tree (run
+28) was stopped for lack of memory beside the top's route. The RTL is frozen. The
+figures below say which run made each one.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +20.8 ps at SS; hold -3.9 ps at FF on 3 endpoints (open) | run 13 |
-| core clock, top | 1.0 GHz at SS | placed, setup WNS -26.3 ps (key reader rotation), ideal clocks; after the tree only scan paths miss in the flow, which times them at the core clock (open) | run 22 |
+| core clock, top | 1.0 GHz at SS | placed, setup WNS -26.3 ps (key reader rotation), ideal clocks; after the tree only scan paths miss in the flow, which times them at the core clock; on global-route parasitics -2,570 ps, from detoured clock spines (open) | runs 22, 24 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
@@ -35,10 +43,10 @@ run made each one.
 | SLVT share | at most 28% of cells | slice 10.3% (routed), top 3.8% (after the tree, `scripts/cell_shares.tcl` on `4_cts.odb`) | runs 13, 22 |
 | slice cells | about 25,000 | 40,713 placed (open, see runs/001) | run 13 |
 | top cells | about 17,000 own | 52,257 placed with repair buffers (open) | run 22 |
-| slice clock latency | 250 ps | 298 ps at SS (open) | run 13 |
-| insertion delay through both levels | at most 600 ps | group means 571 to 609 ps at SS on placement parasitics (slice sinks: pin plus the views' mean), the outer slices' sinks over (open) | run 22 |
-| four slice clock pins | within 15 ps | 315.3 to 344.1 ps, 28.8 ps apart (open) | run 22 |
-| hold buffers | under 10% of cell area | slice 10.31% (open); top 6.77% after the tree (6,589 buffers, 672.4 um2; `scripts/cell_shares.tcl` on `4_cts.odb`) | runs 13, 22 |
+| slice clock latency | 250 ps | 298 ps at SS (open); the new tree reads a mean of 246.8 ps and a spread of 42.7 ps after the tree stage, placement parasitics, not routed | runs 13, 26 |
+| insertion delay through both levels | at most 600 ps | group means 571 to 609 ps at SS on placement parasitics (slice sinks: pin plus the views' mean), the outer slices' sinks over; up to 1,294.9 ps on global-route parasitics (open) | runs 22, 24 |
+| four slice clock pins | within 15 ps | 315.3 to 344.1 ps, 28.8 ps apart at SS and 58.8 ps at FF (open); with the slice trunk 0.8 ps at SS and 0.9 ps at FF, placement parasitics, not routed | runs 22, 27 |
+| hold buffers | under 10% of cell area | slice 10.31% (open), 5.30% with the new tree after the tree stage; top 6.77% after the tree (6,589 buffers, 672.4 um2; `scripts/cell_shares.tcl` on `4_cts.odb`) | runs 13, 26, 22 |
 | port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top not routed | run 13 |
 | static IR drop | 3% | slice passes (sign-off `ir`) | run 13 |
 | DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top not routed | run 13 |
@@ -60,7 +68,9 @@ Open, each with its figure in `signoff/pending`: the slice's FF hold (3 endpoint
 slew after routing, clock slew on 4 pins and clock latency; the slice's hold-buffer share;
 the top's placed setup (key reader rotation, -26.3 ps with ideal clocks), its clock
 insertion (the outer slices' sinks at 608.7 ps) and the spread of the four slice clock
-pins (28.8 ps).
+pins (28.8 ps); the top's detailed routing, GDS and whole sign-off, and with them flat
+timing, the clock table, scan shift and the gate-level four-state run on the top's
+final netlist.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later
@@ -72,6 +82,12 @@ Known weaknesses:
   two-entry skid queue. By reasoning (not proven), no input can show it, since the entry
   is never read in the cycle it is written and its inputs change only at rising edges
   (`runs/006_rebuild_and_top_clock.rst`).
+- The top's clock spines, trunk and branches are placed as straight wires, but the
+  global router is free to detour them, and it did (run 24). Every clock figure of the
+  top that rests on placement parasitics is optimistic until those nets have reserved
+  tracks.
+- The top's detailed route needs over 31 GB, so no slice route can run beside it on
+  this machine.
 - The flow times the scan shift paths at the core clock, since its constraints leave
   `scan_en` free for hold repair; its reports show those paths among the worst, while
   sign-off's shift mode clocks them at 100 MHz.
@@ -97,6 +113,8 @@ in `$FLOW_HOME`, Yosys, Verilator and OpenROAD. `rumur` (Debian's package) is ne
 only for `make model`.
 
     make                      # both levels through placement
+    make slice-eco            # the slice's ECO on its routed database
+    make slice-clock          # the slice's clock figures after the tree stage
     make top-grt              # the top through global routing, which takes hours
     make top-final            # the top to GDS (the slice's views first)
     make signoff              # every level to GDS, sign-off and the project's checks

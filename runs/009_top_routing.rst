@@ -60,21 +60,88 @@ routing of those nets ahead of the global route or a blockage that keeps signal 
 off a clock lane in the middle channel. The figures of runs 22 and 27 are to be read
 again on global-route parasitics before detailed routing starts.
 
-Detailed route
---------------
+Detailed route, GDS and sign-off
+--------------------------------
 
-Started from the saved ``5_1_grt.odb`` (``make top-route``) on 8 threads::
+Started from the saved ``5_1_grt.odb`` (``make top-route``) on 8 threads, the router
+took 1 h 24 min and ended clean::
 
-  [INFO DRT-0084]   Complete 33869 groups.
-  [INFO DRT-0195] Start 0th optimization iteration.
-  [INFO DRT-0199]   Number of violations = 34066.
-  [INFO DRT-0267] cpu time = 03:41:06, elapsed time = 00:31:20, memory = 26789.58 (MB), peak = 29973.16 (MB)
-  [INFO DRT-0195] Start 1st optimization iteration.
-  [INFO DRT-0199]   Number of violations = 4765.
-  [INFO DRT-0267] cpu time = 04:22:36, elapsed time = 00:34:58, memory = 27149.25 (MB), peak = 31495.58 (MB)
+  [INFO DRT-0199]   Number of violations = 34066.    (iteration 0, 31 min)
+  [INFO DRT-0199]   Number of violations = 4765.     (iteration 1, 35 min)
+  [INFO DRT-0199]   Number of violations = 3757.     (iteration 2, 12 min)
+  [INFO DRT-0199]   Number of violations = 103.
+  [INFO DRT-0199]   Number of violations = 14.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 09:58:34, elapsed time = 01:24:28, memory = 25182.69 (MB), peak = 31495.58 (MB)
+
+``make top-final`` then wrote ``6_final.gds`` with the routed slice's GDS merged for its
+four copies. The flow's final report, extracted, at SS::
+
+  wns max -1607.83
+  tns max -705208.44
+  1143.25 source latency ret_data_pin[1013]$_DFF_P_/CLK ^
+  -449.17 target latency u_slice_3/core_clk ^
+  max slew violation count 12254
+  max cap violation count 319
+  setup violation count 3194
+  hold violation count 3101
+
+The picture (``runs/img/barasat_jpe_run24_routed.png``, cells and macros, no wires) shows
+the same placement as run 22.
+
+``signoff run signoff/barasat_jpe.toml -j 6``, whole, in both modes at every corner.
+These checks pass: size, design, grid, bench, placement, coverage, power, gatesim,
+parasitics, corners, macros, lvs, mutants, exceptions, sdc and routing. These fail::
+
+  FAIL  slack        setup/func/SS: -1.6078 ns, u_csr_regs.ret_vectors[13][4]$_SDFFCE_PN0P_/QN to u_slice_1/cfg_ret_vectors[64]; 2159 of 26683 endpoints miss
+                     hold/func/TT: -0.2266 ns, ret3_valid to ret_valid_pin[3]$_SDFF_PP0_/D; 2046 of 26679 endpoints miss
+  FAIL  electrical   slew/func/SS: 12248 pins over; worst scan_enable_branch_30/A 6.846 ns (at most 0.32)
+                     capacitance/func/SS: 312 pins over; worst _42328_/Y 110.1 fF (at most 46.08)
+  FAIL  clocks       port_skew/func/SS/core_clk: 0.25809 ns (at most 0.05); 2149 of 2657 port registers over
+                     slew/func/TT: 74.826 ps (at most 60), ret_data_pin[1013]$_DFF_P_/CLK; 6 of 11758 pins over
+  FAIL  ir           drop/VDD: 94.575 % (at most 2), 662 mV at clock_spine_east34537 (281.61, 228.69)
+                     drop/VSS: 38.819 % (at most 2), 272 mV at u_return_merge.g_input[3].u_fifo.write_ptr[0]$_SDFFE_PP0P_ (261.333, 64.8)
+  FAIL  constrained  endpoints/func: 8 endpoints are unconstrained: scan_out[0], scan_out[1], ...
+  FAIL  rtl          registers: 305 of 11671 registers' next states differ from the RTL
+                     macros: 28 of 3168 macro inputs differ from the RTL
+  FAIL  equiv        macros: 8 of 3168 macro inputs differ from the synthesised netlist: u_slice_3/scan_in[0], ...
+  FAIL  structure    constant_output: snd0_dest[3], snd0_dest[4], ... ; unread_input: csr_wdata[16] to csr_wdata[31]
+  FAIL  crossings    unlisted/func: 74 crossings with no [[crossing]] entry (the register request and response buses)
+
+Structure and crossings needed configuration only: the link destinations' two high bits
+are the link's fixed slice index, the registers are 16 bits wide, and the register
+request and response buses are held while their synchronised handshake levels qualify
+them. With those entries, ``--only structure,crossings,equiv`` passed structure (7 of 7)
+and crossings (7 of 7) on the same database. The equiv failure is the slices' scan
+inputs, which the top's stitching rewires and which ``[[inserted]]`` cannot name, since
+it takes top-level ports only. The rtl failure comes mostly from registers that
+synthesis renamed (120 of the final netlist's registers carry names such as
+``_68775_``), which leaves their fan-out unmatched. The drc check was still running when
+this record was written.
+
+The project's checks on the same database (``make flat-timing clock-table
+cell-shares``). Flat timing reads both netlists with each slice's SPEF by ``-path``. Its
+annotation count now leaves out drivers without a load (the tree builder's 4,418 dummy
+loads, 16 unread input bits and 6 dangling placement buffers), which it first counted as
+4,440 unannotated drivers::
+
+  flat_timing func slow   setup WNS -2982.7 ps, hold WNS -230.8 ps, core_clk insertion 1075.1 ps, skew 486.4 ps
+  flat_timing func fast   setup WNS -2048.3 ps, hold WNS -295.9 ps, core_clk insertion 898.8 ps, skew 445.3 ps
+  flat_timing shift slow  hold WNS -222.5 ps
+  flat_timing shift fast  hold WNS -270.0 ps
+
+  core_clk arrival at slow (ps)   sinks    pin     min     max    mean  spread  pin to mean
+  u_slice_0                       11229  477.6   631.7   791.0   736.8   159.4        259.2
+  u_slice_1                       11229  513.7   669.7   829.1   774.9   159.4        261.1
+  u_slice_2                       11229  493.6   648.1   807.5   753.3   159.4        259.7
+  u_slice_3                       11229  490.4   644.7   804.1   749.9   159.4        259.5
+  top flops                       11646          588.7  1075.1   817.0   486.4
+  slice clock pins 36.2 ps apart at slow, 66.5 ps at fast
+
+  cell_shares barasat_jpe: SLVT 3.8% of cells, hold buffers 6.77% of cell area, utilization 52.8%: PASS
 
 The top's detailed route needs over 31 GB, so no other route fits beside it on this
 machine (47 GB). Run 28's slice route, started beside it, was stopped by the kernel's
 memory killer (``Out of memory: Killed process 29268 (openroad.bin) ...
 anon-rss:22591096kB``), as intended: a guard script had marked every process but the
-top's route as the one to go first.
+top's route as the one to go first. It was started again once the top was routed.

@@ -222,14 +222,14 @@ taps. Empty cells were not measured in that run.
      - 9,378
    * - 24
      - barasat_jpe
-     - global route (32 overflows, own stage script); detailed route running at landing (4,765 violations after iteration 1)
-     - -2,570.1 (global-route parasitics, clock spines detoured)
-     - -1,003,053
-     - -488.1 (fast, global-route parasitics)
+     - GDS and whole sign-off (global route by the own stage script); clock spines detoured
+     - -1,607.8 (sign-off, SS); -2,570.1 on global-route parasitics
+     - -705,208 (flow's final report)
+     - -226.6 (sign-off, TT)
      - 32 (final)
-     - 4,765 (router, iteration 1)
-     - as run 22
-     - as run 22
+     - 0 (router)
+     - 60,404
+     - 9,932
    * - 25
      - pack_slice
      - ECO on run 13's routed slice (123 hold and 3 slew buffers, routed again); database not used

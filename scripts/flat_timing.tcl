@@ -99,6 +99,31 @@ if {![info exists unannotated] || ![info exists partial]} {
   fail "parasitic annotation report not understood"
   finish
 }
+
+# A driver without a load has no wire to annotate: the tree builder's dummy loads and
+# unread input ports. Those are counted apart, and the limit applies to the rest.
+set loadless 0
+foreach line [lrange [split [string trim $annotation] "\n"] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  if {![llength $net]} {
+    incr loadless
+    continue
+  }
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  if {!$loads && ![catch {get_full_name $net} net_name]} {
+    incr loads [llength [get_ports -quiet -filter "direction == output" $net_name]]
+  }
+  if {!$loads} {
+    incr loadless
+  }
+}
+note "parasitics: $loadless unannotated drivers have no load"
+set unannotated [expr {$unannotated - $loadless}]
 foreach line [lrange [split [string trim $annotation] "\n"] 0 12] {
   note "  $line"
 }

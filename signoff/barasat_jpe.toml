@@ -49,3 +49,32 @@ reason = "four-phase register handshake levels and the interrupt level, each int
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "raw resets into reset_sync of their own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.req_we", "u_csr_port.req_wdata", "u_csr_port.req_addr"]
+to = ["u_csr_regs.access_we", "u_csr_regs.access_wdata", "u_csr_regs.access_addr"]
+reason = "register request held by the port while req_level is high, taken on the core side after req_level's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_regs.rsp_rdata", "u_csr_regs.rsp_err", "_68782_", "_68783_", "_68784_", "_68785_", "_68786_", "_68787_", "_68788_", "_68789_", "_68790_", "_68791_"]
+to = ["u_csr_port.csr_rdata", "u_csr_port.csr_err"]
+reason = "register response held by the core side while ack_level is high, taken by the port after ack_level's synchroniser; the unnamed registers are response bits that synthesis renamed"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice_*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan chain ends through the slices; scan_en is 0 in the func mode, so scan_out carries no functional data"
+
+[[allow]]
+what = "constant_output"
+names = ["snd0_dest[3]", "snd0_dest[4]", "snd1_dest[3]", "snd1_dest[4]", "snd2_dest[3]", "snd2_dest[4]", "snd3_dest[3]", "snd3_dest[4]"]
+reason = "the two high bits of a link's destination are its slice index, fixed per link"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "registers are at most 16 bits wide, so write data bits 31 to 16 are not read"

@@ -13,13 +13,13 @@ project's own Tcl hooks.
 
 The design is **not signed off**. Both levels are synthesized and placed at full size.
 The slice is routed to GDS and signed off whole (run 13): not signed off, with four
-checks open in `signoff/pending`. The top is placed with the outer slices mirrored and
-has its clock tree (run 22). Its global route is now saved by the project's own stage
-script (run 24, 32 overflows), and its detailed route was still running when this was
-written (4,765 violations after the router's second pass). On global-route parasitics
-the top's clock spines are detoured three to five times their length, so the routed
-top will miss timing until its clock nets get reserved tracks
-(`runs/009_top_routing.rst`). GDS and the whole sign-off of the top are still to come.
+checks open in `signoff/pending`. The top is routed to GDS around four copies of that
+slice and signed off whole (run 24, drc still running when this was written): not
+signed off. Its global route is saved by the project's own stage script and its
+detailed route ended clean, but the global router detoured the top's clock spines three
+to five times their length, so the routed clock reaches 1,075 ps at SS with 486 ps of
+skew, and slack, clocks, electrical and IR drop fail by wide margins
+(`runs/009_top_routing.rst`).
 
 The committed flow is ahead of the last full runs. The slice has a new clock tree
 (gates upsized, larger leaves, a buffer at the clock pin) and an ECO stage on its
@@ -34,7 +34,7 @@ figures below say which run made each one.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed, sign-off setup slack +20.8 ps at SS; hold -3.9 ps at FF on 3 endpoints (open) | run 13 |
-| core clock, top | 1.0 GHz at SS | placed, setup WNS -26.3 ps (key reader rotation), ideal clocks; after the tree only scan paths miss in the flow, which times them at the core clock; on global-route parasitics -2,570 ps, from detoured clock spines (open) | runs 22, 24 |
+| core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (open) | run 24 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
@@ -44,12 +44,12 @@ figures below say which run made each one.
 | slice cells | about 25,000 | 40,713 placed (open, see runs/001) | run 13 |
 | top cells | about 17,000 own | 52,257 placed with repair buffers (open) | run 22 |
 | slice clock latency | 250 ps | 298 ps at SS (open); the new tree reads a mean of 246.8 ps and a spread of 42.7 ps after the tree stage, placement parasitics, not routed | runs 13, 26 |
-| insertion delay through both levels | at most 600 ps | group means 571 to 609 ps at SS on placement parasitics (slice sinks: pin plus the views' mean), the outer slices' sinks over; up to 1,294.9 ps on global-route parasitics (open) | runs 22, 24 |
-| four slice clock pins | within 15 ps | 315.3 to 344.1 ps, 28.8 ps apart at SS and 58.8 ps at FF (open); with the slice trunk 0.8 ps at SS and 0.9 ps at FF, placement parasitics, not routed | runs 22, 27 |
-| hold buffers | under 10% of cell area | slice 10.31% (open), 5.30% with the new tree after the tree stage; top 6.77% after the tree (6,589 buffers, 672.4 um2; `scripts/cell_shares.tcl` on `4_cts.odb`) | runs 13, 26, 22 |
-| port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top not routed | run 13 |
-| static IR drop | 3% | slice passes (sign-off `ir`) | run 13 |
-| DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top not routed | run 13 |
+| insertion delay through both levels | at most 600 ps | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed); 571 to 609 ps group means on placement parasitics in run 22 (open) | runs 24, 22 |
+| four slice clock pins | within 15 ps | 36.2 ps apart at SS and 66.5 ps at FF, routed (`scripts/clock_table.tcl`); with the slice trunk 0.8 ps at SS and 0.9 ps at FF, placement parasitics, not routed (open) | runs 24, 27 |
+| hold buffers | under 10% of cell area | slice 10.31% (open), 5.30% with the new tree after the tree stage; top 6.77% routed (6,589 buffers, 672.4 um2; `scripts/cell_shares.tcl` on `6_final.odb`) | runs 13, 26, 24 |
+| port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top: fails setup, hold and port skew (258 ps) | runs 13, 24 |
+| static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel (open) | runs 13, 24 |
+| DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top: router clean, LVS and routing checks pass, DRC not yet read | runs 13, 24 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -68,9 +68,9 @@ Open, each with its figure in `signoff/pending`: the slice's FF hold (3 endpoint
 slew after routing, clock slew on 4 pins and clock latency; the slice's hold-buffer share;
 the top's placed setup (key reader rotation, -26.3 ps with ideal clocks), its clock
 insertion (the outer slices' sinks at 608.7 ps) and the spread of the four slice clock
-pins (28.8 ps); the top's detailed routing, GDS and whole sign-off, and with them flat
-timing, the clock table, scan shift and the gate-level four-state run on the top's
-final netlist.
+pins; the top's sign-off misses (slack, electrical, clocks, IR drop, unconstrained
+scan outputs, the RTL comparison, and the scan inputs of the slices in equiv, which the
+command cannot be told about) and flat timing.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later
@@ -86,6 +86,8 @@ Known weaknesses:
   global router is free to detour them, and it did (run 24). Every clock figure of the
   top that rests on placement parasitics is optimistic until those nets have reserved
   tracks.
+- Flat timing leaves drivers without a load out of its annotation count. That exclusion
+  was not yet seen to fail on a bad input.
 - The top's detailed route needs over 31 GB, so no slice route can run beside it on
   this machine.
 - The flow times the scan shift paths at the core clock, since its constraints leave

@@ -123,7 +123,8 @@ The project's checks on the same database (``make flat-timing clock-table
 cell-shares``). Flat timing reads both netlists with each slice's SPEF by ``-path``. Its
 annotation count now leaves out drivers without a load (the tree builder's 4,418 dummy
 loads, 16 unread input bits and 6 dangling placement buffers), which it first counted as
-4,440 unannotated drivers::
+4,440 unannotated drivers. Given a slice SPEF that holds one net, it still fails
+(``FAIL 200096 unannotated and 4663 partially annotated drivers, limit 30``)::
 
   flat_timing func slow   setup WNS -2982.7 ps, hold WNS -230.8 ps, core_clk insertion 1075.1 ps, skew 486.4 ps
   flat_timing func fast   setup WNS -2048.3 ps, hold WNS -295.9 ps, core_clk insertion 898.8 ps, skew 445.3 ps

@@ -86,8 +86,6 @@ Known weaknesses:
   global router is free to detour them, and it did (run 24). Every clock figure of the
   top that rests on placement parasitics is optimistic until those nets have reserved
   tracks.
-- Flat timing leaves drivers without a load out of its annotation count. That exclusion
-  was not yet seen to fail on a bad input.
 - The top's detailed route needs over 31 GB, so no slice route can run beside it on
   this machine.
 - The flow times the scan shift paths at the core clock, since its constraints leave

@@ -141,6 +141,11 @@ loads, 16 unread input bits and 6 dangling placement buffers), which it first co
 
   cell_shares barasat_jpe: SLVT 3.8% of cells, hold buffers 6.77% of cell area, utilization 52.8%: PASS
 
+``make scan-shift-top`` shifted a pattern through all eight chains of the final netlists
+(top and slice), each 7,080 to 7,082 flops long through its slice's chain, and passed.
+``make four-state-gate`` on the same netlists ran 833 core and 82 register clock cycles
+with no unknown control output after reset, and passed.
+
 The top's detailed route needs over 31 GB, so no other route fits beside it on this
 machine (47 GB). Run 28's slice route, started beside it, was stopped by the kernel's
 memory killer (``Out of memory: Killed process 29268 (openroad.bin) ...

@@ -70,7 +70,8 @@ the top's placed setup (key reader rotation, -26.3 ps with ideal clocks), its cl
 insertion (the outer slices' sinks at 608.7 ps) and the spread of the four slice clock
 pins; the top's sign-off misses (slack, electrical, clocks, IR drop, unconstrained
 scan outputs, the RTL comparison, and the scan inputs of the slices in equiv, which the
-command cannot be told about) and flat timing.
+command cannot be told about) and flat timing. On the routed top, the scan shift
+through all eight chains and the gate-level four-state run pass (run 24).
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later

@@ -108,6 +108,15 @@ parasitics, corners, macros, lvs, mutants, exceptions, sdc and routing. These fa
   FAIL  structure    constant_output: snd0_dest[3], snd0_dest[4], ... ; unread_input: csr_wdata[16] to csr_wdata[31]
   FAIL  crossings    unlisted/func: 74 crossings with no [[crossing]] entry (the register request and response buses)
 
+The IR drop has a plain cause. The slices' macro grid (``top_pdn.tcl``) has a halo of
+6 um on every side, and the core grid loses its straps inside it, while placement keeps
+rows up to 2 um above and below a slice. Between x = 260 and 300 um, at the worst point
+in the middle channel (y = 228.7 um), the final database has VDD's M1 and M2 rails, one
+M6 and two M7 straps, but no M5 strap, and the rails reach the grid only through M5.
+The channel's rows, and the rows within 6 um of the slices in the strips, are fed along
+their 18 nm rails from the ends. The next run gives the macro grid the placement's halo
+(6 um beside a slice, 2 um above and below), so that M5 crosses those rows.
+
 Structure and crossings needed configuration only: the link destinations' two high bits
 are the link's fixed slice index, the registers are 16 bits wide, and the register
 request and response buses are held while their synchronised handshake levels qualify

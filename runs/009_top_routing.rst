@@ -114,8 +114,10 @@ rows up to 2 um above and below a slice. Between x = 260 and 300 um, at the wors
 in the middle channel (y = 228.7 um), the final database has VDD's M1 and M2 rails, one
 M6 and two M7 straps, but no M5 strap, and the rails reach the grid only through M5.
 The channel's rows, and the rows within 6 um of the slices in the strips, are fed along
-their 18 nm rails from the ends. The next run gives the macro grid the placement's halo
-(6 um beside a slice, 2 um above and below), so that M5 crosses those rows.
+their 18 nm rails from the ends. The macro grid now has the placement's halo (6 um beside a
+slice, 2 um above and below). A floorplan stage on run 22's synthesized netlist with it
+(3 threads, not placed further) puts four M5 straps of each supply across both points,
+where run 24 had none.
 
 Structure and crossings needed configuration only: the link destinations' two high bits
 are the link's fixed slice index, the registers are 16 bits wide, and the register

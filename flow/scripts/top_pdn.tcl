@@ -26,8 +26,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The slices bring their supplies as M5 straps; the M6 straps that pass over them drop onto those.
+# The halo is the placement's (6 um beside a slice, 2 um above and below): with 6 um all
+# round, no M5 strap crossed the rows of the middle channel, and their rails were fed
+# from the ends (94.6% drop in run 24).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells pack_slice \
-  -orient {R0 MX MY R180} -halo {6.0 6.0 6.0 6.0}
+  -orient {R0 MX MY R180} -halo {6.0 2.0 6.0 2.0}
 add_pdn_connect -grid slices -layers {M5 M6}
 
 # The SRAMs carry their supplies on M4 across the macro; the M5 straps drop onto them.

@@ -25,9 +25,9 @@ The committed flow is ahead of the last full runs. The slice has a new clock tre
 (gates upsized, larger leaves, a buffer at the clock pin) and an ECO stage on its
 routed database, the top's slice branches hang on one trunk, and the top's power grid
 reaches the rows beside the slices again (run 24's IR drop). These were judged at
-the clock-tree stage and, for the ECO, on run 13's routed slice
+the clock-tree or floorplan stage and, for the ECO, on run 13's routed slice
 (`runs/008_clock_trees_and_slice_eco.rst`). The slice's route with the new tree (run
-28) was stopped for lack of memory beside the top's route. The RTL is frozen. The
+28) was stopped for lack of memory beside the top's route, and started again after it. The RTL is frozen. The
 figures below say which run made each one.
 
 ## Targets and results

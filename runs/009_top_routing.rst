@@ -127,8 +127,12 @@ and crossings (7 of 7) on the same database. The equiv failure is the slices' sc
 inputs, which the top's stitching rewires and which ``[[inserted]]`` cannot name, since
 it takes top-level ports only. The rtl failure comes mostly from registers that
 synthesis renamed (120 of the final netlist's registers carry names such as
-``_68775_``), which leaves their fan-out unmatched. The drc check was still running when
-this record was written.
+``_68775_``), which leaves their fan-out unmatched. The drc check passed
+on 552 of the die's 2,760 windows after 71 minutes (171,816 markers in 21 rules that
+stock blocks break too, not judged). The levels check failed because the slice is not
+signed off, and record because ``runs/signoff.csv`` had no row for the top yet::
+
+  SIGNOFF FAIL barasat_jpe (not signed off): 18 passed; failed: equiv, rtl, structure, crossings, ir, slack, clocks, electrical, constrained, levels, record
 
 The project's checks on the same database (``make flat-timing clock-table
 cell-shares``). Flat timing reads both netlists with each slice's SPEF by ``-path``. Its

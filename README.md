@@ -14,8 +14,7 @@ project's own Tcl hooks.
 The design is **not signed off**. Both levels are synthesized and placed at full size.
 The slice is routed to GDS and signed off whole (run 13): not signed off, with four
 checks open in `signoff/pending`. The top is routed to GDS around four copies of that
-slice and signed off whole (run 24, drc still running when this was written): not
-signed off. Its global route is saved by the project's own stage script and its
+slice and signed off whole (run 24): not signed off, 18 checks passed, drc among them. Its global route is saved by the project's own stage script and its
 detailed route ended clean, but the global router detoured the top's clock spines three
 to five times their length, so the routed clock reaches 1,075 ps at SS with 486 ps of
 skew, and slack, clocks, electrical and IR drop fail by wide margins
@@ -50,7 +49,7 @@ figures below say which run made each one.
 | hold buffers | under 10% of cell area | slice 10.31% (open), 5.30% with the new tree after the tree stage; top 6.77% routed (6,589 buffers, 672.4 um2; `scripts/cell_shares.tcl` on `6_final.odb`) | runs 13, 26, 24 |
 | port budgets, slack in both modes and corners | specification | slice: fails on FF hold only; top: fails setup, hold and port skew (258 ps) | runs 13, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel (open) | runs 13, 24 |
-| DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top: router clean, LVS and routing checks pass, DRC not yet read | runs 13, 24 |
+| DRC, LVS | clean | slice: DRC passes on 64 of 320 windows, LVS passes (metal traced, no device deck); top: router clean, routing, LVS and DRC (552 of 2,760 windows) pass | runs 13, 24 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.

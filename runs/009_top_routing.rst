@@ -165,4 +165,7 @@ The top's detailed route needs over 31 GB, so no other route fits beside it on t
 machine (47 GB). Run 28's slice route, started beside it, was stopped by the kernel's
 memory killer (``Out of memory: Killed process 29268 (openroad.bin) ...
 anon-rss:22591096kB``), as intended: a guard script had marked every process but the
-top's route as the one to go first. It was started again once the top was routed.
+top's route as the one to go first. Started again once the top was routed, it was
+killed a second time in its first optimization pass (12,436 violations), while the
+top's sign-off, flat timing and simulations ran beside it (``Out of memory: Killed
+process 12783 (openroad.bin) ... anon-rss:20160708kB``). A third start ran alone.

@@ -262,12 +262,12 @@ taps. Empty cells were not measured in that run.
      -
    * - 28
      - pack_slice
-     - clock tree of run 26, global route, detailed route stopped by the memory guard (85 violations at the last report)
+     - clock tree of run 26, global route, detailed route stopped twice by the memory killer (12,436 violations at the last report), then started again
      - -287.6 after the tree (scan ports at the core clock, run 13: -322.8)
      - -60,640
      -
      - 0
-     - 85 (router, stopped)
+     - 12,436 (router, stopped)
      -
      -
 

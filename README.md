@@ -26,7 +26,8 @@ routed database, the top's slice branches hang on one trunk, and the top's power
 reaches the rows beside the slices again (run 24's IR drop). These were judged at
 the clock-tree or floorplan stage and, for the ECO, on run 13's routed slice
 (`runs/008_clock_trees_and_slice_eco.rst`). The slice's route with the new tree (run
-28) was stopped for lack of memory beside the top's route, and started again after it. The RTL is frozen. The
+28) was stopped twice by the machine's memory killer, beside the top's route and
+beside its sign-off, and was running a third time at this writing. The RTL is frozen. The
 figures below say which run made each one.
 
 ## Targets and results

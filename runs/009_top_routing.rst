@@ -130,7 +130,9 @@ synthesis renamed (120 of the final netlist's registers carry names such as
 ``_68775_``), which leaves their fan-out unmatched. The drc check passed
 on 552 of the die's 2,760 windows after 71 minutes (171,816 markers in 21 rules that
 stock blocks break too, not judged). The levels check failed because the slice is not
-signed off, and record because ``runs/signoff.csv`` had no row for the top yet::
+signed off, and record because ``runs/signoff.csv`` had no row for the top yet (a later ``--only
+bench,size,power,slack,placement,routing,record --record`` run on the same database wrote
+the top's 11 figures there)::
 
   SIGNOFF FAIL barasat_jpe (not signed off): 18 passed; failed: equiv, rtl, structure, crossings, ir, slack, clocks, electrical, constrained, levels, record
 

@@ -59,14 +59,14 @@ slice-final: $(SLICE)/6_final.gds
 slice-abstract: $(SLICE)/views/pack_slice.lef
 
 $(SLICE)/synth.sha256: FORCE
-	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SCRIPTS) flow/scripts/scan_swap.tcl flow/scripts/scan_enable_free.tcl)
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SCRIPTS) flow/scripts/scan_swap.tcl flow/scripts/flow_constraints.tcl)
 $(SLICE)/1_synth.odb: $(SLICE)/synth.sha256
 	$(call orfs_synth,pack_slice) clean_synth
 	$(call orfs_synth,pack_slice) do-yosys-canonicalize do-yosys do-1_synth
 	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap
 
 $(SLICE)/floorplan.sha256: $(SLICE)/1_synth.odb FORCE
-	$(call stamp,$@,$(SLICE)/1_synth.odb $(SLICE_SCRIPTS) flow/pack_slice/floorplan.mk flow/scripts/outline.tcl flow/scripts/slice_floorplan.tcl flow/scripts/slice_pdn.tcl)
+	$(call stamp,$@,$(SLICE)/1_synth.odb $(SLICE_SCRIPTS) flow/pack_slice/floorplan.mk flow/scripts/slice_floorplan.tcl flow/scripts/slice_pdn.tcl)
 $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.sha256
 	$(call orfs,pack_slice) do-floorplan
 
@@ -136,13 +136,13 @@ $(TOP)/1_2_yosys.v: $(TOP)/netlist.sha256
 	$(call orfs_synth,barasat_jpe) do-yosys-canonicalize do-yosys
 
 $(TOP)/synth.sha256: $(TOP)/1_2_yosys.v $(SLICE)/views/pack_slice.lef FORCE
-	$(call stamp,$@,$(TOP)/1_2_yosys.v $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl)
+	$(call stamp,$@,$(TOP)/1_2_yosys.v $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl flow/scripts/flow_constraints.tcl)
 $(TOP)/1_synth.odb: $(TOP)/synth.sha256
 	$(call orfs,barasat_jpe) do-1_synth
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap
 
 $(TOP)/floorplan.sha256: $(TOP)/1_synth.odb FORCE
-	$(call stamp,$@,$(TOP)/1_synth.odb $(TOP_SCRIPTS) flow/barasat_jpe/floorplan.mk flow/scripts/outline.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl)
+	$(call stamp,$@,$(TOP)/1_synth.odb $(TOP_SCRIPTS) flow/barasat_jpe/floorplan.mk flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl)
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	$(call orfs,barasat_jpe) do-floorplan
 

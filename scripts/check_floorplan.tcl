@@ -45,7 +45,8 @@ set halo_x [expr {$level eq "pack_slice" ? 2.0 : 6.0}]
 set halo_y 2.0
 set chain_count [expr {$level eq "pack_slice" ? 2 : 8}]
 set reset_pattern {*_reset.sync*}
-foreach {name wanted} [list MAX_ROUTING_LAYER $top_layer OUTLINE_UTILIZATION 52 OUTLINE_ASPECT 1.3 \
+set die_wanted [expr {$level eq "pack_slice" ? "0 0 196.614 151.740" : "0 0 593.514 457.110"}]
+foreach {name wanted} [list MAX_ROUTING_LAYER $top_layer DIE_AREA $die_wanted \
     MACRO_ROWS_HALO_X $halo_x MACRO_ROWS_HALO_Y $halo_y SCAN_CHAINS $chain_count] {
   set value [setting $name]
   if {$value eq "" || ([string is double $wanted] ? $value != $wanted : $value ne $wanted)} {

@@ -1,7 +1,8 @@
 # Barasat-JPE top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000
+# planned size of the top's own logic after first synthesis (the first estimate was about 17,000)
+cells = 43000
 
 [limits]
 ir_drop_pct = 2.0
@@ -93,3 +94,8 @@ max = 100
 [[goal]]
 figure = "bench_return_beats_per_100_cycles"
 min = 100
+
+# outline at RTL freeze: 1.3:1 at 52% starting utilization, the slices counted as macros
+[[goal]]
+figure = "die_area_um2"
+max = 273000

@@ -71,7 +71,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# Clock latency budget from the slice's clock pin to its sinks
+# Clock budget from the slice's clock pin to its sinks (specification, Clock tree
+# budget): mean 250 ps, sinks spread over 50 ps at most (225 to 275 ps)
 [[goal]]
 figure = "clock_latency_ns"
 max = 0.25
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.05

@@ -30,6 +30,9 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
+# the flow's own constraints
+export POST_SYNTH_TCL = flow/scripts/flow_constraints.tcl
+
 # The slice is a hardened block. Synthesis keeps it a black box from its RTL, since the
 # top's assertions name its inner signals, and the later stages read its views.
 export SYNTH_BLACKBOXES = pack_slice

@@ -28,9 +28,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# The flow's constraints leave scan_en free, so that repair buffers its net and mends
-# hold on the shift paths. Sign-off holds it in each mode.
-export POST_SYNTH_TCL = flow/scripts/scan_enable_free.tcl
+# the flow's own constraints
+export POST_SYNTH_TCL = flow/scripts/flow_constraints.tcl
 
 # settings of each stage, hashed by the stage that reads them
 include flow/pack_slice/floorplan.mk

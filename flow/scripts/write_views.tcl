@@ -14,6 +14,10 @@ set ::block_views 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# One view serves both modes. With scan_en free, the scan inputs keep their setup and
+# hold arcs and scan_out its clock-to-output arc, which the top's shift mode times.
+unset_case_analysis [get_ports scan_en]
 file mkdir $::env(VIEWS_DIR)
 report_clock_skew -setup
 

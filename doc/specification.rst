@@ -507,35 +507,53 @@ Clock tree budget
 
 The chip's clock spine balances this block with the embedding lookup engine and the NIC
 at an insertion delay of 600 ps. We therefore aim every sink of both levels at about
-560 ps and never beyond 600 ps. If the block's sinks were clocked at 430 ps, a send-link
+550 ps and never beyond 590 ps, which leaves 10 ps of the cap for the parasitics that
+only the routed database shows. If the block's sinks were clocked at 430 ps, a send-link
 flop would launch 170 ps before the NIC's flops and short paths across the boundary would
 be captured a cycle early. Port budgets are counted from the mean clock arrival at the
 registers, so they hold at the chip level as long as the insertion is near the spine's.
+
+The budget is set on earliest and latest arrivals, not on means. The slice's latency
+figure is a mean, and half of its spread comes on top of it: a slice pin at 330 ps with
+a mean of 270 ps inside the slice and 50 ps of spread puts the latest sink at 625 ps.
+The top's tree and the slice's tree also scale differently between the slow and the fast
+corner (the slice pins of run 22 were 27.8 ps apart at SS and 58.8 ps at FF), so the
+slice pins and the skew over both levels are held at both corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Target
-     - Limit used in budgets
-   * - ``core_clk`` pin to the top's clock root (delay trunk)
-     - 130 ps
-     - 150 ps
-   * - root to each slice clock pin
-     - 180 ps, four pins within 15 ps
-     - 200 ps
-   * - slice clock pin to slice sinks
-     - 250 ps, spread 50 ps
-     - 250 ps
-   * - root to top flops and top macros
-     - matched to the slice sinks, 560 ps in all
-     - 600 ps
-   * - whole insertion
-     - 560 ps
+     - Limit
+   * - ``core_clk`` pin to each slice clock pin
+     - 300 ps, the four pins within 15 ps at SS and at FF
+     - 310 ps
+   * - slice clock pin to the slice's sinks
+     - mean 250 ps, every sink from 225 to 275 ps
+     - latest 280 ps
+   * - ``core_clk`` pin to the top's registers and SRAMs
+     - every sink within 40 ps of the slice sinks' mean (about 550 ps)
+     - 510 to 590 ps
+   * - top port registers
+     - within 50 ps of the mean arrival of the top's own registers, at every corner
+     -
+   * - latest sink anywhere
+     - 590 ps
      - 600 ps
    * - skew over both levels
-     -
-     - 100 ps
+     - 80 ps
+     - 100 ps, at SS and at FF
+
+The port-register line is the sign-off command's port-skew bar. It is measured against
+the mean of the top's own registers, not against the other port registers, so port
+registers at 580 to 600 ps beside other top registers at 520 to 540 ps would fail it.
+Keeping every top sink within 40 ps of one mean meets it.
+
+The slice signs off against the second line with two goals in its sign-off
+configuration: ``clock_latency_ns`` (the mean, at most 0.25 ns) and ``clock_skew_ns``
+(the spread, at most 0.05 ns). The other lines span both levels and are measured by the
+project's clock table on the final databases.
 
 The root sits at the west face of the slice block at mid-height, beside the four top
 macros. Four branch buffers there drive the slice pins. The outer slices are reached over
@@ -565,7 +583,21 @@ Floorplan
 Both levels are landscape rectangles with a width to height ratio of 1.3 and a starting
 utilization of 52%. Utilization is standard cells, taps and macros over the core area,
 and a slice counts as a macro at the top. Cell area is estimated at 0.3645 um2 per scan
-flop (``SDFHx1``) plus the combinational cells, and recomputed from each synthesis.
+flop (``SDFHx1``) plus the combinational cells.
+
+The outlines were computed once, from the synthesized area at RTL freeze, and are now
+fixed numbers in the flow (``CORE_AREA`` and ``DIE_AREA`` in each level's floorplan
+settings), so that a later synthesis change can't move the die. The slice die is
+196.614 x 151.740 um (29,834 um2) and the top die 593.514 x 457.110 um (271,303 um2).
+The sign-off limits hold them as goals on the die area: at most 30,000 um2 for the slice
+and 273,000 um2 for the top.
+
+The requirements estimated about 25,000 cells per slice and 17,000 for the top's own
+logic. The first synthesis gave 39,872 and 42,594 (runs 1 and 2), mostly storage that
+the function needs and that does not scale with ``DESTS_PER_SLICE`` (see the first
+synthesis record). The planned size is therefore 40,000 cells per slice and 43,000 for
+the top's own logic, or about 203,000 for the engine. These are the ``cells`` figures of
+the sign-off limits, and synthesis is held within 1.5 times them.
 
 Slice
 ~~~~~
@@ -591,7 +623,7 @@ The first synthesis found 11,223 flops and 6,537 um2 of cells in a slice, about 
 the estimate, mostly storage that does not scale with the number of devices (the 24-beat
 current-rank FIFO alone is 6,144 flops). The slice core is therefore 194.5 x 149.6 um at
 52%, with the channels kept at 23 um and the spare width at the ends of the row. The top
-core follows at 591.1 x 454.7 um, with the same arrangement as below.
+core follows at 591.4 x 455.0 um, with the same arrangement as below.
 
 Pins: ``core_clk`` on the west edge at mid-height, the broadcast, merge and settings pins
 on the west edge, and the send and return links on the east edge. The slice routes on M1

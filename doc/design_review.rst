@@ -4,7 +4,9 @@ Barasat-JPE design review
 The plan was reviewed before design work by reviewers who had no part in it and who had
 only the requirements and the plan. They worked concrete cases through it and reported
 faults they could show. A second review of the plan later added cases P1 to P5, and
-writing the specification, the models and the RTL added cases S1 to S5. Every finding
+writing the specification, the models and the RTL added cases S1 to S5. After the first
+full pass, a review of the changed plan and of the closure work, given the requirements,
+the plan and the run records, added cases C1 to C5. Every finding
 below is fixed in the specification unless the table says otherwise, and each names the
 testbench run (``+test=NAME``), model or flow run that covers it.
 
@@ -107,3 +109,28 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - A run at offset 3 of 13 indices emits two lines from two index lines, yet its first line needs both, so it needs a read ahead of issue even though the read count equals the line count.
      - The key reader reads ahead whenever ``offset mod 8`` is not 0 and the run crosses an index line, and uses a free read slot of the previous item where there is one, so such runs often cost no bubble.
      - ``misaligned``
+   * - C1
+     - high
+     - The clock budget gave 330 ps to the slice pins and 270 ps inside the slice, exactly the 600 ps cap, but the slice figure is a mean. With half of its 50 ps spread on top, the latest sink is at 625 ps. The budget was also set at SS only, while the top's and the slice's trees scale differently (slice pins 27.8 ps apart at SS and 58.8 ps at FF in run 22).
+     - The budget is set on earliest and latest arrivals: 300 ps to the slice pins, slice sinks from 225 to 275 ps, top sinks within 40 ps of the slice sinks' mean, latest 590 ps, skew 80 ps aimed for. Slice pin spread and skew over both levels are held at SS and FF.
+     - slice sign-off goals ``clock_latency_ns`` and ``clock_skew_ns``, clock table and flat timing of both levels at SS and FF (final databases, open)
+   * - C2
+     - high
+     - The floorplan had channels without cells, a 15 um east strip and the first-estimate slice block, so the outer slices' clock pins, about 290 um from the root, had nowhere for a repeater (632 ps against 318 ps in run 12), and the 15 um strip overflowed global routing (run 14).
+     - The slice block is recomputed from synthesis, the east strip is 40 um wide, and the channel between the slice rows holds rows for clock repeaters, with M5 straps across them.
+     - runs 22 and 24 (east strip routed), top floorplan stage with the macro-grid halo fix (M5 straps across the channel)
+   * - C3
+     - medium
+     - With each chain entering the top's flops first and the slice last, the slice's timing view (written in func, where ``scan_out`` is held) has no ``scan_out`` arc, so the first top flop after each slice has an unconstrained scan input in shift, and in func ``scan_out`` would come from a top data flop without reset, unknown after reset.
+     - Chain ``2s + k`` enters slice ``s`` chain ``k`` at ``scan_in[2s + k]`` and then runs through the top's flops to ``scan_out[2s + k]``, which is gated by ``scan_en`` in the RTL. The slice's views are written with ``scan_en`` free, so ``scan_out`` keeps its arc.
+     - scan shift simulation through all eight chains, four-state simulation, sign-off ``equiv`` and ``constrained`` on the top (final database, open)
+   * - C4
+     - medium
+     - The port-register bar was written as 50 ps between port registers. The sign-off command holds each port register within 50 ps of the mean arrival of all the level's own registers, so port registers at 580 to 600 ps beside other top registers at 520 to 540 ps pass the plan and fail the bar.
+     - The specification states the command's bar, and every top sink is budgeted within 40 ps of one mean.
+     - sign-off ``clocks`` (port skew) on the top at every corner, clock table (final databases, open)
+   * - C5
+     - high
+     - The serial stages on record (slice route 1 h, top global route 2 h 30 min, top detailed route 1 h 24 min, top DRC 1 h 11 min) take over six hours, and the top route and a slice route can't run side by side in 48 GB, so ``make signoff`` from a clean checkout does not fit one session. RTL or synthesis changes made after the top's routing work would throw those databases away.
+     - RTL and synthesis changes (chain order, register names) come first. The outlines are fixed numbers. The top's global-route time is cut at its congestion cause, and every stage is stamped by the content of its inputs, so ``make signoff`` resumes across sessions.
+     - runs from this closure on (open)

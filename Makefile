@@ -89,9 +89,10 @@ $(SLICE)/5_route.odb: $(SLICE)/route.sha256
 # route step, 5_3_fillcell.odb. The ECO reads that step and its result takes the copy's
 # place, so the finish stage reads it unchanged and a rerun of the ECO starts afresh.
 $(SLICE)/eco.sha256: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/scripts/slice_eco.tcl)
+	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/scripts/eco.tcl)
 $(SLICE)/5_4_eco.odb: $(SLICE)/eco.sha256
-	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/slice_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_PORTS=1 ECO_SETUP=0 ECO_HOLD_MARGIN=7
 	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
 
 $(SLICE)/final.sha256: $(SLICE)/5_4_eco.odb FORCE
@@ -117,7 +118,7 @@ TOP_SCRIPTS := flow/barasat_jpe/config.mk constraints/barasat_jpe.func.sdc $(ORF
 SLICE_VIEWS := $(SLICE)/views/pack_slice.lef $(SLICE)/views/pack_slice_slow.lib \
   $(SLICE)/views/pack_slice_typical.lib $(SLICE)/views/pack_slice_fast.lib
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-netlist top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 top-netlist: $(TOP)/1_2_yosys.v
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -125,6 +126,7 @@ top-place: $(TOP)/3_place.odb
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_4_eco.odb
 top-final: $(TOP)/6_final.gds
 
 # The netlist needs only the RTL, with the slice as a black box, so it can be built and
@@ -176,7 +178,16 @@ $(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route.sha256
 	$(call orfs,barasat_jpe) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP)/final.sha256: $(TOP)/5_route.odb FORCE
+# Setup, hold, slew and capacitance ECO on the routed top, as at the slice, with the
+# whole top routed again from its guides.
+$(TOP)/eco.sha256: $(TOP)/5_route.odb FORCE
+	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/eco.tcl)
+$(TOP)/5_4_eco.odb: $(TOP)/eco.sha256
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_HOLD_PORTS=0 ECO_SETUP=1 ECO_HOLD_MARGIN=5
+	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb
+
+$(TOP)/final.sha256: $(TOP)/5_4_eco.odb FORCE
 	$(call stamp,$@,$(TOP)/5_route.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/layer_rc.tcl $(SLICE)/6_final.gds)
 $(TOP)/6_final.gds: $(TOP)/final.sha256
 	$(call orfs,barasat_jpe) do-finish

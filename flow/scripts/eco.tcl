@@ -1,8 +1,10 @@
-# Hold and slew ECO on the routed slice
-# Nothing that the slice's timing views see is changed: every cell and net on a path
-# from or to a port, and the port registers, are held (see below). The result is
-# written as 5_4_eco.odb, which the project's Makefile copies to 5_route.odb for the
-# finish stage. The router's own 5_3_fillcell.odb is read, so a rerun starts afresh.
+# Repair ECO on a routed level
+# At the slice (ECO_HOLD_PORTS = 1) nothing that its timing views see is changed: every
+# cell and net on a path from or to a port, and the port registers, are held (see
+# below), and only hold and slew are repaired. The top (ECO_SETUP = 1) gets setup repair
+# as well. The result is written as 5_4_eco.odb, which the project's Makefile copies to
+# 5_route.odb for the finish stage. The router's own 5_3_fillcell.odb is read, so a
+# rerun starts afresh.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -34,14 +36,18 @@ proc report_eco {stage} {
   set count [llength [sta::find_timing_paths -path_delay min -corner fast -slack_max 6 \
     -group_path_count 100000 -endpoint_path_count 1]]
   set worst [lindex [sta::find_timing_paths -path_delay min -corner fast -group_path_count 1] 0]
-  puts [format "slice_eco %s: hold %.2f ps at fast (%s), %d endpoints under 6 ps" $stage \
+  puts [format "eco %s: hold %.2f ps at fast (%s), %d endpoints under 6 ps" $stage \
     [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]] $count]
   set worst [lindex [sta::find_timing_paths -path_delay max -corner slow -group_path_count 1] 0]
-  puts [format "slice_eco %s: setup %.2f ps at slow (%s)" $stage \
+  puts [format "eco %s: setup %.2f ps at slow (%s)" $stage \
     [sta::time_sta_ui [$worst slack]] [get_full_name [$worst pin]]]
-  puts "slice_eco $stage: [sta::max_slew_violation_count] pins over their slew limit"
-  foreach corner $::env(CORNERS) {
-    report_check_types -max_slew -corner $corner
+  set slew_count [sta::max_slew_violation_count]
+  puts "eco $stage: $slew_count pins over their slew limit,\
+    [sta::max_capacitance_violation_count] over their capacitance limit"
+  if {$slew_count < 200} {
+    foreach corner $::env(CORNERS) {
+      report_check_types -max_slew -corner $corner
+    }
   }
 }
 
@@ -102,7 +108,7 @@ proc port_cone {net direction registers} {
 
 set held_nets [dict create]
 set held_insts [dict create]
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$::env(ECO_HOLD_PORTS) ? [$block getBTerms] : {}}] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -133,7 +139,7 @@ dict for {name inst} $held_insts {
     $inst setDoNotTouch 1
   }
 }
-puts "slice_eco: [dict size $held_nets] nets and [dict size $held_insts] cells held at the ports"
+puts "eco: [dict size $held_nets] nets and [dict size $held_insts] cells held at the ports"
 
 # repair
 remove_fillers
@@ -148,12 +154,15 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Routed, the rank reorder's 126-load select net reached 0.36 ns at FF, and hold came
-# out 3.9 ps short at FF. Flat timing reads hold inside a block 4 to 6 ps worse than the
-# block alone, and the ECO's own wires may take up to another picosecond, so hold is
-# repaired to 7 ps.
+# Routed, the slice's rank reorder had a 126-load select net at 0.36 ns of slew at FF,
+# and hold came out 3.9 ps short at FF. Flat timing reads hold inside a block 4 to 6 ps
+# worse than the block alone, and the ECO's own wires may take up to another picosecond,
+# so hold is repaired to ECO_HOLD_MARGIN (7 ps at the slice).
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin 7 -verbose
+if {$::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # placement of new and resized cells
 set added {}
@@ -168,7 +177,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "slice_eco: [llength $added] cells added, [llength $resized] resized"
+puts "eco: [llength $added] cells added, [llength $resized] resized"
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -179,7 +188,7 @@ check_placement -verbose
 
 dict for {name inst} $held_insts {
   if {[dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName]} {
-    error "slice_eco: held cell $name was resized"
+    error "eco: held cell $name was resized"
   }
 }
 foreach object $touch_held {
@@ -202,18 +211,18 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "slice_eco: [dict size $rerouted] nets rerouted"
+puts "eco: [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 write_db $::env(RESULTS_DIR)/5_4_2_eco_grt.odb
 
 if {![llength $added] && ![llength $resized]} {
-  puts "slice_eco: nothing to change, the routed slice stands"
+  puts "eco: nothing to change, the routed database stands"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   exit
 }
 
 # Every signal net loses its wires and keeps its guides, and the router routes the
-# whole slice again. With only the ECO's nets open, the router still took up every
+# whole level again. With only the ECO's nets open, the router still took up every
 # net and met the old wires as obstacles (about 778,000 violations at 50% of the first
 # pass).
 set destroyed 0
@@ -223,7 +232,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "slice_eco: wires of $destroyed nets removed"
+puts "eco: wires of $destroyed nets removed"
 
 # A pin's whole box, a gcell wider, on every signal layer
 proc guide_over_pins {net} {
@@ -239,8 +248,9 @@ proc guide_over_pins {net} {
     [expr {[tcl::mathfunc::min {*}$ys] - $pitch}] [expr {[tcl::mathfunc::max {*}$xs] + $pitch}] \
     [expr {[tcl::mathfunc::max {*}$ys] + $pitch}]]
   set tech [ord::get_db_tech]
-  foreach name {M1 M2 M3 M4 M5} {
-    odb::dbGuide_create $net [$tech findLayer $name] NULL $box 0
+  set top [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  for {set level 1} {$level <= $top} {incr level} {
+    odb::dbGuide_create $net [$tech findRoutingLayer $level] NULL $box 0
   }
 }
 
@@ -272,7 +282,7 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   foreach net $stuck {
-    puts "slice_eco: DRT-1231 on [$net getName], its wires are removed"
+    puts "eco: DRT-1231 on [$net getName], its wires are removed"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -280,7 +290,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 if {![design_is_routed]} {
-  error "slice_eco: nets left unrouted"
+  error "eco: nets left unrouted"
 }
 write_db $::env(RESULTS_DIR)/5_4_3_eco_route.odb
 

@@ -146,4 +146,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 960 "$opened dont-touch nets opened to repair."
 
+# Each SRAM joins its own feed here. The finishing script below would look for a tree
+# under the feed, and it drops tree buffers without loads, the feeds among them.
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry sram net
+  [[$block findInst $sram] findITerm clk] connect [$block findNet $net]
+}
+set ::sram_clock_pins {}
+
 source flow/scripts/cts_finish.tcl

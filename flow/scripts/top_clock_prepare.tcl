@@ -249,13 +249,18 @@ dict for {side pins} $groups {
 
   # spine: along the strip to the root's column (the east one along the channel to the
   # root's row), then to the root
+  # The root stands inside the slices' keep-out, where no repeater can go, so the north
+  # and south spines run up a column 3 um west of it. Along the root's own column the
+  # north spine had one repeater on 316 um of wire, and its registers came 60 ps after
+  # the others at SS.
   set repeaters 0
   if {$side ne "west"} {
-    set corner [list $root_x $head_y]
+    set spine_x [expr {$block_west - $halo_x - 3}]
+    set path [list [list $head_x $head_y] [list $spine_x $head_y] [list $spine_x $root_y] [list $root_x $root_y]]
     if {$side eq "east"} {
-      set corner [list $head_x $root_y]
+      set path [list [list $head_x $head_y] [list $head_x $root_y] [list $root_x $root_y]]
     }
-    set repeaters [build_spine [get_pins $head/A] [list [list $head_x $head_y] $corner [list $root_x $root_y]] $side]
+    set repeaters [build_spine [get_pins $head/A] $path $side]
   }
   utl::info FLW 954 [format "Clock head %s at (%.1f, %.1f) um: %d clock pins, %d repeaters on its spine" \
     $side $head_x $head_y [llength $pins] $repeaters]

@@ -159,7 +159,7 @@ $(TOP)/3_place.odb: $(TOP)/place.sha256
 
 $(TOP)/cts.sha256: $(TOP)/3_place.odb FORCE
 	$(call stamp,$@,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/barasat_jpe/cts.mk $(SLICE)/views/clock_latency_slow.txt \
-	  flow/scripts/top_clock_prepare.tcl flow/scripts/top_clock_finish.tcl flow/scripts/cts_finish.tcl)
+	  flow/scripts/top_clock_prepare.tcl flow/scripts/top_clock_finish.tcl)
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
 	$(call orfs,barasat_jpe) do-cts
 

@@ -146,13 +146,24 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 960 "$opened dont-touch nets opened to repair."
 
-# Each SRAM joins its own feed here. The finishing script below would look for a tree
-# under the feed, and it drops tree buffers without loads, the feeds among them.
+# Each SRAM joins its own feed.
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
   lassign $entry sram net
   [[$block findInst $sram] findITerm clk] connect [$block findNet $net]
 }
-set ::sram_clock_pins {}
 
-source flow/scripts/cts_finish.tcl
+# Repair against the built tree
+# The slice's finishing script (cts_finish.tcl) is not used here: it adds its own port
+# buffer and moves clock gates onto the tree, where the top has its own port buffer and
+# gate branches. With clock_tree_built set, the SDC counts its port budgets from the
+# mean arrival, and scan_en is left free, so repair also times the enable's own paths.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -setup
+repair_timing_helper
+detailed_placement
+check_placement -verbose

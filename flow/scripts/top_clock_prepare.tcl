@@ -217,7 +217,15 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell] ||
       [string match clock_gate_* $cell] || [string match clock_slice_* $cell]} continue
-  dict lappend groups [side_of {*}[location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]]] $pin
+  lassign [location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
+  set side [side_of $x $y]
+  # The west and east groups run the die's full height, about 2,100 clock pins each.
+  # Under one head they took up to eight levels and came 30 to 60 ps after the other
+  # groups at SS, so they are cut into four bands, each with a head of its own.
+  if {$side in {west east}} {
+    set side ${side}_[expr {min(3, int($y / 115.0))}]
+  }
+  dict lappend groups $side $pin
 }
 
 # A head at each group's centre, and a spine back to the root: along the strip to the
@@ -225,6 +233,7 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
 set ::clock_heads {}
 set ::clock_group_pins {}
 set tree_nets {}
+set east_heads {}
 dict for {side pins} $groups {
   set sum_x 0.0
   set sum_y 0.0
@@ -238,8 +247,8 @@ dict for {side pins} $groups {
       lappend names [get_full_name $pin]
     }
   }
-  set head_x [expr {$side eq "west" ? $root_x - 4 : $sum_x / [llength $pins]}]
-  set head_y [expr {$side eq "west" ? $root_y : $sum_y / [llength $pins]}]
+  set head_x [expr {$sum_x / [llength $pins]}]
+  set head_y [expr {$sum_y / [llength $pins]}]
   set head [insert_buffer -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $head_x $head_y] \
     -buffer_name clock_head_$side -net_name clock_head_${side}_net]
   set head [get_full_name $head]
@@ -247,24 +256,37 @@ dict for {side pins} $groups {
   dict set ::clock_group_pins $side $names
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $head/Y]]]
 
-  # spine: along the strip to the root's column (the east one along the channel to the
-  # root's row), then to the root
-  # The root stands inside the slices' keep-out, where no repeater can go, so the north
-  # and south spines run up a column 3 um west of it. Along the root's own column the
-  # north spine had one repeater on 316 um of wire, and its registers came 60 ps after
-  # the others at SS.
+  # spine: along the strip to a column 3 um west of the slice block, since the root
+  # stands inside the slices' keep-out, where no repeater can go, then to the root. Along
+  # the root's own column the north spine had one repeater on 316 um of wire, and its
+  # registers came 60 ps after the others at SS. The east bands are fed from a hub below.
   set repeaters 0
-  if {$side ne "west"} {
+  if {[string match east* $side]} {
+    lappend east_heads $head $head_x $head_y
+  } else {
     set spine_x [expr {$block_west - $halo_x - 3}]
     set path [list [list $head_x $head_y] [list $spine_x $head_y] [list $spine_x $root_y] [list $root_x $root_y]]
-    if {$side eq "east"} {
-      set path [list [list $head_x $head_y] [list $head_x $root_y] [list $root_x $root_y]]
-    }
     set repeaters [build_spine [get_pins $head/A] $path $side]
   }
   utl::info FLW 954 [format "Clock head %s at (%.1f, %.1f) um: %d clock pins, %d repeaters on its spine" \
     $side $head_x $head_y [llength $pins] $repeaters]
 }
+
+# east hub
+# One spine along the channel between the slice rows feeds a hub in the east strip, and
+# each east band's head hangs on the hub by a spine up or down the strip.
+set hub_x [tcl::mathfunc::min {*}[lmap {head x y} $east_heads {set x}]]
+set hub [insert_buffer -load_pins [lmap {head x y} $east_heads {get_pins $head/A}] \
+  -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $hub_x $root_y] -buffer_name clock_hub_east \
+  -net_name clock_hub_east_net]
+set hub [get_full_name $hub]
+set repeaters [build_spine [get_pins $hub/A] [list [list $hub_x $root_y] [list $root_x $root_y]] east]
+foreach {head x y} $east_heads {
+  incr repeaters [build_spine [get_pins $head/A] [list [list $x $y] [list $x $root_y] [list $hub_x $root_y]] \
+    [string map {clock_head_ {}} [lindex [split $head /] end]]]
+}
+utl::info FLW 957 [format "East hub at (%.1f, %.1f) um: %d heads, %d repeaters on its spines" \
+  $hub_x $root_y [expr {[llength $east_heads] / 3}] $repeaters]
 
 # SRAM clock feeds
 # Hung on their side's tree, the SRAMs took a buffer whose arrival suited them from up

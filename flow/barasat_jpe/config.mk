@@ -31,7 +31,7 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # the flow's own constraints
-export POST_SYNTH_TCL = flow/scripts/flow_constraints.tcl
+export POST_SYNTH_TCL = flow/scripts/top_flow_constraints.tcl
 
 # The slice is a hardened block. Synthesis keeps it a black box from its RTL, since the
 # top's assertions name its inner signals, and the later stages read its views.

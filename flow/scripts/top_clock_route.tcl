@@ -1,0 +1,48 @@
+# Clock nets ahead of the top's global route
+# Every clock net above the leaves (the port buffer's, the roots', the slice trunk's and
+# branches', the spines' and the heads' nets, and the SRAM and gate feeds) gets a rule of
+# twice the width and twice the spacing. In run 24 these nets shared their tracks with
+# the slices' buses, and the global router took them on detours of three to five times
+# their length.
+set block [ord::get_db_block]
+
+proc clock_tree_nets {block} {
+  set found {}
+  set waiting {}
+  foreach port {core_clk reg_clk} {
+    lappend waiting [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $waiting]} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend waiting [$output getNet]
+          }
+        }
+      } elseif {![$master isBlock]} {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+create_ndr -name clock_double -width *2 -spacing *2
+set rule [$block findNonDefaultRule clock_double]
+set trunk_nets [clock_tree_nets $block]
+foreach net $trunk_nets {
+  $net setNonDefaultRule $rule
+}
+utl::info FLW 960 "Double width and spacing on [llength $trunk_nets] clock nets above the leaves."

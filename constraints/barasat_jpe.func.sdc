@@ -21,7 +21,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with block_views set. They leave the clock ports
+# undriven, because write_timing_model would count their driver into every arc.
+if {[info exists ::block_views] && $::block_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -20,6 +20,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/pack_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/pack_slice_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_VIEWS)/pack_slice_typical.lib
 
 # synthesis
 # RVT comes first, so flops, ties and clock buffers are RVT and the scan swap keeps them.

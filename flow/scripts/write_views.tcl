@@ -1,4 +1,4 @@
-# Timing view of the routed slice at one corner, and its abstract
+# Timing view of a routed level at one corner, and its abstract
 # One corner is loaded per session, since with several loaded every view takes the slow
 # corner's clock-to-output and hides hold at the top.
 set corner $::env(VIEWS_CORNER)
@@ -16,7 +16,8 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # One view serves both modes. With scan_en free, the scan inputs keep their setup and
-# hold arcs and scan_out its clock-to-output arc, which the top's shift mode times.
+# hold arcs and scan_out its clock-to-output arc, which the level above times in shift
+# mode.
 unset_case_analysis [get_ports scan_en]
 file mkdir $::env(VIEWS_DIR)
 report_clock_skew -setup
@@ -26,7 +27,8 @@ set latency_file [open $::env(VIEWS_DIR)/clock_latency_$corner.txt w]
 puts $latency_file [format %.1f [mean_clock_arrival core_clk]]
 close $latency_file
 
-write_timing_model -library_name pack_slice_$corner $::env(VIEWS_DIR)/pack_slice_$corner.lib
+set level $::env(DESIGN_NAME)
+write_timing_model -library_name ${level}_$corner $::env(VIEWS_DIR)/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/pack_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$level.lef
 }

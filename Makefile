@@ -182,6 +182,98 @@ $(TOP)/6_final.gds: $(TOP)/final.sha256
 	$(call orfs,barasat_jpe) do-finish
 	$(call orfs,barasat_jpe) do-gds
 
+# Hand-off views of both routed levels, rewritten whole on every call and read back
+# before the target ends
+HANDOFF_SLICE := $(BUILD)/pack_slice/handoff
+HANDOFF_TOP := $(BUILD)/barasat_jpe/handoff
+
+.PHONY: views views-check
+views: $(SLICE)/views/pack_slice.lef $(TOP)/6_final.gds
+	rm -rf $(HANDOFF_SLICE) $(HANDOFF_TOP)
+	mkdir -p $(HANDOFF_SLICE) $(HANDOFF_TOP) $(BUILD)/barasat_jpe/logs/handoff
+
+# pack_slice
+	cp $(SLICE)/6_final.gds $(HANDOFF_SLICE)/pack_slice.gds
+	cp $(SLICE)/views/pack_slice.lef $(SLICE)/views/pack_slice_slow.lib $(SLICE)/views/pack_slice_typical.lib \
+	  $(SLICE)/views/pack_slice_fast.lib $(HANDOFF_SLICE)/
+	cp $(SLICE)/6_final.v $(HANDOFF_SLICE)/pack_slice.v
+	cp $(SLICE)/6_final.spef $(HANDOFF_SLICE)/pack_slice.spef
+	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_func \
+	  VIEWS_MODE=func VIEWS_DIR=$(HANDOFF_SLICE)
+	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_shift \
+	  VIEWS_MODE=shift VIEWS_DIR=$(HANDOFF_SLICE)
+
+# barasat_jpe
+# The flow keeps no GDS of the top before the slices' merge, so the top alone is merged
+# again from the final DEF without the slice GDS, and its pack_slice cells stay empty.
+	cp $(TOP)/6_final.gds $(HANDOFF_TOP)/barasat_jpe.gds
+	$(call orfs,barasat_jpe) do-gds-merged GDS_MERGED_FILE=$(HANDOFF_TOP)/barasat_jpe_top_only.gds \
+	  ADDITIONAL_GDS= GDS_ALLOW_EMPTY='fakeram.*|pack_slice' LOG_DIR=$(BUILD)/barasat_jpe/logs/handoff
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=handoff_views_slow \
+	  VIEWS_CORNER=slow VIEWS_DIR=$(HANDOFF_TOP)
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=handoff_views_typical \
+	  VIEWS_CORNER=typical VIEWS_DIR=$(HANDOFF_TOP)
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=handoff_views_fast \
+	  VIEWS_CORNER=fast VIEWS_DIR=$(HANDOFF_TOP)
+	cp $(TOP)/6_final.v $(HANDOFF_TOP)/barasat_jpe.v
+	cp $(TOP)/6_final.spef $(HANDOFF_TOP)/barasat_jpe.spef
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_func \
+	  VIEWS_MODE=func VIEWS_DIR=$(HANDOFF_TOP)
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/write_mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_shift \
+	  VIEWS_MODE=shift VIEWS_DIR=$(HANDOFF_TOP)
+
+	@$(MAKE) --no-print-directory views-check
+	@ls -l $(HANDOFF_SLICE) $(HANDOFF_TOP)
+
+# $(1) level, $(2) setting, with the slice's hand-off views in place of the flow's
+handoff_setting = $(shell MAKEFLAGS= make -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/$(1)/config.mk SLICE_VIEWS=$(HANDOFF_SLICE) print-$(2) | sed 's/^$(2): //')
+
+SLICE_REPORTS := $(BUILD)/pack_slice/reports
+TOP_REPORTS := $(BUILD)/barasat_jpe/reports
+
+# $(1) level, $(2) mode; the top links the slice's hand-off Liberty
+define check_mode_sdc
+LEVEL=$(1) MODE=$(2) VIEWS_DIR=$(BUILD)/$(1)/handoff SLACK=$(BUILD)/$(1)/reports/handoff_$(2).slack \
+  REPORT=$(BUILD)/$(1)/reports/handoff_sdc_$(2).rpt \
+  SLOW_LIBS="$(call handoff_setting,$(1),SLOW_LIB_FILES)" \
+  TYPICAL_LIBS="$(call handoff_setting,$(1),TYPICAL_LIB_FILES)" \
+  FAST_LIBS="$(call handoff_setting,$(1),FAST_LIB_FILES)" \
+  sta -no_init -exit flow/scripts/check_mode_sdc.tcl > $(BUILD)/$(1)/logs/handoff_check_sdc_$(2).log 2>&1
+endef
+
+# $(1) GDS, $(2) top cell, $(3) abstract giving the die, $(4) report, $(5) slice cells
+define check_gds
+klayout -zz -r flow/scripts/check_gds.py -rd gds=$(1) -rd top=$(2) \
+  -rd size="`awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(3)`" -rd report=$(4) $(5) > $(4:.rpt=.log) 2>&1
+endef
+SLICES_FILLED := -rd block=pack_slice -rd block_count=4 -rd block_filled=1
+SLICES_EMPTY := -rd block=pack_slice -rd block_count=4 -rd block_filled=0
+
+# Every check runs even when an earlier one fails, and the target fails if any did.
+views-check:
+	@rm -f $(SLICE_REPORTS)/handoff_*.rpt $(TOP_REPORTS)/handoff_*.rpt
+	@mkdir -p $(SLICE_REPORTS) $(TOP_REPORTS)
+	@status=0; \
+	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/check_views.tcl RUN_LOG_NAME_STEM=handoff_check_views \
+	  VIEWS_DIR=$(HANDOFF_SLICE) REPORT=$(SLICE_REPORTS)/handoff_views.rpt > /dev/null 2>&1 || status=1; \
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/check_views.tcl RUN_LOG_NAME_STEM=handoff_check_views \
+	  VIEWS_DIR=$(HANDOFF_TOP) REPORT=$(TOP_REPORTS)/handoff_views.rpt > /dev/null 2>&1 || status=1; \
+	$(call check_gds,$(HANDOFF_SLICE)/pack_slice.gds,pack_slice,$(HANDOFF_SLICE)/pack_slice.lef,$(SLICE_REPORTS)/handoff_gds.rpt) || status=1; \
+	$(call check_gds,$(HANDOFF_TOP)/barasat_jpe.gds,barasat_jpe,$(HANDOFF_TOP)/barasat_jpe.lef,$(TOP_REPORTS)/handoff_gds.rpt,$(SLICES_FILLED)) || status=1; \
+	$(call check_gds,$(HANDOFF_TOP)/barasat_jpe_top_only.gds,barasat_jpe,$(HANDOFF_TOP)/barasat_jpe.lef,$(TOP_REPORTS)/handoff_gds_top_only.rpt,$(SLICES_EMPTY)) || status=1; \
+	$(call check_mode_sdc,pack_slice,func) || status=1; \
+	$(call check_mode_sdc,pack_slice,shift) || status=1; \
+	$(call check_mode_sdc,barasat_jpe,func) || status=1; \
+	$(call check_mode_sdc,barasat_jpe,shift) || status=1; \
+	for report in views gds sdc_func sdc_shift; do \
+	  tail -n 1 $(SLICE_REPORTS)/handoff_$$report.rpt 2>/dev/null || { echo "pack_slice $$report: no report"; status=1; }; \
+	done; \
+	for report in views gds gds_top_only sdc_func sdc_shift; do \
+	  tail -n 1 $(TOP_REPORTS)/handoff_$$report.rpt 2>/dev/null || { echo "barasat_jpe $$report: no report"; status=1; }; \
+	done; \
+	exit $$status
+
 # placed levels against the floorplan and scan targets
 .PHONY: check-floorplan
 check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
@@ -208,7 +300,7 @@ signoff: $(SLICE)/views/pack_slice.lef $(TOP)/6_final.gds
 	tail -n 1 $(BUILD)/signoff_pack_slice.log; \
 	signoff run signoff/barasat_jpe.toml -j $(NUM_CORES) > $(BUILD)/signoff_barasat_jpe.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff_barasat_jpe.log; \
-	for check in flat-timing clock-table cell-shares scan-shift-slice scan-shift-top four-state; do \
+	for check in flat-timing clock-table cell-shares scan-shift-slice scan-shift-top four-state views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -120,6 +120,7 @@ only for `make model`.
     make top-grt              # the top through global routing, which takes hours
     make top-final            # the top to GDS (the slice's views first)
     make signoff              # every level to GDS, sign-off and the project's checks
+    make views                # hand-off views of both levels, read back (after the top's GDS)
     make slice-place          # one level, one stage (see the Makefile for the others)
     make model                # protocol models, outside CI
     .ci/run                   # the landing checks

@@ -54,10 +54,181 @@ link credits, so the NIC and the return partners must forget their credits while
 is 0. The feature map survives a core reset. ``CTRL.ENABLE`` may be cleared only while
 the return stream waits between vectors, as the interface document states.
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and SDC) are built by the
-Makefile once the layout is routed. In this state of the design only the placed
-databases and the slice's abstract and timing views from placement exist, and they are
-not for integration.
+``make views`` writes the views of both levels from their routed databases into
+``build/pack_slice/handoff/`` and ``build/barasat_jpe/handoff/``. It depends on the
+slice's abstract and the top's GDS, so it runs after the flow, and ``make signoff`` runs
+it after its own checks. Every call empties both folders, writes them again and reads
+every view back. The target fails if any read-back fails. On the run 24 databases (the
+routed top around four copies of the run 13 slice) it takes about 10 minutes and 2.5 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``pack_slice``
+     - ``barasat_jpe``
+     - Made by
+   * - GDS
+     - ``pack_slice.gds``
+     - ``barasat_jpe.gds``, with the slices' GDS merged
+     - the flow's GDS step (KLayout merge of the final DEF with the cell GDS)
+   * - GDS of the top alone
+     -
+     - ``barasat_jpe_top_only.gds``
+     - the flow's merge step again, without the slice GDS
+   * - abstract
+     - ``pack_slice.lef``
+     - ``barasat_jpe.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing
+     - ``pack_slice_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``barasat_jpe_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model``, one corner a session
+   * - netlist
+     - ``pack_slice.v``
+     - ``barasat_jpe.v``
+     - the flow's final netlist, without physical-only cells
+   * - parasitics
+     - ``pack_slice.spef``
+     - ``barasat_jpe.spef``
+     - the flow's OpenRCX extraction of the final database
+   * - constraints
+     - ``pack_slice.func.sdc``, ``pack_slice.shift.sdc``
+     - ``barasat_jpe.func.sdc``, ``barasat_jpe.shift.sdc``
+     - ``write_sdc`` after reading the mode's constraints on the final netlist
+
+The slice's abstract and Liberty are the ones the top was built with. They are written by
+the flow into ``views/`` and copied. The top's are written the same way by the same
+script, and ``clock_latency_<corner>.txt`` beside them gives the mean ``core_clk``
+arrival at the top's own registers (792.5 ps at SS on run 24, with its detoured spines).
+
+The corners are slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF,
+0.77 V, 0 C). Each Liberty corner is written in a session that has only that corner's
+libraries loaded. With several corners loaded, ``write_timing_model`` gives every view
+the slow corner's clock-to-output, which would hide hold misses at the level above. The
+views are written from the functional constraints with ``block_views`` set, so the clock
+ports are left undriven and the port budgets are counted from the mean arrival of the
+built tree. ``scan_en`` is left free, so one view serves both modes: the scan inputs keep
+their setup and hold arcs and ``scan_out`` its clock-to-output arc. Note that the
+Liberty lists ``VDD`` and ``VSS`` as inputs without arcs, because the timing model takes
+them from the database's ports.
+
+The platform has one set of OpenRCX rules, with a single process corner, and the flow
+extracts with it. So one SPEF per level serves all three corners, and the corners differ
+only in their cell libraries. We apply no corner scaling to the wires.
+
+The SDC of each mode needs no other file. The mode's own constraints count the port
+delays from the register nearest the tree's mean arrival at every corner, and
+``write_sdc`` names that register as ``-reference_pin`` on every port delay (for example
+``u_rank_reorder.u_stream.g_entry[21].stored[175]$_DFF_P_/CLK`` in the slice). The
+reference changes with every layout, so the SDC belongs to the netlist and SPEF of the
+same run.
+
+In every GDS the SRAM cells (``fakeram*``) are empty, since the kit's SRAM models have no
+layout. In ``barasat_jpe_top_only.gds`` the four ``pack_slice`` cells are empty too and
+placed as in the assembled GDS. Reading ``pack_slice.gds`` into it in KLayout fills
+them by name and gives the same 255 cells as ``barasat_jpe.gds`` on run 24. We have not
+compared the two shape by shape.
+
+Checks
+~~~~~~
+
+Once every view is written, each is read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read back with
+     - Passes when
+   * - abstract
+     - OpenROAD ``read_lef`` with the technology LEF
+     - the macro is a block of the final die's size, its signal pins are exactly the
+       netlist's ports, and it has ``VDD`` and ``VSS``
+   * - timing
+     - OpenROAD ``read_liberty``, and the files' own text
+     - the library is named ``<level>_<corner>``, its pins are the netlist's ports, and
+       the mean clock-to-output falls from slow to typical to fast
+   * - parasitics
+     - the SPEF header and the platform's OpenRCX rules
+     - the SPEF names the level and the rules hold exactly one corner
+   * - GDS
+     - KLayout
+     - there is exactly one top cell, named as the level, inside the die, and the top has
+       four ``pack_slice`` cells, filled in ``barasat_jpe.gds`` and empty in
+       ``barasat_jpe_top_only.gds``
+   * - netlist, SPEF, SDC, slice Liberty
+     - OpenSTA, with every corner loaded; the top links the slice's hand-off Liberty
+     - the netlist links with no black box, the SPEF and SDC read without a warning,
+       and the worst setup and hold slack of each corner equal those of the mode's own
+       constraints on the final database to 0.01 ps
+
+Each check was seen to fail on a bad input: a LEF without one pin, a slow Liberty in
+place of the fast one, rules with two corners, an SDC with 20 ps of setup uncertainty in
+place of 30 ps, a top-only GDS taken for the assembled one, a wrong top cell name and a
+missing GDS. The slice's slow Liberty in place of its fast one also moved the top's FF
+setup slack from -1,310.55 to -1,330.00 ps, which failed the top's func read-back.
+
+On run 24 every check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pack_slice``
+     - ``barasat_jpe``
+   * - ports (abstract and Liberty pins)
+     - 1,166
+     - 2,766
+   * - abstract, GDS die (um)
+     - 196.614 x 151.740
+     - 593.514 x 457.110
+   * - clock-to-output arcs
+     - 534
+     - 1,383
+   * - mean clock-to-output at SS, TT, FF (ps)
+     - 578.9, 421.7, 336.2
+     - 1,241.2, 1,043.6, 938.0
+   * - func setup slack at SS, TT, FF (ps)
+     - +20.84, +152.50, +202.70
+     - -1,607.83, -1,395.68, -1,310.55
+   * - func hold slack at SS, TT, FF (ps)
+     - +21.85, +7.18, -3.42
+     - -182.86, -226.53, -258.62
+   * - shift setup slack at SS, TT, FF (ps)
+     - +5,525.23, +5,633.76, +5,671.27
+     - +633.89, +756.71, +826.00
+   * - shift hold slack at SS, TT, FF (ps)
+     - +29.24, +14.18, +5.37
+     - -159.41, -223.55, -258.62
+   * - drivers without parasitics
+     - 965
+     - 580
+
+The read-back reports the drivers without parasitics but sets no bound on them. In the
+slice every one of the 965 drives no load, so it has no wire to extract. The top's 580
+have not been listed.
+
+The top's negative slacks are run 24's open misses (its detoured clock spines), and the
+slice's -3.42 ps is its open FF hold. The views describe that layout as it is, so they
+suit floorplanning and integration trials, not timing closure.
+
+Estimates from the SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM macros have a typical Liberty only, and the constraints give their arcs 10%
+either way at every corner. So the slack of every path that starts or ends at an SRAM is
+an estimate, at all three corners, in both modes and at both levels.
+
+No figure of the hand-off views rests on them. Every port of both levels is registered,
+and at SS the worst setup path of every port starts or ends at a flop (measured on run
+24 with the hand-off functional SDC), so no Liberty arc passes through an SRAM. The worst slacks
+in the table above run between flops, ports and slice pins whose own arcs end at flops
+(the top's worst setup path ends at ``u_slice_1/cfg_ret_vectors[64]`` at SS), so they do
+not rest on the SRAM models either.
+
+The SRAMs' layout is absent from every GDS, and their abstracts come from the kit's LEF,
+so the slice's pin access and blockages over them are only as good as that LEF.

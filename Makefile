@@ -130,7 +130,8 @@ top-final: $(TOP)/6_final.gds
 # The netlist needs only the RTL, with the slice as a black box, so it can be built and
 # checked before the slice's views exist.
 $(TOP)/netlist.sha256: FORCE
-	$(call stamp,$@,$(RTL) $(TOP_SCRIPTS) flow/scripts/slice_blackbox.tcl)
+	$(call stamp,$@,$(RTL) $(TOP_SCRIPTS) flow/scripts/slice_blackbox.tcl flow/scripts/top_canonicalize.tcl \
+	  flow/scripts/synth_names.tcl)
 $(TOP)/1_2_yosys.v: $(TOP)/netlist.sha256
 	$(call orfs_synth,barasat_jpe) clean_synth
 	$(call orfs_synth,barasat_jpe) do-yosys-canonicalize do-yosys

@@ -36,7 +36,10 @@ export POST_SYNTH_TCL = flow/scripts/flow_constraints.tcl
 # The slice is a hardened block. Synthesis keeps it a black box from its RTL, since the
 # top's assertions name its inner signals, and the later stages read its views.
 export SYNTH_BLACKBOXES = pack_slice
-export SYNTH_CANONICALIZE_TCL = flow/scripts/slice_blackbox.tcl
+export SYNTH_CANONICALIZE_TCL = flow/scripts/top_canonicalize.tcl
+
+# Registers keep their RTL names, which the constraints and the sign-off settings use.
+export SYNTH_SCRIPT = flow/scripts/synth_names.tcl
 
 # settings of each stage, hashed by the stage that reads them
 include flow/barasat_jpe/floorplan.mk

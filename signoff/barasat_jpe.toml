@@ -58,9 +58,9 @@ reason = "register request held by the port while req_level is high, taken on th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr_regs.rsp_rdata", "u_csr_regs.rsp_err", "_68782_", "_68783_", "_68784_", "_68785_", "_68786_", "_68787_", "_68788_", "_68789_", "_68790_", "_68791_"]
+from = ["u_csr_regs.rsp_rdata", "u_csr_regs.rsp_err"]
 to = ["u_csr_port.csr_rdata", "u_csr_port.csr_err"]
-reason = "register response held by the core side while ack_level is high, taken by the port after ack_level's synchroniser; the unnamed registers are response bits that synthesis renamed"
+reason = "register response held by the core side while ack_level is high, taken by the port after ack_level's synchroniser"
 
 [[crossing]]
 scheme = "static"

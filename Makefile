@@ -135,6 +135,22 @@ $(TOP)/netlist.sha256: FORCE
 $(TOP)/1_2_yosys.v: $(TOP)/netlist.sha256
 	$(call orfs_synth,barasat_jpe) clean_synth
 	$(call orfs_synth,barasat_jpe) do-yosys-canonicalize do-yosys
+	$(MAKE) --no-print-directory check-top-names || { rm -f $@; exit 1; }
+
+# Flops of the top's netlist with synthesized names (_68775_), which the constraints and
+# the sign-off settings can't name. A missing or unreadable netlist fails too.
+NETLIST ?= $(TOP)/1_2_yosys.v
+.PHONY: check-top-names
+check-top-names:
+	@unnamed=$$(grep -cE '^ *[A-Za-z0-9_]*DFF[A-Za-z0-9_]* +_[0-9]+_ ' $(NETLIST)); \
+	if [ $$? -gt 1 ]; then echo "check-top-names: can't read $(NETLIST)"; exit 1; fi; \
+	flops=$$(grep -cE '^ *[A-Za-z0-9_]*DFF[A-Za-z0-9_]* ' $(NETLIST)); \
+	if [ "$$flops" -eq 0 ]; then echo "check-top-names: no flops in $(NETLIST)"; exit 1; fi; \
+	if [ "$$unnamed" -ne 0 ]; then \
+	  grep -oE '^ *[A-Za-z0-9_]*DFF[A-Za-z0-9_]* +_[0-9]+_ ' $(NETLIST) | awk '{print $$2}' | head -n 5; \
+	  echo "check-top-names: FAIL $$unnamed of $$flops flops in $(NETLIST) have synthesized names"; exit 1; \
+	fi; \
+	echo "check-top-names: $$flops flops in $(NETLIST), all with RTL names"
 
 $(TOP)/synth.sha256: $(TOP)/1_2_yosys.v $(SLICE)/views/pack_slice.lef FORCE
 	$(call stamp,$@,$(TOP)/1_2_yosys.v $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl flow/scripts/flow_constraints.tcl)

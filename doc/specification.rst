@@ -502,6 +502,20 @@ script builds a two-level tree after placement: one buffer for the pins in each 
 square and one for those buffers in each 60 um square. Both levels leave it free once
 the clock tree is built, so the final repair times the enable's own paths.
 
+Register names
+~~~~~~~~~~~~~~
+
+The constraints, the sign-off settings and the project's checks find the top's registers
+by their RTL names, so synthesis must keep them. A flop is named after the signal it
+holds with the bit appended (``u_csr_regs.rsp_rdata[16]``), and a word of an array has
+the word's index ahead of the bit (``u_prefix_sum.head_id[16][9]`` is bit 9 of word 16).
+The top's arrays are small register files written at fixed indices. The flow maps them
+to flops before the synthesis memory pass, because that pass would widen their words and
+fold neighbouring registers into read ports under new names. Two flops that always hold
+the same value may still be merged, and then one name stays
+(``u_run_scheduler.queue_dest[0][4]`` also holds ``queue_slice[0][1]``). ``make
+top-netlist`` fails when a flop of the top has a synthesized name such as ``_68775_``.
+
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 

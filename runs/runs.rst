@@ -282,6 +282,7 @@ Records of the runs that decided something:
 - ``007_outer_slices_mirrored.rst``: the outer slices mirrored against the overflow at the inner slices' west edge, the key reader's pair choice ahead of its registers, and the top's routing (runs 18 to 23)
 - ``008_clock_trees_and_slice_eco.rst``: the slice's ECO on its routed database, and clock-tree trials at both levels (runs 25 to 27)
 - ``009_top_routing.rst``: the top's global route saved, its clock spines detoured, and its detailed route (runs 24 and 28)
+- ``010_register_names.rst``: the top's register names kept through synthesis, and the rtl check from synthesis to placement (run 24's databases and a placement trial)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

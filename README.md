@@ -25,8 +25,11 @@ The committed flow is ahead of the last full runs. The slice has a new clock tre
 routed database, the top's slice branches hang on one trunk, and the top's power grid
 reaches the rows beside the slices again (run 24's IR drop). These were judged at
 the clock-tree or floorplan stage and, for the ECO, on run 13's routed slice
-(`runs/008_clock_trees_and_slice_eco.rst`). The slice's route with the new tree (run
-28) was stopped twice by the machine's memory killer, beside the top's route and
+(`runs/008_clock_trees_and_slice_eco.rst`). The top's synthesis keeps every register's
+RTL name, which run 24's RTL comparison lacked. This was judged through placement, but
+with the new fanout bound the resizer crashes in global placement of the renamed
+netlist on 2 threads (`runs/010_register_names.rst`). The slice's route with the new
+tree (run 28) was stopped twice by the machine's memory killer, beside the top's route and
 beside its sign-off, and was running a third time at this writing. The RTL is frozen. The
 figures below say which run made each one.
 

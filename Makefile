@@ -155,7 +155,7 @@ check-top-names:
 	echo "check-top-names: $$flops flops in $(NETLIST), all with RTL names"
 
 $(TOP)/synth.sha256: $(TOP)/1_2_yosys.v $(SLICE)/views/pack_slice.lef FORCE
-	$(call stamp,$@,$(TOP)/1_2_yosys.v $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl flow/scripts/top_flow_constraints.tcl)
+	$(call stamp,$@,$(TOP)/1_2_yosys.v $(TOP_SCRIPTS) $(SLICE_VIEWS) flow/scripts/scan_swap.tcl)
 $(TOP)/1_synth.odb: $(TOP)/synth.sha256
 	$(call orfs,barasat_jpe) do-1_synth
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_4_scan_swap

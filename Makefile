@@ -89,10 +89,10 @@ $(SLICE)/5_route.odb: $(SLICE)/route.sha256
 # route step, 5_3_fillcell.odb. The ECO reads that step and its result takes the copy's
 # place, so the finish stage reads it unchanged and a rerun of the ECO starts afresh.
 $(SLICE)/eco.sha256: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/scripts/eco.tcl)
+	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/pack_slice/eco.mk flow/scripts/eco.tcl)
 $(SLICE)/5_4_eco.odb: $(SLICE)/eco.sha256
 	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_PORTS=1 ECO_SETUP=0 ECO_HOLD_MARGIN=7
+	  $(shell grep -v '^\#' flow/pack_slice/eco.mk)
 	cp $(SLICE)/5_4_eco.odb $(SLICE)/5_route.odb
 
 $(SLICE)/final.sha256: $(SLICE)/5_4_eco.odb FORCE
@@ -198,10 +198,10 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 # Setup, hold, slew and capacitance ECO on the routed top, as at the slice, with the
 # whole top routed again from its guides.
 $(TOP)/eco.sha256: $(TOP)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/eco.tcl)
+	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/barasat_jpe/eco.mk flow/scripts/eco.tcl)
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sha256
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_HOLD_PORTS=0 ECO_SETUP=1 ECO_HOLD_MARGIN=5
+	  $(shell grep -v '^\#' flow/barasat_jpe/eco.mk)
 	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb
 
 $(TOP)/final.sha256: $(TOP)/5_4_eco.odb FORCE

@@ -1,4 +1,4 @@
-# Clock nets ahead of the top's global route
+# Clock rules, layers and capacity ahead of the top's global route
 # Every clock net above the leaves (the port buffer's, the roots', the slice trunk's and
 # branches', the spines' and the heads' nets, and the SRAM and gate feeds) gets a rule of
 # twice the width and twice the spacing. In run 24 these nets shared their tracks with
@@ -46,3 +46,15 @@ foreach net $trunk_nets {
   $net setNonDefaultRule $rule
 }
 utl::info FLW 960 "Double width and spacing on [llength $trunk_nets] clock nets above the leaves."
+
+# layers and capacity
+# Over the slices the top has M6 alone for horizontal wires and M7 for vertical ones, and
+# the wires across a slice (its neighbour's broadcast, merge, settings and link buses)
+# crowd there. Those layers have no cell pins, so they keep more of their tracks than the
+# lower layers, which the platform derates by a quarter for pin access.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
+
+# Clock nets above the leaves route on M5 to M7, away from the pins and the SRAMs'
+# obstructions on M1 to M4. The leaves keep the signal layers.
+set_routing_layers -signal M2-M7 -clock M5-M7

@@ -2,6 +2,7 @@
 # Clock rules, layers and capacity (run 30: 1,817 overflows after ten iterations, run 31,
 # the platform's settings on the same placement: see runs/011_top_clock_routing.rst)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prepare.tcl
+
 # The top's residual overflow after the extra iterations is left to the detailed router,
 # which reroutes locally, rather than stopping the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -159,8 +159,19 @@ global_route -start_incremental
 # worse than the block alone, and the ECO's own wires may take up to another picosecond,
 # so hold is repaired to ECO_HOLD_MARGIN (7 ps at the slice).
 repair_design -slew_margin 10
+# Setup repair would size the port registers too, so they get dont_touch for it alone.
 if {$::env(ECO_SETUP)} {
+  set held_registers {}
+  dict for {name inst} $held_insts {
+    if {[dict exists $registers $name] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_registers $inst
+    }
+  }
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  foreach inst $held_registers {
+    $inst setDoNotTouch 0
+  }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

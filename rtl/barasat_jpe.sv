@@ -280,7 +280,6 @@ module barasat_jpe
   logic [SLICES-1:0]                        ret_ready_q;
   logic [SLICES-1:0]                        ret_credit_q;
   logic [SLICES-1:0][RANK_W-1:0]            ret_credit_rank_q;
-  logic                                     unused_scan;
 
   // reset trees
   reset_sync #(
@@ -805,9 +804,11 @@ module barasat_jpe
   assign ret3_credit = ret_credit_q[3];
   assign ret3_credit_rank = ret_credit_rank_q[3];
 
-  // scan chains are stitched after synthesis
-  assign scan_out = '0;
-  assign unused_scan = ^slice_scan_out;
+  // scan outputs
+  // Chain 2s+k leaves slice s on its scan_out[k] and is stitched through the top's own
+  // flops after synthesis. The pin is gated with scan_en, so it reads 0 in functional
+  // mode whatever the chain's last flop holds after reset.
+  assign scan_out = slice_scan_out & {2 * SLICES{scan_en}};
 
   // Issue-to-write latency, top half: a line for slice s reaches its broadcast port
   // exactly four cycles after the key reader issued its slot, and every tail does. Each

@@ -2,8 +2,8 @@
 # The scan flops are split into SCAN_CHAINS regions of equal count by alternate cuts in x
 # and y, and each region is chained from flop to nearest flop. Each synchronizer's second
 # stage follows its first stage, so no chain ends on a first stage and no first stage
-# feeds a foreign flop. At the top, chain 2s+k runs through chain k of slice s after its
-# own flops.
+# feeds a foreign flop. At the top, chain 2s+k leaves chain k of slice s and runs on
+# through the top's own flops to the scan_en gate that the RTL puts before scan_out[2s+k].
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
@@ -30,9 +30,9 @@ proc bisect {entries parts} {
                  [bisect [lrange $sorted $half end] [expr {$parts / 2}]]]
 }
 
-# Orders one region from its westernmost-southern flop, always to the nearest flop left,
-# searching outward over a grid of 5 um bins.
-proc nearest_order {entries} {
+# Orders one region from its westernmost-southern flop (or from the flop nearest a given
+# point), always to the nearest flop left, searching outward over a grid of 5 um bins.
+proc nearest_order {entries {start ""}} {
   upvar dbu dbu
   set bin [expr {5 * $dbu}]
   set grid {}
@@ -40,7 +40,11 @@ proc nearest_order {entries} {
     lassign $entry inst x y
     dict lappend grid "[expr {$x / $bin}],[expr {$y / $bin}]" $entry
   }
-  set current [lindex [lsort -integer -index 1 [lsort -integer -index 2 $entries]] 0]
+  if {$start eq ""} {
+    set current [lindex [lsort -integer -index 1 [lsort -integer -index 2 $entries]] 0]
+  } else {
+    set current [nearest_entry $entries {*}$start]
+  }
   set order {}
   set left [llength $entries]
   while {1} {
@@ -84,7 +88,71 @@ proc nearest_order {entries} {
   return $order
 }
 
-set chains [lmap region [bisect $flops $chain_count] {nearest_order $region}]
+proc nearest_entry {entries x y} {
+  set best ""
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $entry
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Region for each chain, with the least total cost, by a bounded search over the
+# assignments. Costs hold one row for each chain. Returns {cost regions}, or nothing when
+# no assignment beats the bound.
+proc cheapest_assignment {costs {taken {}} {spent 0} {bound ""}} {
+  if {[llength $taken] == [llength $costs]} {
+    return [list $spent $taken]
+  }
+  set row [lindex $costs [llength $taken]]
+  set choices {}
+  for {set region 0} {$region < [llength $row]} {incr region} {
+    if {$region ni $taken} {
+      lappend choices [list [lindex $row $region] $region]
+    }
+  }
+  set best {}
+  foreach choice [lsort -integer -index 0 $choices] {
+    lassign $choice cost region
+    if {$bound ne "" && $spent + $cost >= $bound} {
+      break
+    }
+    set found [cheapest_assignment $costs [concat $taken $region] [expr {$spent + $cost}] $bound]
+    if {[llength $found]} {
+      set best $found
+      set bound [lindex $found 0]
+    }
+  }
+  return $best
+}
+
+set regions [bisect $flops $chain_count]
+if {[info exists ::env(SCAN_SLICE_CHAINS)]} {
+  # Chain 2s+k starts at the scan_out[k] pin of slice s, so each chain takes the region
+  # that keeps the wires from the slice pins to their regions shortest in total, and
+  # starts at the region's flop nearest the pin.
+  set slice_pins {}
+  set costs {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set slice [$block findInst "u_slice_[expr {$chain / $::env(SCAN_SLICE_CHAINS)}]"]
+    lassign [[$slice findITerm "scan_out\[[expr {$chain % $::env(SCAN_SLICE_CHAINS)}]\]"] getAvgXY] found x y
+    lappend slice_pins [list $x $y]
+    lappend costs [lmap region $regions {
+      set entry [nearest_entry $region $x $y]
+      expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}
+    }]
+  }
+  lassign [cheapest_assignment $costs] total assignment
+  set chains [lmap region $assignment pin $slice_pins {
+    nearest_order [lindex $regions $region] $pin
+  }]
+  utl::info FLW 926 "Chain regions [join $assignment {, }], [format %.1f [expr {double($total) / $dbu}]] um in all from the slice pins to their first flops."
+} else {
+  set chains [lmap region $regions {nearest_order $region}]
+}
 
 # Follows a net through up to depth combinational cells to the flops whose D it drives.
 proc data_loads {net depth} {
@@ -222,7 +290,21 @@ proc buffer_output_port {block name} {
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
-  set previous [port_input_net $block "scan_in\[$chain\]"]
+  if {[info exists ::env(SCAN_SLICE_CHAINS)]} {
+    # The slice pin leaves its RTL net to the scan_en gate for a net of its own.
+    set slice [$block findInst "u_slice_[expr {$chain / $::env(SCAN_SLICE_CHAINS)}]"]
+    set inner [expr {$chain % $::env(SCAN_SLICE_CHAINS)}]
+    set out [$slice findITerm "scan_out\[$inner\]"]
+    set gated [$out getNet]
+    if {$gated eq "NULL"} {
+      utl::error FLW 922 "[$slice getName] scan_out\[$inner\] drives no scan_en gate."
+    }
+    $out disconnect
+    set previous [odb::dbNet_create $block "scan_link_$chain"]
+    $out connect $previous
+  } else {
+    set previous [port_input_net $block "scan_in\[$chain\]"]
+  }
   foreach inst $flops {
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} {
@@ -231,21 +313,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set through ""
   if {[info exists ::env(SCAN_SLICE_CHAINS)]} {
-    set slice [$block findInst "u_slice_[expr {$chain / $::env(SCAN_SLICE_CHAINS)}]"]
-    set inner [expr {$chain % $::env(SCAN_SLICE_CHAINS)}]
-    set slice_in [$slice findITerm "scan_in\[$inner\]"]
-    if {[$slice_in getNet] ne "NULL"} {
-      $slice_in disconnect
+    # The last flop takes the slice pin's place on the gate's input.
+    foreach iterm [$gated getITerms] {
+      $iterm disconnect
+      $iterm connect $previous
     }
-    $slice_in connect $previous
-    set out [$slice findITerm "scan_out\[$inner\]"]
-    if {[$out getNet] eq "NULL"} {
-      $out connect [odb::dbNet_create $block "scan_link_$chain"]
-    }
-    set previous [$out getNet]
-    set through " then [$slice getName] chain $inner"
+    odb::dbNet_destroy $gated
+    puts $report "chain $chain: [$slice getName] chain $inner, then [llength $flops] flops, gated by scan_en"
   } else {
     # The chain's last flop holds data that no reset clears, so scan_out is gated with
     # scan_en and reads 0 in functional mode, as the RTL's tie does.
@@ -257,14 +332,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$gate findITerm B] connect [port_input_net $block scan_en]
     set previous [odb::dbNet_create $block scan_out_gated_$chain]
     [$gate findITerm Y] connect $previous
-    set through ", gated by scan_en"
-  }
-  drive_from_chain $block [$block findBTerm "scan_out\[$chain\]"] $previous
-  # The top buffers its ports itself, after this step.
-  if {![info exists ::env(SCAN_SLICE_CHAINS)]} {
+    drive_from_chain $block [$block findBTerm "scan_out\[$chain\]"] $previous
     buffer_output_port $block "scan_out\[$chain\]"
+    puts $report "chain $chain: [llength $flops] flops, gated by scan_en"
   }
-  puts $report "chain $chain: [llength $flops] flops$through"
   foreach inst $flops {
     puts $report "  [$inst getName]"
   }

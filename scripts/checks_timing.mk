@@ -1,4 +1,4 @@
-# Flat timing, clock arrival table and cell shares of the routed levels
+# Flat timing, clock arrival table and cell shares of the routed levels, and the top's scan_en tree
 
 BUILD ?= build
 CHECKS ?= $(BUILD)/checks
@@ -68,3 +68,16 @@ slice-clock:
 	  SLOW_LIBS="$(call orfs_setting,pack_slice,SLOW_LIB_FILES)" FAST_LIBS="$(call orfs_setting,pack_slice,FAST_LIB_FILES)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit scripts/slice_clock.tcl > $(CHECKS)/slice_clock.log 2>&1
 	@grep -E '^(slice_clock|insertion|clock slew|cells|hold|clock buffers|slack|core_clk load| Total capacitance)' $(CHECKS)/slice_clock.log
+
+# Slew, load and fanout on the top's scan_en tree, placement parasitics at the slow corner
+SCAN_ENABLE_DATABASE ?= $(BUILD)/barasat_jpe/results/3_place.odb
+.PHONY: scan-enable-tree
+scan-enable-tree:
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/scan_enable_tree.rpt
+	@status=0; \
+	DATABASE=$(SCAN_ENABLE_DATABASE) LIBS="$(call orfs_setting,barasat_jpe,SLOW_LIB_FILES)" \
+	  REPORT=$(CHECKS)/scan_enable_tree.rpt openroad -no_init -exit scripts/scan_enable_tree.tcl \
+	  > $(CHECKS)/scan_enable_tree.log 2>&1 || status=1; \
+	cat $(CHECKS)/scan_enable_tree.rpt 2>/dev/null || { echo "scan_enable_tree: no report, see $(CHECKS)/scan_enable_tree.log"; status=1; }; \
+	exit $$status

@@ -10,10 +10,29 @@ class Chain:
         self.flops = []
         self.inversions = 0
         self.blocks = []
+        self.segments = []
 
     @property
     def length(self):
         return len(self.flops) + sum(chain.length for _, chain in self.blocks)
+
+    def add_flop(self, name):
+        self.flops.append(name)
+        if self.segments and self.segments[-1][0] == "flops":
+            self.segments[-1][1] += 1
+        else:
+            self.segments.append(["flops", 1])
+
+    def describe(self):
+        """Segments from scan_in to scan_out, such as '5 flops, then u_slice_0 chain 1 (9 flops)'."""
+        parts = []
+        for segment in self.segments:
+            if segment[0] == "flops":
+                parts.append(f"{segment[1]} flops")
+            else:
+                _, instance, inner = segment
+                parts.append(f"{instance} chain {inner.output[len('scan_out['):-1]} ({inner.length} flops)")
+        return ", then ".join(parts) or "no flops"
 
     @property
     def inverting(self):
@@ -102,7 +121,7 @@ class Tracer:
             cell = self.library.cells[instance.cell]
             kind = cell["kind"]
             if kind == "scan" and pin in ("Q", "QN"):
-                chain.flops.append(instance.name)
+                chain.add_flop(instance.name)
                 chain.inversions += pin == "QN"
                 net = self.single(instance, "SI", output)
             elif kind == "buffer":
@@ -121,6 +140,7 @@ class Tracer:
             elif kind == "block" and pin == "scan_out":
                 inner = self.block_chain(instance, f"scan_out[{index}]")
                 chain.blocks.append((instance.name, inner))
+                chain.segments.append(["block", instance.name, inner])
                 position = int(inner.source[len("scan_in["):-1])
                 bits = pin_bits(instance, "scan_in", cell["ports"]["scan_in"][1])
                 if not bits:
@@ -132,11 +152,13 @@ class Tracer:
 
         chain.flops.reverse()
         chain.blocks.reverse()
+        chain.segments.reverse()
         return chain
 
     def reaches_enable(self, net):
         """True when net is the scan_en port, seen through buffers and assigns."""
-        for _ in range(16):
+        # The top's scan_en tree passes some 20 buffers between the port and a scan_out gate.
+        for _ in range(64):
             driver = self.drivers.get(net)
             if driver is None:
                 return False

@@ -52,11 +52,8 @@ def main():
 
     report = [f"{top.name}: {len(chains)} chains"]
     for index, chain in enumerate(chains):
-        parts = f"{len(chain.flops)} flops"
-        for instance, inner in chain.blocks:
-            parts += f", then {instance} chain {inner.output[len('scan_out['):-1]} ({inner.length} flops)"
         report.append(f"chain {index}: {chain.source} to {chain.output}, length {chain.length}, "
-                      f"{polarity(chain.inverting)}, {parts}")
+                      f"{polarity(chain.inverting)}, {chain.describe()}")
     for name in off_chain:
         report.append(f"off the chains: {name}")
     for problem in problems:

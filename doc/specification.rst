@@ -483,24 +483,83 @@ Scan
 
 Every flop except the four reset synchronizer flops (which have an asynchronous reset and
 no scan twin) is swapped to ``SDFHx1`` after synthesis and stitched by location. A slice
-has two chains of about 5,600 flops, and the top has eight chains, chain ``2s + k``
-running through about 1,400 top flops and then through chain ``k`` of slice ``s``. The
-scan cell's output is inverted (``QN``), so each stage inverts the shifted data, and a
-shift test must expect that. A synchronizer's second stage always follows its first
-stage in a chain, so no chain ends on a first stage. The clock gates' test enables are
-tied to ``scan_en``, so every gated register shifts.
+has two chains of about 5,600 flops, and the top has eight. Top chain ``2s + k`` enters at
+``scan_in[2s + k]``, which the RTL wires to ``scan_in[k]`` of slice ``s``, runs through
+chain ``k`` of that slice, leaves it on the slice's ``scan_out[k]`` and then passes about
+1,470 top flops before it reaches ``scan_out[2s + k]``. For example, chain 5 runs through
+chain 1 of ``u_slice_2`` first and ends in top flops. The scan cell's output is inverted
+(``QN``), so each stage inverts the shifted data, and a shift test must expect that. A
+synchronizer's second stage always follows its first stage in a chain, so no chain ends
+on a first stage. The clock gates' test enables are tied to ``scan_en``, so every gated
+register shifts.
 
-The last flop of a slice chain holds data that no reset clears, so each slice drives its
-``scan_out`` through an AND gate with ``scan_en``. In functional mode ``scan_out`` is then
-0, as the RTL's tie is, and a four-state simulation sees no unknown there. The top's
-chains end in the slices, so the same holds at the top's pins.
+Stitching cuts a level's scan flops into one region for each chain, alternately in x and
+y, and orders each region from flop to nearest flop. At the top each chain takes the
+region that keeps the wires from the slice pins to the regions' first flops shortest in
+total, and starts at the flop nearest its slice pin.
 
-``scan_en`` reaches about 11,000 pins in a slice and 12,000 at the top. The slice's flow
-leaves it free, so that repair buffers the net. At the top repair took too long on a net
-of that size, so the flow holds ``scan_en`` at 0 there, as the functional mode does, and a
-script builds a two-level tree after placement: one buffer for the pins in each 10 um
-square and one for those buffers in each 60 um square. Both levels leave it free once
-the clock tree is built, so the final repair times the enable's own paths.
+The scan ports are in the south-west corner, so the RTL's wire from ``scan_in[2s + k]``
+to the slice runs up to 690 um. Neither port buffering nor repair takes up a net between
+a port and a block pin, so the top's scan script puts a ``BUFx12f`` every 80 um along the
+shortest path around the macros and their row halos.
+
+The last flop of a chain holds data that no reset clears, so every ``scan_out`` of both
+levels is the chain's end ANDed with ``scan_en``. In functional mode ``scan_out`` is then
+0, and a four-state simulation sees no unknown there. The slice's RTL ties its
+``scan_out`` to 0, and the slice's flow puts the gate in as it stitches. At the top the
+gate is in the RTL (``scan_out[2s + k] = u_slice_s.scan_out[k] & scan_en``). Stitching
+moves the slice's ``scan_out[k]`` pin off the gate onto a net of its own to the chain's
+first top flop, and the chain's last top flop drives the gate instead. The slices'
+``scan_in`` pins stay on their ports' wires, with repeaters only, so stitching changes
+only paths that start or end at the top's scan ports, the only place where sign-off's
+equivalence check allows inserted scan logic.
+
+This order and the top's gate are an RTL change after freeze, made for the closure
+review's chain-order finding. Before it the top's RTL tied ``scan_out`` to 0, and each
+chain ran through the top's flops first. Stitching then rewired the slice's ``scan_in``
+pin into the chain and the slice's ``scan_out`` onto the port. The equivalence check
+compared the rewired slice pins, and since the slice's timing views gave ``scan_out`` no
+arc, the top's ``scan_out`` ports were unconstrained.
+
+``scan_en`` reaches about 11,000 pins in a slice and 11,800 at the top. The flow's
+constraints leave it free at both levels, while sign-off holds it in each mode. In the
+slice, repair buffers the net. At the top a script builds the tree after global placement
+and before repair, so that every pin on it is within the 320 ps slew limit and every
+driver within its capacitance limit from the start. It first takes out the buffers that
+timing-driven global placement left on the net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Drives
+     - Reach from the buffer
+   * - leaf
+     - ``BUFx4f``
+     - up to 24 pins
+     - 15 um
+   * - branch
+     - ``BUFx12f``
+     - up to 16 leaves
+     - 60 um
+   * - spine
+     - ``BUFx12f``, one at each branch
+     - its branch and up to three more repeaters (more where no other hop is short enough)
+     - 80 um, longer hops split by relays
+   * - root
+     - ``BUFx16f`` at the port
+     - the first repeaters
+     - 80 um
+
+Each buffer stands on a load's place, or for a relay on its hop, never over a macro,
+so legalization moves it little. The hop length follows from the placement estimate's
+wire of 32 ohm and 0.173 fF per um. An 80 um hop to a 2.2 fF repeater input has an Elmore
+delay of 0.5 x 2.56 kohm x 13.8 fF + 2.56 kohm x 2.2 fF = 23 ps, about 50 ps of slew
+from the wire alone. At twice the length the wire term grows fourfold, and a repeater
+that feeds several such hops shares one trunk among them, so both the hop and the
+repeaters on a net are bounded. The spine's depth is of no concern, because ``scan_en``
+is held static in both modes.
 
 Clock tree budget
 ~~~~~~~~~~~~~~~~~

@@ -521,12 +521,14 @@ pin into the chain and the slice's ``scan_out`` onto the port. The equivalence c
 compared the rewired slice pins, and since the slice's timing views gave ``scan_out`` no
 arc, the top's ``scan_out`` ports were unconstrained.
 
-``scan_en`` reaches about 11,000 pins in a slice and 11,800 at the top. The flow's
-constraints leave it free at both levels, while sign-off holds it in each mode. In the
-slice, repair buffers the net. At the top a script builds the tree after global placement
+``scan_en`` reaches about 11,000 pins in a slice and 11,800 at the top. Sign-off holds
+it in each mode. The slice's flow leaves it free from synthesis on, and repair buffers
+the net. The top's flow holds it at 0 until the clock tree is built, because left free in
+placement its loads drew the timing-driven placer's repair and spread the ingest, prefix
+sum and scheduler over the die. A script builds the top's tree after global placement
 and before repair, so that every pin on it is within the 320 ps slew limit and every
-driver within its capacitance limit from the start. It first takes out the buffers that
-timing-driven global placement left on the net.
+driver within its capacitance limit from the start. It first takes out any buffers that
+global placement left on the net.
 
 .. list-table::
    :header-rows: 1

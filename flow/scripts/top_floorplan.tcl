@@ -148,6 +148,13 @@ region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [exp
 # the slice settings follow their slice pins and drag the register read mux across the die.
 region_of $block register_port [$core xMin] [$core yMin] [expr {$block_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
   {^(u_csr_(port|regs)\.|g_top_reset\[5\]\.)}
+# The ingest, the prefix sum, the scheduler and the SRAM wrappers stay west of the key
+# reader, around the SRAM cluster. Left free, global placement scattered about 700 of
+# their registers over the strips and the channels (run 30, up to 590 um east), and the
+# scheduler's feature-table address paths missed by 2.8 ns.
+region_of $block west_logic [$core xMin] [expr {[$core yMin] + 60 * $dbu}] \
+  [expr {$index_x + [$index_master getWidth]}] [$core yMax] \
+  {^u_(ingest|prefix_sum|run_scheduler|feature_table|index_store)\.}
 
 # Bus bits in index order, for the ports that match a pattern
 proc port_bits {block pattern} {

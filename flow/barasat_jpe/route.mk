@@ -1,6 +1,6 @@
 # global route
-# Clock rules, layers and capacity (run 30: 1,817 overflows after ten iterations, run 31,
-# the platform's settings on the same placement: see runs/011_top_clock_routing.rst)
+# Clock rules, layers and capacity: 1,817 overflows after ten iterations against 5,772
+# with the platform's settings on the same placement (runs/012_top_clock_routing.rst)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prepare.tcl
 
 # The top's residual overflow after the extra iterations is left to the detailed router,

@@ -106,9 +106,34 @@ placement inserted 26,137 buffers in its second timing-driven pass, and the sche
 registers and their logic, which the name-based region leaves free. The cause of the
 scatter is not found. This is the first item for the top.
 
+The top's run
+-------------
+
+Run 33 builds the top from synthesis around run 29's slice views with every change
+above (kept register names, the chain order, the scan_en tree, the fence, the clock
+bands and hub). Balanced at SS on placement parasitics::
+
+  u_slice_0 clock pin at 316.7 ps, its sinks at 570.4 ps (slow)
+  Top registers west_2 at 546.1 ps mean (slow)   ... east_3 at 578.1 ps mean (slow)
+
+So the slice pins are 0.5 ps apart and every group lies between 546 and 578 ps, inside
+the budget's 510 to 590 ps, on placement parasitics. Its global route was started at
+the end of this session and did not finish in it. The picture of its tree database
+(``runs/img/barasat_jpe_run33_cts.png``: macros blue, buffers yellow, registers green)
+shows why its timing is not yet worth reading: repair buffers fill the north and south
+strips along the slice block, where long wires between the west logic and the east strip
+run, and the west region around the SRAMs is nearly empty.
+
 What was not run
 ----------------
 
-No trial was routed in detail, and the overflow of trial 30a after 30 iterations, the
-time it took, and the clock nets' routed lengths are in the table below only where the
-runs ended before this record.
+No trial was routed in detail. Trial 30a ran past 38 iterations without ending: as
+congestion stayed, the global router took the rule off some clock nets and started its
+iterations again::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_spine_gate_4_net34209
+
+A 10-iteration trial on run 31's database did the same
+(``clknet_0_clock_head_south_net57270``). Neither reached the point where the clock
+nets' routed lengths and the tree's arrivals on global-route parasitics are read, so the
+clock budget on routed wires is still to be judged.

@@ -270,6 +270,56 @@ taps. Empty cells were not measured in that run.
      - 12,436 (router, stopped)
      -
      -
+   * - 29
+     - pack_slice
+     - GDS, ECO (setup and hold) and views; sign-off whole: 24 checks pass, clock slew and the two clock goals fail
+     - +2.3 (sign-off, SS)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0 (router), drc passes
+     - 48,345
+     - 7,520.5
+   * - 30
+     - barasat_jpe
+     - trials around run 13's slice views: placement, clock tree, global route three ways (30a to 30c)
+     -
+     -
+     -
+     - 1,817 after 10 iterations (30a), 5,772 (30c)
+     -
+     -
+     -
+   * - 31
+     - barasat_jpe
+     - trial: placement and clock tree of the netlist with kept register names and the new chain order
+     - -2,817 after the tree (placement parasitics)
+     - -1,301,948
+     -
+     -
+     -
+     - 97,942
+     -
+   * - 32
+     - barasat_jpe
+     - trial: placement with the ingest, prefix sum and scheduler fenced
+     - -1,454.5 (ideal clocks)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 33
+     - barasat_jpe
+     - clock tree around run 29's slice views; global route started
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -283,6 +333,8 @@ Records of the runs that decided something:
 - ``008_clock_trees_and_slice_eco.rst``: the slice's ECO on its routed database, and clock-tree trials at both levels (runs 25 to 27)
 - ``009_top_routing.rst``: the top's global route saved, its clock spines detoured, and its detailed route (runs 24 and 28)
 - ``010_register_names.rst``: the top's register names kept through synthesis, and the rtl check from synthesis to placement (run 24's databases and a placement trial)
+- ``011_slice_closure.rst``: the slice routed with its new tree, the fanout bound and its ECO (run 29)
+- ``012_top_clock_routing.rst``: the top's clock nets on their own layers, and the top's placement trials (runs 30 to 33)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -166,7 +166,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	$(call orfs,barasat_jpe) do-floorplan
 
 $(TOP)/place.sha256: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/barasat_jpe/place.mk flow/scripts/scan_stitch.tcl flow/scripts/top_scan.tcl flow/scripts/release_regions.tcl flow/scripts/resize_prepare.tcl \
+	$(call stamp,$@,$(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/barasat_jpe/place.mk flow/scripts/scan_stitch.tcl flow/scripts/top_scan.tcl flow/scripts/release_regions.tcl flow/scripts/resize_prepare.tcl flow/scripts/place_fanout.tcl \
 	  flow/scripts/place_repair.tcl flow/scripts/report_placed.tcl)
 # With scan flops, clock gates and delay cells open to sizing, the top's timing-driven
 # global placement spent over 25 minutes in repair without finishing, so the top is

@@ -34,8 +34,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # The top takes neither of the slice's flow constraints (flow_constraints.tcl). With
 # scan_en free in placement, its 12,000 loads drew the timing-driven placer's repair
 # (36,216 buffers after placement against 3,635) and the ingest, prefix sum and scheduler
-# spread over the whole die. With the fanout bound, global placement of the netlist with
-# kept register names stopped with RSZ-2008. scan_en stays at 0 until the clock tree.
+# spread over the whole die; scan_en stays at 0 until the clock tree. The fanout bound is
+# set for placement only (place.mk, place_fanout.tcl): from synthesis on, with regions and
+# kept repair in global placement, it stopped placement with RSZ-2008 (runs/010).
 
 # The slice is a hardened block. Synthesis keeps it a black box from its RTL, since the
 # top's assertions name its inner signals, and the later stages read its views.

@@ -8,6 +8,10 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/top_scan.tcl
 # scattered the top's logic over the strips around it, so placement is timing-driven only.
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
+# Timing-driven placement repairs virtually only, so its buffers go after each pass. Kept
+# (the default), the first pass's buffers were made on a placement still at 63% overflow.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/place_fanout.tcl
 export PRE_RESIZE_TCL = flow/scripts/resize_prepare.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 

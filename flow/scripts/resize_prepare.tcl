@@ -1,8 +1,9 @@
-# Regions off, crossing wires driven
+# Regions off (if any), fanout bound, crossing wires driven
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source flow/scripts/release_regions.tcl
+source flow/scripts/place_fanout.tcl
 
 # Port buffers
 # Global placement treats the regions as fences, so port buffers made there would be kept

@@ -100,61 +100,17 @@ foreach inst [lreverse $table_srams] {
   set x [expr {($x - 12 * $dbu - [$table_master getWidth]) / $site_width * $site_width}]
 }
 
-# Placement regions
-# The key reader stands beside the index buffers' pins and the broadcast registers on the
-# block's west face, so that every slice's broadcast wires start at the block edge. Run
-# over the block's full height, the region let global placement spread the key reader's
-# rotation over 316 um, and the placed top missed setup by 1,097 ps. The
-# link port registers stand in the east strip. Global placement treats each region as a
-# fence, so a register's output inverter (the scan flop has only QN) and the reset branch
-# of the region join its group too. Left out, they were kept outside and stood up to
-# 200 um from their registers.
-proc region_of {block name x1 y1 x2 y2 pattern} {
-  set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
-    $group addInst $inst
-    incr members
-    set output [$inst findITerm QN]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 1 && [string match INV* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      $group addInst [[lindex $loads 0] getInst]
-      incr members
-    }
-  }
-  utl::info FLW 932 "Region $name holds $members instances."
-}
-
-set halo [expr {6 * $dbu}]
-set block_east [expr {$outer_x + $slice_width}]
-region_of $block west_face [expr {$index_x + [$index_master getWidth] + $halo}] [expr {$middle - 100 * $dbu}] \
-  [expr {$block_west - $halo}] [expr {$middle + 100 * $dbu}] {^(u_(broadcast|key_reader)\.|g_top_reset\[3\]\.)}
-region_of $block east_strip [expr {$block_east + $halo}] [$core yMin] [$core xMax] [$core yMax] \
-  {^((snd|slice_snd|ret)[0-9]?_|g_top_reset\[[67]\]\.)}
-
-# The return merge stands under the block's south-west corner, beside the out_* pins.
-# The strip between the index buffers and the block is too narrow for its FIFOs as well
-# as the broadcast registers and the key reader. Its region runs 150 um along the band
-# of rows under the block: ending 30 um past the block's west face, its own nets
-# overflowed global routing there.
-region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 150 * $dbu}] \
-  [expr {$south_y - $halo}] {^(u_return_merge\.|g_top_reset\[4\]\.)}
-
-# The register port and the registers behind it stay in the south-west corner. Left free,
-# the slice settings follow their slice pins and drag the register read mux across the die.
-region_of $block register_port [$core xMin] [$core yMin] [expr {$block_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
-  {^(u_csr_(port|regs)\.|g_top_reset\[5\]\.)}
-# The ingest, the prefix sum, the scheduler and the SRAM wrappers stay west of the key
-# reader, around the SRAM cluster. Left free, global placement scattered about 700 of
-# their registers over the strips and the channels (run 30, up to 590 um east), and the
-# scheduler's feature-table address paths missed by 2.8 ns.
-region_of $block west_logic [$core xMin] [expr {[$core yMin] + 60 * $dbu}] \
-  [expr {$index_x + [$index_master getWidth]}] [$core yMax] \
-  {^u_(ingest|prefix_sum|run_scheduler|feature_table|index_store)\.}
+# No placement regions
+# Earlier runs fenced the key reader and broadcast registers on the block's west face, the
+# link port registers in the east strip, the return merge under the block, the register
+# port in the south-west corner and (run 32) the ingest, prefix sum and scheduler around
+# the SRAM cluster. The regions could hold only named registers, since flat synthesis
+# leaves the logic without its unit's name, and global placement keeps every cell outside
+# a group out of the regions. The logic between a region's registers was pushed out of it:
+# with all five regions, the wirelength after the second timing-driven pass was 2.90e9
+# against 1.00e9 with none, repair after placement inserted 30,000 buffers against 10,000,
+# and setup missed by 1,477 ps against 591 ps (runs/013_top_placement.rst). Fencing each
+# region's logic cones as well still missed by 2,376 ps. The top is placed free.
 
 # Bus bits in index order, for the ports that match a pattern
 proc port_bits {block pattern} {

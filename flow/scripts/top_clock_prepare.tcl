@@ -218,14 +218,29 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell] ||
       [string match clock_gate_* $cell] || [string match clock_slice_* $cell]} continue
   lassign [location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
-  set side [side_of $x $y]
-  # The west and east groups run the die's full height, about 2,100 clock pins each.
-  # Under one head they took up to eight levels and came 30 to 60 ps after the other
-  # groups at SS, so they are cut into four bands, each with a head of its own.
-  if {$side in {west east}} {
-    set side ${side}_[expr {min(3, int($y / 115.0))}]
+  dict lappend groups [side_of $x $y] $pin
+}
+
+# The west and east groups run the die's full height. Under one head each, about 2,100
+# clock pins took up to eight levels and came 30 to 60 ps after the other groups at SS.
+# Cut into four bands of equal height, the free placement of run 36 left 2,005 pins in
+# one west band, whose head set the whole tree's target at 740 ps. Each is now cut
+# from south to north into bands of at most 600 pins, each with a head of its own.
+set max_band 600
+foreach side {west east} {
+  if {![dict exists $groups $side]} continue
+  set located {}
+  foreach pin [dict get $groups $side] {
+    lappend located [list [lindex [location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] 1] $pin]
   }
-  dict lappend groups $side $pin
+  set located [lsort -real -index 0 $located]
+  set bands [expr {([llength $located] + $max_band - 1) / $max_band}]
+  set size [expr {([llength $located] + $bands - 1) / $bands}]
+  dict unset groups $side
+  for {set band 0} {$band < $bands} {incr band} {
+    dict set groups ${side}_$band [lmap entry [lrange $located [expr {$band * $size}] \
+      [expr {($band + 1) * $size - 1}]] {lindex $entry 1}]
+  }
 }
 
 # A head at each group's centre, and a spine back to the root: along the strip to the

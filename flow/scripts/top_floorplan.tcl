@@ -108,9 +108,10 @@ foreach inst [lreverse $table_srams] {
 # leaves the logic without its unit's name, and global placement keeps every cell outside
 # a group out of the regions. The logic between a region's registers was pushed out of it:
 # with all five regions, the wirelength after the second timing-driven pass was 2.90e9
-# against 1.00e9 with none, repair after placement inserted 30,000 buffers against 10,000,
-# and setup missed by 1,477 ps against 591 ps (runs/013_top_placement.rst). Fencing each
-# region's logic cones as well still missed by 2,376 ps. The top is placed free.
+# against 1.00e9 with none, repair after placement inserted 25,000 to 30,000 buffers with
+# regions against 10,353 without, and setup missed by 1,477 ps against 591 ps
+# (runs/013_top_placement.rst). Fencing each region's logic cones as well still missed
+# by 2,376 ps. The top is placed free.
 
 # Bus bits in index order, for the ports that match a pattern
 proc port_bits {block pattern} {

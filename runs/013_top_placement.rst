@@ -1,0 +1,185 @@
+The top's placement: regions, repair in global placement and the fanout bound (run 36)
+=====================================================================================
+
+Runs 31 and 32 left the cause of the top's poor placement open: free, global placement
+scattered the ingest, prefix sum and scheduler registers up to 590 um east; fenced, their
+logic stood far from them. Run 36 places the top's committed netlist (RTL names kept,
+the new chain order) in seven variants on one set of slice views, on 4 threads each, and
+judges each placed database with ideal clocks on placement parasitics at SS.
+
+The slice views are trial views written from run 34's tree database (estimated
+parasitics, one session a corner), since no routed slice existed on this machine when
+the trials began. Their mean clock latency is 283.4 ps at SS against 262.5 ps routed,
+which matters only for the clock-tree figures below.
+
+Causes
+------
+
+Three things in the flow, each visible in the tool's own lines.
+
+1. The regions fence only named registers. Flat synthesis leaves the logic without its
+   unit's name (``_63815_``), and global placement keeps every cell outside a group out
+   of all regions. So the logic between the fenced registers was pushed out of their
+   region. With the ``west_logic`` region of run 32, the scheduler's ``fill`` path (36a)
+   went out and back through 406, 161, 145, 126, 280 and 238 ps of wire::
+
+     2   14.2   59.9  406.3  536.6 v place52540/Y (BUFx12f_ASAP7_75t_SL)
+     ...
+     1   16.0   45.5  280.0 1688.3 v place37749/Y (BUFx12f_ASAP7_75t_SL)
+                                                 -1476.6   slack (VIOLATED)
+
+2. Timing-driven global placement keeps its own repair (``keep resizer changes at: 1``,
+   the flow's default), and its first pass ran at 63% overflow::
+
+     [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+     [INFO GPL-0101]    Iter: 217, overflow: 0.632, keep resizer changes at: 1, HPWL: 1510295797
+     [INFO GPL-0107] Timing-driven: repair_design delta area: 686.323 um^2 (+23.44%)
+
+   Buffers made on a placement that had not yet spread stayed in it (21,581 in the
+   second pass of 36a).
+
+3. Without a fanout bound, repair drives a high-fanout net through a chain. The return
+   merge's FIFO read pointers have 1,048 loads over 610 um, and repair gave them chains
+   of 40 BUFx12f (``load_slew59369`` and so on, 17 ps each) in 36c. Timing-driven
+   placement then weighed the nets by the timing of those chains.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Regions
+     - Repair in global placement
+     - Fanout bound
+     - Cells (buffers)
+     - WNS (ps)
+     - TNS (ps)
+   * - 36a
+     - five (committed)
+     - kept
+     - none
+     - 85,891 (46,305)
+     - -1,476.6
+     - -1,374,286
+   * - 36b
+     - five
+     - virtual
+     - none
+     - stopped in repair (-1,719 there); wirelength after the second pass 2.90e9
+     -
+     -
+   * - 36c
+     - four (no ``west_logic``)
+     - virtual
+     - none
+     - 76,528 (36,940)
+     - -681.3
+     - -720,582
+   * - 36d
+     - four
+     - virtual
+     - repair after placement
+     - stopped in repair (-1,199 there)
+     -
+     -
+   * - 36e
+     - four
+     - virtual
+     - placement and repair
+     - stopped by mistake in repair (-922 there)
+     -
+     -
+   * - 36f
+     - none
+     - virtual
+     - placement and repair
+     - 55,027 (15,441)
+     - -590.9
+     - -228,129
+   * - 36g
+     - five, with each region's logic cones
+     - virtual
+     - repair after placement
+     - 58,106 (18,520)
+     - -2,375.6
+     - -985,230
+
+Wirelength after the second timing-driven pass: 2.90e9 (36b), 1.26e9 (36c), 1.00e9
+(36f). Repair after placement found 8,701 slew violations and inserted 30,340 buffers in
+36c, and 3,022 and 10,353 in 36f. 36g with the bound in global placement as well stopped
+with the resizer crash of run 10 (``[CRITICAL RSZ-2008] buffering pin _54183_/Y: wire
+step options empty``); without it, it placed to the end.
+
+Where the registers stand (x in um, the die is 593 um wide; the slice block starts at
+about 150 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 36c: mean, 90th percentile, max
+     - 36f: mean, 90th percentile, max
+   * - ingest
+     - 92, 181, 288
+     - 67, 75, 76
+   * - prefix sum
+     - 152, 350, 452
+     - 41, 72, 76
+   * - run scheduler
+     - 119, 317, 454
+     - 51, 77, 102
+   * - key reader
+     - 131, 138, 140
+     - 129, 150, 170
+   * - broadcast
+     - 136, 139, 139
+     - 240, 354, 361
+   * - register file
+     - 95, 134, 140
+     - 180, 355, 362
+   * - return merge
+     - 188, 292, 297
+     - 206, 360, 430
+
+Free, with virtual repair and the bound (36f), the ingest, prefix sum and scheduler stay
+around the SRAM cluster, and the broadcast registers move into the channel between the
+slice rows, beside the inner slices' pins. The register file's settings follow their
+slice pins, as the note on the removed register-port region said, and the return merge spreads along the south
+strip. Its FIFO read mux is 36f's worst path (-590.9 ps, the read pointer through a
+fanout tree and then 190 and 272 ps in single-drive gates whose loads are far away).
+
+.. figure:: img/barasat_jpe_run36f_placed.png
+
+   Trial 36f, placed (``scripts/layout_picture.tcl`` on ``3_place.odb``; macros blue,
+   buffers yellow, registers green).
+
+Change
+------
+
+``top_floorplan.tcl`` makes no regions. ``place.mk`` sets ``GPL_KEEP_OVERFLOW = 0`` and
+reads ``place_fanout.tcl`` (a fanout bound of 32) ahead of global placement, and
+``resize_prepare.tcl`` reads it ahead of repair. This is 36f's configuration.
+
+Clock tree on 36f
+-----------------
+
+The committed tree stage on 36f cut the west and east groups into four bands of equal
+height. The free placement left 2,005 clock pins in one west band, whose head set the
+whole tree's target::
+
+  [INFO FLW-0954] Clock head west_1 at (63.4, 149.0) um: 2005 clock pins, 1 repeaters on its spine
+  [INFO FLW-0958] Balance round 4: target 740.3 ps (slow), set by clock_head_west_147090; earliest 701.1 ps
+  [INFO FLW-0951] u_slice_0 clock pin at 439.3 ps, its sinks at 722.7 ps (slow)
+
+``top_clock_prepare.tcl`` now cuts each of those groups from south to north into bands
+of at most 600 pins. On the same placement (run 37)::
+
+  [INFO FLW-0954] Clock head west_2 at (54.5, 134.5) um: 504 clock pins, 1 repeaters on its spine
+  [INFO FLW-0958] Balance round 4: target 714.4 ps (slow), set by clock_gate_branch47062; earliest 674.5 ps
+  [INFO FLW-0951] u_slice_0 clock pin at 390.7 ps, its sinks at 674.1 ps (slow)
+
+The target is now set by a clock gate's branch, and every group still lies 75 to 95 ps
+over the budget's 590 ps at SS, with the slice pins 90 ps after their 300 ps. This stays
+open; the tree has to be fitted to the free placement.

@@ -105,12 +105,25 @@ Trials
      - 58,106 (18,520)
      - -2,375.6
      - -985,230
+   * - 36h
+     - return merge and register port, with their logic cones
+     - virtual
+     - repair after placement
+     - 53,399 (13,811)
+     - -130.5
+     - -13,804
 
 Wirelength after the second timing-driven pass: 2.90e9 (36b), 1.26e9 (36c), 1.00e9
 (36f). Repair after placement found 8,701 slew violations and inserted 30,340 buffers in
 36c, and 3,022 and 10,353 in 36f. 36g with the bound in global placement as well stopped
 with the resizer crash of run 10 (``[CRITICAL RSZ-2008] buffering pin _54183_/Y: wire
 step options empty``); without it, it placed to the end.
+
+In 36h the two regions took 7,976 and 3,169 cells of their registers' logic
+(``Region return_merge takes 7976 cells of its registers' logic.``), and repair after
+placement found 2,893 slew violations and inserted 8,330 buffers. Its worst setup paths
+are the register file's settings from the reset branch (-130.5 ps), through NAND2x1 and
+OR3x1 gates at 140 to 240 ps of slew that repair had not yet sized, not wire.
 
 Where the registers stand (x in um, the die is 593 um wide; the slice block starts at
 about 150 um):
@@ -121,27 +134,35 @@ about 150 um):
    * - Unit
      - 36c: mean, 90th percentile, max
      - 36f: mean, 90th percentile, max
+     - 36h: mean, 90th percentile, max
    * - ingest
      - 92, 181, 288
      - 67, 75, 76
+     - 64, 74, 76
    * - prefix sum
      - 152, 350, 452
      - 41, 72, 76
+     - 58, 74, 78
    * - run scheduler
      - 119, 317, 454
      - 51, 77, 102
+     - 62, 76, 81
    * - key reader
      - 131, 138, 140
      - 129, 150, 170
+     - 128, 138, 155
    * - broadcast
      - 136, 139, 139
      - 240, 354, 361
+     - 237, 353, 361
    * - register file
      - 95, 134, 140
      - 180, 355, 362
+     - 97, 136, 141
    * - return merge
      - 188, 292, 297
      - 206, 360, 430
+     - 198, 280, 296
 
 Free, with virtual repair and the bound (36f), the ingest, prefix sum and scheduler stay
 around the SRAM cluster, and the broadcast registers move into the channel between the
@@ -158,9 +179,12 @@ fanout tree and then 190 and 272 ps in single-drive gates whose loads are far aw
 Change
 ------
 
-``top_floorplan.tcl`` makes no regions. ``place.mk`` sets ``GPL_KEEP_OVERFLOW = 0`` and
-reads ``place_fanout.tcl`` (a fanout bound of 32) ahead of global placement, and
-``resize_prepare.tcl`` reads it ahead of repair. This is 36f's configuration.
+36h's configuration is committed: ``top_floorplan.tcl`` keeps the return merge and
+register port regions and adds to each group the combinational cells that only its
+registers reach (forward or backward through logic, over nets of at most 64 pins);
+``place.mk`` sets ``GPL_KEEP_OVERFLOW = 0``; ``resize_prepare.tcl`` reads
+``place_fanout.tcl`` (a fanout bound of 32) ahead of repair. An intermediate commit had
+36f's configuration. The clock-tree trial below ran on 36f, before 36h was placed.
 
 Clock tree on 36f
 -----------------

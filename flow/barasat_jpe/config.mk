@@ -35,8 +35,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # scan_en free in placement, its 12,000 loads drew the timing-driven placer's repair
 # (36,216 buffers after placement against 3,635) and the ingest, prefix sum and scheduler
 # spread over the whole die; scan_en stays at 0 until the clock tree. The fanout bound is
-# set for placement only (place.mk, place_fanout.tcl): from synthesis on, with regions and
-# kept repair in global placement, it stopped placement with RSZ-2008 (runs/010).
+# set for repair after global placement only (place_fanout.tcl): in global placement it
+# stopped the placer's own repair with RSZ-2008 (runs/010, runs/013).
 
 # The slice is a hardened block. Synthesis keeps it a black box from its RTL, since the
 # top's assertions name its inner signals, and the later stages read its views.

@@ -11,7 +11,6 @@ export DONT_BUFFER_PORTS = 1
 # Timing-driven placement repairs virtually only, so its buffers go after each pass. Kept
 # (the default), the first pass's buffers were made on a placement still at 63% overflow.
 export GPL_KEEP_OVERFLOW = 0
-export PRE_GLOBAL_PLACE_TCL = flow/scripts/place_fanout.tcl
 export PRE_RESIZE_TCL = flow/scripts/resize_prepare.tcl
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 

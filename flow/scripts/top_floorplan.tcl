@@ -100,18 +100,106 @@ foreach inst [lreverse $table_srams] {
   set x [expr {($x - 12 * $dbu - [$table_master getWidth]) / $site_width * $site_width}]
 }
 
-# No placement regions
-# Earlier runs fenced the key reader and broadcast registers on the block's west face, the
-# link port registers in the east strip, the return merge under the block, the register
-# port in the south-west corner and (run 32) the ingest, prefix sum and scheduler around
-# the SRAM cluster. The regions could hold only named registers, since flat synthesis
-# leaves the logic without its unit's name, and global placement keeps every cell outside
-# a group out of the regions. The logic between a region's registers was pushed out of it:
-# with all five regions, the wirelength after the second timing-driven pass was 2.90e9
-# against 1.00e9 with none, repair after placement inserted 25,000 to 30,000 buffers with
-# regions against 10,353 without, and setup missed by 1,477 ps against 591 ps
-# (runs/013_top_placement.rst). Fencing each region's logic cones as well still missed
-# by 2,376 ps. The top is placed free.
+# Placement regions
+# Only the return merge and the register port are fenced. Global placement keeps every
+# cell outside a group out of the regions, and a region's own logic joins its group
+# below, so the regions hold whole units. The key reader and broadcast registers (west
+# face), the link port registers (east strip) and the ingest, prefix sum and scheduler
+# (around the SRAM cluster) had regions of their own, which held only their registers
+# and pushed their logic away. Placed free, they stay beside their pins and SRAMs: with
+# all five regions the placed top missed setup by 1,477 ps, with these two and their
+# logic by 130.5 ps, and with none by 591 ps (runs/013_top_placement.rst). A register's
+# output inverter (the scan flop has only QN) and the reset branch of a region join its
+# group too.
+proc region_of {block name x1 y1 x2 y2 pattern} {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+    $group addInst $inst
+    incr members
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [string match INV* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      $group addInst [[lindex $loads 0] getInst]
+      incr members
+    }
+  }
+  utl::info FLW 932 "Region $name holds $members instances."
+}
+
+set halo [expr {6 * $dbu}]
+
+# The return merge stands under the block's south-west corner, beside the out_* pins.
+# The strip between the index buffers and the block is too narrow for its FIFOs as well
+# as the broadcast registers and the key reader. Its region runs 150 um along the band
+# of rows under the block: ending 30 um past the block's west face, its own nets
+# overflowed global routing there.
+region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 150 * $dbu}] \
+  [expr {$south_y - $halo}] {^(u_return_merge\.|g_top_reset\[4\]\.)}
+
+# The register port and the registers behind it stay in the south-west corner. Left free,
+# the slice settings follow their slice pins and drag the register read mux across the die.
+region_of $block register_port [$core xMin] [$core yMin] [expr {$block_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
+  {^(u_csr_(port|regs)\.|g_top_reset\[5\]\.)}
+
+# Logic of each region
+# A region holds only named registers, since flat synthesis leaves the logic without its
+# unit's name. Global placement keeps every cell outside a group out of the regions, so
+# the logic between a region's registers was pushed out of it and the wires between them
+# grew long (run 32, and run 36 in runs/013_top_placement.rst). Each combinational cell that only one
+# region's registers reach, forward or backward through logic, joins that region.
+proc stops_cone {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|TIE)} [$master getName]]}]
+}
+proc cone_nets {inst direction} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+    if {($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal])} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set reach [dict create]
+foreach group [$block getGroups] {
+  set name [$group getName]
+  foreach direction {out in} {
+    set seen [dict create]
+    set waiting {}
+    foreach inst [$group getInsts] {
+      lappend waiting {*}[cone_nets $inst $direction]
+    }
+    while {[llength $waiting]} {
+      set net [lindex $waiting end]
+      set waiting [lreplace $waiting end end]
+      foreach iterm [$net getITerms] {
+        if {$direction eq "out" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]] || [stops_cone $inst] || [$inst getGroup] ne "NULL"} continue
+        dict set seen [$inst getName] 1
+        dict set reach [$inst getName] $name 1
+        lappend waiting {*}[cone_nets $inst $direction]
+      }
+    }
+  }
+}
+set joined [dict create]
+dict for {inst_name groups} $reach {
+  if {[dict size $groups] != 1} continue
+  set name [lindex [dict keys $groups] 0]
+  [$block findGroup $name] addInst [$block findInst $inst_name]
+  dict incr joined $name
+}
+dict for {name count} $joined {
+  utl::info FLW 935 "Region $name takes $count cells of its registers' logic."
+}
 
 # Bus bits in index order, for the ports that match a pattern
 proc port_bits {block pattern} {

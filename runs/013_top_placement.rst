@@ -176,6 +176,11 @@ fanout tree and then 190 and 272 ps in single-drive gates whose loads are far aw
    Trial 36f, placed (``scripts/layout_picture.tcl`` on ``3_place.odb``; macros blue,
    buffers yellow, registers green).
 
+.. figure:: img/barasat_jpe_run36h_placed.png
+
+   Trial 36h, placed: the return merge under the block's south-west corner and the
+   register port in the die's south-west corner, each with its logic.
+
 Change
 ------
 

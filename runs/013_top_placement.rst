@@ -4,7 +4,7 @@ The top's placement: regions, repair in global placement and the fanout bound (r
 Runs 31 and 32 left the cause of the top's poor placement open: free, global placement
 scattered the ingest, prefix sum and scheduler registers up to 590 um east; fenced, their
 logic stood far from them. Run 36 places the top's committed netlist (RTL names kept,
-the new chain order) in seven variants on one set of slice views, on 4 threads each, and
+the new chain order) in eight variants on one set of slice views, on 4 threads each, and
 judges each placed database with ideal clocks on placement parasitics at SS.
 
 The slice views are trial views written from run 34's tree database (estimated
@@ -210,5 +210,19 @@ of at most 600 pins. On the same placement (run 37)::
   [INFO FLW-0951] u_slice_0 clock pin at 390.7 ps, its sinks at 674.1 ps (slow)
 
 The target is now set by a clock gate's branch, and every group still lies 75 to 95 ps
-over the budget's 590 ps at SS, with the slice pins 90 ps after their 300 ps. This stays
-open; the tree has to be fitted to the free placement.
+over the budget's 590 ps at SS, with the slice pins 90 ps after their 300 ps. Several of
+36f's clock gates stand far from their registers' branch (the broadcast gate of slice 3
+160 um from its branch buffer, the key reader's data gate 114 um).
+
+The same tree stage on 36h (run 37b), where the return merge's gates stand with their
+FIFOs::
+
+  [INFO FLW-0958] Balance round 3: target 606.1 ps (slow), set by clock_gate_branch44552; earliest 566.2 ps
+  [INFO FLW-0951] u_slice_0 clock pin at 317.3 ps, its sinks at 600.7 ps (slow)
+  [INFO FLW-0952] Top registers east_2 at 567.8 ps mean (slow)
+  [INFO FLW-0952] Top registers south at 587.4 ps mean (slow)
+
+These trial views put the slice's sinks 283.4 ps after its pin; the routed slice of run
+29 put them 262.5 ps after it, so on the final views the slice sinks would come about
+20 ps earlier. All on placement parasitics: the slice pins are 2 ps outside the budget's
+300 +- 15 ps, and the top's groups lie between 568 and 587 ps, inside 590.

@@ -320,6 +320,46 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 34
+     - pack_slice
+     - rebuilt from synthesis with the committed flow on a new machine (8 threads): routed, ECO, final, views, sign-off
+     - see runs/014 and signoff/pending
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 35
+     - pack_slice
+     - trials: five tree variants on run 34's placement, read on global-route parasitics (35a to 35f)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 36
+     - barasat_jpe
+     - trials: eight placements of the committed netlist on trial slice views (36a to 36h)
+     - -1,476.6 (36a, committed) to -130.5 (36h), ideal clocks
+     - -1,374,286 (36a) to -13,804 (36h)
+     -
+     -
+     -
+     - 85,891 (36a) to 53,399 (36h)
+     -
+   * - 37
+     - barasat_jpe
+     - trials: clock tree on 36f (west and east bands of at most 600 pins), global route; clock tree on 36h
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -335,6 +375,8 @@ Records of the runs that decided something:
 - ``010_register_names.rst``: the top's register names kept through synthesis, and the rtl check from synthesis to placement (run 24's databases and a placement trial)
 - ``011_slice_closure.rst``: the slice routed with its new tree, the fanout bound and its ECO (run 29)
 - ``012_top_clock_routing.rst``: the top's clock nets on their own layers, and the top's placement trials (runs 30 to 33)
+- ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 and 37)
+- ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

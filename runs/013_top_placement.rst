@@ -112,6 +112,20 @@ Trials
      - 53,399 (13,811)
      - -130.5
      - -13,804
+   * - 36i
+     - 36h, with a soft placement blockage over the channel between the slice rows
+     - virtual
+     - repair after placement
+     - 53,653 (14,067)
+     - -55.7
+     - -556
+   * - 36j
+     - 36h and the west face (key reader, broadcast), each with its logic cones
+     - virtual
+     - repair after placement
+     - 52,503 (12,917)
+     - -141.6
+     - -14,739
 
 Wirelength after the second timing-driven pass: 2.90e9 (36b), 1.26e9 (36c), 1.00e9
 (36f). Repair after placement found 8,701 slew violations and inserted 30,340 buffers in
@@ -184,12 +198,18 @@ fanout tree and then 190 and 272 ps in single-drive gates whose loads are far aw
 Change
 ------
 
-36h's configuration is committed: ``top_floorplan.tcl`` keeps the return merge and
+Global routing decides between them (run 37, below): 36j's configuration is committed.
+36h's configuration was committed first: ``top_floorplan.tcl`` keeps the return merge and
 register port regions and adds to each group the combinational cells that only its
 registers reach (forward or backward through logic, over nets of at most 64 pins);
 ``place.mk`` sets ``GPL_KEEP_OVERFLOW = 0``; ``resize_prepare.tcl`` reads
 ``place_fanout.tcl`` (a fanout bound of 32) ahead of repair. An intermediate commit had
-36f's configuration. The clock-tree trial below ran on 36f, before 36h was placed.
+36f's configuration. The clock-tree trial below ran on 36f, before 36h was placed. 36i's blockage, over the
+middle channel and the channel between the slice columns together, first stopped global
+placement (``[ERROR GPL-0305] RePlAce diverged``); over the middle channel alone it
+placed, but the broadcast registers still stood in that channel (x 239 um mean, 90th
+percentile 354 um), so it was dropped. In 36j they stand on the west face (x 137 um
+mean, 141 um max).
 
 Clock tree on 36f
 -----------------
@@ -226,3 +246,46 @@ These trial views put the slice's sinks 283.4 ps after its pin; the routed slice
 29 put them 262.5 ps after it, so on the final views the slice sinks would come about
 20 ps earlier. All on placement parasitics: the slice pins are 2 ps outside the budget's
 300 +- 15 ps, and the top's groups lie between 568 and 587 ps, inside 590.
+
+Global route (run 37)
+---------------------
+
+Each trial went through the committed tree stage and the top's global route with its
+committed layer and rule settings, on 4 threads. Total overflow from the router's
+congestion reports (``congestion-5.rpt``, ``congestion-10.rpt``), by 50 um square:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Iteration 5
+     - Iteration 10
+     - Where
+   * - 36f (no regions)
+     - 66,660 (66,584 horizontal)
+     - stopped
+     - the channel between the slice rows, x 300 to 450 um (47,581)
+   * - 36h
+     - 51,946
+     - 6,556
+     - the north strip at x 150 to 250 um and the middle channel at iteration 5; the middle channel, x 300 to 400 um, at iteration 10
+   * - 36j
+     - 14,772
+     - see below
+     - over the east slices, x 350 to 450 um, y 150 to 250 um (the wires across the slices on M6)
+
+The broadcast registers in the middle channel (36f, 36h) drive their slices' pins
+through the one channel where the top has rows and only M6 crosses the slices. On the
+west face (36j) their wires run over the inner slices on M6 as the floorplan intends,
+and the overflow at the fifth iteration is 3.5 times lower.
+
+The tree stage on 36j::
+
+  [INFO FLW-0958] Balance round 6: target 591.4 ps (slow), set by clock_head_east_041495; earliest 551.6 ps
+  [INFO FLW-0951] u_slice_0 clock pin at 278.3 ps, its sinks at 561.7 ps (slow)
+  [INFO FLW-0952] Top registers north at 553.9 ps mean (slow)
+  [INFO FLW-0952] Top registers east_0 at 591.4 ps mean (slow)
+
+All groups lie between 554 and 591 ps at SS on placement parasitics, and the slice pins
+are 0.3 ps apart, 22 ps ahead of the budget's 300 ps (trial views, 283.4 ps inside the
+slice). Hold repair after the tree inserted 7,603 buffers (36h: 8,621).

@@ -101,16 +101,18 @@ foreach inst [lreverse $table_srams] {
 }
 
 # Placement regions
-# Only the return merge and the register port are fenced. Global placement keeps every
-# cell outside a group out of the regions, and a region's own logic joins its group
-# below, so the regions hold whole units. The key reader and broadcast registers (west
-# face), the link port registers (east strip) and the ingest, prefix sum and scheduler
-# (around the SRAM cluster) had regions of their own, which held only their registers
-# and pushed their logic away. Placed free, they stay beside their pins and SRAMs: with
-# all five regions the placed top missed setup by 1,477 ps, with these two and their
-# logic by 130.5 ps, and with none by 591 ps (runs/013_top_placement.rst). A register's
-# output inverter (the scan flop has only QN) and the reset branch of a region join its
-# group too.
+# The key reader and the broadcast registers stand on the block's west face, the return
+# merge under the block's south-west corner and the register port in the die's
+# south-west corner, each region with its own logic (below). Global placement keeps every
+# cell outside a group out of the regions, so regions that held only their registers
+# pushed their logic away. Placed free instead, the broadcast registers went into the
+# channel between the slice rows beside the inner slices' pins, where global routing kept
+# 51,946 overflows at its fifth iteration against 14,772 with the west-face region. The
+# link port registers (east strip) and the ingest, prefix sum and scheduler (around the
+# SRAM cluster) are placed free, beside their pins and SRAMs. With all five regions
+# holding registers only, the placed top missed setup by 1,477 ps; with these three and
+# their logic by 141.6 ps (runs/013_top_placement.rst). A register's output inverter (the
+# scan flop has only QN) and the reset branch of a region join its group too.
 proc region_of {block name x1 y1 x2 y2 pattern} {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
@@ -132,6 +134,11 @@ proc region_of {block name x1 y1 x2 y2 pattern} {
 }
 
 set halo [expr {6 * $dbu}]
+
+# Run over the block's full height, the west-face region let global placement spread the
+# key reader's rotation over 316 um, and the placed top missed setup by 1,097 ps.
+region_of $block west_face [expr {$index_x + [$index_master getWidth] + $halo}] [expr {$middle - 100 * $dbu}] \
+  [expr {$block_west - $halo}] [expr {$middle + 100 * $dbu}] {^(u_(broadcast|key_reader)\.|g_top_reset\[3\]\.)}
 
 # The return merge stands under the block's south-west corner, beside the out_* pins.
 # The strip between the index buffers and the block is too narrow for its FIFOs as well

@@ -27,10 +27,16 @@ Since then the top's RTL runs every scan chain through its slice first and gates
 limits, its clock nets above the leaves get a rule of double width and spacing on M5 to
 M7, and its routed database gets a repair ECO. Trials around run 13's views cut the
 global-route overflow after ten iterations to a third (`runs/012_top_clock_routing.rst`).
-Run 33 builds the top around run 29's slice: its tree balances every sink between 546
-and 578 ps at SS on placement parasitics, but its placement is poor (repair buffers fill
-the strips along the slice block), and its global route did not finish in the session
-that started it. The RTL is frozen; changes after freeze are recorded in the
+Run 33 built the top around run 29's slice; its placement was poor. Run 36 found
+why: the placement regions held only registers and pushed their logic out, global
+placement kept repair buffers made at 63% overflow, and high-fanout nets were repaired
+as chains. With virtual repair in global placement, a fanout bound for repair and three
+regions that hold their units' logic too, a trial placement missed setup by 141.6 ps
+with ideal clocks (the committed flow before: 1,476.6 ps), and its global route had a
+quarter of the overflow (`runs/013_top_placement.rst`). On that placement the top's
+tree puts every group between 554 and 591 ps at SS on placement parasitics (run 37,
+trial slice views). No top database with these changes has been routed in detail.
+The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
 ## Targets and results
@@ -69,8 +75,7 @@ views, and the slice's gate-level, power and IR runs.
 
 Open, each with its figure in `signoff/pending`: the slice's clock slew (176 pins at TT)
 and its two clock goals (mean 262.5 ps, spread 67.8 ps); the top's clock insertion and
-slice pin spread on routed wires, its placement (run 33's repair buffers fill the strips
-along the slice block), its sign-off misses from run 24 (slack, electrical, clocks, IR
+slice pin spread on routed wires, its sign-off misses from run 24 (slack, electrical, clocks, IR
 drop, scan outputs, the RTL comparison, equiv on the slices' scan inputs) and flat
 timing. The chain order, the kept register names, the `scan_en` tree, the grid fix and
 the top ECO stage address several of those, but no top database has been routed with
@@ -93,8 +98,10 @@ Known weaknesses:
   them (GRT-0273 in runs 30 and 31), and no top clock figure on global-route or
   extracted parasitics exists since run 24. Every newer top clock figure rests on
   placement parasitics and is optimistic.
-- The top's placement trials scattered the ingest, prefix sum and scheduler registers
-  (run 31), or, fenced, left their logic far from them (run 32); the cause is not found.
+- The top's regions are fenced by name and by logic cone, so a cell that two regions'
+  cones reach stays free. Trial 36j's worst setup path (-141.6 ps) is the register file's
+  read mux, through BUFx2 fanout buffers and RVT gates at up to 187 ps of slew that
+  repair left unsized after placement, not through long wires.
 - The top's finishing script repeats the nine-line repair tail of the slice's
   (`cts_finish.tcl`), which the top no longer sources; the slice's was left as it is so
   that its routed database stays valid.

@@ -737,11 +737,16 @@ driver or at the centre of its loads, and repair leaves the wire itself alone. A
 2,600 wires are driven this way. Repair would otherwise put buffers over the slices,
 which legalization then scattered up to 100 um away.
 
-Placement is guided by regions, which global placement treats as fences: the key reader
-and the broadcast registers at the block's west face, the link port registers in the
-east strip, the return merge under the block's south-west corner and the register port
-in the south-west corner. The regions are released before repair, and the port buffers
-are made only then, so that they can stand at their pins in the east strip.
+Placement is guided by three regions, which global placement treats as fences: the key
+reader and the broadcast registers at the block's west face, the return merge under the
+block's south-west corner and the register port in the south-west corner. Each region
+holds its unit's registers and the combinational cells that only those registers reach,
+since global placement keeps every other cell out of a region. The link port registers,
+the ingest, the prefix sum and the scheduler are placed free (runs/013_top_placement.rst,
+which also gives the earlier register-only regions and why they went). Global
+placement's own repair is virtual, and repair after it works under a fanout bound of 32.
+The regions are released before repair, and the port buffers are made only then, so that
+they can stand at their pins in the east strip.
 
 Core area: 509 x 392 = 199,500 um2. Macros: four slices at 22,040 um2 and the top macros
 at 2 x 3,387 + 2 x 2,793 = 12,360 um2, so 100,520 um2. At 52% that leaves 3,220 um2 for

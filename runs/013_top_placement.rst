@@ -271,7 +271,7 @@ congestion reports (``congestion-5.rpt``, ``congestion-10.rpt``), by 50 um squar
      - the north strip at x 150 to 250 um and the middle channel at iteration 5; the middle channel, x 300 to 400 um, at iteration 10
    * - 36j
      - 14,772
-     - see below
+     - 985 (then stopped)
      - over the east slices, x 350 to 450 um, y 150 to 250 um (the wires across the slices on M6)
 
 The broadcast registers in the middle channel (36f, 36h) drive their slices' pins

@@ -32,8 +32,9 @@ why: the placement regions held only registers and pushed their logic out, globa
 placement kept repair buffers made at 63% overflow, and high-fanout nets were repaired
 as chains. With virtual repair in global placement, a fanout bound for repair and three
 regions that hold their units' logic too, a trial placement missed setup by 141.6 ps
-with ideal clocks (the committed flow before: 1,476.6 ps), and its global route had a
-quarter of the overflow (`runs/013_top_placement.rst`). On that placement the top's
+with ideal clocks (the committed flow before: 1,476.6 ps), and its global route kept
+985 overflows at the tenth iteration, against 6,556 with the broadcast registers in the
+channel between the slice rows (`runs/013_top_placement.rst`). On that placement the top's
 tree puts every group between 554 and 591 ps at SS on placement parasitics (run 37,
 trial slice views). No top database with these changes has been routed in detail.
 The RTL is frozen; changes after freeze are recorded in the

@@ -105,6 +105,37 @@ the causes: leaves of 40 um together with a scan reorder by clock leaf after the
 (so that consecutive chain registers share a leaf and the shift paths need no hold
 buffers), and a look at the latest 1% of sinks.
 
+Run 34's sign-off
+-----------------
+
+Run 34 reproduced run 29 on the new machine: its detailed route took a different path
+through the iterations (1,903 violations after the third against 44) and its ECO route
+ended after nine iterations, but the ECO's own report and the views match run 29's to
+the last digit::
+
+  eco after: hold 2.60 ps at fast (u_rank_reorder.u_stream.g_entry[3].stored[136]$_DFF_P_/SI), 7 endpoints under 6 ps
+  eco after: setup 0.41 ps at slow (snd_data[155])
+  eco after: 0 pins over their slew limit, 0 over their capacitance limit
+
+Its whole sign-off (``signoff run signoff/pack_slice.toml -j 8``) ends::
+
+  OPEN  clocks       8 of 10 items passed, 689 s
+          fail slew/func/TT: 98.485 ps (at most 60), u_rank_reorder.u_stream.g_entry[0].stored[209]$_DFF_P_/CLK; 176 of 11223 pins over
+  OPEN  goals        1 of 3 items passed, 0 s
+          fail clock_latency_ns: 0.26252 (at most 0.25)
+          fail clock_skew_ns: 0.067827 (at most 0.05)
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF OPEN pack_slice (not signed off): 27 passed; open: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every failing item is on the pending list, so the verdict is OPEN rather than FAIL
+(run 29 also failed ``record`` before its figures were recorded). ``scripts/cell_shares.tcl``
+on run 34's ``6_final.odb``: hold buffers 5,805 (592.4 um2, 7.88% of cell area), SLVT
+8.9% of cells, PASS.
+
+.. figure:: img/pack_slice_run34_final.png
+
+   Run 34, the routed slice (``scripts/layout_picture.tcl`` on ``6_final.odb``).
+
 Not run
 -------
 

@@ -322,14 +322,14 @@ taps. Empty cells were not measured in that run.
      -
    * - 34
      - pack_slice
-     - rebuilt from synthesis with the committed flow on a new machine (8 threads): routed, ECO, final, views, sign-off
-     - see runs/014 and signoff/pending
-     -
-     -
-     -
-     -
-     -
-     -
+     - rebuilt from synthesis with the committed flow on a new machine (8 threads): routed, ECO, final, views, whole sign-off (OPEN: clocks and goals)
+     - +2.3 (sign-off)
+     - 0
+     - +2.6 (sign-off)
+     - 0
+     - 0 (router), drc passes
+     - 48,345
+     - 7,520.5
    * - 35
      - pack_slice
      - trials: five tree variants on run 34's placement, read on global-route parasitics (35a to 35f)

@@ -9,14 +9,19 @@ built in ASAP7 for 1.0 GHz at SS as the top level `barasat_jpe` around four hard
 `pack_slice` partitions, with 28 SRAM macros, using OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![pack_slice routed, run 29](runs/img/pack_slice_run29_final.png)
+![pack_slice routed, run 34](runs/img/pack_slice_run34_final.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at full size.
 The slice is routed to GDS with its new clock tree and its ECO stage, and signed off
 whole (run 29): 24 checks pass, setup (+2.3 ps at SS), hold (+2.6 ps at FF), slew, DRC
 and LVS among them. It fails on clock slew (98.5 ps at TT on 176 rank-reorder clock pins)
 and on its two clock goals (mean insertion 262.5 ps against 250 ps, spread 67.8 ps
-against 50 ps), each listed in `signoff/pending` (`runs/011_slice_closure.rst`).
+against 50 ps), each listed in `signoff/pending` (`runs/011_slice_closure.rst`). Run 34
+rebuilt it from synthesis on a new machine with the same figures, and its whole sign-off
+gives SIGNOFF OPEN with 27 checks passing and only those two open. A third attempt at
+the clock misses, five tree variants read on global-route parasitics (run 35), mended
+the slew only at the cost of about 11% of cell area in hold buffers and was not taken
+(`runs/014_slice_tree_trials.rst`).
 
 The top was last routed to GDS in run 24, around run 13's slice: 18 checks passed, but
 the global router detoured its clock spines three to five times their length, so the

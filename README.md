@@ -49,7 +49,7 @@ specification. The figures below say which run made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz at SS | routed and after the ECO, sign-off setup +2.3 ps at SS, hold +2.6 ps, both modes and corners (sign-off `slack` passes) | run 29 |
+| core clock, slice | 1.0 GHz at SS | routed and after the ECO, sign-off setup +2.3 ps at SS, hold +2.6 ps, both modes and corners (sign-off `slack` passes) | runs 29, 34 |
 | core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (open) | run 24 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
@@ -58,10 +58,10 @@ specification. The figures below say which run made each one.
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
 | SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
-| slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open) | run 29 |
+| slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
 | insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); 546 to 578 ps group means at SS on placement parasitics (run 33, open) | runs 24, 33 |
 | four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 0.5 ps at SS on placement parasitics (run 33, open) | runs 24, 33 |
-| hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 29, 24 |
+| hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
 | port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |
 | DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top: router clean, routing, LVS and DRC (552 of 2,760 windows) pass | runs 29, 24 |

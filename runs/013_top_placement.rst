@@ -289,3 +289,31 @@ The tree stage on 36j::
 All groups lie between 554 and 591 ps at SS on placement parasitics, and the slice pins
 are 0.3 ps apart, 22 ps ahead of the budget's 300 ps (trial views, 283.4 ps inside the
 slice). Hold repair after the tree inserted 7,603 buffers (36h: 8,621).
+
+The committed flow on run 34's views (run 38)
+---------------------------------------------
+
+Run 38 is the committed flow (8 threads) from the top's synthesis on run 34's slice
+views, through the tree stage; it was not routed in this session. Placed, with ideal
+clocks on placement parasitics at SS (the same judge as the trials): 52,514 cells
+(12,928 buffers), setup -143.0 ps, TNS -13,891 ps; the three regions took 5,970, 7,976
+and 3,169 cells of their logic, and repair found 2,925 slew violations and inserted
+7,122 buffers. The tree stage::
+
+  [INFO FLW-0958] Balance round 6: target 602.7 ps (slow), set by clock_head_east_041573; earliest 563.0 ps
+  [INFO FLW-0951] u_slice_0 clock pin at 316.7 ps, its sinks at 570.4 ps (slow)
+  [INFO FLW-0952] Top registers west_2 at 565.2 ps mean (slow)
+  [INFO FLW-0952] Top registers east_0 at 602.7 ps mean (slow)
+  [INFO FLW-0952] Top registers east_2 at 598.9 ps mean (slow)
+  [INFO RSZ-0032] Inserted 7082 hold buffers.
+
+The four slice pins are 0.3 ps apart at 316.7 ps (budget 300 +- 15 ps), the slices'
+sinks at 570.4 ps, and the top's groups between 565 and 603 ps: the two outer east
+bands, at the end of the spine from the root on the west face to the east hub, lie 9 and
+13 ps over the budget's 590 ps. After the stage's repair, hold missed by 48.7 ps at
+``ret_data_pin[622]`` and setup by 1,341 ps at ``scan_out[3]``, a shift path that the
+flow times at the core clock once ``scan_en`` is free. All on placement parasitics.
+
+.. figure:: img/barasat_jpe_run38_cts.png
+
+   Run 38 after the tree stage (``scripts/layout_picture.tcl`` on ``4_cts.odb``).

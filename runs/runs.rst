@@ -360,6 +360,16 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 38
+     - barasat_jpe
+     - committed flow on run 34's views: placement and clock tree (not routed)
+     - -143.0 (placed, ideal clocks)
+     - -13,891
+     - -48.7 (after the tree, placement parasitics)
+     -
+     -
+     - 52,514 (placed)
+     -
 
 Records of the runs that decided something:
 
@@ -375,7 +385,7 @@ Records of the runs that decided something:
 - ``010_register_names.rst``: the top's register names kept through synthesis, and the rtl check from synthesis to placement (run 24's databases and a placement trial)
 - ``011_slice_closure.rst``: the slice routed with its new tree, the fanout bound and its ECO (run 29)
 - ``012_top_clock_routing.rst``: the top's clock nets on their own layers, and the top's placement trials (runs 30 to 33)
-- ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 and 37)
+- ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 to 38)
 - ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6

@@ -2,6 +2,8 @@
 # Clock rules, layers and capacity: 1,817 overflows after ten iterations against 5,772
 # with the platform's settings on the same placement (runs/012_top_clock_routing.rst)
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prepare.tcl
+# The tree read on global-route parasitics by group, at SS and FF (clock_groups.rpt)
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_clock_report.tcl
 
 # The top's residual overflow after the extra iterations is left to the detailed router,
 # which reroutes locally, rather than stopping the flow.

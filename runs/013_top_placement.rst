@@ -314,6 +314,23 @@ bands, at the end of the spine from the root on the west face to the east hub, l
 ``ret_data_pin[622]`` and setup by 1,341 ps at ``scan_out[3]``, a shift path that the
 flow times at the core clock once ``scan_en`` is free. All on placement parasitics.
 
+Read again after the stage, with the tree stage's repair and legalization in place, on
+placement parasitics with the platform's wire resistance (``top_clock_report.tcl`` on
+``4_cts.odb``, both corners loaded), the top's registers spread much wider than the
+balancing report says::
+
+  u_slice_0/core_clk                slow   295.7 (sinks   549.4)  fast   219.7 (sinks   400.4)
+  all top registers                 slow n 11639 min 323.8 mean 542.4 max 650.4 spread 326.6
+  clock_head_west_441571            slow n   294 min 565.0 mean 626.1 max 650.4 spread  85.4
+  clock_head_west_541572            slow n   555 min 498.9 mean 562.2 max 637.7 spread 138.8
+  other                             slow n   275 min 323.8 mean 471.9 max 548.1 spread 224.3
+
+``other`` are 275 registers whose clock reaches no head or gate branch. Two west bands
+spread by 85 and 139 ps under their heads. Neither is seen by the balancing, which
+reads the groups' means before repair. These are the next items for the top's tree. The
+same report now runs after the top's global route (``POST_GLOBAL_ROUTE_TCL``), so that
+the next route gives these figures on global-route parasitics.
+
 .. figure:: img/barasat_jpe_run38_cts.png
 
    Run 38 after the tree stage (``scripts/layout_picture.tcl`` on ``4_cts.odb``).

@@ -42,9 +42,10 @@ with ideal clocks (the committed flow before: 1,476.6 ps), and its global route 
 channel between the slice rows (`runs/013_top_placement.rst`). On that placement the top's
 tree puts every group between 554 and 591 ps at SS on placement parasitics (run 37,
 trial slice views). Run 38, the committed flow on run 34's views, places the top the
-same way (-143.0 ps) and its tree puts the slice pins at 316.7 ps and the top's groups
-between 565 and 603 ps at SS on placement parasitics; it was not routed in this
-session, and no top database with these changes has been routed in detail.
+same way (-143.0 ps) and its tree stage balances the slice pins at 316.7 ps and the
+top's groups between 565 and 603 ps at SS on placement parasitics; read again after the
+stage's repair, the top's registers spread from 324 to 650 ps (two west bands and 275
+registers without a head). It was not routed in this session, and no top database with these changes has been routed in detail.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 

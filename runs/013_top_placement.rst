@@ -331,6 +331,17 @@ reads the groups' means before repair. These are the next items for the top's tr
 same report now runs after the top's global route (``POST_GLOBAL_ROUTE_TCL``), so that
 the next route gives these figures on global-route parasitics.
 
+Run 38's global route (8 threads, the committed settings) had not finished when this
+record was written. Its congestion reports::
+
+  iteration 5:  26,148 overflow in 10,057 gcells (26,067 horizontal)
+  iteration 10:  7,589 overflow in  6,301 gcells, most at x 350 to 500 um, y 200 to 250 um
+
+That is worse than trial 36j (14,772 and 985) on the same placement settings with the
+trial views, and the overflow sits again along the channel between the slice rows,
+where the clock's trunk and repeaters and the crossing buffers stand (the yellow line in
+the picture below). Why the two differ was not found before the stop.
+
 .. figure:: img/barasat_jpe_run38_cts.png
 
    Run 38 after the tree stage (``scripts/layout_picture.tcl`` on ``4_cts.odb``).

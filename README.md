@@ -45,7 +45,8 @@ trial slice views). Run 38, the committed flow on run 34's views, places the top
 same way (-143.0 ps) and its tree stage balances the slice pins at 316.7 ps and the
 top's groups between 565 and 603 ps at SS on placement parasitics; read again after the
 stage's repair, the top's registers spread from 324 to 650 ps (two west bands and 275
-registers without a head). It was not routed in this session, and no top database with these changes has been routed in detail.
+registers without a head). Its global route kept 7,589 overflows at the tenth
+iteration, along the channel between the slice rows, and had not finished at the stop, and no top database with these changes has been routed in detail.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 

@@ -339,8 +339,7 @@ record was written. Its congestion reports::
 
 That is worse than trial 36j (14,772 and 985) on the same placement settings with the
 trial views, and the overflow sits again along the channel between the slice rows,
-where the clock's trunk and repeaters and the crossing buffers stand (the yellow line in
-the picture below). Why the two differ was not found before the stop.
+where a line of buffers stands after the tree stage (yellow in the picture below). Why the two differ was not found before the stop.
 
 .. figure:: img/barasat_jpe_run38_cts.png
 

@@ -166,7 +166,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	$(call orfs,barasat_jpe) do-floorplan
 
 $(TOP)/place.sha256: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$@,$(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/barasat_jpe/place.mk flow/scripts/scan_stitch.tcl flow/scripts/top_scan.tcl flow/scripts/release_regions.tcl flow/scripts/resize_prepare.tcl flow/scripts/place_fanout.tcl \
+	$(call stamp,$@,$(TOP)/2_floorplan.odb $(TOP_SCRIPTS) flow/barasat_jpe/place.mk flow/scripts/scan_stitch.tcl flow/scripts/top_scan.tcl flow/scripts/release_regions.tcl flow/scripts/resize_prepare.tcl flow/scripts/place_fanout.tcl flow/scripts/top_place_repair.tcl \
 	  flow/scripts/place_repair.tcl flow/scripts/report_placed.tcl)
 # With scan flops, clock gates and delay cells open to sizing, the top's timing-driven
 # global placement spent over 25 minutes in repair without finishing, so the top is
@@ -199,9 +199,10 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 # Setup, hold, slew and capacitance ECO on the routed top, as at the slice, with the
 # whole top routed again from its guides.
 $(TOP)/eco.sha256: $(TOP)/5_route.odb FORCE
-	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/barasat_jpe/eco.mk flow/scripts/eco.tcl)
+	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/barasat_jpe/eco.mk flow/scripts/eco.tcl \
+	  flow/scripts/top_eco.tcl)
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sha256
-	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  $(shell grep -v '^\#' flow/barasat_jpe/eco.mk)
 	cp $(TOP)/5_4_eco.odb $(TOP)/5_route.odb
 

@@ -12,7 +12,7 @@ export DONT_BUFFER_PORTS = 1
 # (the default), the first pass's buffers were made on a placement still at 63% overflow.
 export GPL_KEEP_OVERFLOW = 0
 export PRE_RESIZE_TCL = flow/scripts/resize_prepare.tcl
-export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
+export POST_RESIZE_TCL = flow/scripts/top_place_repair.tcl
 
 # Repair puts some buffers of the long wires over the slices, up to 100 um from a row.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {110 90}

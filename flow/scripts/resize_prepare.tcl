@@ -5,6 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/scripts/release_regions.tcl
 source flow/scripts/place_fanout.tcl
 
+# scan_en free for repair
+# Global placement times the functional mode with scan_en at 0 (config.mk). Held there in
+# repair too, every net that scan_en makes constant was left as placed: the scan_en gate
+# before scan_out[3] drove its port over some 400 um with a 3.7 ns slew (run 38), and the
+# enable's own 12,000 loads had no tree. From here on scan_en is free, as in every later
+# stage, so repair builds both.
+unset_case_analysis [get_ports scan_en]
+
 # Port buffers
 # Global placement treats the regions as fences, so port buffers made there would be kept
 # out of the east strip and the other regions that hold their ports' registers. They are

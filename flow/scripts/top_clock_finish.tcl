@@ -2,12 +2,17 @@
 # The slice sinks (each slice pin plus the slice's insertion from its timing views) and the
 # top's register groups are matched to the latest of them. Each round measures at the
 # slow corner and adds a chain of small buffers ahead of a slice branch, a group head or
-# a clock gate's branch. A buffer takes 26 to 40 ps, the more the heavier its load, and
-# each chain is counted at 40 ps, so that none passes the target: the latest sink would
-# then set a new target, and the tree crept 120 ps later each round.
+# a clock gate's branch. Each chain is counted at a little more than its buffers take,
+# so that none passes the target: the latest sink would then set a new target, and the
+# tree crept 120 ps later each round.
+# The buffers are SLVT, as the slice's tree and the spines are. With RVT buffers (26 to 40
+# ps at SS, half that at FF) the groups near the root, which take up to 13 of them, came
+# 130 ps ahead of the east groups at FF while matched at SS (run 39a): a chain's
+# delay falls by a factor of 2.0 from SS to FF in RVT and 1.7 in SLVT, and the slice's
+# sinks by 1.4.
 source /opt/signoff/sdc.tcl
-set step_buffer BUFx2_ASAP7_75t_R
-set step_delay 40.0
+set step_buffer BUFx2_ASAP7_75t_SL
+set step_delay 20.0
 set_propagated_clock [all_clocks]
 
 # A slice's clock pin is a timing-check pin of its view, where the arrival is read as a
@@ -164,6 +169,10 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
+# Electrical repair on the built tree, as the flow's repair after global routing would do
+# (skipped at the top, route.mk): 906 pins over their slew limit came through the tree
+# stage unrepaired (run 39b).
+repair_design
 repair_timing_helper
 detailed_placement
 check_placement -verbose

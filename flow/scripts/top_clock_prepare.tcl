@@ -211,37 +211,69 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
 }
 feed_clusters $gate_feeds gate
 
-# the top's register clock pins, grouped by the side of the block they stand on
+# the top's register clock pins, grouped by the side of the block they stand on; those
+# inside the block's outline stand in the channels between the slices
+proc side_of_register {x y} {
+  lassign $::clock_block west east south north
+  if {$x >= $west && $x <= $east && $y >= $south && $y <= $north} {
+    return channel
+  }
+  return [side_of $x $y]
+}
 set groups {}
 foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
   set cell [get_full_name [get_cells -of_objects $pin]]
   if {[string match clock_branch_* $cell] || [string match clock_spine_* $cell] ||
       [string match clock_gate_* $cell] || [string match clock_slice_* $cell]} continue
   lassign [location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] x y
-  dict lappend groups [side_of $x $y] $pin
+  dict lappend groups [side_of_register $x $y] [list $x $y $pin]
 }
 
-# The west and east groups run the die's full height. Under one head each, about 2,100
-# clock pins took up to eight levels and came 30 to 60 ps after the other groups at SS.
-# Cut into four bands of equal height, the free placement of run 36 left 2,005 pins in
-# one west band, whose head set the whole tree's target at 740 ps. Each is now cut
-# from south to north into bands of at most 600 pins, each with a head of its own.
-set max_band 600
-foreach side {west east} {
-  if {![dict exists $groups $side]} continue
-  set located {}
-  foreach pin [dict get $groups $side] {
-    lappend located [list [lindex [location_of [sta::sta_to_db_inst [get_cells -of_objects $pin]]] 1] $pin]
+# Each side is cut into compact groups, each under a head of its own. Under one head per
+# side, about 2,100 clock pins took up to eight levels and came 30 to 60 ps after the
+# other groups at SS; bands of up to 600 pins over the full height of a strip still left
+# a band of the middle channel 212 um long, whose head the tree builder's wire repair
+# split, hanging 265 registers on the root net ahead of the head's delay chain (run 38).
+# A group is cut across the middle of its longer side until it holds at most max_pins
+# clock pins within max_extent um of width plus height.
+set max_pins 400
+set max_extent 100.0
+proc split_group {located max_pins max_extent} {
+  set xs [lmap entry $located {lindex $entry 0}]
+  set ys [lmap entry $located {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $located] <= $max_pins && $width + $height <= $max_extent || [llength $located] < 2} {
+    return [list $located]
   }
-  set located [lsort -real -index 0 $located]
-  set bands [expr {([llength $located] + $max_band - 1) / $max_band}]
-  set size [expr {([llength $located] + $bands - 1) / $bands}]
-  dict unset groups $side
-  for {set band 0} {$band < $bands} {incr band} {
-    dict set groups ${side}_$band [lmap entry [lrange $located [expr {$band * $size}] \
-      [expr {($band + 1) * $size - 1}]] {lindex $entry 1}]
+  # cut at the middle of the longer side, so that a few outlying registers don't halve
+  # the main cluster again and again
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set values [expr {$axis ? $ys : $xs}]
+  set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2}]
+  set low {}
+  set high {}
+  foreach entry $located {
+    if {[lindex $entry $axis] < $middle} {
+      lappend low $entry
+    } else {
+      lappend high $entry
+    }
+  }
+  if {![llength $low] || ![llength $high]} {
+    return [list $located]
+  }
+  return [concat [split_group $low $max_pins $max_extent] [split_group $high $max_pins $max_extent]]
+}
+set cut {}
+dict for {side located} $groups {
+  set index 0
+  foreach part [split_group $located $max_pins $max_extent] {
+    dict set cut ${side}_$index [lmap entry $part {lindex $entry 2}]
+    incr index
   }
 }
+set groups $cut
 
 # A head at each group's centre, and a spine back to the root: along the strip to the
 # root's column, then along that column, with repeaters where rows are.
@@ -278,6 +310,10 @@ dict for {side pins} $groups {
   set repeaters 0
   if {[string match east* $side]} {
     lappend east_heads $head $head_x $head_y
+  } elseif {[string match channel* $side]} {
+    # along its channel to the root's row, then along the middle channel to the root
+    set path [list [list $head_x $head_y] [list $head_x $root_y] [list $root_x $root_y]]
+    set repeaters [build_spine [get_pins $head/A] $path $side]
   } else {
     set spine_x [expr {$block_west - $halo_x - 3}]
     set path [list [list $head_x $head_y] [list $spine_x $head_y] [list $spine_x $root_y] [list $root_x $root_y]]

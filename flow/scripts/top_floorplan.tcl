@@ -269,10 +269,11 @@ foreach pattern {reg_clk reg_rst_n csr_req csr_we csr_ack csr_err csr_irq csr_ad
 place_row $register [expr {[um [$core xMin]] + 10}] 0.192
 
 # East edge
-# Each slice's link pins spread over a 110 um band centred on the slice's own link pins,
-# in the same order, so that the port registers have room in the east strip and still
-# sit close to the slice. Packed at the height of the slice pins they did not fit the
-# strip, and spread over half the edge their wires grew to 400 um. The inner slices'
+# Each outer slice's link pins spread over a 110 um band centred on the slice's own link
+# pins, and each inner slice's over a 160 um band (below), in the same order, so that the
+# port registers have room in the east strip and still sit close to the slice. Packed at
+# the height of the slice pins they did not fit the strip, and spread over half the edge
+# their wires grew to 400 um. The inner slices'
 # pins are on M6, because their wires pass over the outer slices, and the outer slices'
 # on M4. The device id's slice bits have no slice pin and come first.
 foreach {slice layer} {0 M6 1 M4 2 M6 3 M4} {
@@ -285,11 +286,23 @@ foreach {slice layer} {0 M6 1 M4 2 M6 3 M4} {
     }
   }
   set slots [lsort -integer -index 0 $slots]
-  set centre [expr {([lindex $slots 0 0] + [lindex $slots end 0]) / 2}]
+  set low [lindex $slots 0 0]
+  set high [lindex $slots end 0]
   set slots [concat {snd_dest[3] snd_dest[4]} [lmap slot $slots {lindex $slot 1}]]
-  set band [expr {110 * $dbu}]
+  if {$layer eq "M4"} {
+    set band [expr {110 * $dbu}]
+    set start [expr {($low + $high) / 2 - $band / 2}]
+  } else {
+    # An inner slice's band starts at the slice pin nearest the channel between the slice
+    # rows and runs 160 um away from it, so that the two inner slices' wires over the
+    # outer slices, about 1,040 on M6, spread over 320 um apart from each other. Centred
+    # on the slice pins, the two 110 um bands overlapped at the channel, and global
+    # routing kept 14,312 to 62,619 horizontal overflows there (runs 38 and 40).
+    set band [expr {160 * $dbu}]
+    set start [expr {$slice == 0 ? $low - 10 * $dbu : $high + 10 * $dbu - $band}]
+  }
   set pitch [expr {double($band) / [llength $slots]}]
-  set y [expr {$centre - $band / 2 + $pitch / 2}]
+  set y [expr {$start + $pitch / 2}]
   foreach pin $slots {
     regexp {^(snd|ret)_(.*)$} $pin -> link field
     if {$layer eq "M4"} {

@@ -41,7 +41,24 @@ proc clock_tree_nets {block} {
 
 create_ndr -name clock_double -width *2 -spacing *2
 set rule [$block findNonDefaultRule clock_double]
-set trunk_nets [clock_tree_nets $block]
+# The balance chains' own nets (driven by a clock_delay buffer) keep the default rule.
+# Each chain's buffers stand together beside the cell that they delay, so their nets are a
+# few um long, and with up to 20 of them in a gcell the rule made global routing's worst
+# overflows: 208 tracks used of 21 beside the west gate branches, and 49,235 of the 51,112
+# overflows at the fifth iteration in gcells of clock nets only (run 43). Without it on
+# those 609 nets, 278 overflows were left at the fifth iteration (run 44 trial).
+set trunk_nets {}
+foreach net [clock_tree_nets $block] {
+  set chain 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_delay* [[$iterm getInst] getName]]} {
+      set chain 1
+    }
+  }
+  if {!$chain} {
+    lappend trunk_nets $net
+  }
+}
 foreach net $trunk_nets {
   $net setNonDefaultRule $rule
 }

@@ -6,8 +6,13 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_clock_report.tcl
 
 # The top's residual overflow after the extra iterations is left to the detailed router,
-# which reroutes locally, rather than stopping the flow.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# which reroutes locally, rather than stopping the flow. Where overflow is left at the end
+# of the extra iterations, the router takes the double-width rule off a clock net in it
+# (GRT-0273) and starts them again: after 29 iterations in run 38 (2 h), after 9 with a
+# limit of 10 in run 44, whose second round kept 57 overflows at its fifth iteration.
+# With the balance chains on the default rule, 278 overflows are left at the fifth
+# iteration (runs 44 and 45), so 10 extra iterations a round suffice.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Repair on global-route parasitics reroutes every net that it changes. At the top it
 # covered 6,000 of 64,500 drivers in 20 minutes, so it is skipped, and the routed

@@ -523,9 +523,11 @@ arc, the top's ``scan_out`` ports were unconstrained.
 
 ``scan_en`` reaches about 11,000 pins in a slice and 11,800 at the top. Sign-off holds
 it in each mode. The slice's flow leaves it free from synthesis on, and repair buffers
-the net. The top's flow holds it at 0 until the clock tree is built, because left free in
-placement its loads drew the timing-driven placer's repair and spread the ingest, prefix
-sum and scheduler over the die. A script builds the top's tree after global placement
+the net. The top's flow holds it at 0 through global placement, because left free there
+its loads drew the timing-driven placer's repair and spread the ingest, prefix sum and
+scheduler over the die. From repair after global placement on it is free, so that the
+nets it makes constant in functional mode, such as each ``scan_en`` gate's output to its
+``scan_out`` port, are repaired too (runs/015_top_clock_groups_and_channel.rst). A script builds the top's tree after global placement
 and before repair, so that every pin on it is within the 320 ps slew limit and every
 driver within its capacitance limit from the start. It first takes out any buffers that
 global placement left on the net.
@@ -637,14 +639,24 @@ tree is balanced to arrive with the slice sinks, and the top macros' clock pins 
 that tree rather than on a macro tree of their own.
 
 In the flow this is built in three steps. Before the tree builder runs, a script inserts
-the root buffer, the four branch buffers and the head buffer of the top's register tree,
-all at the block's west face, and takes the SRAM clock pins off the net. The tree
-builder then works only below the head and behind each clock gate, and on ``reg_clk``.
-After it, a second script measures at SS with placement parasitics, delays the early
-branches with chains of small buffers until the four slice pins match, delays the head
-until the top's registers arrive with the slice sinks (slice pin plus the slice's mean
-insertion from its timing views), and finally puts a delay trunk ahead of the root until
-the sinks arrive at 560 ps. The slice's own tree is built by the tree builder with SLVT
+the port buffer, the root at the block's west face, the slices' own root, the trunk
+between the slice columns and the four branch buffers, and takes the SRAM clock pins off
+the net. It groups the top's registers by the side of the block they stand on (west,
+south, east, north, or inside the block's outline, in the channels) and cuts each side
+across the middle of its longer side until a group holds at most 400 clock pins within
+100 um of width plus height. Each group gets a head buffer at its centre and a spine back
+to the root with a repeater every 100 um where there are rows; the east groups hang on a
+hub in the east strip, fed along the channel between the slice rows. Each clock gate and
+each SRAM gets a feed buffer of its own. The tree builder then works only below the
+heads and behind each clock gate, and on ``reg_clk``. After it, a second script measures
+at SS with placement parasitics and delays the early slice branches, heads and gate
+branches with chains of BUFx2 SLVT buffers until the slice sinks (slice pin plus the
+slice's mean insertion from its timing views) and the groups match, sets the SRAM feeds
+150 ps ahead of the registers' mean, and repairs slew, capacitance, setup and hold on the
+built tree. SLVT chains track the slice's SLVT tree and the wire-heavy spines between SS
+and FF better than RVT ones (their delay falls 1.7 times from SS to FF against 2.0), but
+not fully: on placement parasitics the top's registers spread over 43.5 ps at SS and
+101.0 ps at FF in run 40. The slice's own tree is built by the tree builder with SLVT
 buffers.
 
 In both levels the SRAM clock pins are hung on the tree after it is built. Each joins
@@ -715,11 +727,17 @@ The inner slices keep those pins next to the middle channel (the south one mirro
 about the x axis), and the outer slices are mirrored the other way (the north one about
 the x axis), so that the wires that cross a neighbouring slice run beside, not through,
 that slice's own pin band. With all four bands at the middle channel, global routing
-overflowed across the inner slices' west edge. A 40 um strip between the block
-and the east edge holds the link port registers. It was 15 um at first, and global
-routing overflowed there, since some 2,300 port registers and the ends of the wires across
-the outer slices shared it. With a core of 591.4 x 455.0 um the top logic fills a region
-146 um wide west of the block.
+overflowed across the inner slices' west edge. A 40 um strip between the block and the
+east edge holds the link port registers. It was 15 um at first, and global routing
+overflowed there, since some 2,300 port registers and the ends of the wires across the
+outer slices shared it. The link port pins of an outer slice spread over a 110 um band of
+the east edge centred on its own link pins; those of an inner slice, on M6, over 160 um
+from its pin nearest the channel between the slice rows away from it, so that the two
+inner slices' buses (about 1,040 wires over the outer slices, where the top has M6 alone
+for horizontal wires) run apart. Centred on their pins, the two inner bands met at that
+channel, and global routing kept up to 62,619 horizontal overflows there
+(runs/015_top_clock_groups_and_channel.rst). With a core of 591.4 x 455.0 um the top
+logic fills a region 146 um wide west of the block.
 
 The four top macros form one cluster at mid-height beside the clock root: the feature
 table pair side by side (about 45 x 167 um) and, east of it, the index buffer pair stacked

@@ -362,13 +362,83 @@ taps. Empty cells were not measured in that run.
      -
    * - 38
      - barasat_jpe
-     - committed flow on run 34's views: placement and clock tree (not routed)
+     - committed flow on run 34's views: placement and clock tree; global route stopped after about 2 h 10 min (624 overflows at iteration 25, then GRT-0273 and a new round)
      - -143.0 (placed, ideal clocks)
      - -13,891
      - -48.7 (after the tree, placement parasitics)
      -
      -
      - 52,514 (placed)
+     -
+   * - 39
+     - barasat_jpe
+     - trials on run 38's placement (4 threads): compact clock groups (39a), scan_en free in repair (39b), SLVT balance chains (39c)
+     - -524.0 (39c, after the tree, scan_out shift path at the core clock)
+     -
+     - -2.4 (39c, after the tree)
+     -
+     -
+     -
+     -
+   * - 40
+     - barasat_jpe
+     - 39c and two repair_design passes (8 threads): placement, tree; global route stopped at iteration 18 (62,619 overflows at 15)
+     - -171.6 (placed, ideal clocks)
+     - -17,669
+     - -6.9 (after the tree)
+     -
+     -
+     - 52,596 (placed)
+     -
+   * - 41
+     - barasat_jpe
+     - run 40 with a placement blockage over the middle channel: global placement diverged (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 42
+     - barasat_jpe
+     - trial (4 threads): run 40 with a keep-out region over the middle channel; global route 46,708 overflows at iteration 5 (not taken)
+     - -124.6 (placed, ideal clocks)
+     - -1,581
+     -
+     -
+     -
+     - 51,465 (placed)
+     -
+   * - 43
+     - barasat_jpe
+     - run 40 with the inner slices' port bands of 160 um (8 threads): placement, tree, global route (51,112 overflows at iteration 5, 2,271 at 10, 1,001 at 15, 32,075 at 20, on clock nets), stopped at iteration 20
+     - -167.0 (placed, ideal clocks)
+     - -20,862
+     - -34.4 (after the tree)
+     -
+     -
+     - 53,606 (placed)
+     -
+   * - 44
+     - barasat_jpe
+     - trial (4 threads): global route of run 43's tree database with the balance chains' nets on the default rule (278 overflows at iteration 5)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 45
+     - barasat_jpe
+     - committed flow (8 threads): run 43's tree database, global route with the chains' nets on the default rule and 10 extra iterations a round: 278 overflows at iteration 5, then one clock net's rule dropped a round (GRT-0273), 12 to 93 overflows a round; still routing globally at the stop of this record
+     -
+     -
+     -
+     -
+     -
+     -
      -
 
 Records of the runs that decided something:
@@ -387,6 +457,7 @@ Records of the runs that decided something:
 - ``012_top_clock_routing.rst``: the top's clock nets on their own layers, and the top's placement trials (runs 30 to 33)
 - ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 to 38)
 - ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
+- ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

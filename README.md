@@ -41,12 +41,29 @@ with ideal clocks (the committed flow before: 1,476.6 ps), and its global route 
 985 overflows at the tenth iteration, against 6,556 with the broadcast registers in the
 channel between the slice rows (`runs/013_top_placement.rst`). On that placement the top's
 tree puts every group between 554 and 591 ps at SS on placement parasitics (run 37,
-trial slice views). Run 38, the committed flow on run 34's views, places the top the
-same way (-143.0 ps) and its tree stage balances the slice pins at 316.7 ps and the
-top's groups between 565 and 603 ps at SS on placement parasitics; read again after the
-stage's repair, the top's registers spread from 324 to 650 ps (two west bands and 275
-registers without a head). Its global route kept 7,589 overflows at the tenth
-iteration, along the channel between the slice rows, and had not finished at the stop, and no top database with these changes has been routed in detail.
+trial slice views). Run 38, the committed flow on run 34's views, placed the top the
+same way (-143.0 ps); read after its tree stage's repair, the top's registers spread from
+324 to 650 ps at SS, because the tree stage's wire repair had cloned the head of a
+600-pin band that ran 212 um along the channel between the slice rows, and its global
+route was still at 624 overflows after 25 iterations when it started over (GRT-0273).
+The top's tree now cuts its registers into compact groups of at most 400 clock pins
+within 100 um, balances them with SLVT chains (RVT chains came 130 ps apart at FF while
+matched at SS), and repair after placement runs with `scan_en` free and a second
+electrical pass. Each inner slice's east port pins now spread over 160 um away from the
+channel between the slice rows, since the two inner slices' buses met there: in run 43,
+the committed flow at 8 threads, the signal overflow at the fifth global-route iteration
+fell from about 15,500 to 1,877, and the whole overflow at the tenth from 7,589 (run 38)
+to 2,271. On run 43's tree database (placement parasitics) the top's registers arrive
+between 544.3 and 632.1 ps at SS and between 354.1 and 444.2 ps at FF, the slice sinks at
+574.7 and 418.5 ps (`runs/015_top_clock_groups_and_channel.rst`). Most of run 43's
+remaining overflow lay on clock nets: the balance chains' buffers stand together, and with
+the double-width rule on their nets up to 20 of them shared a gcell. Without the rule on
+those nets, a trial global route of run 43's tree database (run 44) kept 278 overflows at
+the fifth iteration against 51,112. Run 45 routes that database with the committed flow
+(10 extra iterations a round): 278 overflows at the fifth iteration, then each round the
+router drops the double-width rule from one clock net in the channel between the slice
+rows and starts again, with 12 to 93 overflows left a round; it had not finished when
+this was written, so no top database with these changes has been routed in detail.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -64,8 +81,8 @@ specification. The figures below say which run made each one.
 | SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); 546 to 578 ps group means at SS on placement parasitics (run 33, open) | runs 24, 33 |
-| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 0.5 ps at SS on placement parasitics (run 33, open) | runs 24, 33 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); top registers 544.3 to 632.1 ps at SS and 354.1 to 444.2 ps at FF, slice sinks 574.7 and 418.5 ps, on placement parasitics (run 43, open) | runs 24, 43 |
+| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 0.6 ps at SS and at FF on placement parasitics (run 43, open) | runs 24, 43 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
 | port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |
@@ -91,8 +108,11 @@ drop, scan outputs, the RTL comparison, equiv on the slices' scan inputs) and fl
 timing. The chain order, the kept register names, the `scan_en` tree, the grid fix and
 the top ECO stage address several of those, but no top database has been routed with
 them yet. Congestion over the index SRAMs' pin edge, at the return merge's corner and
-over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst` and not yet
-fixed. `make signoff` has not been run end to end from a clean checkout.
+over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst`; the overflow
+at the channel between the slice rows came down with the inner slices' port bands and
+the balance chains on the default rule (runs 43 to 45,
+`runs/015_top_clock_groups_and_channel.rst`), but the global route still drops the clock
+rule from nets there round after round. `make signoff` has not been run end to end from a clean checkout.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later
@@ -116,6 +136,21 @@ Known weaknesses:
 - The top's finishing script repeats the nine-line repair tail of the slice's
   (`cts_finish.tcl`), which the top no longer sources; the slice's was left as it is so
   that its routed database stays valid.
+- The top's balance chains are cells and its east groups hang on long spines, so a tree
+  matched at SS is not matched at FF: in run 43 the groups near the root arrive at about
+  355 ps at FF and the east groups at up to 444 ps (placement parasitics). SLVT chains
+  narrowed that from about 150 ps (run 39a); no cell's delay falls as little as a wire's
+  from SS to FF.
+- In run 43 two groups came 30 to 50 ps after the balance target once the stage's hold
+  buffers were legalized (`channel_1`, where the channels cross, and `west_3`); the
+  likely cause, by reasoning and not yet checked, is that legalization spread their long
+  balance chains in the crowded channel.
+- The channel between the slice rows still holds about 3,800 cells after placement (523
+  registers in run 43). A placement blockage there stopped global placement (GPL-0305),
+  and a keep-out region raised the global-route overflow (runs 41 and 42).
+- Global routing takes the double-width rule off the east spine in the channel between
+  the slice rows when overflow is left at the end of a round (GRT-0273), so that spine
+  may route at single width.
 - The top's detailed route needs over 31 GB, so no slice route can run beside it on
   this machine.
 - The flow times the scan shift paths at the core clock once `scan_en` is free (the

@@ -275,20 +275,66 @@ global route came back up to 32,075 overflows at its twentieth iteration (clock 
 signal 298) and was stopped there.
 
 Run 45's global route, from 07:36 with 10 extra iterations a round: 278 overflows at the
-fifth iteration of the first round, then in each round the router took the double-width
-rule off one more clock net of the channel between the slice rows and began again
-(``clock_spine_east_net43512``, ``clknet_0_clock_head_channel_1_net43465``,
-``clock_spine_channel_2_net43468``, ``clock_slice_trunk_net43369``). The rounds' reports
-kept between 12 and 93 overflows, almost all on signal gcells in that channel (49 at the
-tenth iteration of the fourth round: 47 signal, 2 clock). At 08:20 it was in its fifth
-round, and no top database of this flow had been routed in detail. The tree on
-global-route parasitics (``clock_groups.rpt``), the detailed route and everything after
-it are still to come from this run; the stages are content-stamped, so they resume from
-its global route once that is written.
+fifth iteration of the first round, then at the end of each of four rounds the router
+took the double-width rule off one more clock net of the channel between the slice rows
+and began again (``clock_spine_east_net43512``, ``clknet_0_clock_head_channel_1_net43465``,
+``clock_spine_channel_2_net43468``, ``clock_slice_trunk_net43369``). The fifth round ended
+the route after 46 min (``Took 2766 seconds: global_route``) with 367 overflows, 352 of
+them on M6::
 
-Next, from these figures: let the router end without dropping the rule (fewer clock nets
-on the rule in the channel, where the remaining overflow is), place the balance chains
-where rows are free, and match the east groups at FF.
+  M6             4435085        391462            8.83%             5 /  0 / 352
+  Total         27026577       2909989           10.77%             7 /  1 / 367
+
+Its tree on global-route parasitics (``clock_groups.rpt``, run 43's tree database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS (ps)
+     - FF (ps)
+   * - slice clock pins
+     - 245.2 to 248.6
+     - 158.6 to 162.0
+   * - slice sinks (pin and view insertion)
+     - 498.9 to 502.3
+     - 339.3 to 342.7
+   * - top registers, all 11,639
+     - 395.1 to 619.9 (mean 483.3)
+     - 272.3 to 374.7 (mean 312.3)
+   * - east groups (8), means
+     - 426.0 to 466.0
+     - 288.5 to 305.9
+   * - clock gate branches (25), means
+     - 426.9 to 589.0
+     - 277.7 to 358.2
+   * - west groups (14), means
+     - 471.4 to 591.1
+     - 307.9 to 360.9
+   * - channel groups (6), means
+     - 473.8 to 617.6
+     - 307.2 to 372.5
+   * - SRAM clock pins
+     - 305.8 to 365.0
+     - 201.5 to 227.2
+
+Against placement parasitics the routed estimate is 70 to 150 ps earlier where the path
+is wire (the spines, the trunk and the slice pins, routed on M5 to M7, whose M6 and M7 have
+about 12 ohm/um
+against the estimate's M5 at 19), and unchanged where it is the balance chains' cells, so
+the groups that took the longest chains are now the latest: ``channel_1`` at 617.6 ps
+and the gate branches near the root at up to 589.0 ps, against the slice sinks at about
+500 ps. The spread at SS grew from 87.8 to 224.7 ps. Cause: the balance reads the clock
+wires at the placement estimate's M5 resistance, while the router puts the nets above the
+leaves on M5 to M7. The balance must read the wires as they will be routed (the layers'
+resistance in the tree stage's estimate, or a balance pass on global-route parasitics).
+
+The detailed route of run 45 started at 08:35 (8 threads); at 08:51 its first pass stood
+at 50% with 22,271 violations and 19.2 GB.
+
+Next, from these figures: balance the tree on the routed wires' resistance, let the
+router end without dropping the rule (fewer clock nets on the rule in the channel, where
+the remaining overflow is), and place the balance chains where rows are free.
 
 Pictures: ``img/barasat_jpe_run40_placed.png`` (run 40, placed: the channel's line of
 registers and buffers), ``img/barasat_jpe_run42_placed.png`` (run 42, placed) and

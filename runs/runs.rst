@@ -432,7 +432,7 @@ taps. Empty cells were not measured in that run.
      -
    * - 45
      - barasat_jpe
-     - committed flow (8 threads): run 43's tree database, global route with the chains' nets on the default rule and 10 extra iterations a round: 278 overflows at iteration 5, then one clock net's rule dropped a round (GRT-0273), 12 to 93 overflows a round; still routing globally at the stop of this record
+     - committed flow (8 threads): run 43's tree database, global route with the chains' nets on the default rule and 10 extra iterations a round: 278 overflows at iteration 5, four rules dropped (GRT-0273), 367 overflows at the end (46 min); tree on global-route parasitics: top registers 395.1 to 619.9 ps at SS, slice sinks about 500 ps; detailed route started
      -
      -
      -

@@ -60,10 +60,14 @@ remaining overflow lay on clock nets: the balance chains' buffers stand together
 the double-width rule on their nets up to 20 of them shared a gcell. Without the rule on
 those nets, a trial global route of run 43's tree database (run 44) kept 278 overflows at
 the fifth iteration against 51,112. Run 45 routes that database with the committed flow
-(10 extra iterations a round): 278 overflows at the fifth iteration, then each round the
-router drops the double-width rule from one clock net in the channel between the slice
-rows and starts again, with 12 to 93 overflows left a round; it had not finished when
-this was written, so no top database with these changes has been routed in detail.
+(10 extra iterations a round): 278 overflows at the fifth iteration, and after four
+rounds, each ending with the router taking the double-width rule off one clock net in
+the channel between the slice rows, it ended in 46 min with 367 overflows. Read on its
+global-route parasitics, the tree is not balanced: the wires are faster than the tree
+stage estimated, so the groups with the longest balance chains come late, and the top's
+registers spread from 395.1 to 619.9 ps at SS against slice sinks at about 500 ps. The
+balance has to read the clock wires as they will be routed. Run 45's detailed route had
+started; no top database with these changes has been routed in detail yet.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -81,8 +85,8 @@ specification. The figures below say which run made each one.
 | SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); top registers 544.3 to 632.1 ps at SS and 354.1 to 444.2 ps at FF, slice sinks 574.7 and 418.5 ps, on placement parasitics (run 43, open) | runs 24, 43 |
-| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 0.6 ps at SS and at FF on placement parasitics (run 43, open) | runs 24, 43 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 395.1 to 619.9 ps at SS and 272.3 to 374.7 ps at FF, slice sinks about 500 and 341 ps (run 45, open) | runs 24, 45 |
+| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 3.4 ps at SS and at FF on global-route parasitics (run 45, open) | runs 24, 45 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
 | port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |

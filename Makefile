@@ -185,7 +185,7 @@ $(TOP)/4_cts.odb: $(TOP)/cts.sha256
 # incremental step; the check after it fails the target when no database was written.
 $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$@,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/top_global_route.tcl flow/scripts/top_route_prepare.tcl \
-	  flow/scripts/top_clock_report.tcl)
+	  flow/scripts/top_clock_report.tcl flow/scripts/top_clock_groups.tcl flow/scripts/top_clock_trim.tcl)
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
 	rm -f $@
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt

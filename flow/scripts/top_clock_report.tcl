@@ -8,83 +8,53 @@
 # clock_branch_ buffer upstream of the register. Written to the log and to
 # REPORTS_DIR/clock_groups.rpt. An error in the report is printed and does not stop the
 # stage, which then writes its database as usual.
-source /opt/signoff/sdc.tcl
+source flow/scripts/top_clock_groups.tcl
 
 proc top_clock_report {} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set corners {slow fast}
   set lines {}
-  set views $::env(SLICE_VIEWS)
-  foreach corner $corners {
-    set file [open $views/clock_latency_$corner.txt]
-    set inside($corner) [string trim [read $file]]
-    close $file
-  }
+
   # slices and SRAMs
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "pack_slice"} {
-      set pin [get_pins [$inst getName]/core_clk]
+      set pin [$inst getName]/core_clk
     } elseif {[string match fakeram* $master]} {
-      set pin [get_pins [$inst getName]/clk]
+      set pin [$inst getName]/clk
     } else {
       continue
     }
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set text [format "%-48s" [get_full_name $pin]]
+    set text [format "%-48s" $pin]
     foreach corner $corners {
-      set value [expr {[dict get $times core_clk $corner] * 1e12}]
+      set value [clock_pin_arrival $pin $corner]
       append text [format "  %s %7.1f" $corner $value]
       if {$master eq "pack_slice"} {
-        append text [format " (sinks %7.1f)" [expr {$value + $inside($corner)}]]
+        append text [format " (sinks %7.1f)" [expr {$value + [slice_insertion $corner]}]]
       }
     }
     lappend lines $text
   }
+
   # the top's registers by head
-  set heads [dict create]
-  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set head other
-    for {set step 0} {$step < 40} {incr step} {
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq ""} break
-      set name [$driver getName]
-      if {[regexp {^clock_(head|gate_branch|branch)} $name]} {
-        set head $name
-        break
-      }
-      set iterm [$driver findITerm A]
-      if {$iterm eq "NULL"} {
-        set iterm [$driver findITerm CLK]
-      }
-      if {$iterm eq "NULL"} break
-    }
+  set groups [clock_group_arrivals $corners]
+  dict set groups "all top registers" [dict create slow {} fast {}]
+  dict for {head values} $groups {
+    if {$head eq "all top registers"} continue
     foreach corner $corners {
-      dict lappend heads $head $corner [expr {[dict get $times $corner] * 1e12}]
-      dict lappend heads "all top registers" $corner [expr {[dict get $times $corner] * 1e12}]
+      dict set groups "all top registers" $corner \
+        [concat [dict get [dict get $groups "all top registers"] $corner] [dict get $values $corner]]
     }
   }
-  dict for {head values} $heads {
+  dict for {head values} $groups {
     set text [format "%-48s" $head]
     foreach corner $corners {
-      set list {}
-      foreach {name value} $values {
-        if {$name eq $corner} {
-          lappend list $value
-        }
-      }
-      set mean [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+      set list [dict get $values $corner]
       set min [tcl::mathfunc::min {*}$list]
       set max [tcl::mathfunc::max {*}$list]
       append text [format "  %s n %5d min %7.1f mean %7.1f max %7.1f spread %6.1f" $corner \
-        [llength $list] $min $mean $max [expr {$max - $min}]]
+        [llength $list] $min [clock_mean $list] $max [expr {$max - $min}]]
     }
     lappend lines $text
   }

@@ -5,8 +5,9 @@
 # 'global_route -end_incremental' has no -allow_congestion and stops with GRT-0116 even
 # when nothing changed (run 23). Repair on global-route parasitics is left to the ECO on
 # the routed database (SKIP_INCREMENTAL_REPAIR, route.mk), and power recovery is off
-# (RECOVER_POWER = 0), so this script runs pin access and the global route, and writes
-# the guides and the database as the flow's step does.
+# (RECOVER_POWER = 0), so this script runs pin access, the global route and the clock
+# balance on its parasitics (top_clock_trim.tcl), and writes the guides and the database
+# as the flow's step does.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -25,6 +26,7 @@ proc top_global_route {} {
   }
   set_propagated_clock [all_clocks]
   log_cmd estimate_parasitics -global_routing
+  source flow/scripts/top_clock_trim.tcl
   report_metrics 5 "global route"
   write_guides $::env(RESULTS_DIR)/route.guide
   source_step_tcl POST GLOBAL_ROUTE

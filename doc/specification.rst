@@ -659,6 +659,17 @@ not fully: on placement parasitics the top's registers spread over 43.5 ps at SS
 101.0 ps at FF in run 40. The slice's own tree is built by the tree builder with SLVT
 buffers.
 
+The third step runs after the global route. Placement's estimate reads every clock wire
+on M5 at the default width and a balance chain's nets at almost no length, but the spines
+and heads are routed on M6 and M7 at twice the width, and each chain net climbs to M5 and
+back. So each group's mean arrival is read again on global-route parasitics at SS and FF,
+against the slice sinks' mean at each corner. A group's chain loses or gains the number of
+buffers that leaves the larger of its two errors least (a buffer taken out counts at its
+chain's own delay), the changed nets are routed again, and this repeats until no group
+changes. In run 46 the top's registers then arrive between 492.5 and 529.3 ps at SS and
+between 311.3 and 355.1 ps at FF on global-route parasitics, against slice sinks at 500.6
+and 341.0 ps.
+
 In both levels the SRAM clock pins are hung on the tree after it is built. Each joins
 the tree buffer nearest to it whose output arrives about 150 ps before the registers'
 mean at SS. Clocked that early, an SRAM meets the 50 ps hold of its inputs without hold

@@ -329,8 +329,10 @@ wires at the placement estimate's M5 resistance, while the router puts the nets 
 leaves on M5 to M7. The balance must read the wires as they will be routed (the layers'
 resistance in the tree stage's estimate, or a balance pass on global-route parasitics).
 
-The detailed route of run 45 started at 08:35 (8 threads); at 08:51 its first pass stood
-at 50% with 22,271 violations and 19.2 GB.
+The detailed route of run 45 started at 08:35 (8 threads). Its first pass ended after 41
+min with 48,504 violations (peak 24.0 GB), most of them on M2 to M4 (end-of-line keep-out
+6,452 on M2, shorts 3,243 on M2); it was stopped in its second pass, at 40% and 36,143
+violations, and wrote no database.
 
 Next, from these figures: balance the tree on the routed wires' resistance, let the
 router end without dropping the rule (fewer clock nets on the rule in the channel, where

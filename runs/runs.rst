@@ -432,11 +432,21 @@ taps. Empty cells were not measured in that run.
      -
    * - 45
      - barasat_jpe
-     - committed flow (8 threads): run 43's tree database, global route with the chains' nets on the default rule and 10 extra iterations a round: 278 overflows at iteration 5, four rules dropped (GRT-0273), 367 overflows at the end (46 min); tree on global-route parasitics: top registers 395.1 to 619.9 ps at SS, slice sinks about 500 ps; detailed route started
+     - committed flow (8 threads): run 43's tree database, global route with the chains' nets on the default rule and 10 extra iterations a round: 278 overflows at iteration 5, four rules dropped (GRT-0273), 367 overflows at the end (46 min); tree on global-route parasitics: top registers 395.1 to 619.9 ps at SS, slice sinks about 500 ps; detailed route stopped in its second pass (48,504 violations after the first)
      -
      -
      -
      -
+     -
+     -
+     -
+   * - 46
+     - barasat_jpe
+     - committed flow (8 threads): run 45's tree database, global route, then the clock balance on global-route parasitics (three rounds, 57 groups changed, 160 buffers added and 31 taken out); top registers 492.5 to 529.3 ps at SS and 311.3 to 355.1 ps at FF against slice sinks at 500.6 and 341.0 ps; not routed in detail
+     -
+     -
+     -
+     - 367
      -
      -
      -
@@ -458,6 +468,7 @@ Records of the runs that decided something:
 - ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 to 38)
 - ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
 - ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
+- ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics (runs 45 and 46)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -66,8 +66,15 @@ the channel between the slice rows, it ended in 46 min with 367 overflows. Read 
 global-route parasitics, the tree is not balanced: the wires are faster than the tree
 stage estimated, so the groups with the longest balance chains come late, and the top's
 registers spread from 395.1 to 619.9 ps at SS against slice sinks at about 500 ps. The
-balance has to read the clock wires as they will be routed. Run 45's detailed route had
-started; no top database with these changes has been routed in detail yet.
+balance has to read the clock wires as they will be routed. The global-route stage now
+reads each group again on global-route parasitics and shortens or lengthens its balance
+chain against the slice sinks at SS and FF together. In run 46 (run 45's tree database)
+the top's registers then arrive between 492.5 and 529.3 ps at SS and between 311.3 and
+355.1 ps at FF, against slice sinks at 500.6 and 341.0 ps (`runs/016_top_clock_trim.rst`).
+Run 46 keeps run 45's 367 global-route overflows, on M6 at the inner slices' east edges
+near the channel between the slice rows, and was not routed in detail; run 45's detailed
+route was stopped in its second pass. No top database with these changes has been routed
+in detail yet.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -85,8 +92,8 @@ specification. The figures below say which run made each one.
 | SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 395.1 to 619.9 ps at SS and 272.3 to 374.7 ps at FF, slice sinks about 500 and 341 ps (run 45, open) | runs 24, 45 |
-| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 3.4 ps at SS and at FF on global-route parasitics (run 45, open) | runs 24, 45 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 492.5 to 529.3 ps at SS and 311.3 to 355.1 ps at FF, slice sinks 500.6 and 341.0 ps (run 46, not routed in detail, open) | runs 24, 46 |
+| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 3.4 ps at SS and at FF on global-route parasitics (runs 45 and 46, open) | runs 24, 46 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
 | port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |
@@ -116,7 +123,7 @@ over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst`; the 
 at the channel between the slice rows came down with the inner slices' port bands and
 the balance chains on the default rule (runs 43 to 45,
 `runs/015_top_clock_groups_and_channel.rst`), but the global route still drops the clock
-rule from nets there round after round. `make signoff` has not been run end to end from a clean checkout.
+rule from nets there round after round and ends with 367 overflows (runs 45 and 46). `make signoff` has not been run end to end from a clean checkout.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later
@@ -130,9 +137,8 @@ Known weaknesses:
   (`runs/006_rebuild_and_top_clock.rst`).
 - The top's clock nets above the leaves have a rule of double width and spacing and
   their own layers, but under congestion the global router takes the rule off some of
-  them (GRT-0273 in runs 30 and 31), and no top clock figure on global-route or
-  extracted parasitics exists since run 24. Every newer top clock figure rests on
-  placement parasitics and is optimistic.
+  them (GRT-0273 in runs 30, 31, 45 and 46). The newest top clock figures (run 46) are
+  on global-route parasitics; none on extracted parasitics exists since run 24.
 - The top's regions are fenced by name and by logic cone, so a cell that two regions'
   cones reach stays free. Trial 36j's worst setup path (-141.6 ps) is the register file's
   read mux, through BUFx2 fanout buffers and RVT gates at up to 187 ps of slew that

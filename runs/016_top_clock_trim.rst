@@ -1,5 +1,5 @@
-The top's clock balance on global-route parasitics (runs 45 and 46)
-===================================================================
+The top's clock balance on global-route parasitics, and the last overflow (runs 45 to 47)
+=======================================================================================
 
 Run 45 (previous record) showed the top's tree out of balance on global-route
 parasitics, although it was balanced on placement parasitics in the same database. This
@@ -135,15 +135,65 @@ Layout of run 46 after the global route (cells by kind, slices as blocks):
 
 .. image:: img/barasat_jpe_run46_grt.png
 
+The last overflow
+-----------------
+
+Run 46's overflow lies almost all on M6 over the slices' edges near the channel between
+the slice rows (in 2D, 76 gcells with no horizontal capacity under the M6 supply straps at
+y 217.2 and 271.9 um, and 54 with a capacity of 3 at y 162.5 and 290.1 um), from the
+congestion report::
+
+  violation type: Horizontal congestion
+  	srcs: net:crossing_1269_net34312 net:crossing_1318_net34361 net:crossing_1374_net34417 net:crossing_1414_net34457
+  	comment: capacity:3 usage:4 overflow:1
+
+Their nets are the inner slices' link wires running to the wire buffers that placement
+put in that channel. Over a slice the top has M6 alone for horizontal wires, and the
+global route took a tenth of M6's and M7's tracks off for pin access, which those layers
+do not need (they carry no cell pins). Without that derating, trial 47 (run 46's flow at
+4 threads, run 45's tree database) routed with no overflow::
+
+  M6             5232033        457029            8.74%             0 /  0 /  0
+  Total         28625264       2770253            9.68%             0 /  0 /  0
+  [INFO GRT-0303] Global routing runtime = 00:03:51
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 46 (M6, M7 derated 10%)
+     - Trial 47 (not derated)
+   * - extra iterations
+     - 4 rounds of 10, rule taken off 4 clock nets
+     - 4, no rule taken off
+   * - overflow at the end
+     - 367
+     - 0
+   * - global-route time
+     - 47 min 51 s
+     - 3 min 51 s
+   * - wire length (um)
+     - 1,815,162
+     - 1,717,673
+   * - top registers after the trim, SS (ps)
+     - 492.5 to 529.3
+     - 486.7 to 531.7
+   * - top registers after the trim, FF (ps)
+     - 311.3 to 355.1
+     - 313.5 to 345.2
+   * - slice sinks, SS / FF (ps)
+     - 500.6 / 341.0
+     - 500.0 / 340.5
+
+The trim changed 58 groups in its first round of trial 47 (159 buffers added, 26 taken
+out) and one in its second. The flow no longer derates M6 and M7
+(``top_route_prepare.tcl``).
+
 Not done
 --------
 
-- Run 46 was not routed in detail: the global route still ends with 367 overflows,
-  almost all on M6 over the slices' edges near the channel between the slice rows (in
-  2D, 76 gcells with no horizontal capacity under the M6 supply straps at y 217.2 and
-  271.9 um, and 54 with a capacity of 3 at y 162.5 and 290.1 um). Their nets are the
-  inner slices' link wires running to the wire buffers that placement put in that
-  channel. That overflow is the next cause to remove.
+- Neither run was routed in detail. Trial 47 ran outside the project's stamps at 4
+  threads; the committed flow at 8 threads has not yet been run with it.
 - Timing on the trimmed tree was not read, and the hold repair of the tree stage was
   made on the untrimmed tree. Both are left to the top ECO on the routed database.
 - The trimmed tree has not been read on extracted parasitics.

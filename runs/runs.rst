@@ -450,6 +450,16 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 47
+     - barasat_jpe
+     - trial (4 threads): run 46's flow with M6 and M7 not derated, on run 45's tree database; global route with no overflow after 4 extra iterations (3 min 51 s), no rule taken off; after the trim top registers 486.7 to 531.7 ps at SS and 313.5 to 345.2 ps at FF
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -468,7 +478,7 @@ Records of the runs that decided something:
 - ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 to 38)
 - ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
 - ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
-- ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics (runs 45 and 46)
+- ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 47)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -67,10 +67,13 @@ utl::info FLW 960 "Double width and spacing on [llength $trunk_nets] clock nets 
 # layers and capacity
 # Over the slices the top has M6 alone for horizontal wires and M7 for vertical ones, and
 # the wires across a slice (its neighbour's broadcast, merge, settings and link buses)
-# crowd there. Those layers have no cell pins, so they keep more of their tracks than the
-# lower layers, which the platform derates by a quarter for pin access.
+# crowd there. Those layers have no cell pins, so they keep all of their tracks, while the
+# lower layers are derated by a quarter for pin access. With a tenth off M6 and M7, the
+# gcells between the supply straps over the inner slices' east edges kept 3 tracks where
+# 4 wires crossed, and the route ended with 367 overflows after 47 min and four rounds
+# (run 46); without it, with none after 4 extra iterations and 4 min (run 47 trial).
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # Clock nets above the leaves route on M5 to M7, away from the pins and the SRAMs'
 # obstructions on M1 to M4. The leaves keep the signal layers.

@@ -72,8 +72,11 @@ chain against the slice sinks at SS and FF together. In run 46 (run 45's tree da
 the top's registers then arrive between 492.5 and 529.3 ps at SS and between 311.3 and
 355.1 ps at FF, against slice sinks at 500.6 and 341.0 ps (`runs/016_top_clock_trim.rst`).
 Run 46 keeps run 45's 367 global-route overflows, on M6 at the inner slices' east edges
-near the channel between the slice rows, and was not routed in detail; run 45's detailed
-route was stopped in its second pass. No top database with these changes has been routed
+near the channel between the slice rows, where the global route took a tenth of M6's
+tracks off for pin access that the layer does not need. Without that derating the same
+database routed globally with no overflow in 3 min 51 s against 47 min 51 s (trial 47,
+4 threads), and the flow now leaves M6 and M7 whole. Run 45's detailed route was
+stopped in its second pass. No top database with these changes has been routed
 in detail yet.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
@@ -123,7 +126,7 @@ over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst`; the 
 at the channel between the slice rows came down with the inner slices' port bands and
 the balance chains on the default rule (runs 43 to 45,
 `runs/015_top_clock_groups_and_channel.rst`), but the global route still drops the clock
-rule from nets there round after round and ends with 367 overflows (runs 45 and 46). `make signoff` has not been run end to end from a clean checkout.
+rule from nets there round after round and ends with 367 overflows (runs 45 and 46); without the tenth taken off M6 and M7 it ends with none (trial 47, `runs/016_top_clock_trim.rst`). `make signoff` has not been run end to end from a clean checkout.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later

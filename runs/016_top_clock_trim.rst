@@ -1,4 +1,4 @@
-The top's clock balance on global-route parasitics, and the last overflow (runs 45 to 47)
+The top's clock balance on global-route parasitics, and the last overflow (runs 45 to 48)
 =======================================================================================
 
 Run 45 (previous record) showed the top's tree out of balance on global-route
@@ -192,8 +192,15 @@ out) and one in its second. The flow no longer derates M6 and M7
 Not done
 --------
 
-- Neither run was routed in detail. Trial 47 ran outside the project's stamps at 4
-  threads; the committed flow at 8 threads has not yet been run with it.
+- Neither run was routed in detail. On trial 47's global-route parasitics (func, no
+  repair after the global route) setup misses by 268.4 ps at SS (TNS -35,477 ps; worst
+  ``u_slice_1/scan_in[0]``, then ``u_slice_1/mrg_ready`` at -232.5 ps and
+  ``u_slice_1/cfg_ret_vectors[29]`` at -228.8 ps, the outer slice's west pins), hold by
+  9.4 ps, and 371 pins are over their slew limit. Timing is not near closure, so the
+  detailed route waits for repair on the global route or at placement.
+- Run 48, the committed flow at 8 threads on the same tree database, repeated trial 47
+  exactly: no overflow, 3 min 42 s of global routing, 1,717,673 um, and the same tree
+  figures after the trim. It was not routed in detail.
 - Timing on the trimmed tree was not read, and the hold repair of the tree stage was
   made on the untrimmed tree. Both are left to the top ECO on the routed database.
 - The trimmed tree has not been read on extracted parasitics.

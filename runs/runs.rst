@@ -460,6 +460,16 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 48
+     - barasat_jpe
+     - committed flow (8 threads) on run 45's tree database: global route with no overflow (3 min 42 s) and the trim, the same figures as trial 47; setup -268.4 ps at SS and hold -9.4 ps (worst corner) on trial 47's global-route parasitics, no repair after the global route; not routed in detail
+     - -268
+     - -35,477
+     - -9.4
+     - 0
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -478,7 +488,7 @@ Records of the runs that decided something:
 - ``013_top_placement.rst``: the top's placement regions, repair inside global placement and the fanout bound, and the tree's bands on the new placement (runs 36 to 38)
 - ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
 - ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
-- ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 47)
+- ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 48)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

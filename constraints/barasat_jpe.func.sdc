@@ -68,6 +68,11 @@ set_input_delay {*}$core_edge -max 400 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+# Each scan input runs through repeaters to a slice's scan input and from there only to the
+# scan-mux input of that chain's first flop, which scan_en at 0 deselects (checked by
+# scripts/check_scan_inputs.tcl). The slice's timing view cannot carry that case, so these
+# paths are false in this mode. The shift mode times them.
+set_false_path -from [get_ports {scan_in[*]}]
 
 # register port
 set register_inputs [get_ports -filter "direction == input" {csr_*}]

@@ -521,6 +521,19 @@ pin into the chain and the slice's ``scan_out`` onto the port. The equivalence c
 compared the rewired slice pins, and since the slice's timing views gave ``scan_out`` no
 arc, the top's ``scan_out`` ports were unconstrained.
 
+In functional mode the paths from the scan inputs are false. Each ``scan_in`` port
+reaches, through its repeaters and the slice's scan input, only the ``SI`` pin of its
+chain's first flop, and that flop's ``SE`` pin is 0 when ``scan_en`` is 0, so the value is
+never captured. The timer cannot see this, because the scan flop's timing arcs carry no
+condition on ``SE`` and the slice's timing view carries no case at all, so the path to the
+far slice was timed at 1 GHz from the port's 400 ps budget and missed setup by 268 ps
+(run 48). The ``func`` constraints therefore make every path from ``scan_in`` false, and
+the ``shift`` constraints time them. ``make check-scan-inputs`` checks the argument on
+the final netlists of both levels (``scripts/check_scan_inputs.tcl``): every endpoint
+behind a scan input must be a scan flop's ``SI`` pin whose ``SE`` reads 0 with ``scan_en``
+at 0. ``make check-scan-inputs-fault`` moves one slice flop's data input onto
+``scan_in[0]`` (``tests/cases/scan_input_to_data.sed``) and must fail.
+
 ``scan_en`` reaches about 11,000 pins in a slice and 11,800 at the top. Sign-off holds
 it in each mode. The slice's flow leaves it free from synthesis on, and repair buffers
 the net. The top's flow holds it at 0 through global placement, because left free there

@@ -81,3 +81,21 @@ scan-enable-tree:
 	  > $(CHECKS)/scan_enable_tree.log 2>&1 || status=1; \
 	cat $(CHECKS)/scan_enable_tree.rpt 2>/dev/null || { echo "scan_enable_tree: no report, see $(CHECKS)/scan_enable_tree.log"; status=1; }; \
 	exit $$status
+
+# Scan inputs in the functional mode, on the final netlists of both levels. The fault case
+# rewires one slice flop's data input to scan_in[0] and must fail.
+.PHONY: check-scan-inputs check-scan-inputs-fault
+SCAN_INPUT_LIBS = $(call flat_libs,slow)
+check-scan-inputs:
+	@mkdir -p $(CHECKS)
+	@LIBS="$(SCAN_INPUT_LIBS)" SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  REPORT=$(CHECKS)/scan_inputs.rpt sta -no_init -exit scripts/check_scan_inputs.tcl > $(CHECKS)/scan_inputs.log 2>&1; \
+	  status=$$?; tail -1 $(CHECKS)/scan_inputs.rpt; exit $$status
+
+check-scan-inputs-fault:
+	@mkdir -p $(CHECKS)
+	@sed -f tests/cases/scan_input_to_data.sed $(SLICE_NETLIST) > $(CHECKS)/scan_input_fault_slice.v
+	@if LIBS="$(SCAN_INPUT_LIBS)" SLICE_NETLIST=$(CHECKS)/scan_input_fault_slice.v TOP_NETLIST=$(TOP_NETLIST) \
+	  REPORT=$(CHECKS)/scan_inputs_fault.rpt sta -no_init -exit scripts/check_scan_inputs.tcl > $(CHECKS)/scan_inputs_fault.log 2>&1; \
+	  then echo "check_scan_inputs passed the fault case"; exit 1; \
+	  else tail -1 $(CHECKS)/scan_inputs_fault.rpt; fi

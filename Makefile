@@ -183,13 +183,19 @@ $(TOP)/4_cts.odb: $(TOP)/cts.sha256
 # Global routing of the top takes hours, so it keeps a database of its own. It runs the
 # project's script (flow/scripts/top_global_route.tcl), which leaves out the flow's
 # incremental step; the check after it fails the target when no database was written.
+# The top's repair on global-route parasitics (top_grt_repair.tcl) then rewrites the
+# database, and the balanced one before it is kept as 5_1_grt_balanced.odb.
 $(TOP)/grt.sha256: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$@,$(TOP)/4_cts.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/scripts/top_global_route.tcl flow/scripts/top_route_prepare.tcl \
-	  flow/scripts/top_clock_report.tcl flow/scripts/top_clock_groups.tcl flow/scripts/top_clock_trim.tcl)
+	  flow/scripts/top_clock_report.tcl flow/scripts/top_clock_groups.tcl flow/scripts/top_clock_trim.tcl \
+	  flow/scripts/top_grt_repair.tcl)
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
 	rm -f $@
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -s $@
+	cp $@ $(TOP)/5_1_grt_balanced.odb
+	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair \
+	  || { rm -f $@; exit 1; }
 
 $(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
 	$(call stamp,$@,$(TOP)/5_1_grt.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk)
@@ -330,7 +336,7 @@ signoff: $(SLICE)/views/pack_slice.lef $(TOP)/6_final.gds
 	tail -n 1 $(BUILD)/signoff_pack_slice.log; \
 	signoff run signoff/barasat_jpe.toml -j $(NUM_CORES) > $(BUILD)/signoff_barasat_jpe.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff_barasat_jpe.log; \
-	for check in flat-timing clock-table cell-shares scan-shift-slice scan-shift-top four-state views; do \
+	for check in flat-timing clock-table cell-shares check-scan-inputs scan-shift-slice scan-shift-top four-state views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

@@ -538,9 +538,10 @@ at 0. ``make check-scan-inputs-fault`` moves one slice flop's data input onto
 it in each mode. The slice's flow leaves it free from synthesis on, and repair buffers
 the net. The top's flow holds it at 0 through global placement, because left free there
 its loads drew the timing-driven placer's repair and spread the ingest, prefix sum and
-scheduler over the die. From repair after global placement on it is free, so that the
-nets it makes constant in functional mode, such as each ``scan_en`` gate's output to its
-``scan_out`` port, are repaired too (runs/015_top_clock_groups_and_channel.rst). A script builds the top's tree after global placement
+scheduler over the die. From repair after global placement on it is free for electrical
+and hold repair, so that the nets it makes constant in functional mode, such as each
+``scan_en`` gate's output to its ``scan_out`` port, are repaired too. Setup repair holds
+it at 0, since the shift paths run at 100 MHz (runs/017_top_timing_causes.rst) (runs/015_top_clock_groups_and_channel.rst). A script builds the top's tree after global placement
 and before repair, so that every pin on it is within the 320 ps slew limit and every
 driver within its capacitance limit from the start. It first takes out any buffers that
 global placement left on the net.

@@ -470,6 +470,15 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 49
+     - barasat_jpe
+     - committed flow (8 threads) from synthesis: setup repair in the functional mode, delay cells for hold only, outer slices' crossing buffers at the block's west face, the scan inputs false in ``func``; placement +0.2 ps (ideal clocks), tree stage -23.2 ps (placement parasitics); global route with no overflow (19 min 25 s), then repair on its parasitics (-401.6 ps before); top registers 470.6 to 501.2 ps at SS against slice sinks at 475.5 ps
+     - -108.4 (global route)
+     - -1,464
+     - +6.3
+     - 0
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -489,6 +498,7 @@ Records of the runs that decided something:
 - ``014_slice_tree_trials.rst``: the slice's tree variants on global-route parasitics, the third attempt at its clock misses (runs 34 and 35)
 - ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
 - ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 48)
+- ``017_top_timing_causes.rst``: the top's setup misses at their causes, repair in the functional mode and on the global route (runs 48 and 49)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -14,9 +14,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_clock_report.tcl
 # iteration (runs 44 and 45), so 10 extra iterations a round suffice.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Repair on global-route parasitics reroutes every net that it changes. At the top it
-# covered 6,000 of 64,500 drivers in 20 minutes, so it is skipped, and the routed
-# database gets its repair as an ECO.
+# The flow's repair on global-route parasitics is replaced by the top's own, after the
+# clock balance, in a session of its own (top_grt_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # final report

@@ -13,18 +13,25 @@ source flow/scripts/place_fanout.tcl
 # stage, so repair builds both.
 unset_case_analysis [get_ports scan_en]
 
+# Delay cells for hold only
+# The platform's HB delay cells are freed for hold repair, but repair also took them as
+# plain buffers: every port buffer was an HB3xp67 (150 ps on each send link output, run
+# 48), and repair on global-route parasitics built the return merge's read-pointer trees
+# of them (560 ps slew on 27 loads). They stay out of use for buffering and setup repair.
+set_dont_use [get_lib_cells */HB*]
+
 # Port buffers
 # Global placement treats the regions as fences, so port buffers made there would be kept
 # out of the east strip and the other regions that hold their ports' registers. They are
 # made here instead, once the regions are gone, and stand at their pins.
-buffer_ports
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 # Wires across a slice
 # A slice's pin that talks to a register on the far side of its neighbour (an inner
 # slice's links, an outer slice's broadcast, merge and settings ports) is reached over
 # that neighbour on M6. No cell can stand there, and repair would put its buffers over
-# the slice for legalization to scatter, so each such wire gets one strong buffer on the
-# top's side and is left alone by repair after that.
+# the slice for legalization to scatter, so each such wire gets one strong buffer, and
+# only the span from it to the slice pin is kept from repair.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pack_slice"} {
@@ -78,19 +85,21 @@ if {[llength $removed]} {
 }
 utl::info FLW 942 "[llength $removed] repair buffers taken off the slice wires."
 
-proc crosses {box slices own} {
+proc crossed_slice {box slices own} {
   lassign $box x1 y1 x2 y2
   foreach slice $slices {
     if {$slice eq $own} continue
     set other [$slice getBBox]
     if {$x1 < [$other xMax] && $x2 > [$other xMin] && $y1 < [$other yMax] && $y2 > [$other yMin]} {
-      return 1
+      return $slice
     }
   }
-  return 0
+  return ""
 }
 
 set crossing_buffer BUFx12f_ASAP7_75t_R
+set crossing_offset 3.0
+set block_west [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] xMin}]]
 set inserted 0
 foreach slice $slices {
   foreach pin [$slice getITerms] {
@@ -122,31 +131,47 @@ foreach slice $slices {
       incr sum_x $x
       incr sum_y $y
     }
-    if {![crosses [list $x1 $y1 $x2 $y2] $slices $slice]} continue
+    if {[crossed_slice [list $x1 $y1 $x2 $y2] $slices $slice] eq ""} continue
 
-    # one buffer at the top's end: beside the driver, or at the centre of the loads
-    set buffer_name crossing_$inserted
-    if {[$pin isInputSignal]} {
+    # An outer slice's west-face pin gets its buffer just past the block's west face,
+    # level with the pin. With the buffer beside the driver or the loads (run 48), the
+    # span also took in the top's own stretch, up to 570 um unbuffered from the settings
+    # and the return merge in the south-west corner to the north outer slice, and missed
+    # setup by 230 ps. An inner slice's link pin keeps its buffer at the top's end, beside
+    # the driver or at the centre of the loads, because its link registers may stand in
+    # the channels: with the buffer past the outer slice's east edge, such wires crossed
+    # the outer slice twice, and global routing kept 4,452 gcells over at its fifth
+    # iteration (run 49).
+    set own [$slice getBBox]
+    if {[$own xMin] > $block_west && 2 * $pin_x < [$own xMin] + [$own xMax]} {
+      set x [expr {double($block_west) / $dbu - $crossing_offset}]
+      set y [expr {double($pin_y) / $dbu}]
+    } elseif {[$pin isInputSignal]} {
       foreach iterm $others {
         if {[$iterm isOutputSignal]} {
-          lassign [$iterm getAvgXY] found sum_x sum_y
+          lassign [$iterm getAvgXY] found x y
         }
       }
-      set x [expr {double($sum_x) / $dbu}]
-      set y [expr {double($sum_y) / $dbu}]
-      set buffer [insert_buffer -load_pins [get_pins [$slice getName]/[[$pin getMTerm] getName]] \
-        -buffer_cell $crossing_buffer -location [list $x $y] \
-        -buffer_name $buffer_name -net_name ${buffer_name}_net]
-      set long_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+      set x [expr {double($x) / $dbu}]
+      set y [expr {double($y) / $dbu}]
     } else {
       set x [expr {double($sum_x) / [llength $others] / $dbu}]
       set y [expr {double($sum_y) / [llength $others] / $dbu}]
+    }
+    set buffer_name crossing_$inserted
+    if {[$pin isInputSignal]} {
+      insert_buffer -load_pins [get_pins [$slice getName]/[[$pin getMTerm] getName]] \
+        -buffer_cell $crossing_buffer -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net
+    } else {
       insert_buffer -net [get_nets -of_objects [get_pins [$slice getName]/[[$pin getMTerm] getName]]] \
         -buffer_cell $crossing_buffer -location [list $x $y] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net
-      set long_net $net
     }
-    $long_net setDoNotTouch 1
+
+    # The span across the neighbour is the slice pin's net, whichever side the buffer
+    # took the old net to.
+    [$pin getNet] setDoNotTouch 1
     incr inserted
   }
 }

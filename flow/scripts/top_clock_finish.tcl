@@ -169,10 +169,32 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
+
+# Delay cells serve hold repair only (resize_prepare.tcl).
+set_dont_use [get_lib_cells */HB*]
+
 # Electrical repair on the built tree, as the flow's repair after global routing would do
 # (skipped at the top, route.mk): 906 pins over their slew limit came through the tree
 # stage unrepaired (run 39b).
 repair_design
-repair_timing_helper
+
+# Setup repair in the functional mode, hold repair in both
+# With scan_en free, setup repair timed the shift paths at the functional clock (scan_out[2]
+# at -475 ps, run 48). Those paths shift at 100 MHz, so setup is repaired with scan_en at 0.
+# Hold does not depend on the period, so hold repair leaves scan_en free and covers the
+# scan inputs of the shift mode and the data inputs of the functional mode in one pass.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*]
+
+# A hold buffer on a shared fanout net delays its setup-critical loads too (the feature
+# table's address behind the scheduler, 152 ps, run 48). A second setup pass may split or
+# resize around it and keeps every buffer in place.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing_helper -setup -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement -verbose

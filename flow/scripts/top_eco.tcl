@@ -11,4 +11,25 @@ proc global_route {args} {
   }
   uplevel 1 [list global_route_bare {*}$args]
 }
+
+# As in the earlier stages (top_clock_finish.tcl), setup is repaired with scan_en at 0,
+# since the shift paths run at 100 MHz, and the delay cells serve hold repair only.
+rename repair_timing repair_timing_bare
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    set_dont_use [get_lib_cells */HB*]
+    set_case_analysis 0 [get_ports scan_en]
+    uplevel 1 [list repair_timing_bare {*}$args]
+    unset_case_analysis [get_ports scan_en]
+  } else {
+    unset_dont_use [get_lib_cells */HB*]
+    uplevel 1 [list repair_timing_bare {*}$args]
+  }
+}
+rename repair_design repair_design_bare
+proc repair_design {args} {
+  set_dont_use [get_lib_cells */HB*]
+  uplevel 1 [list repair_design_bare {*}$args]
+}
+
 source flow/scripts/eco.tcl

@@ -3,11 +3,11 @@
 # which the detailed router clears locally (-allow_congestion in GLOBAL_ROUTE_ARGS). The
 # flow's own script then opens an incremental route for power recovery, whose closing
 # 'global_route -end_incremental' has no -allow_congestion and stops with GRT-0116 even
-# when nothing changed (run 23). Repair on global-route parasitics is left to the ECO on
-# the routed database (SKIP_INCREMENTAL_REPAIR, route.mk), and power recovery is off
-# (RECOVER_POWER = 0), so this script runs pin access, the global route and the clock
-# balance on its parasitics (top_clock_trim.tcl), and writes the guides and the database
-# as the flow's step does.
+# when nothing changed (run 23). Power recovery is off (RECOVER_POWER = 0) and the flow's
+# repair is skipped (SKIP_INCREMENTAL_REPAIR, route.mk), so this script runs pin access,
+# the global route and the clock balance on its parasitics (top_clock_trim.tcl), and
+# writes the guides and the database as the flow's step does. The top's own repair
+# follows in a session of its own (top_grt_repair.tcl).
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt

@@ -48,8 +48,7 @@ same way (-143.0 ps); read after its tree stage's repair, the top's registers sp
 route was still at 624 overflows after 25 iterations when it started over (GRT-0273).
 The top's tree now cuts its registers into compact groups of at most 400 clock pins
 within 100 um, balances them with SLVT chains (RVT chains came 130 ps apart at FF while
-matched at SS), and repair after placement runs with `scan_en` free and a second
-electrical pass. Each inner slice's east port pins now spread over 160 um away from the
+matched at SS), and repair after placement runs a second electrical pass. Each inner slice's east port pins now spread over 160 um away from the
 channel between the slice rows, since the two inner slices' buses met there: in run 43,
 the committed flow at 8 threads, the signal overflow at the fifth global-route iteration
 fell from about 15,500 to 1,877, and the whole overflow at the tenth from 7,589 (run 38)
@@ -76,7 +75,18 @@ near the channel between the slice rows, where the global route took a tenth of 
 tracks off for pin access that the layer does not need. Without that derating the same
 database routed globally with no overflow in 3 min 51 s against 47 min 51 s (trial 47,
 4 threads), and the flow now leaves M6 and M7 whole. Run 45's detailed route was
-stopped in its second pass. No top database with these changes has been routed
+stopped in its second pass. Run 48, the committed flow on that database, routed
+globally with no overflow but missed setup by 268.4 ps at SS on its global-route
+parasitics. Read class by class, the misses came from repair that timed the shift paths
+at the functional clock (``scan_en`` free), from the platform's delay cells taken as port
+and fanout buffers, from unbuffered wires from the south-west corner to the north outer
+slice, and from the scan inputs, whose paths are false in the functional mode. With setup
+repair in the functional mode, the delay cells kept for hold, the outer slices' crossing
+buffers at the block's west face and repair on the global route again, run 49 misses by
+108.4 ps on 81 endpoints there (TNS -1,464 ps, hold +6.3 ps), all on the north outer
+slice's return path and the return links' input registers, and its top registers arrive
+between 470.6 and 501.2 ps at SS against slice sinks at 475.5 ps
+(`runs/017_top_timing_causes.rst`). No top database with these changes has been routed
 in detail yet.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
@@ -86,7 +96,7 @@ specification. The figures below say which run made each one.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed and after the ECO, sign-off setup +2.3 ps at SS, hold +2.6 ps, both modes and corners (sign-off `slack` passes) | runs 29, 34 |
-| core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (open) | run 24 |
+| core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (run 24); on global-route parasitics after repair -108.4 ps setup on 81 endpoints, hold +6.3 ps (run 49, not routed in detail, open) | runs 24, 49 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
@@ -95,8 +105,8 @@ specification. The figures below say which run made each one.
 | SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 492.5 to 529.3 ps at SS and 311.3 to 355.1 ps at FF, slice sinks 500.6 and 341.0 ps (run 46, not routed in detail, open) | runs 24, 46 |
-| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 3.4 ps at SS and at FF on global-route parasitics (runs 45 and 46, open) | runs 24, 46 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 470.6 to 501.2 ps at SS and 294.4 to 322.7 ps at FF, slice sinks 475.5 and 323.4 ps (run 49, not routed in detail, open) | runs 24, 49 |
+| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 5.9 ps at SS and 6.5 ps at FF on global-route parasitics (run 49, open) | runs 24, 49 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
 | port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |
@@ -193,11 +203,12 @@ only for `make model`.
     make                      # both levels through placement
     make slice-eco            # the slice's ECO on its routed database
     make slice-clock          # the slice's clock figures after the tree stage
-    make top-grt              # the top through global routing, which takes hours
+    make top-grt              # the top through global routing and its repair there
     make top-eco              # setup, hold, slew and load ECO on the routed top
     make top-final            # the top to GDS (the slice's views first)
     make signoff              # every level to GDS, sign-off and the project's checks
     make views                # hand-off views of both levels, read back (after the top's GDS)
+    make check-scan-inputs    # the scan inputs' false paths in the functional mode, on the final netlists
     make slice-place          # one level, one stage (see the Makefile for the others)
     make model                # protocol models, outside CI
     .ci/run                   # the landing checks

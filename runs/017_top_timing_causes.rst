@@ -190,11 +190,27 @@ blocks):
 Not done
 --------
 
-- The 81 endpoints above are left for the ECO on the routed database. The return path
-  from the north outer slice to the return merge is the top's longest by placement, and
-  the clock gates' early clock adds to it; neither was changed here.
-- The detailed route of run 49 was started on its global route; its figures are in the
-  runs table when it ends.
+- The 81 endpoints above are left for the ECO on the routed database. The worst path's
+  buffers, read from the database, show why it is long: ``u_slice_1/mrg_valid`` at
+  (355.9, 348.9) um goes up to a wire buffer at (244.3, 388.3) in the strip north of the
+  block, west to its crossing buffer at the block's west face (138.1, 348.8), down to
+  (114.9, 128.8) and back east to the FIFO's gate at (252.2, 51.3), about 650 um against
+  400 um straight. The west-face buffer serves the settings and broadcast wires, whose
+  top ends lie west of the block, but the return merge lies under the block, so the merge
+  wires of the north outer slice would be shorter down the channel between the slice
+  columns with a buffer in the channel between the slice rows. The FIFO entries' clock
+  gates, clocked 135 ps ahead of the registers behind them, add to it. Neither was
+  changed here.
+- Run 49's detailed route (8 threads) converged slowly: 87,280 violations after the
+  first pass (49 min 30 s, peak 24.5 GB, mostly shorts and end-of-line keep-outs on M2
+  to M5), 59,644 after the second (1 h 0 min) and 58,492 at 80% of the third, so it was
+  stopped there, about 2 h 20 min in; run 45's first pass had left 48,504.
+  The cell area of the global-route database, in 20 um bins, is highest in the return
+  merge's region under the block's south-west corner (99% and 82% at x 120 to 160 um,
+  y 40 to 60 um, 69% to 75% at x 240 to 280 um) and along the block's west face
+  (50% to 67% at x 120 to 140 um, y 160 to 260 um, where the outer slices' crossing
+  buffers now stand). No routed database or DRC count came from it. The return merge's region (60 um high, with its four FIFOs
+  of 1,048 flops each) needs more room before the next detailed route.
 - In the probe on run 48, ``set_dont_use`` set after the resizer's first use in that
   session did not keep the delay cells out of setup repair (``rebuffer`` and ``fanout``
   buffers came out as ``HB3xp67``). In run 49 it is set before the first repair of each

@@ -472,7 +472,7 @@ taps. Empty cells were not measured in that run.
      -
    * - 49
      - barasat_jpe
-     - committed flow (8 threads) from synthesis: setup repair in the functional mode, delay cells for hold only, outer slices' crossing buffers at the block's west face, the scan inputs false in ``func``; placement +0.2 ps (ideal clocks), tree stage -23.2 ps (placement parasitics); global route with no overflow (19 min 25 s), then repair on its parasitics (-401.6 ps before); top registers 470.6 to 501.2 ps at SS against slice sinks at 475.5 ps
+     - committed flow (8 threads) from synthesis: setup repair in the functional mode, delay cells for hold only, outer slices' crossing buffers at the block's west face, the scan inputs false in ``func``; placement +0.2 ps (ideal clocks), tree stage -23.2 ps (placement parasitics); global route with no overflow (19 min 25 s), then repair on its parasitics (-401.6 ps before); top registers 470.6 to 501.2 ps at SS against slice sinks at 475.5 ps; detailed route stopped in its third pass (87,280 violations after the first, 59,644 after the second, 58,492 at 80% of the third)
      - -108.4 (global route)
      - -1,464
      - +6.3

@@ -86,8 +86,10 @@ buffers at the block's west face and repair on the global route again, run 49 mi
 108.4 ps on 81 endpoints there (TNS -1,464 ps, hold +6.3 ps), all on the north outer
 slice's return path and the return links' input registers, and its top registers arrive
 between 470.6 and 501.2 ps at SS against slice sinks at 475.5 ps
-(`runs/017_top_timing_causes.rst`). No top database with these changes has been routed
-in detail yet.
+(`runs/017_top_timing_causes.rst`). Its detailed route did not converge (87,280
+violations after the first pass, 58,492 late in the third) and was stopped; the return
+merge's region under the block is packed up to 99% in places, so no top database with
+these changes has been routed in detail yet.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 

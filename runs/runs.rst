@@ -479,6 +479,27 @@ taps. Empty cells were not measured in that run.
      - 0
      -
      -
+     -
+   * - t50b
+     - barasat_jpe
+     - trial at 6 threads: run 50's floorplan and merge wires at the platform's placement density of 0.60; fullest 20 um bin 86% after the global route (54 overflows left, 9 min 50 s)
+     - -35.8 (global route)
+     - -168
+     - +8.1
+     - 54
+     -
+     -
+     -
+   * - 50
+     - barasat_jpe
+     - committed flow (8 threads) from the floorplan: return merge region from 40 um west to 260 um east of the block's west face (no longer overlapping the register port's), placement density 0.45, outer slices' merge wires down the channel between the slice columns; placement +0.003 ps, tree stage +0.019 ps; global route 5 min 52 s, then repair on its parasitics (-97.2 ps before); fullest 20 um bin 65% (run 49: 99%); top registers 515.1 to 555.7 ps at SS against slice sinks at 525.9 ps
+     - -14.2 (global route)
+     - -40
+     - +8.0
+     - 43
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -499,6 +520,7 @@ Records of the runs that decided something:
 - ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
 - ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 48)
 - ``017_top_timing_causes.rst``: the top's setup misses at their causes, repair in the functional mode and on the global route (runs 48 and 49)
+- ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region and the outer slices' merge wires (run 50)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

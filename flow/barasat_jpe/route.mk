@@ -18,6 +18,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # clock balance, in a session of its own (top_grt_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# detailed route: the violation markers after every pass, so that a run that does not
+# converge shows where (the flow's default writes them every fifth pass)
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+
 # final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/layer_rc.tcl
 

@@ -100,6 +100,20 @@ proc crossed_slice {box slices own} {
 set crossing_buffer BUFx12f_ASAP7_75t_R
 set crossing_offset 3.0
 set block_west [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] xMin}]]
+set block_east [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] xMax}]]
+set block_south [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+set block_north [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] yMax}]]
+set block_mid_x [expr {($block_west + $block_east) / 2}]
+set block_mid_y [expr {($block_south + $block_north) / 2}]
+# The channels between the slice columns and between the slice rows
+set inner_east [tcl::mathfunc::max {*}[lmap slice $slices {expr {[[$slice getBBox] xMax] < $block_mid_x ? [[$slice getBBox] xMax] : [continue]}}]]
+set outer_west [tcl::mathfunc::min {*}[lmap slice $slices {expr {[[$slice getBBox] xMin] > $block_mid_x ? [[$slice getBBox] xMin] : [continue]}}]]
+set south_north [tcl::mathfunc::max {*}[lmap slice $slices {expr {[[$slice getBBox] yMax] < $block_mid_y ? [[$slice getBBox] yMax] : [continue]}}]]
+set north_south [tcl::mathfunc::min {*}[lmap slice $slices {expr {[[$slice getBBox] yMin] > $block_mid_y ? [[$slice getBBox] yMin] : [continue]}}]]
+set column_x [expr {double($inner_east + $outer_west) / 2 / $dbu}]
+set middle_y [expr {double($south_north + $north_south) / 2 / $dbu}]
+set below_y [expr {double($block_south) / $dbu - $crossing_offset}]
+set merge_wires 0
 set inserted 0
 foreach slice $slices {
   foreach pin [$slice getITerms] {
@@ -142,7 +156,47 @@ foreach slice $slices {
     # the channels: with the buffer past the outer slice's east edge, such wires crossed
     # the outer slice twice, and global routing kept 4,452 gcells over at its fifth
     # iteration (run 49).
+    # An outer slice's merge pins (mrg_*) face the channel between the slice columns, and
+    # their top ends, the return merge, stand under the block. Their wires run down that
+    # channel, with one buffer just under the block and, for the north outer slice,
+    # another in the channel between the slice rows, and repair buffers the rest on the
+    # top's rows under the block. Through the buffer at the block's west face (run 49) the
+    # north outer slice's valid wire ran about 650 um against 400 um straight, and missed
+    # setup by 108.6 ps at the return merge's FIFO clock gates on global-route parasitics.
     set own [$slice getBBox]
+    if {[$own xMin] > $block_west && [string match mrg_* [[$pin getMTerm] getName]] &&
+        $sum_y < [llength $others] * $block_south} {
+      set stops [list [list $column_x $below_y]]
+      if {[$own yMin] > $block_mid_y} {
+        lappend stops [list $column_x $middle_y]
+      }
+      set names {}
+      foreach stop $stops {
+        set buffer_name crossing_$inserted
+        if {[$pin isInputSignal]} {
+          insert_buffer -load_pins [get_pins [$slice getName]/[[$pin getMTerm] getName]] \
+            -buffer_cell $crossing_buffer -location $stop \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        } else {
+          insert_buffer -net [get_nets -of_objects [get_pins [$slice getName]/[[$pin getMTerm] getName]]] \
+            -buffer_cell $crossing_buffer -location $stop \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        }
+        lappend names $buffer_name
+        incr inserted
+      }
+      # Kept from repair: the slice pin's net and, with two buffers, the net between them
+      [$pin getNet] setDoNotTouch 1
+      if {[llength $names] == 2} {
+        foreach iterm [[$pin getNet] getITerms] {
+          if {[$iterm getInst] eq $slice} continue
+          set near [$iterm getInst]
+          [[$near findITerm [expr {[$pin isInputSignal] ? "A" : "Y"}]] getNet] setDoNotTouch 1
+        }
+      }
+      incr merge_wires
+      continue
+    }
     if {[$own xMin] > $block_west && 2 * $pin_x < [$own xMin] + [$own xMax]} {
       set x [expr {double($block_west) / $dbu - $crossing_offset}]
       set y [expr {double($pin_y) / $dbu}]
@@ -175,4 +229,4 @@ foreach slice $slices {
     incr inserted
   }
 }
-utl::info FLW 940 "$inserted wires across a slice, each driven by one $crossing_buffer."
+utl::info FLW 940 "$inserted $crossing_buffer buffers on wires across a slice, $merge_wires of them outer slices' merge wires down the channel between the slice columns."

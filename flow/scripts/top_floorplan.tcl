@@ -140,17 +140,24 @@ set halo [expr {6 * $dbu}]
 region_of $block west_face [expr {$index_x + [$index_master getWidth] + $halo}] [expr {$middle - 100 * $dbu}] \
   [expr {$block_west - $halo}] [expr {$middle + 100 * $dbu}] {^(u_(broadcast|key_reader)\.|g_top_reset\[3\]\.)}
 
-# The return merge stands under the block's south-west corner, beside the out_* pins.
-# The strip between the index buffers and the block is too narrow for its FIFOs as well
-# as the broadcast registers and the key reader. Its region runs 150 um along the band
-# of rows under the block: ending 30 um past the block's west face, its own nets
-# overflowed global routing there.
-region_of $block return_merge [expr {$block_west - 60 * $dbu}] [$core yMin] [expr {$block_west + 150 * $dbu}] \
+# The return merge stands under the block, beside the out_* pins centred on the block's
+# west face. The strip between the index buffers and the block is too narrow for its FIFOs
+# as well as the broadcast registers and the key reader. Its region runs along the band of
+# rows under the block from 40 um west of the block to 260 um east of its west face, past
+# the channel between the slice columns, where the outer slices' merge wires come down
+# (resize_prepare.tcl). Ending 30 um past the west face, its own nets overflowed global
+# routing there. Run 49's region (60 um west to 150 um east) overlapped the register
+# port's, and its four FIFOs (4,192 flops) were packed up to 99% of the cell area in
+# 20 um bins after the global route, where the detailed route did not converge
+# (runs/018_top_density.rst).
+set merge_west [expr {$block_west - 40 * $dbu}]
+region_of $block return_merge $merge_west [$core yMin] [expr {$block_west + 260 * $dbu}] \
   [expr {$south_y - $halo}] {^(u_return_merge\.|g_top_reset\[4\]\.)}
 
-# The register port and the registers behind it stay in the south-west corner. Left free,
-# the slice settings follow their slice pins and drag the register read mux across the die.
-region_of $block register_port [$core xMin] [$core yMin] [expr {$block_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
+# The register port and the registers behind it stay in the south-west corner, west of the
+# return merge's region. Left free, the slice settings follow their slice pins and drag
+# the register read mux across the die.
+region_of $block register_port [$core xMin] [$core yMin] [expr {$merge_west - $halo}] [expr {[$core yMin] + 60 * $dbu}] \
   {^(u_csr_(port|regs)\.|g_top_reset\[5\]\.)}
 
 # Logic of each region

@@ -1,0 +1,131 @@
+The top's cell density and the outer slices' merge wires (run 50)
+==================================================================
+
+Run 49's detailed route did not converge (previous record). Its global-route database
+was read again for the cause: cell area in 20 um bins, and what stood in the fullest
+bins.
+
+Cause
+-----
+
+The two fullest bins were at x 120 to 160 um, y 40 to 60 um (99% and 82% of the bin's
+area in cells). The first held the return merge's FIFO flops (154.2 um2) and the register
+port's ``ret_vectors`` flops (98.5 um2). The two placement regions overlapped there: the
+return merge's ran from 60 um west of the block's west face, and the register port's
+ran up to 6 um short of it, so both groups were packed into the same 54 um. Along the
+rest of the return merge's band the FIFO flops filled about 150 um2 of each 400 um2 bin,
+with about 40 um2 of hold buffers (such as the ``HB4xp67`` read on the scan hop
+between two FIFO entries' flops, whose gated clocks differ) and the tree's and repair's buffers on top, 69% to
+75% in all. The regions themselves were not full (the return merge's group filled 19.5%
+of its region and the register port's 5.7% at global placement); the placer packed each
+cluster to the platform's target density of 0.60, and the later stages added about a
+quarter to that.
+
+The worst setup path of run 49 had a second cause, its route: the north outer slice's
+merge wires went through their crossing buffer at the block's west face, although the
+return merge lies under the block.
+
+Fixes
+-----
+
+- The return merge's region runs from 40 um west of the block's west face to 260 um east
+  of it, past the channel between the slice columns, and the register port's ends 6 um
+  short of it, so the two no longer overlap (``top_floorplan.tcl``).
+- The top's placement density is 0.45 (``place.mk``). Its own cells fill about a tenth
+  of the free core, so only the clusters spread.
+- An outer slice's merge wires run down the channel between the slice columns, with a
+  ``BUFx12f`` just under the block and, for the north outer slice, another in the
+  channel between the slice rows (``resize_prepare.tcl``, 425 wires in run 50).
+- The detailed router writes its markers after every pass (``route.mk``), so that a run
+  which does not converge shows where.
+
+Run 50
+------
+
+Run 50 is the committed flow at 8 threads from the top's floorplan (the synthesis and
+the slice are run 49's and run 34's). A trial beside it at 6 threads (``t50b``) had the
+same floorplan and merge wires at the platform's density of 0.60.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global route, after its repair)
+     - Run 49
+     - Trial t50b (0.60)
+     - Run 50 (0.45)
+   * - fullest 20 um bin
+     - 99%
+     - 86%
+     - 65%
+   * - bins over 60%
+     - 8
+     - 10
+     - 1
+   * - global route time
+     - 19 min 25 s
+     - 9 min 50 s
+     - 5 min 52 s
+   * - overflow left
+     - 0
+     - 54
+     - 43 (42 on M6)
+   * - setup WNS before repair (ps)
+     - -401.6
+     - -73.6
+     - -97.2
+   * - setup WNS after repair (ps)
+     - -108.4
+     - -35.8
+     - -14.2
+   * - setup TNS after repair (ps)
+     - -1,464
+     - -168
+     - -40
+   * - hold WNS after repair (ps)
+     - +6.3
+     - +8.1
+     - +8.0
+   * - pins over the slew limit
+     - 160
+     - 39
+     - 43
+
+Run 50's placement repair ended at +0.003 ps (ideal clocks), and the tree stage at
++0.019 ps after 6,497 hold buffers. The clock on global-route parasitics
+(``clock_groups.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS (ps)
+     - FF (ps)
+   * - slice clock pins
+     - 270.4 to 275.7
+     - 172.4 to 177.4
+   * - slice sinks (pin plus the views' mean insertion)
+     - 524.1 to 529.4
+     - 353.1 to 358.1
+   * - top registers (11,639)
+     - 515.1 to 555.7, mean 533.9
+     - 327.0 to 358.3, mean 341.2
+   * - top SRAM clock pins
+     - 313.7 to 378.3
+     - 203.6 to 232.6
+
+The endpoints left after the repair, read in the ``func`` mode on the repaired database,
+are the return links' input registers (``ret_data_pin``, worst -15.4 ps) and two feature
+table address pins (-14.2 ps)::
+
+  ret_data_pin[720]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1425.50 1440.92  -15.42 (VIOLATED)
+  u_feature_table.g_bank[0].u_table.u_macro/addr_in[10] (fakeram7_2048x39) 1227.84 1242.07  -14.24 (VIOLATED)
+  ret_data_pin[784]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1430.46 1443.59  -13.13 (VIOLATED)
+
+The worst runs from ``ret2_data[208]`` through two hold buffers (226 ps), put there for
+the port's hold budget, into its input register, so it is a conflict of the return link's
+setup and hold budgets at that port, left to the routed ECO.
+
+Layout of run 50 after the global route and its repair (cells by kind, slices as
+blocks):
+
+.. image:: img/barasat_jpe_run50_grt.png

@@ -129,3 +129,51 @@ Layout of run 50 after the global route and its repair (cells by kind, slices as
 blocks):
 
 .. image:: img/barasat_jpe_run50_grt.png
+
+Detailed route of run 50
+------------------------
+
+Run 50's detailed route (8 threads) left far fewer violations than run 49's, 35,710
+after the first pass (41 min 37 s, peak 23.1 GB) and 11,212 after the second
+(50 min 54 s)::
+
+  [INFO DRT-0199]   Number of violations = 35710.
+  [INFO DRT-0199]   Number of violations = 11212.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Rect Only            0    471      0    286      0   1478      0   3918      0     81      0      0
+  Short                0    316     18    391      8    126      2    119      0     13      1      3
+  eolKeepOut           0    610      0    422      0    421      0    179      0     30      0     12
+
+The markers of the second pass (now written after every pass) put 6,108 of the 11,212 on
+one kind: rectangle-only violations on M2 to M5, every one on a clock net with the
+double-width rule (spines, heads and the tree's nets under them). Every routing layer
+of the kit takes rectangles only, and a wire of twice the width that turns or lands on a
+via of default size makes a shape that is not a rectangle. From the first pass to the
+second they fell only on M5 (4,820 to 3,918) and rose on M4 (1,367 to 1,478), so the route
+was stopped in its third pass (10,763 violations at 30%), about 1 h 45 min in. The rest
+of the markers (end-of-line keep-outs, shorts and spacing on M2 to M4) fell by a factor
+of about three a pass.
+
+The clock rule now keeps twice the spacing on M5 to M7 and twice the width on M6 and M7
+only, where the long spans run (``top_route_prepare.tcl``). Run 51 is run 50's tree
+database routed again with that rule.
+
+Run 51
+------
+
+Run 51 routes run 50's tree database again with the new clock rule (8 threads). Its
+global route took 5 min 37 s and left 80 overflows (78 on M6). On its parasitics the
+slice clock pins arrive at 281.2 to 294.2 ps at SS and 184.3 to 197.2 ps at FF, 13 ps
+later than in run 50 and 13 ps apart, since the spines' M5 wires now have the default
+width. The top's registers arrive between 519.5 and 565.3 ps at SS (mean 544.5) against
+slice sinks at 534.9 to 547.9 ps.
+
+After the repair on global-route parasitics setup misses by 113.0 ps (TNS -186 ps), hold
+is +8.1 ps. All but one of the endpoints miss by at most 14.3 ps; the worst is the
+settings register ``cfg_enable`` to ``u_slice_1/cfg_enable``, through a hold buffer
+(``HB4xp67``, 114 ps) that the tree stage put ahead of the inverter that fans out to all
+four slices. The top's ECO now takes hold buffers off failing setup paths before its
+setup repair, and its hold repair, which follows, buffers only the loads that need it
+(``top_eco.tcl``). Tried on run 51's global-route database, this took out that one
+buffer and left -14.3 ps (TNS -72.7 ps) before any repair. The global-route stage's own
+repair does not do this yet.

@@ -492,7 +492,7 @@ taps. Empty cells were not measured in that run.
      -
    * - 50
      - barasat_jpe
-     - committed flow (8 threads) from the floorplan: return merge region from 40 um west to 260 um east of the block's west face (no longer overlapping the register port's), placement density 0.45, outer slices' merge wires down the channel between the slice columns; placement +0.003 ps, tree stage +0.019 ps; global route 5 min 52 s, then repair on its parasitics (-97.2 ps before); fullest 20 um bin 65% (run 49: 99%); top registers 515.1 to 555.7 ps at SS against slice sinks at 525.9 ps
+     - committed flow (8 threads) from the floorplan: return merge region from 40 um west to 260 um east of the block's west face (no longer overlapping the register port's), placement density 0.45, outer slices' merge wires down the channel between the slice columns; placement +0.003 ps, tree stage +0.019 ps; global route 5 min 52 s, then repair on its parasitics (-97.2 ps before); fullest 20 um bin 65% (run 49: 99%); top registers 515.1 to 555.7 ps at SS against slice sinks at 525.9 ps; detailed route stopped in its third pass (35,710 violations after the first, 11,212 after the second, 6,108 of them rectangle-only markers on the double-width clock nets)
      - -14.2 (global route)
      - -40
      - +8.0

@@ -1,9 +1,12 @@
 # Clock rules, layers and capacity ahead of the top's global route
 # Every clock net above the leaves (the port buffer's, the roots', the slice trunk's and
 # branches', the spines' and the heads' nets, and the SRAM and gate feeds) gets a rule of
-# twice the width and twice the spacing. In run 24 these nets shared their tracks with
-# the slices' buses, and the global router took them on detours of three to five times
-# their length.
+# twice the spacing on M5 to M7 and twice the width on M6 and M7. In run 24 these nets
+# shared their tracks with the slices' buses, and the global router took them on detours
+# of three to five times their length. Every routing layer of the kit takes rectangles
+# only, and with twice the width on every layer, the wide wires' joints and via landings
+# on M2 to M5 made 6,108 of the 11,212 markers after run 50's second detailed-route pass
+# (runs/018_top_density.rst).
 set block [ord::get_db_block]
 
 proc clock_tree_nets {block} {
@@ -39,7 +42,7 @@ proc clock_tree_nets {block} {
   return $found
 }
 
-create_ndr -name clock_double -width *2 -spacing *2
+create_ndr -name clock_double -width {M6 *2 M7 *2} -spacing {M5 *2 M6 *2 M7 *2}
 set rule [$block findNonDefaultRule clock_double]
 # The balance chains' own nets (driven by a clock_delay buffer) keep the default rule.
 # Each chain's buffers stand together beside the cell that they delay, so their nets are a
@@ -62,7 +65,7 @@ foreach net [clock_tree_nets $block] {
 foreach net $trunk_nets {
   $net setNonDefaultRule $rule
 }
-utl::info FLW 960 "Double width and spacing on [llength $trunk_nets] clock nets above the leaves."
+utl::info FLW 960 "Clock rule on [llength $trunk_nets] clock nets above the leaves."
 
 # layers and capacity
 # Over the slices the top has M6 alone for horizontal wires and M7 for vertical ones, and

@@ -87,9 +87,17 @@ buffers at the block's west face and repair on the global route again, run 49 mi
 slice's return path and the return links' input registers, and its top registers arrive
 between 470.6 and 501.2 ps at SS against slice sinks at 475.5 ps
 (`runs/017_top_timing_causes.rst`). Its detailed route did not converge (87,280
-violations after the first pass, 58,492 late in the third) and was stopped; the return
-merge's region under the block is packed up to 99% in places, so no top database with
-these changes has been routed in detail yet.
+violations after the first pass, 58,492 late in the third) and was stopped. The return
+merge's placement region overlapped the register port's and its FIFOs were packed up to
+99% of the cell area in 20 um bins. Run 50 gives the return merge a longer region of its
+own, places the top at a density of 0.45 and runs the outer slices' merge wires down
+the channel between the slice columns. Its fullest bin is then 65%, and after the
+repair on global-route parasitics it misses setup by 14.2 ps (TNS -40 ps, hold +8.0 ps)
+on the return links' input registers (`runs/018_top_density.rst`). Its detailed route
+left 35,710 violations after the first pass and 11,212 after the second, 6,108 of them
+rectangle-only markers where the double-width clock wires turn or meet a via on M2 to
+M5, which hardly fell between passes, so it was stopped. The clock rule now widens M6
+and M7 only (run 51). No top database with these changes has been routed in detail yet.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 

@@ -177,3 +177,54 @@ setup repair, and its hold repair, which follows, buffers only the loads that ne
 (``top_eco.tcl``). Tried on run 51's global-route database, this took out that one
 buffer and left -14.3 ps (TNS -72.7 ps) before any repair. The global-route stage's own
 repair does not do this yet.
+
+Run 51's detailed route (8 threads) ended clean after seven passes in 1 h 56 min 55 s
+(peak 28.5 GB), the first top database routed in detail since run 24::
+
+  [INFO DRT-0199]   Number of violations = 24846.
+  [INFO DRT-0199]   Number of violations = 3092.
+  [INFO DRT-0199]   Number of violations = 1890.
+  [INFO DRT-0199]   Number of violations = 58.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 10.
+  [INFO DRT-0199]   Number of violations = 0.
+
+After the first pass only 615 rectangle-only markers were left, all on M6 and M7, and 17
+after the second. Total wire length is 1,552,346 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route
+     - Run 49
+     - Run 50
+     - Run 51
+   * - violations after the first pass
+     - 87,280
+     - 35,710
+     - 24,846
+   * - after the second pass
+     - 59,644
+     - 11,212
+     - 3,092
+   * - result
+     - stopped in the third pass
+     - stopped in the third pass
+     - clean after seven passes
+
+Layout of run 51 after the detailed route (cells by kind, before filling):
+
+.. image:: img/barasat_jpe_run51_routed.png
+
+The ECO stage was started on run 51's routed database. Its first report on extracted
+parasitics reads hold at -15.45 ps at FF (a scan hop in the return merge's FIFO 1,
+25 endpoints under 6 ps) and 549 pins over their slew limit::
+
+  eco before: hold -15.45 ps at fast (u_return_merge.g_input[1].u_fifo.g_entry[0].stored[98]$_DFF_P_/SI), 25 endpoints under 6 ps
+  eco before: 549 pins over their slew limit, 0 over their capacitance limit
+  eco: 1 hold buffers on failing setup paths removed
+
+Its setup line is not the design's worst. The report takes the first path of the first
+path group, which at the top is the register port's ``path delay`` group
+(``u_csr_regs.access_wdata[0]``, +695.95 ps), not ``core_clk``. That is a fault of the
+report in ``eco.tcl`` and is not yet fixed.

@@ -500,6 +500,16 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 51
+     - barasat_jpe
+     - committed flow (8 threads) from run 50's tree database: clock rule twice the width on M6 and M7 only; global route 5 min 37 s, then repair on its parasitics: -113.0 ps (one hold buffer on ``cfg_enable``'s shared net; -14.3 ps without it); detailed route clean after seven passes (24,846 violations after the first, 3,092 after the second), 1 h 56 min 55 s, peak 28.5 GB; first report on extracted parasitics: hold -15.45 ps at FF, 549 slew pins
+     - -113.0 (global route)
+     - -186
+     - +8.1
+     - 80
+     - 0 (router)
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -520,7 +530,7 @@ Records of the runs that decided something:
 - ``015_top_clock_groups_and_channel.rst``: the top's clock groups, balance chains and electrical repair, and the overflow at the channel between the slice rows (runs 38 to 45)
 - ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 48)
 - ``017_top_timing_causes.rst``: the top's setup misses at their causes, repair in the functional mode and on the global route (runs 48 and 49)
-- ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region and the outer slices' merge wires (run 50)
+- ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region, the outer slices' merge wires and the clock rule's width, and the first clean detailed route since run 24 (runs 50 and 51)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -96,8 +96,12 @@ repair on global-route parasitics it misses setup by 14.2 ps (TNS -40 ps, hold +
 on the return links' input registers (`runs/018_top_density.rst`). Its detailed route
 left 35,710 violations after the first pass and 11,212 after the second, 6,108 of them
 rectangle-only markers where the double-width clock wires turn or meet a via on M2 to
-M5, which hardly fell between passes, so it was stopped. The clock rule now widens M6
-and M7 only (run 51). No top database with these changes has been routed in detail yet.
+M5, which hardly fell between passes, so it was stopped. With the clock rule widening
+M6 and M7 only, run 51's detailed route ended clean after seven passes (24,846 violations
+after the first, 3,092 after the second, 1 h 57 min). On its global route one path missed
+setup by 113.0 ps through a hold buffer on a settings net shared by all four slices, and
+the top's ECO now takes such buffers off failing setup paths before its setup repair.
+Run 51's ECO and final stages and its sign-off are not yet done.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -106,7 +110,7 @@ specification. The figures below say which run made each one.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed and after the ECO, sign-off setup +2.3 ps at SS, hold +2.6 ps, both modes and corners (sign-off `slack` passes) | runs 29, 34 |
-| core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (run 24); on global-route parasitics after repair -108.4 ps setup on 81 endpoints, hold +6.3 ps (run 49, not routed in detail, open) | runs 24, 49 |
+| core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (run 24); on global-route parasitics after repair -14.2 ps setup (TNS -40 ps), hold +8.0 ps (run 50); run 51 routed in detail, first extracted report hold -15.45 ps at FF, ECO and sign-off not yet done (open) | runs 24, 50, 51 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
@@ -115,12 +119,12 @@ specification. The figures below say which run made each one.
 | SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 470.6 to 501.2 ps at SS and 294.4 to 322.7 ps at FF, slice sinks 475.5 and 323.4 ps (run 49, not routed in detail, open) | runs 24, 49 |
-| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 5.9 ps at SS and 6.5 ps at FF on global-route parasitics (run 49, open) | runs 24, 49 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 519.5 to 565.3 ps at SS and 338.9 to 382.5 ps at FF, slice sinks 534.9 to 547.9 and 365.0 to 377.9 ps (run 51, routed, not yet read on extracted parasitics, open) | runs 24, 51 |
+| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 13.0 ps at SS and 12.9 ps at FF on global-route parasitics (run 51, open) | runs 24, 51 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
 | port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
 | static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |
-| DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top: router clean, routing, LVS and DRC (552 of 2,760 windows) pass | runs 29, 24 |
+| DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top: router clean, routing, LVS and DRC (552 of 2,760 windows) pass (run 24); run 51 router clean, not yet through sign-off | runs 29, 24, 51 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.

@@ -228,3 +228,28 @@ Its setup line is not the design's worst. The report takes the first path of the
 path group, which at the top is the register port's ``path delay`` group
 (``u_csr_regs.access_wdata[0]``, +695.95 ps), not ``core_clk``. That is a fault of the
 report in ``eco.tcl`` and is not yet fixed.
+
+Sign-off checks on run 51 before its ECO
+----------------------------------------
+
+While the ECO ran, a copy of run 51's routed database was taken through the flow's
+final stage (fill, final report, GDS) and through
+``signoff run signoff/barasat_jpe.toml --only slack,clocks,electrical,ir`` (6 cores).
+These are figures of the routed database before any repair on extracted parasitics, so
+they are not the top's sign-off::
+
+  fail setup/func/SS: -0.17959 ns (at least 0), u_csr_regs.cfg_enable$_SDFFE_PP0P_/QN to u_slice_1/cfg_enable; 39 of 26661 endpoints miss, by 1.187 ns in all
+  fail output_setup/func/SS: -0.022901 ns (at least 0), snd0_data[254]$_DFF_P_/QN to snd0_data[254]; 18 of 1383 endpoints miss, by 0.1678 ns in all
+  fail hold/func/SS: -0.023033 ns (at least 0), ret_data_pin[622]$_DFF_P_/QN to u_return_merge.g_input[1].u_fifo.g_entry[0].stored[98]$_DFF_P_/SI; 11 of 26649 endpoints miss, by 0.1494 ns in all
+  fail hold/func/FF: -0.018133 ns (at least 0), ret0_data[4] to ret_data_pin[4]$_DFF_P_/D; 16 of 26649 endpoints miss, by 0.09929 ns in all
+  fail slew/func/SS: 545 pins over; worst _51941_/A 0.5152 ns (at most 0.32), crossing_99734897/A 0.4929 ns (at most 0.32)
+  fail drop/VDD: 2.8217 % (at most 2), 19.8 mV at clock_spine_west_843477 (138.78, 173.61)
+  fail drop/VSS: 3.7659 % (at most 2), 26.4 mV at clock_spine_south_543512 (138.78, 133.92)
+
+Every item of ``clocks`` passes (port register skew and clock slew in both modes at
+every corner), against 258 ps of port skew in run 24, so its pending row is removed.
+The worst setup path is the ``cfg_enable`` path with the hold buffer that the ECO
+now takes out. Static drop fell from 94.6% (VDD) and 38.8% (VSS) in run 24 to 2.8% and
+3.8%, both worst in the strip at the block's west face (x = 138.8 um), where the clock
+spines and the outer slices' crossing buffers stand, against the top's 2%. The
+drop there has not yet been read by cell or strap.

@@ -101,7 +101,10 @@ M6 and M7 only, run 51's detailed route ended clean after seven passes (24,846 v
 after the first, 3,092 after the second, 1 h 57 min). On its global route one path missed
 setup by 113.0 ps through a hold buffer on a settings net shared by all four slices, and
 the top's ECO now takes such buffers off failing setup paths before its setup repair.
-Run 51's ECO and final stages and its sign-off are not yet done.
+Read by sign-off before its ECO, run 51 passes every clock check (port register skew
+and clock slew), misses setup by 179.6 ps on that settings path and hold by 23.0 ps,
+and drops 2.8% on VDD and 3.8% on VSS (run 24: 94.6% and 38.8%). Its ECO and the top's
+whole sign-off are not yet done.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -122,8 +125,8 @@ specification. The figures below say which run made each one.
 | insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 519.5 to 565.3 ps at SS and 338.9 to 382.5 ps at FF, slice sinks 534.9 to 547.9 and 365.0 to 377.9 ps (run 51, routed, not yet read on extracted parasitics, open) | runs 24, 51 |
 | four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 13.0 ps at SS and 12.9 ps at FF on global-route parasitics (run 51, open) | runs 24, 51 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
-| port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) | runs 29, 24 |
-| static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24, grid fixed since, not yet routed (open) | runs 29, 24 |
+| port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) (run 24); run 51 routed before its ECO: port skew and clock slew pass, setup -179.6 ps at SS, output setup -22.9 ps, hold -23.0 ps (sign-off `slack` and `clocks` on a final copy, open) | runs 29, 24, 51 |
+| static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24; run 51 routed before its ECO 2.82% on VDD and 3.77% on VSS at the block's west face, against the top's 2% (open) | runs 29, 24, 51 |
 | DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top: router clean, routing, LVS and DRC (552 of 2,760 windows) pass (run 24); run 51 router clean, not yet through sign-off | runs 29, 24, 51 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
@@ -141,11 +144,12 @@ views, and the slice's gate-level, power and IR runs.
 
 Open, each with its figure in `signoff/pending`: the slice's clock slew (176 pins at TT)
 and its two clock goals (mean 262.5 ps, spread 67.8 ps); the top's clock insertion and
-slice pin spread on routed wires, its sign-off misses from run 24 (slack, electrical, clocks, IR
-drop, scan outputs, the RTL comparison, equiv on the slices' scan inputs) and flat
-timing. The chain order, the kept register names, the `scan_en` tree, the grid fix and
-the top ECO stage address several of those, but no top database has been routed with
-them yet. Congestion over the index SRAMs' pin edge, at the return merge's corner and
+slice pin spread on routed wires, its sign-off misses (slack, electrical and IR drop,
+read on run 51 before its ECO; scan outputs, the RTL comparison and equiv on the slices'
+scan inputs from run 24) and flat timing. The top's clock checks pass on run 51. The
+chain order, the kept register names, the `scan_en` tree and the top ECO stage address
+several of the rest, but no top database has been through its ECO and a whole sign-off
+run yet. Congestion over the index SRAMs' pin edge, at the return merge's corner and
 over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst`; the overflow
 at the channel between the slice rows came down with the inner slices' port bands and
 the balance chains on the default rule (runs 43 to 45,

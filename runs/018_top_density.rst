@@ -253,3 +253,15 @@ now takes out. Static drop fell from 94.6% (VDD) and 38.8% (VSS) in run 24 to 2.
 3.8%, both worst in the strip at the block's west face (x = 138.8 um), where the clock
 spines and the outer slices' crossing buffers stand, against the top's 2%. The
 drop there has not yet been read by cell or strap.
+
+The ECO stage itself stopped in its setup repair, after its electrical repair (497
+buffers, 173 cells resized)::
+
+  eco: 1 hold buffers on failing setup paths removed
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The buffer was removed outright inside the incremental global route. The ECO now makes
+such a buffer a plain ``BUFx2`` instead, a resize that the incremental route follows as
+for any other. On run 51's global-route database that left -17.8 ps before any repair
+(against -14.3 ps with the buffer removed). The ECO was started again on the routed
+database with that change; it had not ended when these figures were written.

@@ -19,8 +19,9 @@ proc global_route {args} {
 # load: on run 51's global route the settings register cfg_enable reached the north outer
 # slice through an HB4xp67 (114 ps) ahead of the inverter that fans out to all four
 # slices, and missed setup by 113 ps. Setup repair cannot take such a buffer out, so it
-# goes first, and hold repair, which runs after setup repair, buffers only the loads that
-# need it on the routed parasitics.
+# becomes a plain buffer first, and hold repair, which runs after setup repair, buffers
+# only the loads that need it on the routed parasitics. Removed outright inside the
+# incremental global route, the buffer left a pin without a segment (GRT-0703).
 proc remove_hold_buffers_on_setup_paths {} {
   set found [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -33,9 +34,9 @@ proc remove_hold_buffers_on_setup_paths {} {
       }
     }
   }
-  puts "eco: [dict size $found] hold buffers on failing setup paths removed"
-  if {[dict size $found]} {
-    remove_buffers {*}[get_cells [dict keys $found]]
+  puts "eco: [dict size $found] hold buffers on failing setup paths made plain buffers"
+  dict for {name flag} $found {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   }
 }
 

@@ -176,7 +176,7 @@ $(TOP)/3_place.odb: $(TOP)/place.sha256
 
 $(TOP)/cts.sha256: $(TOP)/3_place.odb FORCE
 	$(call stamp,$@,$(TOP)/3_place.odb $(TOP_SCRIPTS) flow/barasat_jpe/cts.mk $(SLICE)/views/clock_latency_slow.txt \
-	  flow/scripts/top_clock_prepare.tcl flow/scripts/top_clock_finish.tcl)
+	  flow/scripts/top_clock_prepare.tcl flow/scripts/top_clock_finish.tcl flow/scripts/hold_buffers.tcl)
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
 	$(call orfs,barasat_jpe) do-cts
 
@@ -206,7 +206,7 @@ $(TOP)/5_route.odb: $(TOP)/route.sha256
 # whole top routed again from its guides.
 $(TOP)/eco.sha256: $(TOP)/5_route.odb FORCE
 	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/barasat_jpe/eco.mk flow/scripts/eco.tcl \
-	  flow/scripts/top_eco.tcl)
+	  flow/scripts/top_eco.tcl flow/scripts/hold_buffers.tcl)
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sha256
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  $(shell grep -v '^\#' flow/barasat_jpe/eco.mk)

@@ -195,6 +195,20 @@ set_dont_use [get_lib_cells */HB*]
 # resize around it and keeps every buffer in place.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup -skip_buffer_removal
+
+# Hold buffers that still stand on failing setup paths become plain buffers
+# (hold_buffers.tcl), and hold repair runs again, which buffers only the loads that need
+# it. On a trial global route of run 52's first tree, 131 of them stood on failing setup
+# paths, which missed by 54.8 ps before repair (run 51: one HB4xp67 on cfg_enable, 113
+# ps). Swapped there, on global-route parasitics, setup repair stopped with EST-0104
+# (inconsistent parasitics state), with and without an incremental route after the swap,
+# so the global-route stage leaves them to the ECO (top_eco.tcl), which swaps them on
+# extracted parasitics.
+source flow/scripts/hold_buffers.tcl
+remove_hold_buffers_on_setup_paths
 unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose

@@ -55,6 +55,103 @@ proc over_block {x y} {
   return 0
 }
 
+# Clock buffers on the power straps
+# A BUFx16f of the spines, roots, heads and clusters draws about 57 uA at SS and 1 GHz.
+# In run 51 the west spines' 19 repeaters stood in one column 3 um west of the slices'
+# keep-out, 7 to 10 um along the rails from the nearest M5 strap pair, and sign-off read
+# a static drop of 2.82% on VDD and 3.77% on VSS there (limit 2%), where no other 20 um
+# bin of the top passed 1.5%. So each buffer that this script places stands centred on
+# the nearest M5 VDD and VSS strap pair that crosses its row, clear of the slices' and
+# SRAMs' keep-outs, and its rail current meets a strap within its own width. The slice
+# trunk and branches stay where they are, since their equal arms match the four slice
+# clock pins (13.0 ps apart in run 51, limit 15), and they stand in the channel between
+# the slice rows, which every strap crosses.
+proc strap_pairs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name {VDD VSS} {
+    set straps($name) {}
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+        lappend straps($name) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  set pairs {}
+  foreach power $straps(VDD) {
+    lassign $power x y0 y1
+    foreach ground $straps(VSS) {
+      lassign $ground gx gy0 gy1
+      if {abs($gx - $x) < 0.5 && $gy0 < $y1 && $gy1 > $y0} {
+        lappend pairs [list [expr {($x + $gx) / 2}] [expr {max($y0, $gy0)}] [expr {min($y1, $gy1)}]]
+      }
+    }
+  }
+  if {![llength $pairs]} {
+    utl::error FLW 963 "No M5 strap pairs found for the clock buffers."
+  }
+  return $pairs
+}
+set ::clock_strap_pairs [strap_pairs]
+set ::clock_strap_keepouts $::clock_keepouts
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend ::clock_strap_keepouts [list [expr {double([$box xMin]) / $dbu - 2}] [expr {double([$box yMin]) / $dbu - 2}] \
+    [expr {double([$box xMax]) / $dbu + 2}] [expr {double([$box yMax]) / $dbu + 2}]]
+}
+# the lower-left x of a cell of this width centred on the nearest strap pair across its
+# row, or x itself where none is within 12 um
+proc strap_x {x y width} {
+  set best $x
+  set distance 12.0
+  foreach pair $::clock_strap_pairs {
+    lassign $pair centre y0 y1
+    if {$y < $y0 || $y + 0.3 > $y1} continue
+    set left [expr {$centre - $width / 2}]
+    set clear 1
+    foreach box $::clock_strap_keepouts {
+      lassign $box x0 ky0 x1 ky1
+      if {$left < $x1 && $left + $width > $x0 && $y < $ky1 && $y + 0.3 > $ky0} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && abs($left - $x) < $distance} {
+      set best $left
+      set distance [expr {abs($left - $x)}]
+    }
+  }
+  return $best
+}
+if {[info commands insert_buffer_unsnapped] eq ""} {
+  rename insert_buffer insert_buffer_unsnapped
+}
+proc insert_buffer {args} {
+  set at [lsearch -exact $args -location]
+  set name [lindex $args [expr {[lsearch -exact $args -buffer_name] + 1}]]
+  if {$at >= 0 && ![string match clock_branch_* $name] && $name ne "clock_slice_trunk"} {
+    lassign [lindex $args [expr {$at + 1}]] x y
+    set cell [lindex $args [expr {[lsearch -exact $args -buffer_cell] + 1}]]
+    set width [expr {double([[[ord::get_db] findMaster $cell] getWidth]) /
+      [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set args [lreplace $args [expr {$at + 1}] [expr {$at + 1}] [list [strap_x $x $y $width] $y]]
+  }
+  uplevel 1 [list insert_buffer_unsnapped {*}$args]
+}
+
+# The west spines run up and down one column 3 um west of the slices' keep-out, and the
+# root stands in that column, on the column's strap pair. Left 5 um east of the column
+# while the column moved onto its straps, the root net (45 loads) carried about 150 um
+# more wire, and every spine's first repeater came about 20 ps later (trial, on placement
+# parasitics). The inner slices' branches keep their place beside their clock pins.
+set clock_buffer_width [expr {double([[[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] getWidth]) / $dbu}]
+set inner_branch_x $root_x
+set spine_x [strap_x [expr {$block_west - $halo_x - 3}] [expr {$root_y - 20}] $clock_buffer_width]
+set root_x $spine_x
+
 # A spine from a set of load pins back to the root along a path of points (the first at
 # the loads, the last at the root): a repeater every step where there are rows. The root
 # drives the first repeater. Returns the number of repeaters.
@@ -126,7 +223,7 @@ foreach name $slices {
   lassign [[[$block findInst $name] findITerm core_clk] getAvgXY] found pin_x pin_y
   set pin_x [expr {double($pin_x) / $dbu}]
   set pin_y [expr {double($pin_y) / $dbu}]
-  set branch_x [expr {$pin_x - $block_west < 1 ? $root_x : $pin_x - $halo_x}]
+  set branch_x [expr {$pin_x - $block_west < 1 ? $inner_branch_x : $pin_x - $halo_x}]
   set branch_y [expr {$root_y + ($pin_y > $root_y ? 1.5 : -1.5)}]
   set branch [insert_buffer -load_pins [get_pins $name/core_clk] -buffer_cell BUFx16f_ASAP7_75t_SL \
     -location [list $branch_x $branch_y] -buffer_name clock_branch_$name -net_name clock_branch_${name}_net]
@@ -303,9 +400,9 @@ dict for {side pins} $groups {
   dict set ::clock_group_pins $side $names
   lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $head/Y]]]
 
-  # spine: along the strip to a column 3 um west of the slice block, since the root
-  # stands inside the slices' keep-out, where no repeater can go, then to the root. Along
-  # the root's own column the north spine had one repeater on 316 um of wire, and its
+  # spine: along the strip to the root's column 3 um west of the slices' keep-out (see
+  # above), then along that column to the root. Run along a column inside the keep-out,
+  # where no repeater can go, the north spine had one repeater on 316 um of wire, and its
   # registers came 60 ps after the others at SS. The east bands are fed from a hub below.
   set repeaters 0
   if {[string match east* $side]} {
@@ -315,7 +412,6 @@ dict for {side pins} $groups {
     set path [list [list $head_x $head_y] [list $head_x $root_y] [list $root_x $root_y]]
     set repeaters [build_spine [get_pins $head/A] $path $side]
   } else {
-    set spine_x [expr {$block_west - $halo_x - 3}]
     set path [list [list $head_x $head_y] [list $spine_x $head_y] [list $spine_x $root_y] [list $root_x $root_y]]
     set repeaters [build_spine [get_pins $head/A] $path $side]
   }
@@ -366,6 +462,10 @@ foreach {name side} $sram_sides {
 feed_clusters $sram_feed_pins sram
 utl::info FLW 950 "Clock root at ($root_x, $root_y) um: [llength $slices] slice branches,\
   [dict size $::clock_heads] register heads, [llength $::sram_clock_pins] SRAMs held out."
+
+# The tree builder and the finishing script place their own buffers.
+rename insert_buffer {}
+rename insert_buffer_unsnapped insert_buffer
 
 # The tree builder works only on the nets listed: below each head, behind each clock
 # gate (a gated net left out gets no tree), and on reg_clk.

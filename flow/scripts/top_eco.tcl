@@ -14,31 +14,7 @@ proc global_route {args} {
 
 # As in the earlier stages (top_clock_finish.tcl), setup is repaired with scan_en at 0,
 # since the shift paths run at 100 MHz, and the delay cells serve hold repair only.
-# Hold buffers on failing setup paths
-# A hold buffer made at the tree stage can stand on a net that also feeds a setup-critical
-# load: on run 51's global route the settings register cfg_enable reached the north outer
-# slice through an HB4xp67 (114 ps) ahead of the inverter that fans out to all four
-# slices, and missed setup by 113 ps. Setup repair cannot take such a buffer out, so it
-# becomes a plain buffer first, and hold repair, which runs after setup repair, buffers
-# only the loads that need it on the routed parasitics. Removed outright inside the
-# incremental global route, the buffer left a pin without a segment (GRT-0703).
-proc remove_hold_buffers_on_setup_paths {} {
-  set found [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port]} continue
-      set inst [get_cells -of_objects $pin]
-      if {[string match HB* [get_property $inst ref_name]]} {
-        dict set found [get_full_name $inst] 1
-      }
-    }
-  }
-  puts "eco: [dict size $found] hold buffers on failing setup paths made plain buffers"
-  dict for {name flag} $found {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
-  }
-}
+source flow/scripts/hold_buffers.tcl
 
 rename repair_timing repair_timing_bare
 proc repair_timing {args} {
@@ -51,6 +27,8 @@ proc repair_timing {args} {
   } else {
     unset_dont_use [get_lib_cells */HB*]
     uplevel 1 [list repair_timing_bare {*}$args]
+    set at [lsearch -exact $args -hold_margin]
+    mend_hold [expr {$at >= 0 ? [lindex $args [expr {$at + 1}]] : 0}]
   }
 }
 rename repair_design repair_design_bare

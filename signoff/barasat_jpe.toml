@@ -64,10 +64,10 @@ reason = "register response held by the core side while ack_level is high, taken
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice_*.scan_out"]
-to = ["scan_out"]
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
 modes = ["func"]
-reason = "scan chain ends through the slices; scan_en is 0 in the func mode, so scan_out carries no functional data"
+reason = "each top chain enters slice s chain k at scan_in[2s+k] (specification, Scan); scan_en is 0 in the func mode, so the slices' scan inputs reach only scan-flop inputs that the mode does not select"
 
 [[allow]]
 what = "constant_output"

@@ -22,6 +22,12 @@ proc repair_timing {args} {
     set_dont_use [get_lib_cells */HB*]
     set_case_analysis 0 [get_ports scan_en]
     remove_hold_buffers_on_setup_paths
+    # Buffer removal joins two nets into one that has no parasitics until it is routed.
+    # In run 51's ECO an INVx2 was left driving a slice's return pin through 85 fF at
+    # 1.44 ns of slew (sign-off: -531 ps at SS, against -179.6 ps before the ECO).
+    if {"-skip_buffer_removal" ni $args} {
+      lappend args -skip_buffer_removal
+    }
     uplevel 1 [list repair_timing_bare {*}$args]
     size_new_buffers
     unset_case_analysis [get_ports scan_en]

@@ -16,10 +16,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # flow's own analysis of a trial grid on run 52's global route read 3.94% on VDD and
 # 4.05% on VSS there, 1.74% and 1.73% with this pitch (M5 carried 9% of its tracks).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
+# M6 every 5.4 um, M7 every 10.8 um and M8 and M9 2.0 um wide every 12.5 um (the widest
+# that M8 takes; 4.0 um stopped pdngen with PDN-0107): sign-off's whole run on run 51
+# draws 41.2 mW at each slice, and read 4.98% on VDD and 4.86% on VSS there. The flow's
+# own analysis of trial grids on run 52's global route, each slice drawing 41.2 mW: 4.93%
+# with run 53's grid (M5 at 5.4 um only), 2.64% with M6 and M7 doubled, 1.65% (VSS
+# 1.69%) with M8 and M9 as here, and 3.31% with M6 left at 10.8 um.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.8 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.8 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

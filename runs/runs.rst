@@ -510,6 +510,36 @@ taps. Empty cells were not measured in that run.
      - 0 (router)
      -
      -
+   * - 51 (ECO)
+     - barasat_jpe
+     - run 51's ECO (640155c, 8 threads, 1 h 52 min, peak 31.2 GB: 497 buffers from electrical repair, setup and hold repair, 65,658 nets routed again, router clean after seven passes), final stage and the whole sign-off: setup -531 ps at SS (through buffers that the ECO sized with no wire), output setup -36.9 ps, hold -4.5 ps at FF, 135 slew pins, drop 4.98% at the slices, 54 drc markers of the double-width clock rule (M6.W.3, M7.W.3), equiv, rtl, constrained, clocks and lvs pass; flat timing -692.2 ps (SS), insertion 604.2 ps, slice pins 11.1 ps apart at SS and 10.7 ps at FF
+     - -531 (sign-off)
+     - -8,524
+     - -4.5 (FF)
+     - 80
+     - 54 (sign-off, 552 windows)
+     - 63,633
+     - 10,779
+   * - 52
+     - barasat_jpe
+     - committed flow (0d1eb96, 8 threads) from run 51's placement: every spine, root, head and cluster buffer centred on an M5 strap pair, the root in the spines' column; global route with no overflow, then repair on its parasitics (-99.4 ps before); slice clock pins 279.8 to 281.8 ps at SS and 183.2 to 185.4 ps at FF, top registers 521.5 to 566.9 ps at SS; not routed in detail
+     - -24.9 (global route)
+     - -170
+     - +8.0
+     - 0
+     -
+     -
+     -
+   * - 53
+     - barasat_jpe
+     - committed flow from synthesis (c73e36f to the global route, 5144435 from the detailed route on): M5 pairs every 5.4 um; global route with 39 overflows (38 on M6), then repair on its parasitics (-176.4 ps before); slice clock pins 268.8 to 284.7 ps at SS (15.9 ps apart) and 170.2 to 187.5 ps at FF, top registers 518.6 to 561.1 ps at SS; detailed route and ECO (with buffers sized to their wires) RUN53_ROW_PLACEHOLDER
+     - -41.0 (global route)
+     - -1,538
+     - +8.0
+     - 39
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -531,6 +561,7 @@ Records of the runs that decided something:
 - ``016_top_clock_trim.rst``: the top's clock balance on global-route parasitics, and the last overflow (runs 45 to 48)
 - ``017_top_timing_causes.rst``: the top's setup misses at their causes, repair in the functional mode and on the global route (runs 48 and 49)
 - ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region, the outer slices' merge wires and the clock rule's width, and the first clean detailed route since run 24 (runs 50 and 51)
+- ``019_top_eco_and_grid.rst``: the top's ECO and its first whole sign-off since run 24, the clock buffers on the power straps, the ECO's new buffers sized to their wires, and the grid for the slices' current (runs 51 to 54)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

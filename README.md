@@ -103,8 +103,21 @@ setup by 113.0 ps through a hold buffer on a settings net shared by all four sli
 the top's ECO now takes such buffers off failing setup paths before its setup repair.
 Read by sign-off before its ECO, run 51 passes every clock check (port register skew
 and clock slew), misses setup by 179.6 ps on that settings path and hold by 23.0 ps,
-and drops 2.8% on VDD and 3.8% on VSS (run 24: 94.6% and 38.8%). Its ECO and the top's
-whole sign-off are not yet done.
+and drops 2.8% on VDD and 3.8% on VSS (run 24: 94.6% and 38.8%). Run 51's ECO and the
+top's first whole sign-off since run 24 followed (`runs/019_top_eco_and_grid.rst`):
+equiv, rtl, constrained, clocks, lvs and routing now pass, and the four slice clock pins
+arrive within 11.1 ps at SS and 10.7 ps at FF on extracted parasitics. The ECO made
+setup worse (-531 ps at SS against -179.6 ps before it), because its repair timed the
+nets it made with no wire and drove long wires from BUFx2 cells; the ECO now sizes the
+buffers it adds by their wires, keeps every buffer in setup repair and mends the hold
+endpoints that repair leaves short. With the slices' own power (41.2 mW each) the drop
+reads 4.98% at the slices, and the clock rule's double width breaks M6's and M7's width
+table (54 drc markers). Run 52 put the clock spines and roots on the M5 straps (no
+global-route overflow, slice pins 2.0 ps apart at SS); the top's grid now has M5 and M6
+every 5.4 um, M7 every 10.8 um and M8 and M9 2.0 um wide every 12.5 um (1.65% in the
+flow's own analysis of a trial with the slices' power), and the clock rule keeps the
+default width. Run 53 (M5 only) is being routed to check the ECO; run 54, with the new
+grid, has not been routed.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -113,21 +126,21 @@ specification. The figures below say which run made each one.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | routed and after the ECO, sign-off setup +2.3 ps at SS, hold +2.6 ps, both modes and corners (sign-off `slack` passes) | runs 29, 34 |
-| core clock, top | 1.0 GHz at SS | routed, sign-off setup -1.608 ns at SS and hold -0.227 ns at TT; flat timing -2,982.7 ps setup (SS), -295.9 ps hold (FF); detoured clock spines (run 24); on global-route parasitics after repair -14.2 ps setup (TNS -40 ps), hold +8.0 ps (run 50); run 51 routed in detail, first extracted report hold -15.45 ps at FF, ECO and sign-off not yet done (open) | runs 24, 50, 51 |
+| core clock, top | 1.0 GHz at SS | run 51 routed, after its ECO: sign-off setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF; flat timing -692.2 ps setup (SS), hold +6.6 ps (SS) and +2.6 ps (FF) (open) | run 51 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
-| SLVT share | at most 28% of cells | slice 8.9% (routed, `scripts/cell_shares.tcl`), top 3.8% (after the tree) | runs 29, 22 |
+| SLVT share | at most 28% of cells | slice 8.9%, top 6.1% (routed, `scripts/cell_shares.tcl`) | runs 29, 51 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | 1,075.1 ps at SS, skew 486.4 ps (flat timing, routed, run 24); on global-route parasitics top registers 519.5 to 565.3 ps at SS and 338.9 to 382.5 ps at FF, slice sinks 534.9 to 547.9 and 365.0 to 377.9 ps (run 51, routed, not yet read on extracted parasitics, open) | runs 24, 51 |
-| four slice clock pins | within 15 ps at SS and FF | 36.2 ps apart at SS and 66.5 ps at FF, routed (run 24); with the slice trunk 13.0 ps at SS and 12.9 ps at FF on global-route parasitics (run 51, open) | runs 24, 51 |
-| hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.77% routed (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 24 |
-| port budgets, slack in both modes and corners | specification | slice passes; top fails setup, hold and port skew (258 ps) (run 24); run 51 routed before its ECO: port skew and clock slew pass, setup -179.6 ps at SS, output setup -22.9 ps, hold -23.0 ps (sign-off `slack` and `clocks` on a final copy, open) | runs 29, 24, 51 |
-| static IR drop | 3% | slice passes (sign-off `ir`); top 94.6% on VDD in the middle channel in run 24; run 51 routed before its ECO 2.82% on VDD and 3.77% on VSS at the block's west face, against the top's 2% (open) | runs 29, 24, 51 |
-| DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top: router clean, routing, LVS and DRC (552 of 2,760 windows) pass (run 24); run 51 router clean, not yet through sign-off | runs 29, 24, 51 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 51 after its ECO: latest sink 604.2 ps at SS, skew 297.7 ps at SS and 227.9 ps at FF counting the SRAMs (306.5 to 363.5 ps at SS); top flops 483.9 to 566.2 ps at SS (open) | run 51 |
+| four slice clock pins | within 15 ps at SS and FF | 11.1 ps apart at SS and 10.7 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 51 after its ECO) | run 51 |
+| hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.72% routed (6,815 buffers, 695.2 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 51 |
+| port budgets, slack in both modes and corners | specification | slice passes; top run 51 after its ECO: port skew and clock slew pass (`clocks`), setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF (`slack`, open) | runs 29, 51 |
+| static IR drop | 3% | slice passes (sign-off `ir`); top run 51 after its ECO, each slice drawing 41.2 mW: 4.98% on VDD and 4.86% on VSS at the slices, against the top's 2%; the committed grid reads 1.65% in the flow's own analysis of a trial (run 54 not routed, open) | runs 29, 51 |
+| DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top run 51: router clean, sign-off lvs and routing pass, drc 36 markers of M6.W.3 and 18 of M7.W.3 on the double-width clock wires (552 of 2,760 windows; the rule now keeps the default width, open) | runs 29, 51 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -143,13 +156,14 @@ stitching, placement of both levels, the slice's clock tree, routing, GDS and ti
 views, and the slice's gate-level, power and IR runs.
 
 Open, each with its figure in `signoff/pending`: the slice's clock slew (176 pins at TT)
-and its two clock goals (mean 262.5 ps, spread 67.8 ps); the top's clock insertion and
-slice pin spread on routed wires, its sign-off misses (slack, electrical and IR drop,
-read on run 51 before its ECO; scan outputs, the RTL comparison and equiv on the slices'
-scan inputs from run 24) and flat timing. The top's clock checks pass on run 51. The
-chain order, the kept register names, the `scan_en` tree and the top ECO stage address
-several of the rest, but no top database has been through its ECO and a whole sign-off
-run yet. Congestion over the index SRAMs' pin edge, at the return merge's corner and
+and its two clock goals (mean 262.5 ps, spread 67.8 ps); the top's clock insertion (604.2
+ps) and skew over both levels, its sign-off misses on run 51 after its ECO (slack,
+electrical, IR drop and drc) and flat timing. Not in `signoff/pending` and failing on run
+51: `crossings`, whose entry for the scan inputs into the slices is committed but not yet
+read by sign-off, and `record`, since `runs/signoff.csv` still holds run 24's top figures
+(run 51's whole run was not made with `--record`). `scan-shift-top` and `four-state-gate`
+were not run on run 51; `make check-scan-inputs`, `make cell-shares`, the slice's scan
+shift and the RTL four-state run pass. Congestion over the index SRAMs' pin edge, at the return merge's corner and
 over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst`; the overflow
 at the channel between the slice rows came down with the inner slices' port bands and
 the balance chains on the default rule (runs 43 to 45,
@@ -166,10 +180,17 @@ Known weaknesses:
   two-entry skid queue. By reasoning (not proven), no input can show it, since the entry
   is never read in the cycle it is written and its inputs change only at rising edges
   (`runs/006_rebuild_and_top_clock.rst`).
-- The top's clock nets above the leaves have a rule of double width and spacing and
-  their own layers, but under congestion the global router takes the rule off some of
-  them (GRT-0273 in runs 30, 31, 45 and 46). The newest top clock figures (run 46) are
-  on global-route parasitics; none on extracted parasitics exists since run 24.
+- The top's clock nets above the leaves have a rule of double spacing and their own
+  layers, but under congestion the global router takes the rule off some of them
+  (GRT-0273 in runs 30, 31, 45 and 46).
+- The top's ECO times on extracted parasitics, so every net that its repair makes has no
+  wire until it is routed; it sizes the new buffers by their pins' span afterwards, and
+  the slack that it reports after hold mending is not trusted (run 51,
+  `runs/019_top_eco_and_grid.rst`).
+- Sign-off's voltage file gives each slice one node near its middle, where the top's
+  worst drop lies with the slices' 41.2 mW each. By reasoning (not checked in the tool),
+  the slice's current is drawn at that node, where the slice's own grid would spread it;
+  the top's grid is sized to that reading.
 - The top's regions are fenced by name and by logic cone, so a cell that two regions'
   cones reach stays free. Trial 36j's worst setup path (-141.6 ps) is the register file's
   read mux, through BUFx2 fanout buffers and RVT gates at up to 187 ps of slew that

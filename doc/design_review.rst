@@ -113,7 +113,7 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - high
      - The clock budget gave 330 ps to the slice pins and 270 ps inside the slice, exactly the 600 ps cap, but the slice figure is a mean. With half of its 50 ps spread on top, the latest sink is at 625 ps. The budget was also set at SS only, while the top's and the slice's trees scale differently (slice pins 27.8 ps apart at SS and 58.8 ps at FF in run 22).
      - The budget is set on earliest and latest arrivals: 300 ps to the slice pins, slice sinks from 225 to 275 ps, top sinks within 40 ps of the slice sinks' mean, latest 590 ps, skew 80 ps aimed for. Slice pin spread and skew over both levels are held at SS and FF.
-     - slice sign-off goals ``clock_latency_ns`` and ``clock_skew_ns``, clock table and flat timing of both levels at SS and FF (final databases, open)
+     - slice sign-off goals ``clock_latency_ns`` and ``clock_skew_ns``, clock table and flat timing of both levels at SS and FF: on run 51's final databases the slice pins are 11.1 ps apart at SS and 10.7 ps at FF, the latest sink is at 604.2 ps and the skew over both levels 297.7 ps (open)
    * - C2
      - high
      - The floorplan had channels without cells, a 15 um east strip and the first-estimate slice block, so the outer slices' clock pins, about 290 um from the root, had nowhere for a repeater (632 ps against 318 ps in run 12), and the 15 um strip overflowed global routing (run 14).
@@ -123,12 +123,12 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - medium
      - With each chain entering the top's flops first and the slice last, the slice's timing view (written in func, where ``scan_out`` is held) has no ``scan_out`` arc, so the first top flop after each slice has an unconstrained scan input in shift, and in func ``scan_out`` would come from a top data flop without reset, unknown after reset.
      - Chain ``2s + k`` enters slice ``s`` chain ``k`` at ``scan_in[2s + k]`` and then runs through the top's flops to ``scan_out[2s + k]``, which is gated by ``scan_en`` in the RTL. The slice's views are written with ``scan_en`` free, so ``scan_out`` keeps its arc.
-     - scan shift simulation through all eight chains, four-state simulation, sign-off ``equiv`` and ``constrained`` on the top (final database, open)
+     - sign-off ``equiv`` and ``constrained`` pass on run 51's final top database; scan shift through all eight chains and the gate-level four-state run on it (open)
    * - C4
      - medium
      - The port-register bar was written as 50 ps between port registers. The sign-off command holds each port register within 50 ps of the mean arrival of all the level's own registers, so port registers at 580 to 600 ps beside other top registers at 520 to 540 ps pass the plan and fail the bar.
      - The specification states the command's bar, and every top sink is budgeted within 40 ps of one mean.
-     - sign-off ``clocks`` (port skew) on the top at every corner, clock table (final databases, open)
+     - sign-off ``clocks`` (port skew) passes on run 51's final top database at every corner, in both modes
    * - C5
      - high
      - The serial stages on record (slice route 1 h, top global route 2 h 30 min, top detailed route 1 h 24 min, top DRC 1 h 11 min) take over six hours, and the top route and a slice route can't run side by side in 48 GB, so ``make signoff`` from a clean checkout does not fit one session. RTL or synthesis changes made after the top's routing work would throw those databases away.

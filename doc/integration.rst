@@ -172,7 +172,8 @@ place of 30 ps, a top-only GDS taken for the assembled one, a wrong top cell nam
 missing GDS. The slice's slow Liberty in place of its fast one also moved the top's FF
 setup slack from -1,310.55 to -1,330.00 ps, which failed the top's func read-back.
 
-On run 24 every check passes:
+On run 51 after its ECO (the top) and run 34 (the slice) every check passes (``make
+views``; neither level is signed off):
 
 .. list-table::
    :header-rows: 1
@@ -180,41 +181,133 @@ On run 24 every check passes:
    * - Figure
      - ``pack_slice``
      - ``barasat_jpe``
-   * - ports (abstract and Liberty pins)
+   * - ports (abstract and netlist)
      - 1,166
      - 2,766
    * - abstract, GDS die (um)
      - 196.614 x 151.740
      - 593.514 x 457.110
    * - clock-to-output arcs
-     - 534
-     - 1,383
+     - 536
+     - 1,391
    * - mean clock-to-output at SS, TT, FF (ps)
-     - 578.9, 421.7, 336.2
-     - 1,241.2, 1,043.6, 938.0
+     - 590.9, 431.5, 344.8
+     - 749.5, 571.8, 475.9
    * - func setup slack at SS, TT, FF (ps)
-     - +20.84, +152.50, +202.70
-     - -1,607.83, -1,395.68, -1,310.55
+     - +2.26, +153.00, +219.22
+     - -531.00, -244.78, -75.86
    * - func hold slack at SS, TT, FF (ps)
-     - +21.85, +7.18, -3.42
-     - -182.86, -226.53, -258.62
+     - +26.54, +13.69, +1.55
+     - -8.01, -3.28, -6.64
    * - shift setup slack at SS, TT, FF (ps)
-     - +5,525.23, +5,633.76, +5,671.27
-     - +633.89, +756.71, +826.00
+     - +5,495.63, +5,587.99, +5,629.25
+     - +696.81, +803.34, +859.70
    * - shift hold slack at SS, TT, FF (ps)
-     - +29.24, +14.18, +5.37
-     - -159.41, -223.55, -258.62
+     - +21.95, +9.73, +3.22
+     - -9.36, -2.15, -6.61
    * - drivers without parasitics
-     - 965
-     - 580
+     - 132
+     - 682
 
-The read-back reports the drivers without parasitics but sets no bound on them. In the
-slice every one of the 965 drives no load, so it has no wire to extract. The top's 580
-have not been listed.
+These slacks come from the read-back, with every corner loaded in one OpenSTA session;
+sign-off reads each corner on its own and gives the top -531 ps setup and -4.5 ps hold
+at FF on the same database. The read-back reports the drivers without parasitics but
+sets no bound on them, and neither level's have been listed in this run. The top's
+negative slacks are run 51's open misses (``signoff/pending``), so the views suit
+floorplanning and integration trials, not timing closure.
 
-The top's negative slacks are run 24's open misses (its detoured clock spines), and the
-slice's -3.42 ps is its open FF hold. The views describe that layout as it is, so they
-suit floorplanning and integration trials, not timing closure.
+Flat timing and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing FLAT_CORNERS="slow typical fast"`` and ``make clock-table`` on the
+final netlists and SPEF of the top (run 51 after its ECO) and of the slice (run 34), each
+slice instance annotated from the slice's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - setup endpoints failing
+     - hold WNS (ps)
+   * - func, SS
+     - -692.2
+     - -11,647.7
+     - 123
+     - +6.6
+   * - func, TT
+     - -428.8
+     - -2,856.9
+     - 20
+     - +9.6
+   * - func, FF
+     - -277.8
+     - -742.4
+     - 9
+     - +2.6
+   * - shift, SS
+     - +696.8
+     - 0
+     - 0
+     - +6.6
+   * - shift, TT
+     - +801.6
+     - 0
+     - 0
+     - +9.6
+   * - shift, FF
+     - +857.4
+     - 0
+     - 0
+     - +2.6
+
+The failing setup paths cross the slice boundary into the slices' return links
+(``u_slice_2/u_return_link.link_data[181]`` first, -692.2 ps at SS), behind a wire that
+the top's ECO routed again from 11.3 to 71.8 fF (``runs/019_top_eco_and_grid.rst``). ``core_clk`` arrivals (ps, midway between
+early and late), against the specification's clock budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS
+     - FF
+     - budget
+   * - slice clock pins
+     - 285.1 to 296.2 (11.1 apart)
+     - 201.0 to 211.7 (10.7 apart)
+     - 300 ps, within 15 ps
+   * - slice pin to its sinks' mean
+     - 264.4 to 266.1
+     - 186.8 to 187.5
+     - 250 ps (SS)
+   * - each slice's sink spread
+     - 123.0
+     - 77.3 to 77.4
+     - 50 ps
+   * - top flops
+     - 483.9 to 566.2 (mean 525.7)
+     - 329.4 to 384.1 (mean 359.5)
+     - within 40 ps of the slice sinks' mean
+   * - top SRAMs
+     - 306.5 to 363.5
+     - 213.6 to 241.2
+     - 510 to 590 ps
+   * - latest sink
+     - 604.2
+     - 441.4
+     - 590 ps, at most 600 ps
+   * - skew over both levels
+     - 297.7
+     - 227.9
+     - at most 100 ps
+
+Every line but the slice pins misses. The slice's own sinks read 123.0 ps apart in the
+flat run against 67.8 ps in the slice's sign-off; the difference has not been traced.
+The top's port registers are within 50 ps of the top's mean at every corner by
+sign-off's ``clocks`` item. The slice's port budgets from these paths are not yet
+written.
 
 Estimates from the SRAM models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,17 +69,24 @@ removed: the design's chain order keeps the slices' scan inputs on their RTL net
 chain order; the entry now names the scan inputs, which are static in the ``func`` mode
 (committed, not yet read by sign-off).
 
-The ECO made setup worse than before it (-179.6 ps before, -531 ps after). The worst path
-ends at a slice's return pin through an ``INVx2`` that drives 85 fF at 1.44 ns of slew,
-and the worst slew pin is a crossing buffer driven by a ``BUFx2`` that the ECO's
-electrical repair put at the driver end of a 185 um wire (80 fF extracted). The ECO
-times on extracted parasitics, and a net that its repair makes has none until it is
-routed, so every buffer it adds is sized as if it drove no wire. Placement estimates
+The ECO made setup worse than before it (-179.6 ps before, -531 ps after), for two
+causes read on the databases before and after it. The worst path ends at a slice's
+return pin (``u_slice_2/ret_data[181]``, at the slice's east edge in the channel between
+the slice columns) through ``_51946_``, which setup repair sized from INVx1 to INVx2. Its
+net was not touched by repair, but the ECO routes every net again from its guides, and
+its wire went from 11.3 fF before the ECO to 71.8 fF after it (85 fF in all, 1.44 ns of
+slew); why the router took that detour has not been read. The worst slew pin is a
+crossing buffer driven by a ``BUFx2`` that the ECO's electrical repair put at the
+driver end of a 185 um wire (80 fF extracted). The ECO times on extracted parasitics,
+and a net that its repair makes has none until it is routed, so every buffer it adds is
+sized as if it drove no wire. Placement estimates
 mixed with the extracted parasitics, so that new nets are estimated, crashed setup
 repair in a trial (segmentation fault). The ECO now sizes each buffer that repair adds
 by the span of its output net's pins (BUFx6f over 40 um, BUFx12f over 100 um; on run
 51's routed database 359 of the repair's new buffers were sized up, and the crossing
-wire got a BUFx12f), runs setup repair without buffer removal, and gives each endpoint
+wire got a BUFx12f), runs setup repair without buffer removal (by reasoning: a removal
+joins two nets into one without parasitics; run 51's setup repair removed none, so this
+was not its cause), and gives each endpoint
 that hold repair leaves short one delay cell at its data pin (HB1xp67 up to 20 ps,
 HB2xp67 up to 40 ps, where setup keeps 60 ps). On run 51's routed database that mending
 added 33 cells; the slack read after it is not trusted, since the cell splits a net whose
@@ -117,9 +124,12 @@ levels counts the SRAMs, which the tree clocks early. ``make cell-shares`` passe
 cells, SLVT 6.1% of cells, 6,815 hold buffers (6.72% of cell area), utilization 53.0%;
 ``make check-scan-inputs`` passes.
 
-The scan shift of the slice (``make scan-shift-slice``, both chains, 641 and 640 bits
-compared) and the four-state run of the RTL (``make four-state-rtl``) pass.
-``scan-shift-top`` and ``four-state-gate`` were not run on run 51.
+The scan shift and four-state runs pass: ``make scan-shift-slice`` (both chains, 641
+and 640 bits compared), ``make scan-shift-top`` on run 51 (all eight chains, each
+through its slice chain and then 1,468 or 1,469 top flops, 640 to 642 bits compared),
+``make four-state-rtl`` and ``make four-state-gate`` on run 51 (833 core and 82 register
+cycles, no unknown output sample). The hand-off views of run 51 and run 34 (``make
+views``) are written and every read-back passes (``doc/integration.rst``).
 
 Static drop at the block's west face: its cause
 ------------------------------------------------

@@ -22,9 +22,9 @@ proc repair_timing {args} {
     set_dont_use [get_lib_cells */HB*]
     set_case_analysis 0 [get_ports scan_en]
     remove_hold_buffers_on_setup_paths
-    # Buffer removal joins two nets into one that has no parasitics until it is routed.
-    # In run 51's ECO an INVx2 was left driving a slice's return pin through 85 fF at
-    # 1.44 ns of slew (sign-off: -531 ps at SS, against -179.6 ps before the ECO).
+    # Buffer removal joins two nets into one that has no parasitics until it is routed,
+    # so setup repair cannot see what a removal costs (by reasoning; run 51's setup repair
+    # removed none).
     if {"-skip_buffer_removal" ni $args} {
       lappend args -skip_buffer_removal
     }

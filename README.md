@@ -107,8 +107,9 @@ and drops 2.8% on VDD and 3.8% on VSS (run 24: 94.6% and 38.8%). Run 51's ECO an
 top's first whole sign-off since run 24 followed (`runs/019_top_eco_and_grid.rst`):
 equiv, rtl, constrained, clocks, lvs and routing now pass, and the four slice clock pins
 arrive within 11.1 ps at SS and 10.7 ps at FF on extracted parasitics. The ECO made
-setup worse (-531 ps at SS against -179.6 ps before it), because its repair timed the
-nets it made with no wire and drove long wires from BUFx2 cells; the ECO now sizes the
+setup worse (-531 ps at SS against -179.6 ps before it): its whole reroute took one
+return-link wire from 11.3 to 71.8 fF (not yet explained), and its repair timed the nets
+it made with no wire and drove long wires from BUFx2 cells; the ECO now sizes the
 buffers it adds by their wires, keeps every buffer in setup repair and mends the hold
 endpoints that repair leaves short. With the slices' own power (41.2 mW each) the drop
 reads 4.98% at the slices, and the clock rule's double width breaks M6's and M7's width
@@ -161,9 +162,9 @@ ps) and skew over both levels, its sign-off misses on run 51 after its ECO (slac
 electrical, IR drop and drc) and flat timing. Not in `signoff/pending` and failing on run
 51: `crossings`, whose entry for the scan inputs into the slices is committed but not yet
 read by sign-off, and `record`, since `runs/signoff.csv` still holds run 24's top figures
-(run 51's whole run was not made with `--record`). `scan-shift-top` and `four-state-gate`
-were not run on run 51; `make check-scan-inputs`, `make cell-shares`, the slice's scan
-shift and the RTL four-state run pass. Congestion over the index SRAMs' pin edge, at the return merge's corner and
+(run 51's whole run was not made with `--record`). On run 51 `make check-scan-inputs`, `make cell-shares`, the scan shift
+of all eight top chains and of the slice, both four-state runs and `make views` (every
+read-back) pass. Congestion over the index SRAMs' pin edge, at the return merge's corner and
 over the slices' pin bands is analysed in `runs/012_top_clock_routing.rst`; the overflow
 at the channel between the slice rows came down with the inner slices' port bands and
 the balance chains on the default rule (runs 43 to 45,

@@ -244,4 +244,62 @@ sign-off agree there. M8 is limited to 2.0 um wide (PDN-0107 at 4.0 um).
 Runs 53 and 54
 --------------
 
-RUN53_PLACEHOLDER
+Run 53 is the committed flow from synthesis with M5 pairs every 5.4 um and the clock
+buffers on the straps (c73e36f to its global route; its detailed route and ECO with the
+ECO of 5144435). Run 54 is the committed flow of ae98f81 from synthesis, with grid C and
+the clock rule at the default width. Both ran at 8 threads. At the global route, after
+the repair there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - run 52
+     - run 53
+     - run 54
+   * - overflow
+     - 0
+     - 39 (38 on M6)
+     - 149 (144 on M6)
+   * - runtime
+     - 10 min 9 s
+     - 4 min 48 s
+     - 20 min 32 s
+   * - setup before repair (ps)
+     - -99.4
+     - -176.4
+     - -219.4
+   * - setup after repair (ps)
+     - -24.9 (TNS -170)
+     - -41.0 (TNS -1,538)
+     - -153.3 (TNS -22,070)
+   * - hold after repair (ps)
+     - +8.0
+     - +8.0
+     - +8.2
+   * - slice clock pins, SS (ps)
+     - 279.8 to 281.8
+     - 268.8 to 284.7
+     - 292.4 to 304.0
+   * - slice sinks, SS (ps)
+     - 533.5 to 535.5
+     - 522.5 to 538.4
+     - 546.1 to 557.7
+   * - top registers, SS (ps)
+     - 521.5 to 566.9
+     - 518.6 to 561.1
+     - 531.9 to 586.6
+
+Grid C takes 8% of M6's global-route resource (5,229,327 to 4,825,306) and left 144
+overflows there, and the default-width clock wires put the slice sinks about 18 ps later
+than run 53's, which the routed slack of run 51 (latest sink 604.2 ps) cannot afford.
+Run 54 was therefore not routed in detail. The grid over the slices needs its current
+paths without taking M6 from the signals where they cross the slice edges, and the
+clock needs a legal width above the default (0.16 um on M7 is the next in its table);
+neither has been tried.
+
+A trial ECO on run 51's routed database with the committed ECO ran through its repair
+and incremental global route (537 cells added, 243 resized, 359 new buffers sized up, 0
+hold buffers on failing setup paths, 1 delay cell from hold mending) and was stopped
+before its detailed route. Run 53's detailed route was still running when this record
+was written (2,463 violations after its third pass, against 1,890 in run 51).

@@ -532,11 +532,21 @@ taps. Empty cells were not measured in that run.
      -
    * - 53
      - barasat_jpe
-     - committed flow from synthesis (c73e36f to the global route, 5144435 from the detailed route on): M5 pairs every 5.4 um; global route with 39 overflows (38 on M6), then repair on its parasitics (-176.4 ps before); slice clock pins 268.8 to 284.7 ps at SS (15.9 ps apart) and 170.2 to 187.5 ps at FF, top registers 518.6 to 561.1 ps at SS; detailed route and ECO (with buffers sized to their wires) RUN53_ROW_PLACEHOLDER
+     - committed flow from synthesis (c73e36f to the global route, 5144435 from the detailed route on): M5 pairs every 5.4 um; global route with 39 overflows (38 on M6), then repair on its parasitics (-176.4 ps before); slice clock pins 268.8 to 284.7 ps at SS (15.9 ps apart) and 170.2 to 187.5 ps at FF, top registers 518.6 to 561.1 ps at SS; detailed route and ECO (with buffers sized to their wires) still running (2,463 violations after the third pass)
      - -41.0 (global route)
      - -1,538
      - +8.0
      - 39
+     -
+     -
+     -
+   * - 54
+     - barasat_jpe
+     - committed flow (ae98f81, 8 threads) from synthesis: M5 and M6 pairs every 5.4 um, M7 every 10.8 um, M8 and M9 2.0 um wide every 12.5 um, clock rule at the default width; global route 20 min 32 s with 149 overflows (144 on M6), then repair on its parasitics (-219.4 ps before); slice sinks 546.1 to 557.7 ps at SS; not routed
+     - -153.3 (global route)
+     - -22,070
+     - +8.2
+     - 149
      -
      -
      -

@@ -117,8 +117,10 @@ table (54 drc markers). Run 52 put the clock spines and roots on the M5 straps (
 global-route overflow, slice pins 2.0 ps apart at SS); the top's grid now has M5 and M6
 every 5.4 um, M7 every 10.8 um and M8 and M9 2.0 um wide every 12.5 um (1.65% in the
 flow's own analysis of a trial with the slices' power), and the clock rule keeps the
-default width. Run 53 (M5 only) is being routed to check the ECO; run 54, with the new
-grid, has not been routed.
+default width. Run 53 (M5 only) is being routed to check the ECO. Run 54, with the new
+grid, ended its global route with 149 overflows (144 on M6), its default-width clock
+18 ps later at the slice sinks and setup at -153.3 ps after repair, so it was not routed;
+the grid over the slices and the clock wire's width are still open.
 The RTL is frozen; changes after freeze are recorded in the
 specification. The figures below say which run made each one.
 
@@ -140,7 +142,7 @@ specification. The figures below say which run made each one.
 | four slice clock pins | within 15 ps at SS and FF | 11.1 ps apart at SS and 10.7 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 51 after its ECO) | run 51 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.72% routed (6,815 buffers, 695.2 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 51 |
 | port budgets, slack in both modes and corners | specification | slice passes; top run 51 after its ECO: port skew and clock slew pass (`clocks`), setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF (`slack`, open) | runs 29, 51 |
-| static IR drop | 3% | slice passes (sign-off `ir`); top run 51 after its ECO, each slice drawing 41.2 mW: 4.98% on VDD and 4.86% on VSS at the slices, against the top's 2%; the committed grid reads 1.65% in the flow's own analysis of a trial (run 54 not routed, open) | runs 29, 51 |
+| static IR drop | 3% | slice passes (sign-off `ir`); top run 51 after its ECO, each slice drawing 41.2 mW: 4.98% on VDD and 4.86% on VSS at the slices, against the top's 2%; the committed grid reads 1.65% in the flow's own analysis of a trial, but overflows M6 at the global route (run 54, not routed, open) | runs 29, 51 |
 | DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top run 51: router clean, sign-off lvs and routing pass, drc 36 markers of M6.W.3 and 18 of M7.W.3 on the double-width clock wires (552 of 2,760 windows; the rule now keeps the default width, open) | runs 29, 51 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from

@@ -88,8 +88,8 @@ wire got a BUFx12f), runs setup repair without buffer removal (by reasoning: a r
 joins two nets into one without parasitics; run 51's setup repair removed none, so this
 was not its cause), and gives each endpoint
 that hold repair leaves short one delay cell at its data pin (HB1xp67 up to 20 ps,
-HB2xp67 up to 40 ps, where setup keeps 60 ps). On run 51's routed database that mending
-added 33 cells; the slack read after it is not trusted, since the cell splits a net whose
+HB2xp67 up to 40 ps, where setup keeps 60 ps). Tried alone on run 51's routed database
+before any repair, that mending added 33 cells; the slack read after it is not trusted, since the cell splits a net whose
 extracted parasitics then no longer apply (a first version with four rounds read the
 same endpoint short again without its wire in each round and added four cells).
 

@@ -303,8 +303,11 @@ early and late), against the specification's clock budget:
      - 227.9
      - at most 100 ps
 
-Every line but the slice pins misses. The slice's own sinks read 123.0 ps apart in the
-flat run against 67.8 ps in the slice's sign-off; the difference has not been traced.
+Every line but the slice pins misses. The slices' sink spread counts their six SRAM
+clock pins: in ``u_slice_3`` at SS its 11,223 flops span 523.9 to 586.6 ps (62.8 ps,
+against 67.8 ps in the slice's own sign-off) and its SRAMs 468.3 to 591.3 ps. The
+latest sink is a slice SRAM (``u_slice_1`` send buffer, 604.2 ps); the latest flop is
+at 599.5 ps.
 The top's port registers are within 50 ps of the top's mean at every corner by
 sign-off's ``clocks`` item. The slice's port budgets from these paths are not yet
 written.

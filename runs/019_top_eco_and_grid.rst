@@ -119,8 +119,11 @@ netlists and SPEF with the slice's run 34 (``scripts/flat_timing.tcl``,
 The worst flat setup paths end in the slices' return links (``u_slice_2`` link data),
 the same paths that sign-off reads at the slice pins. The four slice clock pins are
 within 15 ps at both corners for the first time on extracted parasitics. The insertion
-(604.2 ps) is 4.2 ps over the cap, set by the slices' latest sinks; the skew over both
-levels counts the SRAMs, which the tree clocks early. ``make cell-shares`` passes on both levels: top 63,633
+(604.2 ps) is 4.2 ps over the cap, set by a slice SRAM's clock pin (``u_slice_1`` send
+buffer; the latest flop is at 599.5 ps); the skew over both levels counts the SRAMs of
+both levels, which the trees clock early and late (in ``u_slice_3`` at SS the flops
+span 62.8 ps and the six SRAMs 468.3 to 591.3 ps, read from the flat session's sink
+list). ``make cell-shares`` passes on both levels: top 63,633
 cells, SLVT 6.1% of cells, 6,815 hold buffers (6.72% of cell area), utilization 53.0%;
 ``make check-scan-inputs`` passes.
 

@@ -138,7 +138,7 @@ specification. The figures below say which run made each one.
 | SLVT share | at most 28% of cells | slice 8.9%, top 6.1% (routed, `scripts/cell_shares.tcl`) | runs 29, 51 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 51 after its ECO: latest sink 604.2 ps at SS, skew 297.7 ps at SS and 227.9 ps at FF counting the SRAMs (306.5 to 363.5 ps at SS); top flops 483.9 to 566.2 ps at SS (open) | run 51 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 51 after its ECO: latest sink 604.2 ps at SS (a slice SRAM; latest flop 599.5 ps), skew 297.7 ps at SS and 227.9 ps at FF counting the SRAMs (306.5 to 363.5 ps at SS); top flops 483.9 to 566.2 ps at SS (open) | run 51 |
 | four slice clock pins | within 15 ps at SS and FF | 11.1 ps apart at SS and 10.7 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 51 after its ECO) | run 51 |
 | hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.72% routed (6,815 buffers, 695.2 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 51 |
 | port budgets, slack in both modes and corners | specification | slice passes; top run 51 after its ECO: port skew and clock slew pass (`clocks`), setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF (`slack`, open) | runs 29, 51 |

@@ -304,5 +304,21 @@ neither has been tried.
 A trial ECO on run 51's routed database with the committed ECO ran through its repair
 and incremental global route (537 cells added, 243 resized, 359 new buffers sized up, 0
 hold buffers on failing setup paths, 1 delay cell from hold mending) and was stopped
-before its detailed route. Run 53's detailed route was still running when this record
-was written (2,463 violations after its third pass, against 1,890 in run 51).
+before its detailed route.
+
+Run 53's detailed route ended clean after eight passes (25,549 violations after the
+first, 1 h 46 min, peak 23.5 GB), and its ECO ran with the committed ECO (478 buffers from
+electrical repair, 334 of them sized up to their wires, 11 hold buffers on failing setup
+paths made plain, 23 hold buffers, 3 delay cells from mending; router clean). After the
+final stage, ``signoff run signoff/barasat_jpe.toml --only slack,electrical -j 8``::
+
+  fail setup/func/SS: -0.37934 ns (at least 0), ret_data_pin[684]$_DFF_P_/QN to u_slice_2/ret_data[172]; 12 of 26661 endpoints miss, by 1.178 ns in all
+  fail output_setup/func/SS: -0.24412 ns (at least 0), snd_last_q[0]$_DFF_P_/QN to snd0_last; 2 of 1383 endpoints miss, by 0.2464 ns in all
+  fail hold/func/SS: -0.006417 ns (at least 0), ret_data_pin[622]$_DFF_P_/QN to u_return_merge.g_input[1].u_fifo.g_entry[0].stored[98]$_DFF_P_/SI; 4 of 26649 endpoints miss
+  fail hold/func/FF: -0.006129 ns (at least 0), ret2_data[8] to ret_data_pin[520]$_DFF_P_/D; 1 of 26649 endpoints miss
+  fail slew/func/SS: 67 pins over; worst _51932_/Y 0.7638 ns (at most 0.32), _51998_/Y 0.7116 ns (at most 0.32)
+
+Against run 51 after its ECO the slew pins fell from 135 to 67 and the capacitance pins
+from 3 to 0, and setup from -531 to -379 ps; the worst setup paths are again the return
+links' wires into ``u_slice_2``'s return pins, as in run 51, and have not yet been read.
+The other sign-off items were not run on run 53.

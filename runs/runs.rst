@@ -532,12 +532,12 @@ taps. Empty cells were not measured in that run.
      -
    * - 53
      - barasat_jpe
-     - committed flow from synthesis (c73e36f to the global route, 5144435 from the detailed route on): M5 pairs every 5.4 um; global route with 39 overflows (38 on M6), then repair on its parasitics (-176.4 ps before); slice clock pins 268.8 to 284.7 ps at SS (15.9 ps apart) and 170.2 to 187.5 ps at FF, top registers 518.6 to 561.1 ps at SS; detailed route and ECO (with buffers sized to their wires) still running (2,463 violations after the third pass)
-     - -41.0 (global route)
-     - -1,538
-     - +8.0
+     - committed flow from synthesis (c73e36f to the global route, 5144435 from the detailed route on): M5 pairs every 5.4 um; global route with 39 overflows (38 on M6), then repair on its parasitics (-176.4 ps before); slice clock pins 268.8 to 284.7 ps at SS (15.9 ps apart) and 170.2 to 187.5 ps at FF, top registers 518.6 to 561.1 ps at SS; detailed route and ECO (with buffers sized to their wires): detailed route clean after eight passes (25,549 after the first, 1 h 46 min, peak 23.5 GB); ECO (478 buffers from electrical repair, 334 sized up to their wires, 11 hold buffers made plain, 23 hold buffers, 3 delay cells from mending; router clean), final stage, and ``signoff run --only slack,electrical``: setup -379.3 ps at SS (12 endpoints, return-link wires into ``u_slice_2``), output setup -244.1 ps (``snd0_last``), hold -6.4 ps at SS, 67 slew pins (worst 0.764 ns), no capacitance pin over
+     - -379.3 (sign-off, after the ECO)
+     - -1,178
+     - -6.4
      - 39
-     -
+     - 0 (router)
      -
      -
    * - 54

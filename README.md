@@ -117,7 +117,9 @@ table (54 drc markers). Run 52 put the clock spines and roots on the M5 straps (
 global-route overflow, slice pins 2.0 ps apart at SS); the top's grid now has M5 and M6
 every 5.4 um, M7 every 10.8 um and M8 and M9 2.0 um wide every 12.5 um (1.65% in the
 flow's own analysis of a trial with the slices' power), and the clock rule keeps the
-default width. Run 53 (M5 only) is being routed to check the ECO. Run 54, with the new
+default width. Run 53 (M5 only), routed and through the committed ECO, reads setup
+-379.3 ps at SS, hold -6.4 ps and 67 slew pins (`signoff run --only slack,electrical`),
+its worst paths again on the return links' wires into one slice. Run 54, with the new
 grid, ended its global route with 149 overflows (144 on M6), its default-width clock
 18 ps later at the slice sinks and setup at -153.3 ps after repair, so it was not routed;
 the grid over the slices and the clock wire's width are still open.

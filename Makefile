@@ -336,7 +336,7 @@ signoff: $(SLICE)/views/pack_slice.lef $(TOP)/6_final.gds
 	tail -n 1 $(BUILD)/signoff_pack_slice.log; \
 	signoff run signoff/barasat_jpe.toml -j $(NUM_CORES) > $(BUILD)/signoff_barasat_jpe.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff_barasat_jpe.log; \
-	for check in flat-timing clock-table cell-shares check-scan-inputs scan-shift-slice scan-shift-top four-state views; do \
+	for check in check-floorplan flat-timing clock-table cell-shares check-scan-inputs scan-shift-slice scan-shift-top four-state views; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAIL"; status=1; }; \
 	done; \
 	exit $$status

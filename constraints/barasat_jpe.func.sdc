@@ -94,10 +94,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_pin
 set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_csr_regs.u_req_sync.meta*/D}]
 
 # The request bundle is held from before the level rises until the acknowledge returns,
-# so the core reads it two synchronizer stages after it settles.
+# so the core reads it two synchronizer stages after it settles. The exceptions end at the
+# access registers' D pins, because the bundle's flops also feed scan links into core flops,
+# which keep their hold checks.
 set request_bundle [get_cells {u_csr_port.req_we* u_csr_port.req_addr* u_csr_port.req_wdata*}]
-set_max_delay 1000 -ignore_clock_latency -from $request_bundle -to [get_clocks core_clk]
-set_false_path -hold -from $request_bundle -to [get_clocks core_clk]
+set access_inputs [get_pins {u_csr_regs.access_we*/D u_csr_regs.access_addr*/D u_csr_regs.access_wdata*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $request_bundle -to $access_inputs
+set_false_path -hold -from $request_bundle -to $access_inputs
 
 # The acknowledge and interrupt levels cross back through their synchronizers' first stages.
 set level_syncs [get_pins {u_csr_port.u_ack_sync.meta*/D u_csr_port.u_irq_sync.meta*/D}]
@@ -105,7 +108,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $level_
 set_false_path -hold -from [get_clocks core_clk] -to $level_syncs
 
 # The response bundle is held while the acknowledge level is high, so the port captures
-# it only after the level has passed its synchronizer.
+# it only after the level has passed its synchronizer. As above, only the functional
+# endpoints are named.
 set response_bundle [get_cells {u_csr_regs.rsp_rdata* u_csr_regs.rsp_err*}]
-set_max_delay 1000 -ignore_clock_latency -from $response_bundle -to [get_clocks reg_clk]
-set_false_path -hold -from $response_bundle -to [get_clocks reg_clk]
+set response_inputs [get_pins {u_csr_port.csr_rdata*/D u_csr_port.csr_err*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $response_bundle -to $response_inputs
+set_false_path -hold -from $response_bundle -to $response_inputs

@@ -145,6 +145,18 @@ set ::clock_tree_built 1
 checked_read "constraints" read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The slices' SRAMs have a typical view only, like the top's, and get the same 10% each
+# way as in the slice's own constraints. The top's constraints can't name them, because
+# the slice is a Liberty view there.
+set slice_srams [get_lib_cells -quiet */fakeram_256x128]
+if {![llength $slice_srams]} {
+  fail "no fakeram_256x128 library cell to derate"
+  finish
+}
+set_timing_derate -early 0.90 -cell_delay $slice_srams
+set_timing_derate -late 1.10 -cell_delay $slice_srams
+note "derate: [llength [get_cells -quiet -hierarchical -filter {ref_name == fakeram_256x128}]] slice SRAMs at 0.90 early and 1.10 late"
+
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave
 # every gated register of the shift mode unclocked. The case moves from the scan_en port
 # to the scan flops' own SE pins, and the gates' test enables are left free.
@@ -187,6 +199,34 @@ foreach {check side} {setup max hold min} {
   sta::redirect_string_begin
   report_checks -path_delay $side -group_path_count 2 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
   note [sta::redirect_string_end]
+}
+
+# scan links from the register port's bundles
+# Their functional hand-offs have no hold check, so the chain links that leave these flops
+# are listed here to show that they keep theirs.
+if {$mode eq "shift"} {
+  set bundles [get_cells {u_csr_port.req_we* u_csr_port.req_addr* u_csr_port.req_wdata* u_csr_regs.rsp_rdata* u_csr_regs.rsp_err*}]
+  set links 0
+  set worst ""
+  note ""
+  note "scan links from the register port's bundles, hold"
+  foreach path [find_timing_paths -path_delay min -from $bundles -group_path_count 1000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {![string match */SI $end]} {
+      continue
+    }
+    incr links
+    set slack [ps [get_property $path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    note [format "  %-48s %-48s %8s" [get_full_name [get_property $path startpoint]] $end $slack]
+  }
+  if {!$links} {
+    fail "no scan link found from the register port's bundles"
+  } else {
+    note "scan links from the register port's bundles: $links, worst hold slack $worst ps"
+  }
 }
 
 # clock arrival at every sink

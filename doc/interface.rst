@@ -257,7 +257,10 @@ Batch errors
 
 A flagged batch sends no runs. Its flush flag is honoured (tails and batch-end markers are
 sent as for an empty batch), and ``BATCH_COUNT`` counts it as flagged. The next batch
-starts with the beat after ``in_tlast``. Two cases at once set both bits.
+starts with the beat after ``in_tlast``. An ``in_tlast`` in the index phase of a batch whose
+total passes 2048 is not checked, so such a batch sets bit 2 alone. An ``in_tlast`` in the
+lengths phase sets bit 0, and bit 2 as well if the features completed by then already pass
+2048.
 
 Send links
 ----------
@@ -267,8 +270,9 @@ only against a credit: the link holds a credit count that starts at 0 after a co
 rises by one for each cycle in which ``sndS_credit`` is 1 while ``sndS_ready`` is 1, and
 falls by one for each line sent. A credit arriving in the first cycle in which
 ``sndS_ready`` is 1 counts. A credit while ``sndS_ready`` is 0 is ignored. The NIC must
-send nothing and count no credit while ``sndS_ready`` is 0, and grants its buffer depth
-once it rises.
+send nothing and count no credit while ``sndS_ready`` is 0, and grants its buffer depth,
+at most 1023 lines, once it rises. A line goes out at the earliest seven cycles after the
+credit that allows it.
 
 Stream content. For device ``d`` (slice ``d / 8``), the lines of a training step carry,
 in order, the indices of every non-empty feature mapped to ``d``, batch by batch, and
@@ -326,8 +330,9 @@ while the return stream waits between vectors: the last beat taken carried ``out
 least 16 core cycles, and the partner of the slice being read has finished every vector
 it started and sends no further beat until the engine has seen ``ENABLE`` = 0. Otherwise
 the order of the return stream is undefined until the next core reset. ``RET_VECTORS``
-written while ``ENABLE`` is 0 take a clean effect only after a core reset, because beats
-already kept were read under the old counts.
+are written after a core reset and before ``ENABLE`` is set, because beats already kept
+were read under the old counts. A change at any other time leaves the order of the return
+stream undefined until the next core reset.
 
 Register port
 -------------
@@ -369,7 +374,7 @@ All registers are 32 bits wide, in the core domain. Fields not listed read as 0.
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0
+     - 0x6
      - [0] busy (a batch is being received or packed), [1] ingest idle, [2] pack idle
    * - 0x000C
      - ``IRQ_STATUS``
@@ -395,7 +400,7 @@ All registers are 32 bits wide, in the core domain. Fields not listed read as 0.
      - ``BATCH_COUNT``
      - RO
      - 0
-     - [15:0] batches accepted, [31:16] batches flagged (both wrap)
+     - [15:0] batches accepted without a flag, [31:16] batches flagged (both wrap)
    * - 0x0100 + 4d
      - ``RET_VECTORS[d]``
      - RW
@@ -448,6 +453,8 @@ Outcomes where requests meet
      - the bit stays 1 (setting wins over clearing)
    * - ``CTRL.ENABLE`` cleared while a batch is in flight
      - ``in_tready`` falls at once, and beats not yet taken wait. Batches already taken are packed and sent. The return read-out restarts as described under Return stream
+   * - ``BATCH_FEATURES`` or ``BATCH_SAMPLES`` written while a batch is partly taken (``ENABLE`` cleared inside it)
+     - not allowed, and that batch is then undefined
    * - a destination head for the linked lists
      - there is no host register. The heads are built per batch by the prefix sum, so no host write can meet the scheduler's walk
    * - register request while the core is in reset
@@ -455,7 +462,7 @@ Outcomes where requests meet
    * - core reset while an access is in progress
      - the access is lost in the core. If ``csr_ack`` was not yet 1, it completes after the reset ends. If it was 1, it stays 1 until ``csr_req`` falls
    * - register request while the register domain is in reset
-     - not seen. ``csr_ack`` is 0 until the reset ends. The host must raise ``csr_req`` again after the reset
+     - not seen. ``csr_ack`` is 0 until the reset ends. A ``csr_req`` still 1 when the register reset ends is taken as a new request
    * - register reset while an access is in progress
      - ``csr_ack`` falls. The core completes the access (a write takes effect) and then waits for the request level, which the reset cleared, before it can take the next one
    * - access in the first ``reg_clk`` cycle after a register reset ends

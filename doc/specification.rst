@@ -179,7 +179,8 @@ still reaches the slices.
 
 ``in_tready`` is a register decided a cycle ahead, and the boundary register doubles as a
 one-beat buffer. So the first beat of the next batch can be taken in the cycle after an
-``in_tlast`` beat even if no bank is free yet. It then waits in that register until a
+``in_tlast`` beat of the index phase, or two cycles after one in the lengths phase, even if
+no bank is free yet. It then waits in that register until a
 bank frees. Banks are filled strictly in turn, and each batch, empty or flagged ones
 included, is handed over once and released once by the scheduler.
 
@@ -247,7 +248,7 @@ block. It decodes the slice from ``dest`` and drives that slice's ``bc_*`` port.
 Fixed latency
 ~~~~~~~~~~~~~
 
-Every line is written into the send buffer exactly eight cycles after its issue:
+Every line is written into the send buffer exactly seven cycles after its issue:
 
 .. list-table::
    :header-rows: 1
@@ -884,7 +885,7 @@ Targets
    * - return throughput
      - one beat per cycle
    * - issue to send-buffer write
-     - at most 10 cycles (8 by design)
+     - at most 10 cycles (7 by design)
 
 Verification
 ------------

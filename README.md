@@ -134,7 +134,7 @@ specification. The figures below say which run made each one.
 | core clock, top | 1.0 GHz at SS | run 51 routed, after its ECO: sign-off setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF; flat timing -692.2 ps setup (SS), hold +6.6 ps (SS) and +2.6 ps (FF) (open) | run 51 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
-| issue to send-buffer write | at most 10 cycles | 8, held by assertions on every line (split at the slice boundary) | all testbench runs |
+| issue to send-buffer write | at most 10 cycles | 7, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
 | SLVT share | at most 28% of cells | slice 8.9%, top 6.1% (routed, `scripts/cell_shares.tcl`) | runs 29, 51 |

@@ -56,8 +56,8 @@ testbench run (``+test=NAME``), model or flow run that covers it.
      - sign-off crossings check (not yet run on a final netlist)
    * - R8
      - low
-     - A misaligned run's first line needs two index reads, so it was written nine cycles after issue and a fixed eight-cycle assertion fired.
-     - The key reader reads a misaligned run's first line in the bubble before issue, so every line takes exactly eight cycles.
+     - A misaligned run's first line needs two index reads, so it was written one cycle late and the fixed-latency assertion fired.
+     - The key reader reads a misaligned run's first line in the bubble before issue, so every line is written exactly seven cycles after its issue.
      - latency assertions in ``barasat_jpe`` (issue to slice port) and ``pack_slice`` (slice port to send-buffer write) on every run, ``misaligned``
    * - R9
      - low

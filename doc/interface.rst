@@ -262,6 +262,10 @@ total passes 2048 is not checked, so such a batch sets bit 2 alone. An ``in_tlas
 lengths phase sets bit 0, and bit 2 as well if the features completed by then already pass
 2048.
 
+A batch is counted, and its ``IRQ_STATUS`` bits are set, within 12 core cycles after its
+``in_tlast`` beat is taken. A batch whose only beat waited in the boundary register is
+counted within 12 core cycles after the batch ahead is handed over and a bank is free.
+
 Send links
 ----------
 
@@ -375,7 +379,7 @@ All registers are 32 bits wide, in the core domain. Fields not listed read as 0.
      - ``STATUS``
      - RO
      - 0x6
-     - [0] busy (a batch is being received or packed), [1] ingest idle, [2] pack idle
+     - [0] busy (a batch is being received or packed), [1] ingest idle (no batch being received, no beat held and no batch waiting for the scheduler), [2] pack idle
    * - 0x000C
      - ``IRQ_STATUS``
      - W1C

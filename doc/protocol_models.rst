@@ -30,7 +30,7 @@ keeps the same accounting as the RTL, which is the partial-line fill of every
 destination, the line count of the open bank and whether the other bank is free.
 An item is issued only when its lines fit. The fixed-latency pipeline is an
 in-order queue that may advance at any time, so every latency is covered,
-including the eight cycles of the design. The slice merges run lines into
+including the seven cycles of the design. The slice merges run lines into
 partial lines, writes full lines and tails into the open bank, closes a bank
 when it is full or when a marker finds lines in it, and keeps a line count and
 a last-line lane count per destination. The send link drains closed banks in
@@ -71,7 +71,7 @@ batches per run                    3, flush chosen freely    any
 indices per run                    1 to 4 (one full bank)    1 to 2048
 runs per destination and batch     0 or 1                    any
 NIC credit depth                   2                         NIC buffer
-issue to bank write                queue of 4, any delay     8 cycles
+issue to bank write                queue of 4, any delay     7 cycles
 =================================  ========================  =================
 
 The model leaves out the feature table and list walk (run lengths are chosen

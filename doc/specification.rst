@@ -167,7 +167,9 @@ The ingest unit splits each batch into its lengths phase (``F * B / 16`` beats) 
 index phase (``ceil(total / 8)`` beats). ``F`` and ``B`` come from the registers
 ``BATCH_FEATURES`` and ``BATCH_SAMPLES``. A lengths beat holds sixteen lengths and the
 prefix sum takes eight per cycle, so ``in_tready`` is low on every other cycle of the
-lengths phase. Index beats are taken one per cycle and written straight into the free
+lengths phase. The second lengths beat of a batch can come later than that, by four cycles
+when the prefix sum has finished the batch ahead and by up to eight when it has not, and
+it waits while no bank is free. Index beats are taken one per cycle and written straight into the free
 index bank, eight indices to a line.
 
 The ingest unit checks that ``in_tlast`` comes on exactly the last beat of the batch.
@@ -179,8 +181,8 @@ still reaches the slices.
 
 ``in_tready`` is a register decided a cycle ahead, and the boundary register doubles as a
 one-beat buffer. So the first beat of the next batch can be taken in the cycle after an
-``in_tlast`` beat of the index phase, or two cycles after one in the lengths phase, even if
-no bank is free yet. It then waits in that register until a
+``in_tlast`` beat of the index phase, or two cycles after one in the lengths phase (three
+when that phase is a single beat), even if no bank is free yet. It then waits in that register until a
 bank frees. Banks are filled strictly in turn, and each batch, empty or flagged ones
 included, is handed over once and released once by the scheduler.
 
@@ -327,7 +329,7 @@ Send link
 The send link drains closed banks in the order they closed, one line per cycle while it
 holds a credit. Each line carries its device id and lane count, and the final line of a
 bank that a marker closed carries ``snd_last``. The credit count starts at zero after
-reset, and the NIC grants its buffer depth once ``snd_ready`` is high.
+reset, and the NIC grants its buffer depth, at most 1023 lines, once ``snd_ready`` is high.
 
 Return path
 -----------

@@ -1,12 +1,9 @@
 # Clock rules, layers and capacity ahead of the top's global route
 # Every clock net above the leaves (the port buffer's, the roots', the slice trunk's and
 # branches', the spines' and the heads' nets, and the SRAM and gate feeds) gets a rule of
-# twice the spacing on M5 to M7 and twice the width on M6 and M7. In run 24 these nets
-# shared their tracks with the slices' buses, and the global router took them on detours
-# of three to five times their length. Every routing layer of the kit takes rectangles
-# only, and with twice the width on every layer, the wide wires' joints and via landings
-# on M2 to M5 made 6,108 of the 11,212 markers after run 50's second detailed-route pass
-# (runs/018_top_density.rst).
+# twice the spacing on M5 to M7. In run 24 these nets shared their tracks with the
+# slices' buses, and the global router took them on detours of three to five times their
+# length.
 set block [ord::get_db_block]
 
 proc clock_tree_nets {block} {

@@ -442,6 +442,8 @@ Outcomes where requests meet
      - ``csr_err`` = 1, the register is unchanged. The running batch is not affected.
    * - read of ``FEATURE_MAP`` while ``ENABLE`` is 1
      - ``csr_rdata`` = 0 and ``csr_err`` = 0. The table port belongs to the engine, so the map is not read
+   * - access to ``FEATURE_MAP`` while ``ENABLE`` is 0 and ``STATUS`` busy is 1
+     - handled as while ``ENABLE`` is 1. A write gets ``csr_err`` = 1 and changes nothing, and a read gives ``csr_rdata`` = 0 and ``csr_err`` = 0. Batches already taken are packed with the map they were summed with
    * - any other address, an address with bits 1:0 not 0, or a write to ``ID``, ``STATUS`` or ``BATCH_COUNT``
      - ``csr_err`` = 1, nothing changes, ``csr_rdata`` = 0
    * - write of 1 to an ``IRQ_STATUS`` bit in the cycle the engine sets it

@@ -141,17 +141,22 @@ A feature-table word is 39 bits wide:
      - number of indices minus one
 
 The host writes the feature-to-device map (``FEATURE_MAP``) into both banks while the
-engine is disabled. The prefix-sum unit then rewrites the word of every non-empty mapped
-feature with its ``offset``, its count and a link to the previous non-empty feature of
-the same destination. It keeps a head register per destination, so each destination's
-list starts at its last non-empty feature and runs backwards. An empty feature, or one
-whose ``dest`` is 32 or more, is never linked and costs the scheduler nothing. Storing
-the count minus one lets the whole word fit 39 bits, because only non-empty features are
-linked.
+engine is disabled and holds no batch. The prefix-sum unit then rewrites the word of
+every non-empty mapped feature with its ``offset``, its count and a link to the previous
+non-empty feature of the same destination. It keeps a head register per destination, so
+each destination's list starts at its last non-empty feature and runs backwards. An
+empty feature, or one whose ``dest`` is 32 or more, is never linked and costs the
+scheduler nothing. Storing the count minus one lets the whole word fit 39 bits, because
+only non-empty features are linked.
 
 As a result, each device receives the runs of its features in descending feature order
 within a batch. For example, if device 3 owns features 4, 9 and 17 and feature 9 is empty
 in this batch, device 3 receives the indices of feature 17 and then those of feature 4.
+
+A map write replaces the whole word, lists included, and the scheduler's reads take a
+bank ahead of it. So the register block refuses map accesses while ``STATUS`` busy is 1,
+from the first beat of a batch until its last index has been read, and the map port
+never meets the prefix sum or the scheduler. Both banks then always hold the same map.
 
 The prefix-sum unit needs one read (to fetch ``dest``) and one write per feature. A
 feature has ``B / 8`` groups of eight lengths, at least two, so the single port is never
@@ -454,9 +459,27 @@ contents (the memories are not cleared), so the map survives a core reset. While
 register domain is in reset, ``csr_ack`` is 0, and the core side completes any access
 already started and then waits for the request to fall.
 
+Besides the acknowledge, ``csr_regs`` drives a ready level to ``csr_port``. A core reset
+lowers ready and leaves the acknowledge level as it was, so the port sees the two levels
+change one at a time and can tell a reset from the end of an access. After the reset the
+register block clears the acknowledge and raises ready once the request level is low.
+The port starts a request only while it sees ready. A request whose ready falls before
+its acknowledge is taken is dropped and started again when ready returns, so it runs on
+the register values after the reset. If ready falls after the acknowledge was taken but
+before the core saw the request end, the core was reset over the access, and the port
+sends a write that was acknowledged without error once more from its held bundle.
+
+The reset reaches ``csr_regs`` five core cycles after ``core_rst_n`` falls, and an
+acknowledge raised before then needs up to two more ``reg_clk`` cycles to reach
+``csr_ack``, where nothing can stop it any more. If ``core_rst_n`` falls less than about
+25 core cycles before ``csr_ack`` rises, ``csr_ack`` therefore still rises during the
+reset. A write is then repeated after the reset, while a read returns the value from
+before it. A write acknowledged up to about 5 core cycles before ``core_rst_n`` falls is
+repeated as well.
+
 The only crossings are the register port's request and acknowledge levels, each through
-a ``sync_2ff`` with its data bundle held stable while the level is up, the interrupt
-level into ``reg_clk``, and the two raw resets.
+a ``sync_2ff`` with its data bundle held stable while the level is up, the ready and
+interrupt levels into ``reg_clk``, and the two raw resets.
 
 Modes
 ~~~~~
@@ -898,3 +921,11 @@ protocols (see Barasat-JPE protocol models).
 The RTL is frozen. The last change before the freeze moved the key reader's choice of
 the pair's low line ahead of its read registers, which placement had asked for. From
 here on an RTL change needs a reason from a report, a review or a failing test.
+
+After the freeze the register block was changed to refuse ``FEATURE_MAP`` accesses while
+``STATUS`` busy is 1, because with ``ENABLE`` at 0 a map write overwrote the lists of a
+batch already taken and a map read returned the scheduler's word (test
+``feature_map_while_disabled``). The register port then gained the ready level and the
+repeated write, because an access whose acknowledge crossed just before a core reset
+completed with its response from before the reset and its write was lost (test
+``register_access_core_reset``).

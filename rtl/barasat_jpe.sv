@@ -140,6 +140,7 @@ module barasat_jpe
   logic [15:0]                              req_addr;
   logic [31:0]                              req_wdata;
   logic                                     ack_level;
+  logic                                     ready_level;
   logic [31:0]                              rsp_rdata;
   logic                                     rsp_err;
   logic                                     irq_level;
@@ -328,24 +329,25 @@ module barasat_jpe
 
   // register port
   csr_port u_csr_port (
-    .reg_clk   (reg_clk),
-    .rst       (reg_rst),
-    .csr_req   (csr_req),
-    .csr_we    (csr_we),
-    .csr_addr  (csr_addr),
-    .csr_wdata (csr_wdata),
-    .csr_ack   (csr_ack),
-    .csr_rdata (csr_rdata),
-    .csr_err   (csr_err),
-    .csr_irq   (csr_irq),
-    .req_level (req_level),
-    .req_we    (req_we),
-    .req_addr  (req_addr),
-    .req_wdata (req_wdata),
-    .ack_level (ack_level),
-    .rsp_rdata (rsp_rdata),
-    .rsp_err   (rsp_err),
-    .irq_level (irq_level)
+    .reg_clk     (reg_clk),
+    .rst         (reg_rst),
+    .csr_req     (csr_req),
+    .csr_we      (csr_we),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_ack     (csr_ack),
+    .csr_rdata   (csr_rdata),
+    .csr_err     (csr_err),
+    .csr_irq     (csr_irq),
+    .req_level   (req_level),
+    .req_we      (req_we),
+    .req_addr    (req_addr),
+    .req_wdata   (req_wdata),
+    .ack_level   (ack_level),
+    .ready_level (ready_level),
+    .rsp_rdata   (rsp_rdata),
+    .rsp_err     (rsp_err),
+    .irq_level   (irq_level)
   );
 
   csr_regs u_csr_regs (
@@ -356,6 +358,7 @@ module barasat_jpe
     .req_addr           (req_addr),
     .req_wdata          (req_wdata),
     .ack_level          (ack_level),
+    .ready_level        (ready_level),
     .rsp_rdata          (rsp_rdata),
     .rsp_err            (rsp_err),
     .irq_level          (irq_level),

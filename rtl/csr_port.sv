@@ -2,7 +2,8 @@
 // held bundle and passed to the core domain as a request level. The core's acknowledge
 // level comes back through a synchronizer, and the response is captured into the csr_ack,
 // csr_rdata and csr_err output registers. The internal handshake finishes on its own,
-// while csr_ack stays high until the host lowers csr_req.
+// while csr_ack stays high until the host lowers csr_req. A request starts only while the
+// core shows its ready level, and a core reset during an access starts it again.
 module csr_port (
   input  logic        reg_clk,
   input  logic        rst,
@@ -23,6 +24,7 @@ module csr_port (
   output logic [15:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_level,
+  input  logic        ready_level,
   input  logic [31:0] rsp_rdata,
   input  logic        rsp_err,
   input  logic        irq_level
@@ -33,7 +35,12 @@ module csr_port (
   logic [15:0] addr_in;
   logic [31:0] wdata_in;
   logic        ack_sync;
+  logic        ready_sync;
   logic        releasing;
+  logic        resend;
+  logic        start;
+  logic        restart;
+  logic        take;
 
   // pin registers
   always_ff @(posedge reg_clk) begin
@@ -50,13 +57,21 @@ module csr_port (
     end
   end
 
-  // The acknowledge synchronizer has no reset, so that right after a reg_clk reset it
-  // already shows an ack level still held by the core, and no new request starts over it.
+  // The acknowledge and ready synchronizers have no reset, so that right after a reg_clk
+  // reset they already show the core's levels, and no new request starts over an ack level
+  // still held by the core.
   sync_2ff u_ack_sync (
     .clk (reg_clk),
     .rst (1'b0),
     .d   (ack_level),
     .q   (ack_sync)
+  );
+
+  sync_2ff u_ready_sync (
+    .clk (reg_clk),
+    .rst (1'b0),
+    .d   (ready_level),
+    .q   (ready_sync)
   );
 
   sync_2ff u_irq_sync (
@@ -67,21 +82,39 @@ module csr_port (
   );
 
   // request level
+  assign start = !req_level && !releasing && !ack_sync && ready_sync && req_in && !csr_ack;
+  assign restart = !req_level && resend && !ack_sync && ready_sync;
+  assign take = req_level && ack_sync && ready_sync;
+
   always_ff @(posedge reg_clk) begin
     if (rst) begin
       req_level <= 1'b0;
       releasing <= 1'b0;
+      resend <= 1'b0;
     end else begin
-      if (!req_level && !releasing && !ack_sync && req_in && !csr_ack) begin
+      if (start || restart) begin
         req_level <= 1'b1;
       end
 
-      if (req_level && ack_sync) begin
+      if (take) begin
         req_level <= 1'b0;
         releasing <= 1'b1;
+        resend <= 1'b0;
       end
 
-      if (releasing && !ack_sync) begin
+      // core reset
+      // If ready falls before the acknowledge is taken, the request is dropped and started
+      // again once the core is ready. If it falls after, but before the core has seen the
+      // request end, the core was reset over the access, so a write acknowledged without
+      // error is sent again from the held bundle and lands after the reset.
+      if (req_level && !ready_sync) begin
+        req_level <= 1'b0;
+      end
+      if (releasing && !req_level && !ready_sync && req_we && !csr_err) begin
+        resend <= 1'b1;
+      end
+
+      if (releasing && !resend && !ack_sync && ready_sync) begin
         releasing <= 1'b0;
       end
     end
@@ -90,7 +123,7 @@ module csr_port (
   // The held bundle has no reset. The core may be copying it when a reg_clk reset
   // arrives, and clearing it then could turn the access into a write somewhere else.
   always_ff @(posedge reg_clk) begin
-    if (!rst && !req_level && !releasing && !ack_sync && req_in && !csr_ack) begin
+    if (!rst && start) begin
       req_we <= we_in;
       req_addr <= addr_in;
       req_wdata <= wdata_in;
@@ -104,7 +137,7 @@ module csr_port (
       csr_rdata <= '0;
       csr_err <= 1'b0;
     end else begin
-      if (req_level && ack_sync) begin
+      if (take && !resend) begin
         csr_ack <= 1'b1;
         csr_rdata <= rsp_rdata;
         csr_err <= rsp_err;

@@ -3,7 +3,7 @@
 // one after, and the acknowledge level is raised with the response held stable until the
 // request level falls. The RET_VECTORS read multiplexer works in the decode cycle, so the
 // read data is built in two register stages. Feature-map accesses go to the feature table
-// over the map port.
+// over the map port, and only while no batch is in the engine.
 module csr_regs
   import jpe_pkg::*;
 (
@@ -16,6 +16,7 @@ module csr_regs
   input  logic [15:0]                      req_addr,
   input  logic [31:0]                      req_wdata,
   output logic                             ack_level,
+  output logic                             ready_level,
   output logic [31:0]                      rsp_rdata,
   output logic                             rsp_err,
   output logic                             irq_level,
@@ -47,6 +48,7 @@ module csr_regs
   localparam logic [31:0] ID_VALUE = 32'h4A50_0000 | (32'(SLICES) << 8) | 32'(DESTS_PER_SLICE);
 
   typedef enum logic [2:0] {
+    RESTART,
     IDLE,
     DECODE,
     EXECUTE,
@@ -73,6 +75,8 @@ module csr_regs
   logic        sel_ret;
   logic        sel_map;
   logic        access_err;
+  logic        engine_busy;
+  logic        map_open;
 
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
@@ -96,12 +100,23 @@ module csr_regs
   // Fields never reach above bit 15.
   assign unused_wdata = ^req_wdata[31:16];
 
+  // The request synchronizer has no reset, so RESTART reads the true request level in
+  // the first cycle after a core reset.
   sync_2ff u_req_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (req_level),
     .q   (req_sync)
   );
+
+  // STATUS.busy for the map decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_busy <= 1'b0;
+    end else begin
+      engine_busy <= ingest_busy || pack_busy;
+    end
+  end
 
   // address decode
   assign aligned = access_addr[1:0] == 2'b00;
@@ -123,10 +138,14 @@ module csr_regs
   end
 
   // access sequence
+  // A core reset lowers ready_level and leaves ack_level as it was, so csr_port never sees
+  // both levels change in one cycle and can tell a reset from the end of an access.
+  // RESTART then clears the acknowledge and raises ready_level once the request level is
+  // low, which makes csr_port drop a request raised before the reset and start it again.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
-      ack_level <= 1'b0;
+      state <= RESTART;
+      ready_level <= 1'b0;
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
@@ -141,8 +160,17 @@ module csr_regs
       sel_ret <= 1'b0;
       sel_map <= 1'b0;
       access_err <= 1'b0;
+      map_open <= 1'b0;
     end else begin
       case (state)
+        RESTART: begin
+          ack_level <= 1'b0;
+          if (!ack_level && !req_sync) begin
+            ready_level <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
         IDLE: begin
           if (req_sync && !ack_level) begin
             access_we <= req_we;
@@ -163,12 +191,14 @@ module csr_regs
           sel_count <= aligned && base_range && base_index == 3'd7;
           sel_ret <= aligned && ret_range;
           sel_map <= aligned && map_range;
-          access_err <= !aligned || !(base_range || ret_range || map_range) || (access_we && (read_only || (locked && cfg_enable)));
+          access_err <= !aligned || !(base_range || ret_range || map_range)
+                        || (access_we && (read_only || (locked && cfg_enable) || (map_range && engine_busy)));
+          map_open <= !cfg_enable && !engine_busy;
           state <= EXECUTE;
         end
 
         EXECUTE: begin
-          if (sel_map && !access_we && !access_err && !cfg_enable) begin
+          if (sel_map && !access_we && !access_err && map_open) begin
             state <= MAP_WAIT;
           end else begin
             ack_level <= 1'b1;
@@ -198,7 +228,7 @@ module csr_regs
   end
 
   // The response has no reset. csr_port may still be capturing it when a core reset
-  // clears the ack level, and it must not change under that capture.
+  // arrives, and it must not change under that capture.
   always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       rsp_rdata <= read_value;
@@ -294,7 +324,7 @@ module csr_regs
       map_wdata <= '0;
     end else begin
       map_write <= state == EXECUTE && sel_map && access_we && !access_err;
-      map_read <= state == EXECUTE && sel_map && !access_we && !access_err && !cfg_enable;
+      map_read <= state == EXECUTE && sel_map && !access_we && !access_err && map_open;
       if (state == EXECUTE) begin
         map_addr <= access_addr[FEATURE_W+1:2];
         map_wdata <= access_wdata[MAP_DEST_W-1:0];

@@ -1,8 +1,8 @@
 // Feature table: two 2048 x 39 banks used in turn by batch. The prefix sum fills one bank
 // while the run scheduler walks the other, and the register port writes the map into both
-// banks while the engine is disabled. The pack port takes its read data straight from the
-// macro output, and with pack_follow set the bank reads the next field of its own output,
-// so the scheduler can follow a list one feature per cycle.
+// banks while the engine is disabled and holds no batch. The pack port takes its read
+// data straight from the macro output, and with pack_follow set the bank reads the next
+// field of its own output, so the scheduler can follow a list one feature per cycle.
 module feature_table
   import jpe_pkg::FEATURE_W, jpe_pkg::MAP_DEST_W, jpe_pkg::TABLE_W;
 (
@@ -114,5 +114,12 @@ module feature_table
       end
     end
   end
+
+  // A map write replaces the whole word, lists included, and the pack port wins the bank
+  // over it. csr_regs therefore opens the map port only while STATUS.busy is 0, when
+  // neither the prefix sum nor the scheduler uses the table.
+  assert property (@(posedge clk) disable iff (rst)
+    !(map_active && (pack_read || fill_read || fill_write)))
+    else $error("feature map access while a batch uses the table");
 
 endmodule

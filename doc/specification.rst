@@ -459,27 +459,21 @@ contents (the memories are not cleared), so the map survives a core reset. While
 register domain is in reset, ``csr_ack`` is 0, and the core side completes any access
 already started and then waits for the request to fall.
 
-Besides the acknowledge, ``csr_regs`` drives a ready level to ``csr_port``. A core reset
-lowers ready and leaves the acknowledge level as it was, so the port sees the two levels
-change one at a time and can tell a reset from the end of an access. After the reset the
-register block clears the acknowledge and raises ready once the request level is low.
-The port starts a request only while it sees ready. A request whose ready falls before
-its acknowledge is taken is dropped and started again when ready returns, so it runs on
-the register values after the reset. If ready falls after the acknowledge was taken but
-before the core saw the request end, the core was reset over the access, and the port
-sends a write that was acknowledged without error once more from its held bundle.
-
-The reset reaches ``csr_regs`` five core cycles after ``core_rst_n`` falls, and an
-acknowledge raised before then needs up to two more ``reg_clk`` cycles to reach
-``csr_ack``, where nothing can stop it any more. If ``core_rst_n`` falls less than about
-25 core cycles before ``csr_ack`` rises, ``csr_ack`` therefore still rises during the
-reset. A write is then repeated after the reset, while a read returns the value from
-before it. A write acknowledged up to about 5 core cycles before ``core_rst_n`` falls is
-repeated as well.
+The register port also sees the core reset itself. ``core_rst_n`` drives a
+``reset_sync`` of the port's own on ``reg_clk``, whose synchronizer rises as soon as the
+pin falls and is released four ``reg_clk`` edges after the pin rises. While it is up, the
+port takes no acknowledge, drops its request level and raises no new one. An acknowledge
+level that the core raised just before its reset can still pass ``u_ack_sync`` after the
+pin fell, with the response of an access that the reset lost, so it must not be taken.
+By the release that level has long gone, because the core clears it five core cycles
+into the reset, which lasts at least eight. The request is then raised again, and the
+access runs on the register values after the reset (a write lands on the reset values,
+a read returns them).
 
 The only crossings are the register port's request and acknowledge levels, each through
-a ``sync_2ff`` with its data bundle held stable while the level is up, the ready and
-interrupt levels into ``reg_clk``, and the two raw resets.
+a ``sync_2ff`` with its data bundle held stable while the level is up, the interrupt
+level into ``reg_clk``, and the two raw resets (the core reset also into the register
+port's own synchronizer).
 
 Modes
 ~~~~~
@@ -925,7 +919,7 @@ here on an RTL change needs a reason from a report, a review or a failing test.
 After the freeze the register block was changed to refuse ``FEATURE_MAP`` accesses while
 ``STATUS`` busy is 1, because with ``ENABLE`` at 0 a map write overwrote the lists of a
 batch already taken and a map read returned the scheduler's word (test
-``feature_map_while_disabled``). The register port then gained the ready level and the
-repeated write, because an access whose acknowledge crossed just before a core reset
-completed with its response from before the reset and its write was lost (test
+``feature_map_while_disabled``). The register port then gained its view of the core
+reset, because an access whose acknowledge crossed just before a core reset completed
+with its response from before the reset and its write was lost (test
 ``register_access_core_reset``).

@@ -140,7 +140,6 @@ module barasat_jpe
   logic [15:0]                              req_addr;
   logic [31:0]                              req_wdata;
   logic                                     ack_level;
-  logic                                     ready_level;
   logic [31:0]                              rsp_rdata;
   logic                                     rsp_err;
   logic                                     irq_level;
@@ -289,6 +288,7 @@ module barasat_jpe
   ) u_core_reset (
     .clk   (core_clk),
     .rst_n (core_rst_n),
+    .held  (),
     .rst   (core_rst_tree)
   );
 
@@ -324,30 +324,31 @@ module barasat_jpe
   ) u_reg_reset (
     .clk   (reg_clk),
     .rst_n (reg_rst_n),
+    .held  (),
     .rst   (reg_rst)
   );
 
   // register port
   csr_port u_csr_port (
-    .reg_clk     (reg_clk),
-    .rst         (reg_rst),
-    .csr_req     (csr_req),
-    .csr_we      (csr_we),
-    .csr_addr    (csr_addr),
-    .csr_wdata   (csr_wdata),
-    .csr_ack     (csr_ack),
-    .csr_rdata   (csr_rdata),
-    .csr_err     (csr_err),
-    .csr_irq     (csr_irq),
-    .req_level   (req_level),
-    .req_we      (req_we),
-    .req_addr    (req_addr),
-    .req_wdata   (req_wdata),
-    .ack_level   (ack_level),
-    .ready_level (ready_level),
-    .rsp_rdata   (rsp_rdata),
-    .rsp_err     (rsp_err),
-    .irq_level   (irq_level)
+    .reg_clk    (reg_clk),
+    .rst        (reg_rst),
+    .core_rst_n (core_rst_n),
+    .csr_req    (csr_req),
+    .csr_we     (csr_we),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_ack    (csr_ack),
+    .csr_rdata  (csr_rdata),
+    .csr_err    (csr_err),
+    .csr_irq    (csr_irq),
+    .req_level  (req_level),
+    .req_we     (req_we),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .ack_level  (ack_level),
+    .rsp_rdata  (rsp_rdata),
+    .rsp_err    (rsp_err),
+    .irq_level  (irq_level)
   );
 
   csr_regs u_csr_regs (
@@ -358,7 +359,6 @@ module barasat_jpe
     .req_addr           (req_addr),
     .req_wdata          (req_wdata),
     .ack_level          (ack_level),
-    .ready_level        (ready_level),
     .rsp_rdata          (rsp_rdata),
     .rsp_err            (rsp_err),
     .irq_level          (irq_level),

@@ -2,11 +2,13 @@
 // held bundle and passed to the core domain as a request level. The core's acknowledge
 // level comes back through a synchronizer, and the response is captured into the csr_ack,
 // csr_rdata and csr_err output registers. The internal handshake finishes on its own,
-// while csr_ack stays high until the host lowers csr_req. A request starts only while the
-// core shows its ready level, and a core reset during an access starts it again.
+// while csr_ack stays high until the host lowers csr_req. A core reset drops a request
+// that has not been acknowledged, and the request is raised again once the core is out
+// of reset.
 module csr_port (
   input  logic        reg_clk,
   input  logic        rst,
+  input  logic        core_rst_n,
 
   // host side
   input  logic        csr_req,
@@ -24,7 +26,6 @@ module csr_port (
   output logic [15:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        ack_level,
-  input  logic        ready_level,
   input  logic [31:0] rsp_rdata,
   input  logic        rsp_err,
   input  logic        irq_level
@@ -35,11 +36,11 @@ module csr_port (
   logic [15:0] addr_in;
   logic [31:0] wdata_in;
   logic        ack_sync;
-  logic        ready_sync;
   logic        releasing;
-  logic        resend;
+  logic        core_reset_held;
+  logic        core_reset_tree;
+  logic        core_down;
   logic        start;
-  logic        restart;
   logic        take;
 
   // pin registers
@@ -57,9 +58,8 @@ module csr_port (
     end
   end
 
-  // The acknowledge and ready synchronizers have no reset, so that right after a reg_clk
-  // reset they already show the core's levels, and no new request starts over an ack level
-  // still held by the core.
+  // The acknowledge synchronizer has no reset, so that right after a reg_clk reset it
+  // already shows an ack level still held by the core, and no new request starts over it.
   sync_2ff u_ack_sync (
     .clk (reg_clk),
     .rst (1'b0),
@@ -67,12 +67,24 @@ module csr_port (
     .q   (ack_sync)
   );
 
-  sync_2ff u_ready_sync (
-    .clk (reg_clk),
-    .rst (1'b0),
-    .d   (ready_level),
-    .q   (ready_sync)
+  // core reset as seen here
+  // An acknowledge level that the core raised just before its reset can pass the
+  // synchronizer after core_rst_n fell, with the response of an access the reset then
+  // lost. The core reset therefore reaches this domain asynchronously, so that no
+  // acknowledge is taken from the moment it falls. It is released two reg_clk edges
+  // after the synchronizer, by when that level has long left u_ack_sync (the core
+  // clears it five core cycles into the reset, which lasts at least eight).
+  reset_sync #(
+    .STAGES   (2),
+    .BRANCHES (1)
+  ) u_core_reset (
+    .clk   (reg_clk),
+    .rst_n (core_rst_n),
+    .held  (core_reset_held),
+    .rst   (core_reset_tree)
   );
+
+  assign core_down = core_reset_held || core_reset_tree;
 
   sync_2ff u_irq_sync (
     .clk (reg_clk),
@@ -82,39 +94,28 @@ module csr_port (
   );
 
   // request level
-  assign start = !req_level && !releasing && !ack_sync && ready_sync && req_in && !csr_ack;
-  assign restart = !req_level && resend && !ack_sync && ready_sync;
-  assign take = req_level && ack_sync && ready_sync;
+  assign start = !req_level && !releasing && !ack_sync && req_in && !csr_ack && !core_down;
+  assign take = req_level && ack_sync && !core_down;
 
   always_ff @(posedge reg_clk) begin
     if (rst) begin
       req_level <= 1'b0;
       releasing <= 1'b0;
-      resend <= 1'b0;
     end else begin
-      if (start || restart) begin
+      if (start) begin
         req_level <= 1'b1;
       end
 
       if (take) begin
         req_level <= 1'b0;
         releasing <= 1'b1;
-        resend <= 1'b0;
       end
 
-      // core reset
-      // If ready falls before the acknowledge is taken, the request is dropped and started
-      // again once the core is ready. If it falls after, but before the core has seen the
-      // request end, the core was reset over the access, so a write acknowledged without
-      // error is sent again from the held bundle and lands after the reset.
-      if (req_level && !ready_sync) begin
+      if (core_down) begin
         req_level <= 1'b0;
       end
-      if (releasing && !req_level && !ready_sync && req_we && !csr_err) begin
-        resend <= 1'b1;
-      end
 
-      if (releasing && !resend && !ack_sync && ready_sync) begin
+      if (releasing && !ack_sync) begin
         releasing <= 1'b0;
       end
     end
@@ -137,7 +138,7 @@ module csr_port (
       csr_rdata <= '0;
       csr_err <= 1'b0;
     end else begin
-      if (take && !resend) begin
+      if (take) begin
         csr_ack <= 1'b1;
         csr_rdata <= rsp_rdata;
         csr_err <= rsp_err;

@@ -16,7 +16,6 @@ module csr_regs
   input  logic [15:0]                      req_addr,
   input  logic [31:0]                      req_wdata,
   output logic                             ack_level,
-  output logic                             ready_level,
   output logic [31:0]                      rsp_rdata,
   output logic                             rsp_err,
   output logic                             irq_level,
@@ -48,7 +47,6 @@ module csr_regs
   localparam logic [31:0] ID_VALUE = 32'h4A50_0000 | (32'(SLICES) << 8) | 32'(DESTS_PER_SLICE);
 
   typedef enum logic [2:0] {
-    RESTART,
     IDLE,
     DECODE,
     EXECUTE,
@@ -100,11 +98,9 @@ module csr_regs
   // Fields never reach above bit 15.
   assign unused_wdata = ^req_wdata[31:16];
 
-  // The request synchronizer has no reset, so RESTART reads the true request level in
-  // the first cycle after a core reset.
   sync_2ff u_req_sync (
     .clk (clk),
-    .rst (1'b0),
+    .rst (rst),
     .d   (req_level),
     .q   (req_sync)
   );
@@ -138,14 +134,10 @@ module csr_regs
   end
 
   // access sequence
-  // A core reset lowers ready_level and leaves ack_level as it was, so csr_port never sees
-  // both levels change in one cycle and can tell a reset from the end of an access.
-  // RESTART then clears the acknowledge and raises ready_level once the request level is
-  // low, which makes csr_port drop a request raised before the reset and start it again.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= RESTART;
-      ready_level <= 1'b0;
+      state <= IDLE;
+      ack_level <= 1'b0;
       access_we <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
@@ -163,14 +155,6 @@ module csr_regs
       map_open <= 1'b0;
     end else begin
       case (state)
-        RESTART: begin
-          ack_level <= 1'b0;
-          if (!ack_level && !req_sync) begin
-            ready_level <= 1'b1;
-            state <= IDLE;
-          end
-        end
-
         IDLE: begin
           if (req_sync && !ack_level) begin
             access_we <= req_we;
@@ -228,7 +212,7 @@ module csr_regs
   end
 
   // The response has no reset. csr_port may still be capturing it when a core reset
-  // arrives, and it must not change under that capture.
+  // clears the ack level, and it must not change under that capture.
   always_ff @(posedge clk) begin
     if (state == EXECUTE) begin
       rsp_rdata <= read_value;

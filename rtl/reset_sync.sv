@@ -2,13 +2,15 @@
 // The two synchronizer flops are the only flops with an asynchronous reset in the
 // design. Every branch of the tree is its own chain of STAGES plain flops, so reset
 // reaches the rest of the domain STAGES cycles after the synchronizer, and each branch
-// can be placed near its own loads.
+// can be placed near its own loads. held is the synchronizer's output, high from the
+// moment rst_n falls.
 module reset_sync #(
   parameter int STAGES = 3,
   parameter int BRANCHES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  output logic                held,
   output logic [BRANCHES-1:0] rst
 );
 
@@ -22,6 +24,8 @@ module reset_sync #(
       sync <= {sync[0], 1'b0};
     end
   end
+
+  assign held = sync[1];
 
   // Synthesis would merge the identical branches into one chain, which then drives the
   // whole domain. The keep attribute on each branch's flops holds them apart.

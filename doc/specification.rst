@@ -141,17 +141,22 @@ A feature-table word is 39 bits wide:
      - number of indices minus one
 
 The host writes the feature-to-device map (``FEATURE_MAP``) into both banks while the
-engine is disabled. The prefix-sum unit then rewrites the word of every non-empty mapped
-feature with its ``offset``, its count and a link to the previous non-empty feature of
-the same destination. It keeps a head register per destination, so each destination's
-list starts at its last non-empty feature and runs backwards. An empty feature, or one
-whose ``dest`` is 32 or more, is never linked and costs the scheduler nothing. Storing
-the count minus one lets the whole word fit 39 bits, because only non-empty features are
-linked.
+engine is disabled and holds no batch. The prefix-sum unit then rewrites the word of
+every non-empty mapped feature with its ``offset``, its count and a link to the previous
+non-empty feature of the same destination. It keeps a head register per destination, so
+each destination's list starts at its last non-empty feature and runs backwards. An
+empty feature, or one whose ``dest`` is 32 or more, is never linked and costs the
+scheduler nothing. Storing the count minus one lets the whole word fit 39 bits, because
+only non-empty features are linked.
 
 As a result, each device receives the runs of its features in descending feature order
 within a batch. For example, if device 3 owns features 4, 9 and 17 and feature 9 is empty
 in this batch, device 3 receives the indices of feature 17 and then those of feature 4.
+
+A map write replaces the whole word, lists included, and the scheduler's reads take a
+bank ahead of it. So the register block refuses map accesses while ``STATUS`` busy is 1,
+from the first beat of a batch until its last index has been read, and the map port
+never meets the prefix sum or the scheduler. Both banks then always hold the same map.
 
 The prefix-sum unit needs one read (to fetch ``dest``) and one write per feature. A
 feature has ``B / 8`` groups of eight lengths, at least two, so the single port is never
@@ -457,9 +462,21 @@ contents (the memories are not cleared), so the map survives a core reset. While
 register domain is in reset, ``csr_ack`` is 0, and the core side completes any access
 already started and then waits for the request to fall.
 
+The register port also sees the core reset itself. ``core_rst_n`` drives a
+``reset_sync`` of the port's own on ``reg_clk``, whose synchronizer rises as soon as the
+pin falls and is released four ``reg_clk`` edges after the pin rises. While it is up, the
+port takes no acknowledge, drops its request level and raises no new one. An acknowledge
+level that the core raised just before its reset can still pass ``u_ack_sync`` after the
+pin fell, with the response of an access that the reset lost, so it must not be taken.
+By the release that level has long gone, because the core clears it five core cycles
+into the reset, which lasts at least eight. The request is then raised again, and the
+access runs on the register values after the reset (a write lands on the reset values,
+a read returns them).
+
 The only crossings are the register port's request and acknowledge levels, each through
 a ``sync_2ff`` with its data bundle held stable while the level is up, the interrupt
-level into ``reg_clk``, and the two raw resets.
+level into ``reg_clk``, and the two raw resets (the core reset also into the register
+port's own synchronizer).
 
 Modes
 ~~~~~
@@ -901,3 +918,11 @@ protocols (see Barasat-JPE protocol models).
 The RTL is frozen. The last change before the freeze moved the key reader's choice of
 the pair's low line ahead of its read registers, which placement had asked for. From
 here on an RTL change needs a reason from a report, a review or a failing test.
+
+After the freeze the register block was changed to refuse ``FEATURE_MAP`` accesses while
+``STATUS`` busy is 1, because with ``ENABLE`` at 0 a map write overwrote the lists of a
+batch already taken and a map read returned the scheduler's word (test
+``feature_map_while_disabled``). The register port then gained its view of the core
+reset, because an access whose acknowledge crossed just before a core reset completed
+with its response from before the reset and its write was lost (test
+``register_access_core_reset``).

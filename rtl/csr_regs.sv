@@ -3,7 +3,7 @@
 // one after, and the acknowledge level is raised with the response held stable until the
 // request level falls. The RET_VECTORS read multiplexer works in the decode cycle, so the
 // read data is built in two register stages. Feature-map accesses go to the feature table
-// over the map port.
+// over the map port, and only while no batch is in the engine.
 module csr_regs
   import jpe_pkg::*;
 (
@@ -73,6 +73,8 @@ module csr_regs
   logic        sel_ret;
   logic        sel_map;
   logic        access_err;
+  logic        engine_busy;
+  logic        map_open;
 
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
@@ -102,6 +104,15 @@ module csr_regs
     .d   (req_level),
     .q   (req_sync)
   );
+
+  // STATUS.busy for the map decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_busy <= 1'b0;
+    end else begin
+      engine_busy <= ingest_busy || pack_busy;
+    end
+  end
 
   // address decode
   assign aligned = access_addr[1:0] == 2'b00;
@@ -141,6 +152,7 @@ module csr_regs
       sel_ret <= 1'b0;
       sel_map <= 1'b0;
       access_err <= 1'b0;
+      map_open <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -163,12 +175,14 @@ module csr_regs
           sel_count <= aligned && base_range && base_index == 3'd7;
           sel_ret <= aligned && ret_range;
           sel_map <= aligned && map_range;
-          access_err <= !aligned || !(base_range || ret_range || map_range) || (access_we && (read_only || (locked && cfg_enable)));
+          access_err <= !aligned || !(base_range || ret_range || map_range)
+                        || (access_we && (read_only || (locked && cfg_enable) || (map_range && engine_busy)));
+          map_open <= !cfg_enable && !engine_busy;
           state <= EXECUTE;
         end
 
         EXECUTE: begin
-          if (sel_map && !access_we && !access_err && !cfg_enable) begin
+          if (sel_map && !access_we && !access_err && map_open) begin
             state <= MAP_WAIT;
           end else begin
             ack_level <= 1'b1;
@@ -294,7 +308,7 @@ module csr_regs
       map_wdata <= '0;
     end else begin
       map_write <= state == EXECUTE && sel_map && access_we && !access_err;
-      map_read <= state == EXECUTE && sel_map && !access_we && !access_err && !cfg_enable;
+      map_read <= state == EXECUTE && sel_map && !access_we && !access_err && map_open;
       if (state == EXECUTE) begin
         map_addr <= access_addr[FEATURE_W+1:2];
         map_wdata <= access_wdata[MAP_DEST_W-1:0];

@@ -108,8 +108,12 @@ buffer. The credit rules are those of ``return_link``.
 * The current rank gets a credit when the new vector fits the FIFO (its
   outstanding beats, the FIFO beats and one vector) and every beat of it is
   needed in this turn.
-* Other ranks get their credits while the output is stalled (the slice's
-  output queue is full) or no turn is active.
+* Other ranks, and the current rank once every beat its turn still needs is
+  credited, may get their credits at any time. The RTL returns them while the
+  output is stalled, while no turn is active or once the reader has gone 15
+  cycles with room and no beat to issue, at most one every 16 cycles. In the
+  model any step may wait, and a reader kept from the port or short of beats
+  can wait that long anywhere, so the rule is always open.
 * While the turn streams with no region beats left and all its remaining
   beats credited, the next turn's rank gets early refill credits, as long as
   it keeps more than one owed credit and has at most one vector outstanding
@@ -169,15 +173,19 @@ free.
 
 The cut leaves out several things. The second rank of slice 1 is zero, and
 the settings are six points rather than every value from 0 to 5 for each rank.
-A setting costs about 17 s on average, so the 216 combinations for the three
+A setting costs about 36 s on average, so the 216 combinations for the three
 free ranks would not fit in five minutes. Ranks with ``RET_VECTORS`` 2
 next to 3 or 4 and two active ranks in both slices are not checked. All
 timing is left out, so every step may wait and any enabled credit may go
 first, which covers the fixed priority of the credit port (grant, current
-rank, refill, early refill). The one-cycle lag of the registered
-``refill_ok`` and ``stream_refill_ok`` is not modelled, and the precomputed
-region split of the next turn (``start_pick``) is taken as exact. Neither
-is checked here. The model also leaves out the SRAM
+rank, refill, early refill). The same holds for the 15-cycle wait and the
+16-cycle spacing of refill credits, which only delay a credit. The one-cycle
+lag of the registered ``refill_ok`` and ``stream_refill_ok`` is not
+modelled, and the precomputed region split of the next turn (``start_pick``)
+is taken as exact. Neither is checked here. Partners pick any rank with a
+credit, so the model does not show that a partner with a fixed order of
+ranks always finds its credit. That follows from the refill rule being open
+whenever the reader waits. The model also leaves out the SRAM
 port conflict, because a write that takes the port only delays a read and the
 model already lets every step wait. It leaves out the beat data, the restart
 of the sample loop when ``cfg_enable`` falls.
@@ -193,7 +201,7 @@ times include the liveness proof.
 Model              States       Run time     Result
 =================  ===========  ===========  ===================
 ``send_path``      3,063,616    39 s         no error
-``return_path``    2,912,114    101 s        no error
+``return_path``    5,686,982    217 s        no error
 =================  ===========  ===========  ===================
 
 A wider run of the send model, made once outside ``make model`` and not kept,
@@ -213,10 +221,10 @@ the turn can begin streaming with the FIFO already fully booked (see the
 failing runs below).
 
 The early-refill limits only affect throughput. Removing the owed credit that
-is kept back gives exactly the same states (2,912,114, no error), and the same
+is kept back gives exactly the same states (5,686,982, no error), and the same
 reasoning covers the limit of two vectors in flight, which was not run on its
 own. The reason is that a stalled output lets the slice return any credit of
-another rank, including the next turn's, with no bound at all, and the merge
+another rank, including the next turn's, in any number, and the merge
 can stall a slice at any time. Every credit that early refill returns could therefore
 also have gone out under the holding rule, and safety rests on the FIFO
 checks of the current rank and on the start condition alone.
@@ -276,7 +284,7 @@ with "credit past the link counter".
 
 *Stream mode without the fit check* (return path). A turn enters stream mode
 at its start and whenever it waits, without comparing the outstanding beats
-with the FIFO. The model stops after 17,217 states at "beat for a full stream
+with the FIFO. The model stops after 15,753 states at "beat for a full stream
 FIFO". Slice 0 has ``RET_VECTORS`` 5 and 2 and slice 1 is all zero. The
 initial grant gives rank 0 four vectors (8 beats), one beat lands in the
 region before the first turn starts, the turn starts in stream mode with a
@@ -285,7 +293,7 @@ full.
 
 *Start condition without the extra vector* (return path). A turn streams from
 its first cycle when the outstanding beats alone fit the FIFO. The model stops
-after 925,523 states (12 s) at "beat for a full stream FIFO". Slice 0 has
+after 1,404,507 states (19 s) at "beat for a full stream FIFO". Slice 0 has
 ``RET_VECTORS`` 3 and 5. Rank 1 starts its turn with three vectors
 outstanding, which exactly fit, and a refill credit for it goes out in the
 same cycle. The first beat of the fourth vector finds the FIFO full.

@@ -337,7 +337,11 @@ Per-rank regions and credits
 The reorder buffer of a slice is one single-ported store of 256 beats, split into eight
 regions of 32 beats (four vectors), one per local rank. After reset the slice grants
 each rank four vector credits. It returns one credit per vector that leaves the slice.
-A link partner sends a rank's beats only against credits that it holds.
+A link partner sends a rank's beats only against credits that it holds, and it may send
+the ranks in any order. Every freed credit therefore goes back even while the stream
+stands still, so a partner that waits for a credit never stops the slice that waits for
+its beats, and at rest every rank holds four credits again. The credit-holding rules
+decide only when a freed credit goes back.
 
 Read-out order
 ~~~~~~~~~~~~~~
@@ -367,10 +371,17 @@ is sending:
 2. A beat of the rank being read that is still needed in this turn, but arrives while
    older beats of that rank are still stored, waits in a 24-beat register FIFO instead of
    the store. Once a turn streams through the FIFO, the store's port is free.
-3. Freed credits of other ranks are held while the slice is sending and returned while
-   its output waits, so that their refill writes fall into the cycles when other slices
-   have the output. Freed credits of the current rank are returned at once when the beats
-   they bring are needed in this turn and fit the FIFO.
+3. Freed credits of the current rank are returned at once when the beats they bring are
+   needed in this turn and fit the FIFO. All other freed credits (refill credits) are
+   held while the slice is sending. They are returned while its output waits for the
+   merge, so that their refill writes fall into the cycles when other slices have the
+   output, and also once the reader has had room for 15 cycles without issuing a beat,
+   because the partner may send the awaited beats only after those of other ranks. The
+   current rank's spare credits count as refill credits once every beat its turn still
+   needs is credited. Credits returned under this rule go out at most one every 16
+   cycles, so each refill vector leaves the port at least eight free cycles for reading
+   a stored turn. Credits that a partner has kept are not paced, and vectors of other
+   ranks that it sends back to back still take the port from a stored turn.
 4. While the current turn streams and all its remaining beats are already credited, the
    rank of the next turn may get refill credits early, at most two vectors in flight, and
    one owed credit is always kept back. The next turn can then stream from its first
@@ -898,3 +909,12 @@ protocols (see Barasat-JPE protocol models).
 The RTL is frozen. The last change before the freeze moved the key reader's choice of
 the pair's low line ahead of its read registers, which placement had asked for. From
 here on an RTL change needs a reason from a report, a review or a failing test.
+
+Two changes to the credit return came after the freeze. The test
+``return_interleaved_credits``, whose partners send each sample's ranks in a random order
+and wait for a credit of each vector's rank, hung while the slice held the credits of
+other ranks, so refill credits now also go back once the reader has waited 15 cycles, and
+the current rank's spare credits with them. The test ``return_enable_restart``, which
+clears ``ENABLE`` under the documented condition, saw the read-out stop inside a vector
+after refill writes had kept a fully stored turn from the port for about 80 cycles, so
+refill credits now go out at most one every 16 cycles.

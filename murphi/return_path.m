@@ -434,12 +434,15 @@ ruleset s: slice_t do
   end;
 
   ruleset r: rank_t; late_credit: boolean do
-    -- Other ranks wait until the output is stalled (refill_ok).
+    -- Other ranks, and the current rank once its turn is fully credited, go
+    -- back while the output is stalled or the reader has waited (refill_ok).
+    -- A reader without a beat to issue may wait at any time here, so the
+    -- rule is always open.
     rule "refill credit"
       !late_credit & !in_reset & slice[s].ready & slice[s].grants_left = 0
       & slice[s].owed[r] > 0
-      & (!slice[s].turn_active | slice[s].out_used = OUT_BEATS)
-      & !(slice[s].turn_active & slice[s].rank = r)
+      & !(slice[s].turn_active & slice[s].rank = r
+          & in_flight(s, r) + VEC_BEATS <= missing(s))
     ==>
     begin
       slice[s].owed[r] := slice[s].owed[r] - 1;

@@ -58,6 +58,8 @@ module rank_reorder
   localparam int BEAT_W = LINE_W + RANK_W + 2;
   localparam int QUEUE_BEATS = 2;
   localparam int QUEUE_W = $clog2(QUEUE_BEATS + 1);
+  localparam int WAIT_CYCLES = 15;
+  localparam int WAIT_W = $clog2(WAIT_CYCLES + 1);
 
   // settings
   logic [RANKS-1:0][RET_VECTORS_W-1:0] vectors_q;
@@ -151,6 +153,7 @@ module rank_reorder
   logic               queue_pop;
   logic [QUEUE_W:0]   queue_level;
   logic               ready_q;
+  logic [WAIT_W-1:0]  wait_count;
 
   // settings capture
   always_ff @(posedge core_clk) begin
@@ -486,6 +489,16 @@ module rank_reorder
     .empty     (queue_empty)
   );
 
+  // Cycles in which the reader could issue but didn't. A turn that has waited this long for beats lets
+  // refills go out, so a partner that sends other ranks first can't leave the turn waiting for good.
+  always_ff @(posedge core_clk) begin
+    if (rst || !turn_active || !room || pipe_valid) begin
+      wait_count <= '0;
+    end else if (wait_count != WAIT_W'(WAIT_CYCLES)) begin
+      wait_count <= wait_count + 1'b1;
+    end
+  end
+
   // output registers
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -496,7 +509,7 @@ module rank_reorder
     end else begin
       ready_q <= mrg_ready;
       mrg_valid <= queue_pop;
-      refill_ok <= !turn_active || !room;
+      refill_ok <= !turn_active || !room || wait_count == WAIT_W'(WAIT_CYCLES);
       stream_refill_ok <= turn_active && stream_mode && region_turn == '0;
     end
   end

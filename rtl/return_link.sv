@@ -1,9 +1,10 @@
 // Return link port of a slice and its vector-credit accounting.
 // After reset each rank is granted its region's vector credits, one pulse per cycle with the ranks in turn.
 // Later, every vector that leaves the slice owes its rank one credit. Credits of the rank being read go back
-// as soon as their beats are needed in this turn and fit the stream FIFO. Those of other ranks wait until the
-// reader's output is stalled, or until the rank being read streams with all its remaining beats credited, so
-// that refill writes stay off the buffer while it is being read.
+// as soon as their beats are needed in this turn and fit the stream FIFO. The next turn's rank may take a few
+// early while the rank being read streams with all its remaining beats credited. All other owed credits go
+// back while the reader's output is stalled or the reader has waited for beats, at most one every
+// REFILL_SPACING cycles, so that the refill writes they bring never hold the buffer port for long.
 module return_link
   import jpe_pkg::*;
 #(
@@ -51,6 +52,8 @@ module return_link
   localparam int SUM_W = NEED_W + 1;
   localparam int KEEP_VECTORS = (REGION_VECTORS * VEC_BEATS > STREAM_BEATS)
                               ? REGION_VECTORS - STREAM_BEATS / VEC_BEATS : 0;
+  localparam int REFILL_SPACING = 2 * VEC_BEATS;
+  localparam int SPACING_W = $clog2(REFILL_SPACING);
 
   logic [GRANT_W-1:0]            grants_left;
   logic [RANK_W-1:0]             grant_rank;
@@ -67,6 +70,8 @@ module return_link
   logic [SUM_W-1:0]  turn_sum;
   logic [RANKS-1:0]  refill_want;
   logic              refill_any;
+  logic              refill_chosen;
+  logic [SPACING_W-1:0] refill_gap;
   logic [RANK_W-1:0] refill_rank;
   logic              credit_next;
   logic [RANKS-1:0]  credit_pending;
@@ -114,13 +119,16 @@ module return_link
                  && !credit_pending[next_rank]
                  && next_sum + SUM_W'(2 * VEC_BEATS) <= SUM_W'(STREAM_BEATS);
 
-  // refill credits, ranks after the current one first
+  // Refill credits, ranks after the current one first. The rank being read takes part once every beat its
+  // turn still needs is credited, so its spare credits come back too. A refill vector is followed by at
+  // least one vector's worth of free port cycles, which keeps a stored turn readable.
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
       refill_want[r] = refill_ok
+                    && refill_gap == '0
                     && owed[r] != '0
                     && !credit_pending[r]
-                    && !(turn_active && turn_rank == RANK_W'(r));
+                    && !(turn_active && turn_rank == RANK_W'(r) && !turn_covered);
     end
   end
 
@@ -144,6 +152,7 @@ module return_link
   assign granting = grants_left != '0;
   assign link_up = !granting;
   assign credit_next = ret_ready && (granting || turn_ok || refill_any || early_ok);
+  assign refill_chosen = ret_ready && !granting && !turn_ok && refill_any;
 
   always_comb begin
     if (granting) begin
@@ -169,10 +178,16 @@ module return_link
       credit_granted <= 1'b0;
       grants_left <= GRANT_W'(GRANTS);
       grant_rank <= '0;
+      refill_gap <= '0;
     end else begin
       ret_credit <= credit_next;
       ret_credit_rank <= credit_rank_next;
       credit_granted <= granting;
+      if (refill_chosen) begin
+        refill_gap <= SPACING_W'(REFILL_SPACING - 1);
+      end else if (refill_gap != '0) begin
+        refill_gap <= refill_gap - 1'b1;
+      end
       if (ret_ready && granting) begin
         grants_left <= grants_left - 1'b1;
         grant_rank <= (grant_rank == RANK_W'(RANKS - 1)) ? '0 : grant_rank + 1'b1;

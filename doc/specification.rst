@@ -371,7 +371,7 @@ Bypass, current-rank FIFO and credit holding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A stored beat costs a write and a read of the single port, and a write must win because
-the credit link can't be stalled. Three rules keep the port free for reads while a slice
+the credit link can't be stalled. Four rules keep the port free for reads while a slice
 is sending:
 
 1. A beat of the rank being read, arriving while that rank's region and the current-rank

@@ -323,10 +323,12 @@ skipped. A beat is taken in a cycle with ``out_tvalid`` and ``out_tready`` both 
 
 The sample count restarts at device 0 after a core reset and when ``CTRL.ENABLE`` is
 cleared. Clearing ``ENABLE`` stops the read-out three core cycles after the write takes
-effect. No new beat is put on ``out_*`` after that, though a beat already presented is
-still delivered. Beats that a slice has already passed towards the merge are kept, so
-each device's vectors keep their own order, and when ``ENABLE`` is set again the stream
-starts at device 0 of a new sample.
+effect, but the vectors that the engine had started by then are completed, and later
+vectors of the same device that the slice already holds ready to stream follow them, so
+``out_*`` can carry up to five more vectors after the clear, all from the slice being
+read. Beats that a slice has already passed towards the merge are kept, so each device's
+vectors keep their own order, and when ``ENABLE`` is set again the stream starts at
+device 0 of a new sample, after any of those vectors that are still to come.
 
 A clean restart is possible only between vectors, so the host may clear ``ENABLE`` only
 while the return stream waits between vectors: the last beat taken carried ``out_tlast``

@@ -365,7 +365,28 @@ the stage register feeds the output register and the skid register behind it. Th
 select and the skid select thus fall into different cycles, at the cost of one cycle of
 latency, and the merge passes one beat per cycle while ``out_tready`` is high. The
 selector sees the engine enable one cycle ahead of the slices' read-out, which makes up
-for the stage, so ``out_*`` stops three core cycles after ``ENABLE`` is cleared.
+for the stage, so three core cycles after ``ENABLE`` is cleared ``out_*`` stops, or, if
+the slice being read has a vector under way, stops at the end of that slice's stopped
+read-out.
+
+A stopped read-out starts no vector of its own, but it finishes the vector it has
+started, because the host can't tell from ``out_*`` whether the clear reached the core
+inside a vector. For example, slice 1 has issued three beats of device 9's second vector
+when it sees the enable at 0. It issues the other five, and the selector, having taken
+beats of slice 1's part, goes on taking them although its own enable is 0. Slice 1 then
+drops its turn, so that its next part starts at the first rank, and sends a token (a beat
+with ``mrg_end`` but without ``mrg_last``) after its last beat. The selector discards the
+token and returns to slice 0, and it holds the slices' enable at 0 until then, so that
+slice 1 can't start its new part before the old one has been taken. The other slices have
+issued less than one vector of their parts (the skid queue and the merge's FIFO hold at
+most six beats), so they keep their turns, and those beats open the new sample. If the
+current-rank FIFO still holds beats of the turn at the end of the vector, the read-out
+goes on until the FIFO is empty at a vector boundary, because a dropped turn must not
+leave FIFO beats behind for the next one. While the read-out is stopped, credits of the
+rank being read go back only as refill credits, so at most the four vectors credited to
+that rank can follow. A slice that the merge has not started reading is not drained, and
+one that has finished its part at the last rank closes it with ``mrg_end`` and sends no
+token.
 
 Bypass, current-rank FIFO and credit holding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -946,3 +967,8 @@ the current rank's spare credits with them. The test ``return_enable_restart``, 
 clears ``ENABLE`` under the documented condition, saw the read-out stop inside a vector
 after refill writes had kept a fully stored turn from the port for about 80 cycles, so
 refill credits now go out at most one every 16 cycles.
+The test ``return_enable_restart``, with partners that keep their credits and then send
+vectors of other ranks back to back, still saw the turn dropped inside a vector, so a
+stopped read-out now finishes the vectors it has started and ends with a token, and the
+merge takes that slice's beats up to the token and holds the slices' enable at 0 until
+then.

@@ -247,6 +247,7 @@ module barasat_jpe
   logic [SLICES-1:0][RANK_W-1:0]            mrg_rank;
   logic [SLICES-1:0]                        mrg_last;
   logic [SLICES-1:0]                        mrg_end;
+  logic                                     return_enable;
 
   // slice link ports
   logic [SLICES-1:0]                        slice_snd_valid;
@@ -575,7 +576,7 @@ module barasat_jpe
     .bc_lanes        (bc_lanes[0]),
     .bc_data         (bc_data[0]),
     .bc_bank_free    (bank_free[0]),
-    .cfg_enable      (cfg_enable),
+    .cfg_enable      (return_enable),
     .cfg_ret_vectors (cfg_ret_vectors[0*SLICE_VECTORS_W +: SLICE_VECTORS_W]),
     .mrg_valid       (mrg_valid[0]),
     .mrg_ready       (mrg_ready[0]),
@@ -610,7 +611,7 @@ module barasat_jpe
     .bc_lanes        (bc_lanes[1]),
     .bc_data         (bc_data[1]),
     .bc_bank_free    (bank_free[1]),
-    .cfg_enable      (cfg_enable),
+    .cfg_enable      (return_enable),
     .cfg_ret_vectors (cfg_ret_vectors[1*SLICE_VECTORS_W +: SLICE_VECTORS_W]),
     .mrg_valid       (mrg_valid[1]),
     .mrg_ready       (mrg_ready[1]),
@@ -645,7 +646,7 @@ module barasat_jpe
     .bc_lanes        (bc_lanes[2]),
     .bc_data         (bc_data[2]),
     .bc_bank_free    (bank_free[2]),
-    .cfg_enable      (cfg_enable),
+    .cfg_enable      (return_enable),
     .cfg_ret_vectors (cfg_ret_vectors[2*SLICE_VECTORS_W +: SLICE_VECTORS_W]),
     .mrg_valid       (mrg_valid[2]),
     .mrg_ready       (mrg_ready[2]),
@@ -680,7 +681,7 @@ module barasat_jpe
     .bc_lanes        (bc_lanes[3]),
     .bc_data         (bc_data[3]),
     .bc_bank_free    (bank_free[3]),
-    .cfg_enable      (cfg_enable),
+    .cfg_enable      (return_enable),
     .cfg_ret_vectors (cfg_ret_vectors[3*SLICE_VECTORS_W +: SLICE_VECTORS_W]),
     .mrg_valid       (mrg_valid[3]),
     .mrg_ready       (mrg_ready[3]),
@@ -710,6 +711,7 @@ module barasat_jpe
     .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
     .cfg_ret_vectors (cfg_ret_vectors),
+    .return_enable   (return_enable),
     .mrg_valid       (mrg_valid),
     .mrg_ready       (mrg_ready),
     .mrg_data        (mrg_data),

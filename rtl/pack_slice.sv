@@ -101,6 +101,7 @@ module pack_slice
   logic                            refill_ok;
   logic                            stream_refill_ok;
   logic [RANK_W-1:0]               next_turn_rank;
+  logic                            read_stopped;
 
   // Two more reset stages here register the rst pin and leave room for the fanout
   // inside the slice. The top delays its own reset by as much.
@@ -213,6 +214,7 @@ module pack_slice
     .refill_ok        (refill_ok),
     .stream_refill_ok (stream_refill_ok),
     .next_rank        (next_turn_rank),
+    .read_stopped     (read_stopped),
     .turn_outstanding (turn_outstanding),
     .next_fits        (next_fits),
     .link_up          (link_up)
@@ -241,6 +243,7 @@ module pack_slice
     .refill_ok        (refill_ok),
     .stream_refill_ok (stream_refill_ok),
     .next_turn_rank   (next_turn_rank),
+    .read_stopped     (read_stopped),
     .mrg_valid        (mrg_valid),
     .mrg_ready        (mrg_ready),
     .mrg_data         (mrg_data),

@@ -4,6 +4,8 @@
 // vectors of every rank r in rank order, taking the region first, then the FIFO, then the bypass. Once a turn
 // has no region beats left the port is free, and the link may then refill the next turn's region.
 // Every beat on mrg_* is taken by the merge, and a beat is sent only two cycles after mrg_ready was 1.
+// While cfg_enable is 0 the reader starts no vector of its own, and a restart is passed to the merge as a
+// token beat (mrg_end without mrg_last) behind the last beat of the stopped read-out.
 module rank_reorder
   import jpe_pkg::*;
 #(
@@ -39,6 +41,7 @@ module rank_reorder
   output logic                                     refill_ok,
   output logic                                     stream_refill_ok,
   output logic [RANK_W-1:0]                        next_turn_rank,
+  output logic                                     read_stopped,
 
   // merged stream
   output logic                                     mrg_valid,
@@ -63,7 +66,7 @@ module rank_reorder
 
   // settings
   logic [RANKS-1:0][RET_VECTORS_W-1:0] vectors_q;
-  logic [2:0]                          enable_delay;
+  logic [1:0]                          enable_delay;
   logic                                enable_q;
   logic [RANKS-1:0]                    active_q;
   logic                                any_active_q;
@@ -87,7 +90,11 @@ module rank_reorder
   logic                    turn_start;
   logic                    vector_end;
   logic                    sample_vector;
+  logic                    vector_open;
+  logic                    read_on;
+  logic                    part_done;
   logic                    restart;
+  logic                    token;
   logic [RANK_W-1:0]       start_rank;
   logic [NEED_W-1:0]       start_need;
   logic [4:0][NEED_W:0]    start_need_step;
@@ -127,6 +134,7 @@ module rank_reorder
   logic              link_current;
   logic              current_keep;
   logic              arrive_needed;
+  logic              room_free;
   logic              room;
   logic              bypass;
   logic              to_stream;
@@ -166,7 +174,7 @@ module rank_reorder
       last_rank_q <= '0;
     end else begin
       vectors_q <= cfg_ret_vectors;
-      enable_delay <= {enable_delay[1:0], cfg_enable};
+      enable_delay <= {enable_delay[0], cfg_enable};
       for (int r = 0; r < RANKS; r++) begin
         active_q[r] <= vectors_q[r] != '0;
       end
@@ -176,8 +184,8 @@ module rank_reorder
     end
   end
 
-  // enable follows the settings pipeline
-  assign enable_q = enable_delay[2];
+  // The enable follows the settings pipeline. Its first stage is the register in the merge that drives cfg_enable.
+  assign enable_q = enable_delay[1];
 
   always_comb begin
     first_rank = '0;
@@ -213,13 +221,21 @@ module rank_reorder
   assign arrive_needed = link_valid && turn_active && link_current && missing_any;
   assign queue_pop = ready_q && !queue_empty;
   assign queue_level = (QUEUE_W + 1)'(queue_count) + (QUEUE_W + 1)'(pipe_valid) - (QUEUE_W + 1)'(queue_pop);
-  assign room = queue_level < (QUEUE_W + 1)'(QUEUE_BEATS);
+  assign room_free = queue_level < (QUEUE_W + 1)'(QUEUE_BEATS);
+
+  // Stopped read-out. A vector already started is finished, and so are the turn's beats up to the last one in
+  // the FIFO, because a dropped turn can't leave FIFO beats behind for the next. At a boundary with the FIFO
+  // empty the reader stands, and beats of its rank go to the region, which keeps the FIFO empty.
+  assign vector_open = need[VEC_W-1:0] != '0;
+  assign read_on = enable_q || vector_open || !stream_empty;
+  assign room = room_free && read_on;
   assign bypass = arrive_needed && region_turn == '0 && stream_empty && room;
-  assign to_stream = arrive_needed && !bypass && stream_mode;
+  assign to_stream = arrive_needed && !bypass && stream_mode && read_on;
 
   // Beats of the rank being read stay out of the region when they bypass or stream. The region write is
   // formed from this early term rather than from the bypass and FIFO decisions, which keeps it short.
   assign current_keep = turn_active
+                     && read_on
                      && missing_any
                      && (stream_mode || (region_turn == '0 && stream_empty && room));
   assign to_region = link_valid && !(link_current && current_keep);
@@ -301,12 +317,16 @@ module rank_reorder
   assign start_pick = start_write ? 2'd2 : (start_read ? 2'd0 : 2'd1);
   assign next_turn_rank = start_rank_q;
 
-  // Restart while disabled. The skid queue and the merge's FIFO hold at most six beats, so a slice that the
-  // merge is not reading has issued less than one vector of its current sample, and those beats open the new
-  // sample as well. Such a slice keeps its turn. A slice with a whole vector of the sample issued is the one
-  // being read, which at a permitted restart has had every issued beat taken, so its turn is dropped and the
-  // next one starts at the first rank.
-  assign restart = !enable_q && sample_vector;
+  // Restart while disabled. A slice that the merge is not reading has issued less than one vector of its
+  // sample (the skid queue and the merge's FIFO hold at most six beats), so it keeps its turn and those beats
+  // open the new sample. The slice being read has a whole vector of the sample issued once its stopped read-out
+  // ends. Its turn is dropped there, the next starts at the first rank, and the token tells the merge that
+  // nothing more of the old sample follows. The merge keeps cfg_enable at 0 until it has taken the token. A
+  // turn that ended at the last rank has closed its part with mrg_end, so it is dropped without a token.
+  assign part_done = need == '0 && turn_rank == last_rank_q;
+  assign restart = !enable_q && sample_vector && !vector_open && stream_empty && (part_done || room_free);
+  assign token = restart && !part_done;
+  assign read_stopped = !enable_q;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -448,7 +468,7 @@ module rank_reorder
       pipe_from_ram <= 1'b0;
       vector_done <= 1'b0;
     end else begin
-      pipe_valid <= issue;
+      pipe_valid <= issue || token;
       pipe_from_ram <= read_region;
       vector_done <= vector_end;
     end
@@ -456,7 +476,7 @@ module rank_reorder
 
   // The issue register opens on every cycle that could issue, a superset of issue taken from registers, so the
   // gate enable stays off the late routing logic. The register is read only behind pipe_valid.
-  assign pipe_enable = turn_active && room;
+  assign pipe_enable = turn_active && room_free;
 
   clock_gate u_pipe_gate (
     .clk         (core_clk),
@@ -469,7 +489,7 @@ module rank_reorder
     pipe_data <= bypass ? link_data : stream_head;
     pipe_rank <= turn_rank;
     pipe_last <= need[VEC_W-1:0] == VEC_W'(1);
-    pipe_end <= need == NEED_W'(1) && turn_rank == last_rank_q;
+    pipe_end <= (need == NEED_W'(1) && turn_rank == last_rank_q) || token;
     vector_rank <= turn_rank;
   end
 
@@ -538,11 +558,11 @@ module rank_reorder
         else $error("rank_reorder: missing flag disagrees with the count");
       assert (!(turn_done && stream_count != STREAM_W'(pop_stream)))
         else $error("rank_reorder: FIFO beats left at the end of a turn");
-      assert (!(!enable_q && vector_end))
-        else $error("rank_reorder: vector finished while the read-out is stopped");
-      assert (!(restart && turn_active && (issue || pipe_valid || !queue_empty || stream_count != '0)))
+      assert (!(!enable_q && issue && !vector_open && stream_empty))
+        else $error("rank_reorder: vector started while the read-out is stopped");
+      assert (!(restart && (!turn_active || issue || to_stream || stream_count != '0)))
         else $error("rank_reorder: restart with beats of the turn in flight");
-      assert (!(restart && turn_active && need[VEC_W-1:0] != '0))
+      assert (!(restart && need[VEC_W-1:0] != '0))
         else $error("rank_reorder: restart inside a vector");
     end
   end

@@ -1,9 +1,10 @@
 // Return link port of a slice and its vector-credit accounting.
 // After reset each rank is granted its region's vector credits, one pulse per cycle with the ranks in turn.
 // Later, every vector that leaves the slice owes its rank one credit. Credits of the rank being read go back
-// as soon as their beats are needed in this turn and fit the stream FIFO. The next turn's rank may take a few
-// early while the rank being read streams with all its remaining beats credited. All other owed credits go
-// back while the reader's output is stalled or the reader has waited for beats, at most one every
+// as soon as their beats are needed in this turn and fit the stream FIFO, but not while the read-out is
+// stopped, which leaves a stopped read-out only vectors already credited to finish. The next turn's rank may
+// take a few early while the rank being read streams with all its remaining beats credited. All other owed
+// credits go back while the reader's output is stalled or the reader has waited for beats, at most one every
 // REFILL_SPACING cycles, so that the refill writes they bring never hold the buffer port for long.
 module return_link
   import jpe_pkg::*;
@@ -40,6 +41,7 @@ module return_link
   input  logic                refill_ok,
   input  logic                stream_refill_ok,
   input  logic [RANK_W-1:0]   next_rank,
+  input  logic                read_stopped,
   output logic [BEATS_W-1:0]  turn_outstanding,
   output logic                next_fits,
   output logic                link_up
@@ -102,6 +104,7 @@ module return_link
   assign stream_sum = SUM_W'(outstanding[turn_rank]) + SUM_W'(stream_count) + SUM_W'(VEC_BEATS);
   assign turn_sum = SUM_W'(outstanding[turn_rank]) + SUM_W'(VEC_BEATS);
   assign turn_ok = turn_active
+                && !read_stopped
                 && owed[turn_rank] != '0
                 && !credit_pending[turn_rank]
                 && stream_sum <= SUM_W'(STREAM_BEATS)

@@ -4,6 +4,8 @@
 // every slice whose RET_VECTORS are all zero. The selected beat goes into a stage register, and from there into
 // the output register or the skid register behind it. All three are clock-gated, so out_tready only steers gate
 // enables, and the slice select and the skid select fall into different cycles.
+// When the enable falls after a beat of the selected slice's part has been taken, the selector goes on taking
+// that slice's beats up to its token (or mrg_end), and holds the slices' enable at 0 until then.
 module return_merge
   import jpe_pkg::*;
 #(
@@ -17,6 +19,7 @@ module return_merge
   // settings
   input  logic                              cfg_enable,
   input  logic [POD_SIZE*RET_VECTORS_W-1:0] cfg_ret_vectors,
+  output logic                              return_enable,
 
   // slice streams
   input  logic [SLICES-1:0]                 mrg_valid,
@@ -49,7 +52,10 @@ module return_merge
   logic [SLICES-1:0][READY_DELAY-1:0] ready_history;
   logic [SLICE_W-1:0]                 current;
   logic [SLICE_W-1:0]                 next_slice;
+  logic                               part_started;
+  logic                               stopping;
   logic                               take;
+  logic                               take_token;
   logic [BEAT_W-1:0]                  take_beat;
   logic                               take_end;
   logic [LINE_W-1:0]                  take_data;
@@ -90,6 +96,16 @@ module return_merge
   // The slices delay the enable by three cycles. The selector takes it a cycle earlier, because its beats pass
   // the stage register on the way out, so out_* stops and restarts in the same cycle as the slices' read-out.
   assign enable_q = enable_delay[1];
+
+  // The slice being read finishes the vectors it has started, so the slices stay disabled until its token.
+  // This register is the first of the slices' three enable stages.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      return_enable <= 1'b0;
+    end else begin
+      return_enable <= cfg_enable && !stopping;
+    end
+  end
 
   // input FIFOs
   for (genvar s = 0; s < SLICES; s++) begin : g_input
@@ -149,33 +165,52 @@ module return_merge
   end
 
   // selector, stopped while disabled so that the beats kept for the new sample wait in the FIFOs
-  assign take = enable_q && !empty[current] && (!stage_valid || !skid_valid);
+  assign take = (enable_q || stopping) && !empty[current] && (!stage_valid || !skid_valid);
   assign take_beat = head[current];
   assign {take_end, take_last, take_rank, take_data} = take_beat;
+  assign take_token = take_end && !take_last;
 
   always_comb begin
     pop = '0;
     pop[current] = take;
   end
 
+  // A slice whose part has begun on out_* is the one being read. Once disabled, its stop ends at the token or
+  // at the end of its part, and the selector then waits at slice 0.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       current <= '0;
+      part_started <= 1'b0;
+      stopping <= 1'b0;
+    end else if (stopping) begin
+      if (take && take_end) begin
+        current <= '0;
+        part_started <= 1'b0;
+        stopping <= 1'b0;
+      end
     end else if (!enable_q) begin
-      current <= '0;
+      if (part_started) begin
+        stopping <= 1'b1;
+      end else begin
+        current <= '0;
+      end
     end else if ((take && take_end) || !slice_active_q[current]) begin
       current <= next_slice;
+      part_started <= 1'b0;
+    end else if (take) begin
+      part_started <= 1'b1;
     end
   end
 
   // stage register
   assign stage_move = stage_valid && !skid_valid;
 
+  // A token leaves the stage empty. A take needs a free stage or skid, so a stage beat moves on in that cycle.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
     end else if (take) begin
-      stage_valid <= 1'b1;
+      stage_valid <= !take_token;
     end else if (stage_move) begin
       stage_valid <= 1'b0;
     end
@@ -243,6 +278,14 @@ module return_merge
     skid_data <= stage_data;
     skid_last <= stage_last;
     skid_user <= stage_user;
+  end
+
+  // tokens
+  always_ff @(posedge core_clk) begin
+    if (!rst) begin
+      assert (!(take && take_token && !stopping))
+        else $error("return_merge: token from slice %0d outside a stop", current);
+    end
   end
 
 endmodule

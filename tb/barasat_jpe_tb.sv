@@ -388,6 +388,29 @@ module barasat_jpe_tb;
   int credits_seen [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
   int next_sequence [POD_SIZE] = '{default: 0};
   int sent_vectors [POD_SIZE][$];
+  bit ret_plan_on = 0;
+  int ret_plan [SLICES][$];
+  int ret_started [SLICES][DESTS_PER_SLICE] = '{default: '{default: 0}};
+
+  // In plan mode a partner sends whole vectors in the ranks listed in
+  // ret_plan, and waits for a credit of the head's rank before starting it.
+  function automatic int plan_rank(int slice);
+    int rank;
+    for (int r = 0; r < DESTS_PER_SLICE; r++) begin
+      if (ret_beat[slice][r] >= 0) return r;
+    end
+    if (ret_hold[slice] || ret_plan[slice].size() == 0) return -1;
+    rank = ret_plan[slice][0];
+    if (ret_credits[slice][rank] == 0) return -1;
+    void'(ret_plan[slice].pop_front());
+    ret_credits[slice][rank]--;
+    ret_started[slice][rank]++;
+    ret_beat[slice][rank] = 0;
+    ret_sequence[slice][rank] = next_sequence[device_of(slice, rank)];
+    next_sequence[device_of(slice, rank)]++;
+    sent_vectors[device_of(slice, rank)].push_back(ret_sequence[slice][rank]);
+    return rank;
+  endfunction
 
   // Pick the rank of the next beat: finish an open vector, else open one for
   // the next rank in turn that holds a credit. With interleaving, up to two
@@ -397,6 +420,7 @@ module barasat_jpe_tb;
   function automatic int pick_rank(int slice);
     int open [$];
     int start;
+    if (ret_plan_on) return plan_rank(slice);
     start = -1;
     for (int i = 0; i < DESTS_PER_SLICE; i++) begin
       int r;
@@ -435,6 +459,7 @@ module barasat_jpe_tb;
           ret_credits[s][r] = 0;
           ret_beat[s][r] = -1;
           credits_seen[s][r] = 0;
+          ret_started[s][r] = 0;
           sent_vectors[device_of(s, r)].delete();
         end
         ret_due_rank[s].delete();
@@ -482,6 +507,27 @@ module barasat_jpe_tb;
 
   always @(posedge core_clk) begin
     out_tready <= ($urandom_range(99) < out_ready_percent);
+  end
+
+  // cycles since out_tvalid was last 1, and whether the last beat taken
+  // ended a vector
+  int out_idle = 0;
+  bit out_between = 1;
+  real reg_edge_time = 0.0;
+  real reg_period = 10.0;
+
+  always @(posedge reg_clk) begin
+    reg_period = $realtime - reg_edge_time;
+    reg_edge_time = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    if (out_tvalid) begin
+      out_idle = 0;
+      if (out_tready) out_between = out_tlast;
+    end else begin
+      out_idle++;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -969,6 +1015,19 @@ module barasat_jpe_tb;
     `CHECK(GROUP_IRQ, value == expected, ("IRQ_STATUS 0x%08h, expected 0x%08h", value, expected))
   endtask
 
+  // STATUS.busy clear, polled
+  task automatic wait_idle(int limit);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    value = 32'h1;
+    while (value[0] && waited < limit) begin
+      csr_read(ADDR_STATUS, value);
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, !value[0], ("STATUS.busy still 1 after %0d reads", limit))
+  endtask
+
   // resets
   function automatic void check_core_reset_outputs();
     `CHECK(GROUP_RESET, in_tready == 0, ("in_tready %0b during core reset", in_tready))
@@ -1088,14 +1147,14 @@ module barasat_jpe_tb;
       "misaligned": return 25000;
       "full_bank": return 25000;
       "flush": return 10000;
-      "many_features": return 80000;
+      "many_features": return 200000;
       "errors": return 40000;
-      "core_reset": return 30000;
+      "core_reset": return 40000;
       "reg_reset": return 15000;
       "backpressure": return 40000;
-      "return_zero_slice": return 15000;
-      "return_over_region": return 160000;
-      "marker_hold": return 10000;
+      "return_zero_slice": return 50000;
+      "return_over_region": return 250000;
+      "marker_hold": return 30000;
       default: return 10000;
     endcase
   endfunction
@@ -1366,6 +1425,62 @@ module barasat_jpe_tb;
     totals[0] = MAX_INDICES - 3;
     void'(queue_batch(totals, 1));
     wait_drained(20000);
+    check_map_read_walk(256, 4);
+  endtask
+
+  // F = 2048 with one index for each of a spread of mapped features. Once a
+  // batch is taken, ENABLE is cleared and the map is read while the
+  // scheduler walks the batch, in both banks by turns. A read gives the map,
+  // or 0 while STATUS.busy is 1. The return stream is kept idle, because the
+  // clears do not wait for it.
+  task automatic check_map_read_walk(int mapped, int batches);
+    int totals [];
+    int features [$];
+    int number;
+    int reads;
+    int busy_reads;
+    logic [31:0] value;
+    bit err;
+    bit done;
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = 0;
+    for (int i = 0; i < mapped; i++) begin
+      features.push_back(i * (FEATURES / mapped) + $urandom_range(FEATURES / mapped - 1));
+      map_feature(features[i], $urandom_range(POD_SIZE - 1, 1));
+    end
+    program_engine(FEATURES, 16);
+    reads = 0;
+    busy_reads = 0;
+    for (int b = 0; b < batches; b++) begin
+      enable_engine();
+      totals = new[FEATURES];
+      foreach (totals[f]) totals[f] = 0;
+      foreach (features[i]) totals[features[i]] = 1;
+      number = queue_batch(totals, b == batches - 1);
+      wait (tlast_cycle[number] >= 0);
+      csr_write(ADDR_CTRL, 0);
+      return_check_on = 0;
+      while (pm.pending_lines() > 0 && reads < 1000) begin
+        int f;
+        f = features[$urandom_range(mapped - 1)];
+        csr_access(0, ADDR_FEATURE_MAP + 16'(4 * f), 0, value, err, done);
+        reads++;
+        if (value == 0) busy_reads++;
+        `CHECK(GROUP_REGISTER, done && !err && (value == pm.feature_dest[f] || value == 0),
+               ("FEATURE_MAP[%0d] read during the walk: done %0b err %0b data 0x%08h, map %0d", f, done, err, value,
+                pm.feature_dest[f]))
+      end
+      wait_drained(10000);
+    end
+    $display("INFO %0d map reads while batches of %0d runs were packed, %0d answered busy", reads, mapped, busy_reads);
+    `CHECK(GROUP_PROGRESS, reads >= batches && busy_reads > 0,
+           ("%0d map reads during the walks, %0d of them answered busy", reads, busy_reads))
+    wait_idle(50);
+    foreach (features[i]) begin
+      if (i % 16 == 0) csr_expect(ADDR_FEATURE_MAP + 16'(4 * features[i]), pm.feature_dest[features[i]]);
+    end
   endtask
 
   // Each tlast fault and an oversized batch, each followed by a good batch,
@@ -1657,6 +1772,107 @@ module barasat_jpe_tb;
     end
     wait_drained(20000);
     wait_vectors(30, 5000);
+
+    // a core reset clears ENABLE without cutting into a return vector
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    check_access_across_reset(12);
+  endtask
+
+  // With ENABLE clear, a write of BATCH_FEATURES or a read of IRQ_ENABLE
+  // (holding 5) is raised before core_rst_n falls, and core_rst_n stays low
+  // for 8 to 20 cycles. An access whose csr_ack was still 0 when the reset
+  // fell must complete after the core has left reset (seven cycles after
+  // core_rst_n rises), on the reset values. csr_ack comes about 50 core
+  // cycles after csr_req, so half the accesses are raised 55 to 83 cycles
+  // ahead and finish first, and half 24 to 50 cycles ahead, which puts the
+  // fall inside the access.
+  task automatic check_access_across_reset(int repeats);
+    logic [31:0] value;
+    bit err;
+    bit done;
+    bit write;
+    bit acked;
+    int lead;
+    int low;
+    int early;
+    int overtaken;
+    overtaken = 0;
+    for (int i = 0; i < repeats; i++) begin
+      write = i % 2 == 0;
+      lead = (i % 4 < 2) ? $urandom_range(83, 55) : $urandom_range(50, 24);
+      low = $urandom_range(20, 8);
+      if (write) begin
+        csr_write(ADDR_BATCH_FEATURES, 24);
+      end else begin
+        csr_write(ADDR_IRQ_ENABLE, 32'h5);
+      end
+      fork
+        csr_access(write, write ? ADDR_BATCH_FEATURES : ADDR_IRQ_ENABLE, write ? 32'hE05 : 32'h0, value, err, done);
+        begin
+          wait (csr_req);
+          acked = 0;
+          for (int edge_count = 0; edge_count < lead; edge_count++) begin
+            @(posedge core_clk);
+            if (csr_ack) acked = 1;
+          end
+          #(period_ns * 0.3);
+          if (csr_ack) acked = 1;
+          core_reset_window = 1;
+          send_check_on = 0;
+          return_check_on = 0;
+          core_rst_n = 0;
+          early = 0;
+          for (int edge_count = 1; edge_count <= low; edge_count++) begin
+            @(posedge core_clk);
+            #(period_ns * 0.25);
+            if (edge_count >= 6) check_core_reset_outputs();
+            if (!acked && csr_ack && early == 0) early = edge_count;
+          end
+          if (!acked) begin
+            `CHECK(GROUP_RESET, early == 0, ("csr_ack rose %0d cycles into a core reset of %0d", early, low))
+          end
+          pm.core_reset();
+          out_beat = 0;
+          foreach (rv_register[d]) rv_register[d] = 0;
+          core_rst_n = 1;
+          core_reset_window = 0;
+          send_check_on = 1;
+          fresh_link = 1;
+          fork
+            link_up_watch();
+          join_none
+          for (int edge_count = 1; edge_count <= 7; edge_count++) begin
+            @(posedge core_clk);
+            #(period_ns * 0.25);
+            if (!acked && csr_ack && early == 0) early = -edge_count;
+          end
+          if (!acked) begin
+            `CHECK(GROUP_RESET, early >= 0, ("csr_ack rose %0d cycles after core_rst_n rose, before the core left reset",
+                                             -early))
+          end
+        end
+      join
+      $display("INFO csr %0s raised %0d cycles before a core reset of %0d cycles: acknowledged before it %0b, data 0x%08h",
+               write ? "write" : "read", lead, low, acked, value);
+      if (!acked) begin
+        overtaken++;
+        `CHECK(GROUP_RESET, done && !err && value == 0,
+               ("%0s across the core reset: done %0b err %0b data 0x%08h, expected the reset value 0",
+                write ? "write" : "read", done, err, value))
+        if (write) begin
+          csr_expect(ADDR_BATCH_FEATURES, 32'hE05);
+        end
+      end else begin
+        `CHECK(GROUP_RESET, done && !err && value == (write ? 0 : 5),
+               ("%0s acknowledged ahead of the core reset: done %0b err %0b data 0x%08h", write ? "write" : "read",
+                done, err, value))
+        csr_expect(write ? ADDR_BATCH_FEATURES : ADDR_IRQ_ENABLE, 0);
+      end
+      csr_expect(ADDR_CTRL, 0);
+    end
+    `CHECK(GROUP_RESET, overtaken > 0, ("every access was acknowledged before its core reset"))
   endtask
 
   task automatic reg_reset_assert();
@@ -1832,6 +2048,59 @@ module barasat_jpe_tb;
     // slice 0 stopped at its first rank, then at rank 4 inside a sample
     check_return_restart(-1);
     check_return_restart(4);
+
+    // partners in the devices' own order, then in stream order
+    check_credits_at_rest(1, 8);
+    check_credits_at_rest(0, 6);
+  endtask
+
+  // Plans of whole vectors for each partner. In stream order a sample runs
+  // through the ranks upwards, shuffled each sample takes a random order of
+  // the eight ranks, as the devices produce their vectors.
+  function automatic void plan_samples(int samples, bit shuffled);
+    int ranks [$];
+    foreach (ret_plan[s]) begin
+      for (int k = 0; k < samples; k++) begin
+        ranks.delete();
+        for (int r = 0; r < DESTS_PER_SLICE; r++) ranks.push_back(r);
+        if (shuffled) ranks.shuffle();
+        foreach (ranks[i]) begin
+          repeat (rm.ret_vectors[device_of(s, ranks[i])]) ret_plan[s].push_back(ranks[i]);
+        end
+      end
+    end
+  endfunction
+
+  // Every device returns 1 to 3 vectors per sample and each partner waits
+  // for a credit of the next vector's rank. The stream must run to the end
+  // of the plans, and once it has drained each rank must hold its four
+  // credits again, counted at the credit ports.
+  task automatic check_credits_at_rest(bit shuffled, int samples);
+    string order;
+    longint start;
+    order = shuffled ? "device order" : "stream order";
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = $urandom_range(3, 1);
+    foreach (ret_plan[s]) ret_plan[s].delete();
+    plan_samples(samples, shuffled);
+    ret_plan_on = 1;
+    program_engine(batch_features, batch_samples);
+    start = vectors_checked;
+    enable_engine();
+    wait_vectors(start + samples * rm.order.size(), 1500 * samples);
+    repeat (2000) @(posedge core_clk);
+    for (int s = 0; s < SLICES; s++) begin
+      `CHECK(GROUP_PROGRESS, ret_plan[s].size() == 0,
+             ("%0s: slice %0d's partner still holds %0d vectors", order, s, ret_plan[s].size()))
+      for (int r = 0; r < DESTS_PER_SLICE; r++) begin
+        `CHECK(GROUP_CREDIT, credits_seen[s][r] - ret_started[s][r] == VECTOR_CREDITS,
+               ("%0s: slice %0d rank %0d holds %0d vector credits at rest, expected %0d", order, s, r,
+                credits_seen[s][r] - ret_started[s][r], VECTOR_CREDITS))
+      end
+    end
+    ret_plan_on = 0;
   endtask
 
   task automatic wait_return_quiet(string holder);
@@ -1924,6 +2193,100 @@ module barasat_jpe_tb;
     check_long_turn();
     check_stored_turn();
     check_stalled_first_turn();
+    check_quiet_restarts(24);
+  endtask
+
+  // ENABLE cleared as the return stream rule allows: out_tvalid has been 0
+  // for at least 16 to 20 cycles (drawn per restart) after a beat with
+  // out_tlast, and the partner of the slice being read is between vectors
+  // and holds off until the clear has been acknowledged. The partners send
+  // in stream order and the clear is raised in the first such gap, or, if
+  // none comes within a random time, every partner finishes its vector and
+  // stops first. out_tready is 1 on even
+  // restarts and random (70%) on odd ones, which leaves refill bursts in
+  // the slices. ENABLE is set again 0 to 200 cycles later, and each time
+  // the stream must start at device 0 of a new sample, with every device's
+  // vectors in order.
+  //
+  // After the clear the partners drop what is left of the interrupted sample
+  // and resume at rank 0 of a new one. Carrying on with the old plan can
+  // deadlock, because a rank of the old sample may hold all four credits
+  // while the slice waits for rank 0.
+  task automatic check_quiet_restarts(int repeats);
+    int quiet;
+    int limit;
+    int waited;
+    int slice;
+    int stopped;
+    longint target;
+    bit found;
+    bit cleared;
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) begin
+      case (d % DESTS_PER_SLICE)
+        0: rm.ret_vectors[d] = 1;
+        1: rm.ret_vectors[d] = 3;
+        default: rm.ret_vectors[d] = $urandom_range(3, 1);
+      endcase
+    end
+    foreach (ret_plan[s]) ret_plan[s].delete();
+    plan_samples(8, 0);
+    ret_plan_on = 1;
+    program_engine(batch_features, batch_samples);
+    enable_engine();
+    stopped = 0;
+    for (int i = 0; i < repeats; i++) begin
+      out_ready_percent = (i % 2 == 0) ? 100 : 70;
+      quiet = $urandom_range(20, 16);
+      limit = $urandom_range(3000, 300);
+      waited = 0;
+      found = 0;
+      cleared = 0;
+
+      // The clear waits in the host's queue and is raised at the first
+      // reg_clk edge at which the condition holds. The edge must come before
+      // the next core_clk edge, so out_tvalid can't change in between.
+      csr_start_edge = 32'h7FFF_FFFF;
+      fork
+        begin
+          csr_write(ADDR_CTRL, 0);
+          cleared = 1;
+        end
+      join_none
+      while (!found && waited < limit + 4000) begin
+        @(posedge core_clk);
+        #(period_ns * 0.25);
+        waited++;
+        if (waited == limit) begin
+          foreach (ret_hold[s]) ret_hold[s] = 1;
+          stopped++;
+        end
+        slice = slice_of(rm.next_device());
+        found = out_between && out_idle >= quiet && reg_edge_time + reg_period - $realtime < period_ns * 0.75;
+        foreach (ret_beat[slice][r]) begin
+          if (ret_beat[slice][r] >= 0) found = 0;
+        end
+      end
+      `CHECK(GROUP_PROGRESS, found, ("restart %0d: the return stream never waited between vectors", i))
+      ret_hold[slice] = 1;
+      csr_start_edge = reg_edge + 1;
+      wait (cleared);
+      csr_start_edge = 0;
+      return_check_on = 0;
+      foreach (ret_plan[s]) ret_plan[s].delete();
+      plan_samples(8, 0);
+      foreach (ret_hold[s]) ret_hold[s] = 0;
+      repeat ($urandom_range(200, 0)) @(posedge core_clk);
+      target = vectors_checked + rm.order.size();
+      enable_engine();
+      wait_vectors(target, 4000);
+      if (vectors_checked < target) break;
+    end
+    $display("INFO %0d restarts, %0d of them after the partners stopped", repeats, stopped);
+    out_ready_percent = 100;
+    ret_plan_on = 0;
   endtask
 
   // Turns of over 2048 and 4096 beats use the top bits of the reader's
@@ -2079,6 +2442,85 @@ module barasat_jpe_tb;
     void'(queue_batch(totals, 1));
     wait_drained(10000);
     wait_vectors(20, 5000);
+    check_map_write_held();
+  endtask
+
+  // Two taken batches wait because NIC 0 holds both of slice 0's banks
+  // closed. ENABLE is cleared and FEATURE_MAP[0] to [11] are written with
+  // the values they hold, and [11] once more with a new one, then read.
+  // While STATUS.busy is 1 the writes are refused and the reads give 0. The
+  // batches must come out as packed with the map, and afterwards the map
+  // reads back unchanged and packs later batches.
+  task automatic check_map_write_held();
+    int totals [];
+    int dests [12] = '{0, 1, 2, 3, 8, 9, 16, 17, 24, 25, 4, 5};
+    int waited;
+    int last_batch;
+    logic [31:0] value;
+    bit err;
+    bit done;
+    nic_depth[0] = 0;
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    core_reset_release();
+    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = 0;
+    foreach (dests[f]) map_feature(f, dests[f]);
+    program_engine(12, 16);
+    enable_engine();
+    builder.fixed_totals(totals, '{9, 17, 8, 5, 3, 12, 6, 20, 7, 1, 15, 4});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{4, 2, 19, 8, 11, 3, 7, 9, 16, 5, 6, 13});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{0, 0, 13, 21, 8, 5, 17, 3, 9, 11, 0, 0});
+    void'(queue_batch(totals, 0));
+    builder.fixed_totals(totals, '{6, 10, 3, 7, 14, 9, 2, 18, 5, 12, 8, 1});
+    last_batch = queue_batch(totals, 1);
+
+    // slices 1 to 3 drain the first two batches, then the walk waits
+    waited = 0;
+    while (waited < 5000 && (ingest_queue.size() > 0 ||
+           (pm.expected[1].size() > 0 && pm.expected[1][0].batch < last_batch - 1) ||
+           (pm.expected[2].size() > 0 && pm.expected[2][0].batch < last_batch - 1) ||
+           (pm.expected[3].size() > 0 && pm.expected[3][0].batch < last_batch - 1))) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    `CHECK(GROUP_PROGRESS, waited < 5000, ("held map batches: %0d beats not taken", ingest_queue.size()))
+    repeat (200) @(posedge core_clk);
+    csr_expect(ADDR_STATUS, 32'h1, 32'h1);
+    csr_write(ADDR_CTRL, 0);
+    return_check_on = 0;
+
+    for (int f = 0; f <= 12; f++) begin
+      csr_access(1, ADDR_FEATURE_MAP + 16'(4 * (f % 12)), (f < 12) ? dests[f] : 6, value, err, done);
+      `CHECK(GROUP_REGISTER, done && err && value == 0,
+             ("FEATURE_MAP[%0d] written while a taken batch waits: done %0b err %0b data 0x%08h", f % 12, done, err,
+              value))
+    end
+    foreach (dests[f]) begin
+      csr_access(0, ADDR_FEATURE_MAP + 16'(4 * f), 0, value, err, done);
+      `CHECK(GROUP_REGISTER, done && !err && value == 0,
+             ("FEATURE_MAP[%0d] read while a taken batch waits: done %0b err %0b data 0x%08h", f, done, err, value))
+    end
+    `CHECK(GROUP_CREDIT, nic_received[0] == 0, ("slice 0 sent %0d lines without credits", nic_received[0]))
+    nic_depth[0] = 64;
+    nic_grant[0] = 64;
+    wait_drained(10000);
+    wait_idle(50);
+
+    // the map as read back packs the next two batches, one from each bank
+    foreach (dests[f]) begin
+      csr_read(ADDR_FEATURE_MAP + 16'(4 * f), value);
+      `CHECK(GROUP_REGISTER, value[5:0] == 6'(dests[f]),
+             ("FEATURE_MAP[%0d] reads %0d after the held batches, expected %0d", f, value[5:0], dests[f]))
+      pm.set_map(f, value[5:0]);
+    end
+    enable_engine();
+    for (int b = 0; b < 2; b++) begin
+      builder.random_totals(totals, 200, 10);
+      void'(queue_batch(totals, b == 1));
+    end
+    wait_drained(10000);
   endtask
 
   initial begin

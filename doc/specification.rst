@@ -951,24 +951,28 @@ The RTL is frozen. The last change before the freeze moved the key reader's choi
 the pair's low line ahead of its read registers, which placement had asked for. From
 here on an RTL change needs a reason from a report, a review or a failing test.
 
-After the freeze the register block was changed to refuse ``FEATURE_MAP`` accesses while
-``STATUS`` busy is 1, because with ``ENABLE`` at 0 a map write overwrote the lists of a
-batch already taken and a map read returned the scheduler's word (test
-``feature_map_while_disabled``). The register port then gained its view of the core
-reset, because an access whose acknowledge crossed just before a core reset completed
-with its response from before the reset and its write was lost (test
-``register_access_core_reset``).
+Four changes came after the freeze, each asked for by a testbench scenario that failed
+before it and passes after it:
 
-Two changes to the credit return came after the freeze. The test
-``return_interleaved_credits``, whose partners send each sample's ranks in a random order
-and wait for a credit of each vector's rank, hung while the slice held the credits of
-other ranks, so refill credits now also go back once the reader has waited 15 cycles, and
-the current rank's spare credits with them. The test ``return_enable_restart``, which
-clears ``ENABLE`` under the documented condition, saw the read-out stop inside a vector
-after refill writes had kept a fully stored turn from the port for about 80 cycles, so
-refill credits now go out at most one every 16 cycles.
-The test ``return_enable_restart``, with partners that keep their credits and then send
-vectors of other ranks back to back, still saw the turn dropped inside a vector, so a
-stopped read-out now finishes the vectors it has started and ends with a token, and the
-merge takes that slice's beats up to the token and holds the slices' enable at 0 until
-then.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Failing scenario (testbench run)
+   * - Refill credits also go back once the reader has waited 15 cycles, with the current
+       rank's spare credits.
+     - Partners send each sample's ranks in a random order and wait for a credit of each
+       vector's rank. The stream stopped for good, and partners in stream order held fewer
+       than four credits per rank at rest (``return_zero_slice``).
+   * - The register block refuses ``FEATURE_MAP`` accesses while ``STATUS`` busy is 1.
+     - With ``ENABLE`` at 0 and a taken batch waiting, a map write overwrote the batch's
+       lists and a map read returned the scheduler's word (``marker_hold``,
+       ``many_features``).
+   * - The register port sees the core reset asynchronously.
+     - An access whose acknowledge crossed just after ``core_rst_n`` fell completed with its
+       response from before the reset, and its write was lost (``core_reset``).
+   * - Refill credits go out at most one every 16 cycles. A stopped read-out finishes the
+       vectors it has started and ends with a token, and the merge takes that slice's beats
+       up to the token and holds the slices' enable at 0 until then.
+     - ``ENABLE`` cleared under the documented condition restarted the read-out inside a
+       vector, after writes had kept a stored turn from the single port (``return_over_region``).

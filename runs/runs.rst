@@ -550,6 +550,36 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 55
+     - pack_slice
+     - committed flow (0859cf1, RTL before the mends of record 020, 8 threads) from synthesis on a new machine, as the base of trial 57: routed clean (1 h 33 min, peak 22.2 GB), ECO not run, final stage and views from the routed database
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - 56
+     - pack_slice
+     - committed flow (2489f6d, mended RTL, 8 threads) from synthesis: global route with setup met and hold +8.0 ps after repair (1,438 hold buffers); detailed route running at the time of record 020
+     - -0.001 (global route)
+     - 0
+     - +8.0
+     - 0
+     -
+     - 47,052
+     -
+   * - 57
+     - barasat_jpe
+     - trial: the top of 0859cf1 placed around run 55's views, grid rebuilt on the placed database and routed globally without a clock tree (grid C and a variant, record 020)
+     -
+     -
+     -
+     - 10 (grid C), 3 (variant)
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -572,6 +602,7 @@ Records of the runs that decided something:
 - ``017_top_timing_causes.rst``: the top's setup misses at their causes, repair in the functional mode and on the global route (runs 48 and 49)
 - ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region, the outer slices' merge wires and the clock rule's width, and the first clean detailed route since run 24 (runs 50 and 51)
 - ``019_top_eco_and_grid.rst``: the top's ECO and its first whole sign-off since run 24, the clock buffers on the power straps, the ECO's new buffers sized to their wires, and the grid for the slices' current (runs 51 to 54)
+- ``020_rtl_mends_and_rebuild.rst``: four RTL mends after freeze with their testbench scenarios, stricter register-port exceptions and flat-timing derate, the rebuild on a new machine, and the top's grid without a clock tree (runs 55 to 57)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -125,17 +125,39 @@ slice at 41.2 mW and every other cell at the flow's default activity:
 
 Without the clock tree grid C leaves only 10 overflows on M6, all at the outer south
 slice's west edge (x = 356 to 361 um, y = 162 um), where the inner slice's link wires
-cross it. Run 54's 144 M6 overflows with the same grid therefore come mostly from the
-clock structure, whose rule doubles the spacing on M5 to M7; the next run keeps grid C
-and judges the clock rule at the global route. The 4% away from the slices comes from
+cross it. Run 54's 144 M6 overflows with the same grid therefore came with the clock
+structure; trial 58 reads that with the tree in place. The 4% away from the slices comes from
 the default activity at placement, which sign-off's workload does not give (run 51's
 sign-off put the worst drop at the slices); it has not been read on a routed top of this
 grid.
 
+Trial 58: the mended top on run 55's views
+------------------------------------------
+
+The top of 2489f6d (mended RTL, committed flow, grid C) at 8 threads through its tree
+stage around run 55's views, then its global route twice from the same tree database:
+with the committed clock rule (twice the spacing on M5, M6 and M7), and with the rule on
+M5 and M7 only (4 threads, trial 58b). Both went round after round, the router taking
+the rule off one clock net in the channels each round (GRT-0273)::
+
+  trial 58b: [INFO GRT-0303] Global routing runtime = 00:33:01
+  M6             4825306        458189            9.50%             4 /  0 / 85
+  Total         27546501       2859006           10.38%             6 /  0 / 93
+  [INFO FLW-0961] Trim round 0: slice sinks 558.8 ps (slow), 387.6 ps (fast)
+
+The committed rule's route had dropped the rule from eight nets and was still running
+after 60 minutes, when it was stopped (247 overflows at the last fifth iteration). In
+both, the overflow lies where the channel between the slice rows meets the channel
+between the slice columns (x = 342 to 358 um, y = 220 to 238 um): return-link wires, the
+outer slices' crossing buffers and the channels' clock spines share those gcells. Runs
+52 and 53 had none or 39 there, with run 34's views and the RTL before the mends; what
+moved them back into that crossing has not been read. Trial 58 was not repaired or
+routed further.
+
 Not run
 -------
 
-No top of the mended RTL was placed in this session, so crossings (the port's new
+No top of the mended RTL was routed in detail, so crossings (the port's new
 synchronizer of ``core_rst_n``), flat timing with the new derate and the register
 bundles' scan links, and every layout figure of the top wait for the next run. The
 figures in the README's table that come from runs 34, 51 and 53 are of the RTL before

@@ -580,6 +580,16 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 58
+     - barasat_jpe
+     - trial: the top of 2489f6d (mended RTL, committed flow) through its tree stage around run 55's views, then its global route with the committed clock rule (stopped after 60 min, rule dropped from eight clock nets, 247 overflows at the last fifth iteration) and with the rule's spacing on M5 and M7 only (58b: 33 min, 93 overflows, 85 on M6; slice sinks 558.8 ps at SS)
+     -
+     -
+     -
+     - 93 (58b)
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -602,7 +612,7 @@ Records of the runs that decided something:
 - ``017_top_timing_causes.rst``: the top's setup misses at their causes, repair in the functional mode and on the global route (runs 48 and 49)
 - ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region, the outer slices' merge wires and the clock rule's width, and the first clean detailed route since run 24 (runs 50 and 51)
 - ``019_top_eco_and_grid.rst``: the top's ECO and its first whole sign-off since run 24, the clock buffers on the power straps, the ECO's new buffers sized to their wires, and the grid for the slices' current (runs 51 to 54)
-- ``020_rtl_mends_and_rebuild.rst``: four RTL mends after freeze with their testbench scenarios, stricter register-port exceptions and flat-timing derate, the rebuild on a new machine, and the top's grid without a clock tree (runs 55 to 57)
+- ``020_rtl_mends_and_rebuild.rst``: four RTL mends after freeze with their testbench scenarios, stricter register-port exceptions and flat-timing derate, the rebuild on a new machine, the top's grid without a clock tree, and the mended top's global route (runs 55 to 58)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

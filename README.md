@@ -28,10 +28,11 @@ in hold buffers and was not taken. The top's last routed databases (runs 51 and 
 setup on the return links' wires into one slice after the ECO's whole reroute (run 53:
 -379.3 ps at SS), the clock insertion cap by 4.2 ps (run 51, flat), and the 2% IR share
 at the slices when they draw their own power (4.98%). The committed grid reads 1.65%
-there in the flow's own analysis, and without a clock tree it leaves 10 global-route
-overflows (trial 57), so run 54's 144 M6 overflows came mostly from the clock rule's
-double spacing, which the next run judges at the global route. The history of each
-decision is in `runs/runs.rst` and the run records.
+there in the flow's own analysis and leaves 10 global-route overflows without a clock
+tree (trial 57). With the tree, the mended top's global route on run 55's views kept
+overflowing where the two channels between the slices cross, taking the clock rule off
+one net per round (trial 58), also with the rule's spacing off M6 (93 overflows). The
+history of each decision is in `runs/runs.rst` and the run records.
 
 ## Targets and results
 

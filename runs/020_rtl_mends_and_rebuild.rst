@@ -95,9 +95,44 @@ Run 56: the slice on the mended RTL
 -----------------------------------
 
 The committed flow of 2489f6d at 8 threads from synthesis: 39,827 cells after synthesis
-(run 34: 39,866), 47,052 after the global route. On the global route's parasitics setup
-is met (-0.001 ps on ``snd_data[123]`` after repair, within the repair's own rounding)
-and hold repair left +8.0 ps with 1,438 hold buffers.
+(run 34: 39,866). On the global route's parasitics setup is met (-0.001 ps on
+``snd_data[123]`` after repair) and hold repair left +8.0 ps with 1,438 hold buffers. The
+detailed route ended clean after seven passes (18,180, 2,291, 1,643, 83, 43, 43 and 0
+violations, 1 h 10 min, peak 22.9 GB). The ECO added 316 cells for hold and routed the
+whole slice again, clean after twelve passes (1 h 45 min with its repair)::
+
+  eco before: hold -5.64 ps at fast (u_rank_reorder.u_stream.g_entry[18].stored[80]$_DFF_P_/SI), 211 endpoints under 6 ps
+  eco before: setup -13.26 ps at slow (u_rank_reorder.pipe_data[217]$_DFF_P_/D)
+  eco after: hold 0.68 ps at fast (u_rank_reorder.u_stream.g_entry[10].stored[200]$_DFF_P_/SI), 76 endpoints under 6 ps
+  eco after: setup -0.46 ps at slow (snd_data[4])
+
+Then the final stage, the views and the whole sign-off (``signoff run
+signoff/pack_slice.toml -j 6``, 23 min)::
+
+  FAIL  slack   fail output_setup/func/SS: -0.01801 ns (at least 0), u_send_link.snd_data[4]$_DFF_P_/QN to snd_data[4]; 1 of 534 endpoints miss
+  OPEN  clocks  fail slew/func/TT: 105.89 ps (at most 60), u_rank_reorder.u_stream.g_entry[17].stored[241]$_DFF_P_/CLK; 231 of 11230 pins over
+  OPEN  goals   fail clock_latency_ns: 0.26406 (at most 0.25)
+                fail clock_skew_ns: 0.058191 (at most 0.05)
+  FAIL  record  fail setup_slack_ns: -0.01801, recorded as 0.002262 (within 0.02)
+  SIGNOFF FAIL pack_slice (not signed off): 25 passed; failed: slack, record; open: clocks, goals
+
+Every other item passes, among them bench, gatesim, mutants (three survivors, below),
+equiv, rtl, crossings, drc, lvs, ir, electrical and hold (+0.68 ps at FF). The one
+setup miss is an output port whose register (``SDFHx1``) drives its ``QN`` at 210 ps of
+slew into an ``INVx1`` and two buffers to the pin. The slice's ECO holds every cell on a
+port path and repairs no setup, so it stayed. It is listed in ``signoff/pending``, as
+are the clock slew and the two clock goals with run 56's figures. ``record`` fails
+because ``runs/signoff.csv`` holds run 34's figures and this run was not made with
+``--record``. ``scripts/cell_shares.tcl``: 47,368 cells, SLVT 7.6%, hold buffers 6.87%
+of cell area, utilization 54.9%.
+
+.. image:: img/pack_slice_run56_final.png
+
+The mutants' survivors: two on the reorder's skid queue (its reset net stuck at 0 where
+the send buffer's ``bank_closed`` reads it, and an inverted clock on one entry, as in run
+34) and one on the new logic, ``wait_count[1]`` of the reorder stuck at 1, which makes the
+reader's wait before refill credits go back a few cycles shorter. By reasoning, no testbench check
+at the ports can tell that, since the interface fixes no time for a credit's return.
 
 Trial 57: the top's grid on run 55's views
 ------------------------------------------

@@ -562,14 +562,14 @@ taps. Empty cells were not measured in that run.
      -
    * - 56
      - pack_slice
-     - committed flow (2489f6d, mended RTL, 8 threads) from synthesis: global route with setup met and hold +8.0 ps after repair (1,438 hold buffers); detailed route running at the time of record 020
-     - -0.001 (global route)
+     - committed flow (2489f6d, mended RTL, 8 threads) from synthesis: global route with setup met and hold +8.0 ps after repair (1,438 hold buffers); detailed route clean (1 h 10 min, peak 22.9 GB); ECO (316 cells added, whole reroute clean after 12 passes, 1 h 45 min); final stage, views and the whole sign-off: 25 pass, slack fails on one output port (snd_data[4], -18.0 ps at SS), clocks and goals open (slew 105.9 ps at TT on 231 pins, mean 264.1 ps, spread 58.2 ps), record fails (not run with --record)
+     - -18.0 (sign-off, output)
+     - -18.0
+     - +0.68 (sign-off)
      - 0
-     - +8.0
-     - 0
-     -
-     - 47,052
-     -
+     - 0 (router), drc passes
+     - 47,368
+     - 7,421.6
    * - 57
      - barasat_jpe
      - trial: the top of 0859cf1 placed around run 55's views, grid rebuilt on the placed database and routed globally without a clock tree (grid C and a variant, record 020)

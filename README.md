@@ -9,51 +9,53 @@ built in ASAP7 for 1.0 GHz at SS as the top level `barasat_jpe` around four hard
 `pack_slice` partitions, with 28 SRAM macros, using OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![pack_slice routed, run 34](runs/img/pack_slice_run34_final.png)
+![pack_slice routed, run 56](runs/img/pack_slice_run56_final.png)
 
 The design is **not signed off**. Four defects seen at the top's ports were mended in the
 RTL after freeze, each with a testbench scenario that failed before and passes after it
 (specification, Verification): return credits withheld while a slice waits, a
 `FEATURE_MAP` access with a taken batch, a register access across a core reset, and
 `ENABLE` cleared under the documented condition (`runs/020_rtl_mends_and_rebuild.rst`).
-The twelve testbench runs pass and the throughput figures hold. Neither level has been
-laid out to GDS with the mended RTL yet: the slice (run 56) is being routed, and the top
-waits for its views. The layout figures in the table below come from the last layouts
-of the RTL before the mends (slice run 34, top runs 51 and 53).
+The twelve testbench runs pass and the throughput figures hold.
 
-The slice, routed and signed off whole (runs 29 and 34), misses only its clock slew
-(98.5 ps at TT on 176 rank-reorder clock pins) and its two clock goals (mean insertion
-262.5 ps, spread 67.8 ps); a third attempt at them (run 35) cost about 11% of cell area
-in hold buffers and was not taken. The top's last routed databases (runs 51 and 53) miss
-setup on the return links' wires into one slice after the ECO's whole reroute (run 53:
--379.3 ps at SS), the clock insertion cap by 4.2 ps (run 51, flat), and the 2% IR share
-at the slices when they draw their own power (4.98%). The committed grid reads 1.65%
-there in the flow's own analysis and leaves 10 global-route overflows without a clock
-tree (trial 57). With the tree, the mended top's global route on run 55's views kept
-overflowing where the two channels between the slices cross, taking the clock rule off
-one net per round (trial 58), also with the rule's spacing off M6 (93 overflows). The
-history of each decision is in `runs/runs.rst` and the run records.
+The slice on the mended RTL (run 56) is routed, through its ECO and signed off whole:
+25 items pass, and it misses setup on one output port (`snd_data[4]`, -18.0 ps at SS),
+its clock slew (105.9 ps at TT on 231 pins) and its two clock goals (mean 264.1 ps,
+spread 58.2 ps). The top has not been laid out with the mended RTL, so its figures in
+the table below come from runs 51 and 53, of the RTL before the mends.
+
+The slice's clock misses stood through runs 29, 34 and 56; a third attempt at them (run
+35) cost about 11% of cell area in hold buffers and was not taken. The top's last routed
+databases (runs 51 and 53) miss setup on the return links' wires into one slice after
+the ECO's whole reroute (run 53: -379.3 ps at SS), the clock insertion cap by 4.2 ps
+(run 51, flat), and the 2% IR share at the slices when they draw their own power
+(4.98%). The committed grid reads 1.65% there in the flow's own analysis and leaves 10
+global-route overflows without a clock tree (trial 57). With the tree, the mended top's
+global route on run 55's views kept overflowing where the two channels between the
+slices cross, taking the clock rule off one net per round (trial 58), also with the
+rule's spacing off M6 (93 overflows). The history of each decision is in `runs/runs.rst`
+and the run records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz at SS | routed and after the ECO, sign-off setup +2.3 ps at SS, hold +2.6 ps, both modes and corners (sign-off `slack` passes) | runs 29, 34 |
+| core clock, slice | 1.0 GHz at SS | run 56 routed and after its ECO: sign-off output setup -18.0 ps at SS on `snd_data[4]` (1 of 534 endpoints; open), every other setup and hold item passes, hold +0.68 ps at FF | run 56 |
 | core clock, top | 1.0 GHz at SS | run 51 routed, after its ECO: sign-off setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF; flat timing -692.2 ps setup (SS), hold +6.6 ps (SS) and +2.6 ps (FF) (open) | run 51 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 7, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
-| SLVT share | at most 28% of cells | slice 8.9%, top 6.1% (routed, `scripts/cell_shares.tcl`) | runs 29, 51 |
+| SLVT share | at most 28% of cells | slice 7.6%, top 6.1% (routed, `scripts/cell_shares.tcl`) | runs 56, 51 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
-| slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 262.5 ps, spread 67.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 29, 34, 35 |
+| slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 264.1 ps, spread 58.2 ps, routed (sign-off goals, open; third attempt run 35) | runs 56, 35 |
 | insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 51 after its ECO: latest sink 604.2 ps at SS (a slice SRAM; latest flop 599.5 ps), skew 297.7 ps at SS and 227.9 ps at FF counting the SRAMs (306.5 to 363.5 ps at SS); top flops 483.9 to 566.2 ps at SS (open) | run 51 |
 | four slice clock pins | within 15 ps at SS and FF | 11.1 ps apart at SS and 10.7 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 51 after its ECO) | run 51 |
-| hold buffers | under 10% of cell area | slice 7.88% routed (5,805 buffers, 592.4 um2), top 6.72% routed (6,815 buffers, 695.2 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 34, 51 |
-| port budgets, slack in both modes and corners | specification | slice passes; top run 51 after its ECO: port skew and clock slew pass (`clocks`), setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF (`slack`, open) | runs 29, 51 |
-| static IR drop | 3% | slice passes (sign-off `ir`); top run 51 after its ECO, each slice drawing 41.2 mW: 4.98% on VDD and 4.86% on VSS at the slices, against the top's 2%; the committed grid reads 1.65% in the flow's own analysis of a trial, but overflows M6 at the global route (run 54, not routed, open) | runs 29, 51 |
-| DRC, LVS | clean | slice: router clean, sign-off drc and lvs pass; top run 51: router clean, sign-off lvs and routing pass, drc 36 markers of M6.W.3 and 18 of M7.W.3 on the double-width clock wires (552 of 2,760 windows; the rule now keeps the default width, open) | runs 29, 51 |
+| hold buffers | under 10% of cell area | slice 6.87% routed (4,997 buffers, 510.0 um2), top 6.72% routed (6,815 buffers, 695.2 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 56, 51 |
+| port budgets, slack in both modes and corners | specification | slice run 56: one output port -18.0 ps at SS (open); top run 51 after its ECO: port skew and clock slew pass (`clocks`), setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF (`slack`, open) | runs 29, 51 |
+| static IR drop | 3% | slice passes (sign-off `ir`, run 56); top run 51 after its ECO, each slice drawing 41.2 mW: 4.98% on VDD and 4.86% on VSS at the slices, against the top's 2%; the committed grid reads 1.65% in the flow's own analysis of a trial, but overflows M6 at the global route (run 54, not routed, open) | runs 29, 51 |
+| DRC, LVS | clean | slice run 56: router clean, sign-off drc and lvs pass; top run 51: router clean, sign-off lvs and routing pass, drc 36 markers of M6.W.3 and 18 of M7.W.3 on the double-width clock wires (552 of 2,760 windows; the rule now keeps the default width, open) | runs 29, 51 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -63,17 +65,17 @@ The run numbers refer to `runs/runs.rst`. Testbench figures come from
 Closed: the specification and interface documents, the design review table, two Murphi
 models of the send and return protocols (both pass, `make model`), the RTL of both
 levels, the self-checking testbench with its reference model (twelve runs, all pass),
-mutants (top: bars met with one survivor, below; slice: 49 caught, 1 equivalent, 1
-survivor, run 34's draw), line and branch
+mutants (bars met at both levels, survivors below), line and branch
 coverage in CI, the constraints of both modes, the floorplans, power grids, scan swap and
 stitching, placement of both levels, the slice's clock tree, routing, GDS and timing
 views, and the slice's gate-level, power and IR runs.
 
-Open, each with its figure in `signoff/pending`: the slice's clock slew (176 pins at TT)
-and its two clock goals (mean 262.5 ps, spread 67.8 ps); the top's clock insertion (604.2
+Open, each with its figure in `signoff/pending`: the slice's output setup on `snd_data[4]`,
+its clock slew (231 pins at TT) and its two clock goals (mean 264.1 ps, spread 58.2 ps),
+all of run 56; the slice's `record` also fails, since run 56 was not made with
+`--record`. The top's clock insertion (604.2
 ps) and skew over both levels, its sign-off misses on run 51 after its ECO (slack,
-electrical, IR drop and drc) and flat timing. These are figures of the RTL before the
-mends. Not in `signoff/pending` and failing on run 51: `crossings` (the scan inputs'
+electrical, IR drop and drc) and flat timing are figures of the RTL before the mends. Not in `signoff/pending` and failing on run 51: `crossings` (the scan inputs'
 entry is committed, and the register port's new synchronizer of `core_rst_n` is covered
 by the reset entry by reasoning; neither read yet by sign-off) and `record`
 (`runs/signoff.csv` holds run 24's top figures). On run 51 `make check-scan-inputs`,
@@ -102,6 +104,10 @@ Known weaknesses:
   the 15-cycle wait, the 16-cycle spacing or the restart (`doc/protocol_models.rst`).
 - The slices' `cfg_enable` now starts at a register in the return merge, whose path to
   the slice pins has not been timed on a layout.
+- A slice mutant on the new logic survives: `wait_count[1]` of the reorder stuck at 1,
+  which shortens the reader's wait before refill credits go back by a few cycles; the
+  interface fixes no time for a credit's return. Another keeps the reorder's skid queue
+  reset at 0 where the send buffer's `bank_closed` reads that net (run 56's draw).
 - One slice mutant survives: an inverted clock on one entry of the reorder buffer's
   two-entry skid queue. By reasoning (not proven), no input can show it, since the entry
   is never read in the cycle it is written and its inputs change only at rising edges

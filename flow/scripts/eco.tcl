@@ -1,8 +1,8 @@
 # Repair ECO on a routed level
-# At the slice (ECO_HOLD_PORTS = 1) nothing that its timing views see is changed: every
-# cell and net on a path from or to a port, and the port registers, are held (see
-# below), and only hold and slew are repaired. The top (ECO_SETUP = 1) gets setup repair
-# as well. The result is written as 5_4_eco.odb, which the project's Makefile copies to
+# At the slice (ECO_HOLD_PORTS = 1) every cell and net on a path from or to a port, and
+# the port registers, are held (see below), except the cones of output ports that still
+# miss setup at the slow corner after the repair of the rest. Both levels (ECO_SETUP = 1)
+# get setup repair as well as hold and slew. The result is written as 5_4_eco.odb, which the project's Makefile copies to
 # 5_route.odb for the finish stage. The router's own 5_3_fillcell.odb is read, so a
 # rerun starts afresh.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -171,6 +171,46 @@ if {$::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   foreach inst $held_registers {
     $inst setDoNotTouch 0
+  }
+  # An output port that still misses its budget at the slow corner gets its cone back:
+  # the budget is the slice's contract with the top, and a faster path from the port
+  # register meets it. Run 56 missed it by 18.0 ps on snd_data[4], whose SDFHx1 drove a
+  # long wire at 210 ps of slew. Only those cones are opened, so no other port moves.
+  if {$::env(ECO_HOLD_PORTS)} {
+    set short_ports {}
+    foreach path [sta::find_timing_paths -path_delay max -corner slow -to [all_outputs] \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      if {[$path slack] < 5e-12} {
+        lappend short_ports [get_full_name [$path pin]]
+      }
+    }
+    foreach name $short_ports {
+      set bterm [$block findBTerm $name]
+      lassign [port_cone [$bterm getNet] in $registers] nets insts
+      dict for {net_name net} $nets {
+        $net setDoNotTouch 0
+        dict unset held_nets $net_name
+      }
+      dict for {inst_name inst} $insts {
+        if {![[$inst getMaster] isBlock]} {
+          $inst setDoNotTouch 0
+          dict unset held_insts $inst_name
+        }
+      }
+      puts "eco: output $name misses setup at slow, its cone of [dict size $insts] cells is opened"
+    }
+    if {[llength $short_ports]} {
+      dict for {name inst} $held_insts {
+        if {[dict exists $registers $name] && ![$inst isDoNotTouch]} {
+          $inst setDoNotTouch 1
+          lappend held_registers $inst
+        }
+      }
+      repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+      foreach inst $held_registers {
+        $inst setDoNotTouch 0
+      }
+    }
   }
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -39,12 +39,18 @@ proc clock_tree_nets {block} {
   return $found
 }
 
-# Twice the spacing on M5 to M7, at the default width. M6 and M7 take only the widths of
+# Twice the spacing on M5 and M7, at the default width. M6 and M7 take only the widths of
 # their width table (0.032, 0.16, 0.288 um and up), and sign-off's deck flagged the
 # double width of run 51's clock wires there (36 markers of M6.W.3 and 18 of M7.W.3,
 # "width may not be an even integer multiple of its minimum width"); on M2 to M5 it
-# left 6,108 rectangle-only markers in run 50's detailed route.
-create_ndr -name clock_double -spacing {M5 *2 M6 *2 M7 *2}
+# left 6,108 rectangle-only markers in run 50's detailed route. M6 keeps the default
+# spacing: it is the only horizontal layer over the slices, and where the two channels
+# between the slices cross, the channel spines' doubled M6 spacing took the tracks of the
+# link and return wires. With it, global routing around the slices of the mended RTL kept
+# 247 overflows at the fifth of the second round's iterations after 60 minutes and took
+# the rule off eight clock nets (trial 58); without it on M6, 93 overflows (85 on M6, all
+# at that crossing) in 33 minutes (trial 58b).
+create_ndr -name clock_double -spacing {M5 *2 M7 *2}
 set rule [$block findNonDefaultRule clock_double]
 # The balance chains' own nets (driven by a clock_delay buffer) keep the default rule.
 # Each chain's buffers stand together beside the cell that they delay, so their nets are a

@@ -216,7 +216,8 @@ if {$mode eq "shift"} {
       continue
     }
     incr links
-    set slack [ps [get_property $path slack]]
+    # A path's slack property is already in the user's unit (ps).
+    set slack [format %.1f [get_property $path slack]]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }

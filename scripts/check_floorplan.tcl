@@ -288,7 +288,8 @@ proc chain_loads {net depth} {
 
 # scan chains
 # Each chain is traced from its scan input through SI and QN (and any buffers that repair
-# put in between, and the scan_en gate at a slice's end) to its scan output.
+# put in between, up to 40 cells deep, and the scan_en gate at a slice's or the top's end)
+# to its scan output.
 proc chain_step {net depth} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -314,6 +315,14 @@ proc chain_step {net depth} {
           return $found
         }
       }
+      # At the top the scan_en gate on a scan output comes from the RTL, with a
+      # synthesized name; an AND gate is followed only when it leads to a scan output.
+      if {[$iterm isInputSignal] && [string match AND2* $master]} {
+        set found [chain_step [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]
+        if {$found ne "" && [string match *dbBTerm $found]} {
+          return $found
+        }
+      }
     }
   }
   return ""
@@ -328,7 +337,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous ""
   set ended 0
   while {$net ne "NULL"} {
-    set step [chain_step $net 16]
+    set step [chain_step $net 40]
     if {$step eq ""} {
       break
     }

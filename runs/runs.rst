@@ -590,6 +590,16 @@ taps. Empty cells were not measured in that run.
      -
      -
      -
+   * - 59
+     - barasat_jpe
+     - committed flow (279f050, mended RTL, 8 threads) around run 56's views: clock rule's spacing on M5 and M7 only; global route 39 min, 105 overflows (102 on M6, at the channels' crossing), rule taken off five clock nets; repair on its parasitics: setup -6.5 ps, hold +8.2 ps, 37 slew pins over; detailed route clean after 12 passes (2 h 59 min, peak 25.9 GB); ECO not run: finish stage by hand on the routed database, then the whole sign-off and flat timing (record 021)
+     - -48.0 (sign-off, SS)
+     -
+     - -31.6 (sign-off, SS)
+     - 105
+     - 0 (router)
+     - 64,023
+     - 10,449
 
 Records of the runs that decided something:
 
@@ -613,6 +623,7 @@ Records of the runs that decided something:
 - ``018_top_density.rst``: the top's cell density behind run 49's detailed route, the return merge's region, the outer slices' merge wires and the clock rule's width, and the first clean detailed route since run 24 (runs 50 and 51)
 - ``019_top_eco_and_grid.rst``: the top's ECO and its first whole sign-off since run 24, the clock buffers on the power straps, the ECO's new buffers sized to their wires, and the grid for the slices' current (runs 51 to 54)
 - ``020_rtl_mends_and_rebuild.rst``: four RTL mends after freeze with their testbench scenarios, stricter register-port exceptions and flat-timing derate, the rebuild on a new machine, the top's grid without a clock tree, and the mended top's global route (runs 55 to 58)
+- ``021_top_routed_without_eco.rst``: the mended top routed around run 56's views with the clock rule's spacing off M6, its sign-off and flat timing without the ECO, and the slice's ECO opening the cones of output ports that miss setup (run 59)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

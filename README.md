@@ -9,6 +9,8 @@ built in ASAP7 for 1.0 GHz at SS as the top level `barasat_jpe` around four hard
 `pack_slice` partitions, with 28 SRAM macros, using OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
+![barasat_jpe routed, run 59 (ECO not run)](runs/img/barasat_jpe_run59_final.png)
+
 ![pack_slice routed, run 56](runs/img/pack_slice_run56_final.png)
 
 The design is **not signed off**. Four defects seen at the top's ports were mended in the
@@ -21,41 +23,45 @@ The twelve testbench runs pass and the throughput figures hold.
 The slice on the mended RTL (run 56) is routed, through its ECO and signed off whole:
 25 items pass, and it misses setup on one output port (`snd_data[4]`, -18.0 ps at SS),
 its clock slew (105.9 ps at TT on 231 pins) and its two clock goals (mean 264.1 ps,
-spread 58.2 ps). The top has not been laid out with the mended RTL, so its figures in
-the table below come from runs 51 and 53, of the RTL before the mends.
+spread 58.2 ps). The slice's ECO now opens the cone of an output port that misses setup;
+on run 56's database that swapped the port register to SLVT, but the slice has not been
+routed again with it.
+
+The top on the mended RTL (run 59, around run 56's views) is routed clean, but its ECO
+was not run: the detailed route took 2 h 59 min, and the ECO routes the whole top again.
+Its whole sign-off on the routed database fails slack (setup -48.0 ps at SS, output
+setup -27.4 ps, hold -31.6 ps at SS on return-link inputs), electrical (639 pins over the
+slew limit at SS) and the project rows below; IR drop now passes (1.65% on VDD, 1.70% on
+VSS at the slices' 41.1 mW), as do drc, lvs, crossings, clocks and the function checks. Flat
+timing over both levels misses setup by 281.7 ps at SS on crossing wires into the outer
+slices that the router laid on M2 to M4 under the inner south slice (the two paths
+traced), and the latest clock sink arrives at 591.1 ps at SS, under the 600 ps cap
+(`runs/021_top_routed_without_eco.rst`).
 
 The slice's clock misses stood through runs 29, 34 and 56; a third attempt at them (run
-35) cost about 11% of cell area in hold buffers and was not taken. The top's last routed
-databases (runs 51 and 53) miss setup on the return links' wires into one slice after
-the ECO's whole reroute (run 53: -379.3 ps at SS), the clock insertion cap by 4.2 ps
-(run 51, flat), and the 2% IR share at the slices when they draw their own power
-(4.98%). The committed grid reads 1.65% there in the flow's own analysis and leaves 10
-global-route overflows without a clock tree (trial 57). With the tree, the mended top's
-global route on run 55's views kept overflowing where the two channels between the
-slices cross, taking the clock rule off one net per round (trial 58), also with the
-rule's spacing off M6 (93 overflows). The history of each decision is in `runs/runs.rst`
-and the run records.
+35) cost about 11% of cell area in hold buffers and was not taken. The history of each
+decision is in `runs/runs.rst` and the run records.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | run 56 routed and after its ECO: sign-off output setup -18.0 ps at SS on `snd_data[4]` (1 of 534 endpoints; open), every other setup and hold item passes, hold +0.68 ps at FF | run 56 |
-| core clock, top | 1.0 GHz at SS | run 51 routed, after its ECO: sign-off setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF; flat timing -692.2 ps setup (SS), hold +6.6 ps (SS) and +2.6 ps (FF) (open) | run 51 |
+| core clock, top | 1.0 GHz at SS | run 59 routed, ECO not run: sign-off setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS and -23.9 ps at FF; flat timing -281.7 ps setup (SS), hold -3.6 ps (func, FF) and -9.6 ps (shift, SS) (open) | run 59 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 7, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
-| SLVT share | at most 28% of cells | slice 7.6%, top 6.1% (routed, `scripts/cell_shares.tcl`) | runs 56, 51 |
+| SLVT share | at most 28% of cells | slice 7.6%, top 5.8% (routed, `scripts/cell_shares.tcl`) | runs 56, 59 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 264.1 ps, spread 58.2 ps, routed (sign-off goals, open; third attempt run 35) | runs 56, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 51 after its ECO: latest sink 604.2 ps at SS (a slice SRAM; latest flop 599.5 ps), skew 297.7 ps at SS and 227.9 ps at FF counting the SRAMs (306.5 to 363.5 ps at SS); top flops 483.9 to 566.2 ps at SS (open) | run 51 |
-| four slice clock pins | within 15 ps at SS and FF | 11.1 ps apart at SS and 10.7 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 51 after its ECO) | run 51 |
-| hold buffers | under 10% of cell area | slice 6.87% routed (4,997 buffers, 510.0 um2), top 6.72% routed (6,815 buffers, 695.2 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 56, 51 |
-| port budgets, slack in both modes and corners | specification | slice run 56: one output port -18.0 ps at SS (open); top run 51 after its ECO: port skew and clock slew pass (`clocks`), setup -531 ps at SS, output setup -36.9 ps, hold -4.5 ps at FF (`slack`, open) | runs 29, 51 |
-| static IR drop | 3% | slice passes (sign-off `ir`, run 56); top run 51 after its ECO, each slice drawing 41.2 mW: 4.98% on VDD and 4.86% on VSS at the slices, against the top's 2%; the committed grid reads 1.65% in the flow's own analysis of a trial, but overflows M6 at the global route (run 54, not routed, open) | runs 29, 51 |
-| DRC, LVS | clean | slice run 56: router clean, sign-off drc and lvs pass; top run 51: router clean, sign-off lvs and routing pass, drc 36 markers of M6.W.3 and 18 of M7.W.3 on the double-width clock wires (552 of 2,760 windows; the rule now keeps the default width, open) | runs 29, 51 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 59 (ECO not run): latest sink 591.1 ps at SS; skew 257.7 ps at SS and 205.8 ps at FF counting the top's SRAMs (333.4 to 389.3 ps at SS); top flops 471.4 to 556.3 ps at SS (skew open) | run 59 |
+| four slice clock pins | within 15 ps at SS and FF | 10.7 ps apart at SS and 10.2 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 59) | run 59 |
+| hold buffers | under 10% of cell area | slice 6.87% routed (4,997 buffers, 510.0 um2), top 7.67% routed without its ECO (7,858 buffers, 801.7 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 56, 59 |
+| port budgets, slack in both modes and corners | specification | slice run 56: one output port -18.0 ps at SS (open); top run 59 (ECO not run): port skew and clock slew pass (`clocks`), setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS on return-link inputs (`slack`, open) | runs 56, 59 |
+| static IR drop | 3% | slice passes (sign-off `ir`, run 56); top run 59, each slice drawing 41.1 mW: 1.65% on VDD and 1.70% on VSS, within the top's 2% (sign-off `ir`) | runs 56, 59 |
+| DRC, LVS | clean | slice run 56: router clean, sign-off drc and lvs pass; top run 59 (ECO not run): router clean, sign-off drc (552 of 2,760 windows), lvs and routing pass | runs 56, 59 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -73,15 +79,13 @@ views, and the slice's gate-level, power and IR runs.
 Open, each with its figure in `signoff/pending`: the slice's output setup on `snd_data[4]`,
 its clock slew (231 pins at TT) and its two clock goals (mean 264.1 ps, spread 58.2 ps),
 all of run 56; the slice's `record` also fails, since run 56 was not made with
-`--record`. The top's clock insertion (604.2
-ps) and skew over both levels, its sign-off misses on run 51 after its ECO (slack,
-electrical, IR drop and drc) and flat timing are figures of the RTL before the mends. Not in `signoff/pending` and failing on run 51: `crossings` (the scan inputs'
-entry is committed, and the register port's new synchronizer of `core_rst_n` is covered
-by the reset entry by reasoning; neither read yet by sign-off) and `record`
-(`runs/signoff.csv` holds run 24's top figures). On run 51 `make check-scan-inputs`,
-`make cell-shares`, the scan shift of all eight top chains and of the slice, both
-four-state runs and `make views` pass. `make signoff` has not been run end to end from a
-clean checkout.
+`--record`. The top's sign-off on run 59 without its ECO: slack, electrical, levels, and
+the project rows for flat timing and the clock skew over both levels. Not in
+`signoff/pending` and failing on run 59: `record` (`runs/signoff.csv` holds older top
+figures), and `ir` and `drc`, only because their pending rows were still listed when
+they passed (both rows are now removed). On run 59 `crossings` passes,
+including the register port's synchronizer of `core_rst_n`. `make signoff` has not been
+run end to end from a clean checkout.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
 its read registers (runs 16 and 17 had placed that path at -159.9 and -29.8 ps). Later
@@ -112,9 +116,9 @@ Known weaknesses:
   two-entry skid queue. By reasoning (not proven), no input can show it, since the entry
   is never read in the cycle it is written and its inputs change only at rising edges
   (`runs/006_rebuild_and_top_clock.rst`).
-- The top's clock nets above the leaves have a rule of double spacing and their own
-  layers, but under congestion the global router takes the rule off some of them
-  (GRT-0273 in runs 30, 31, 45 and 46).
+- The top's clock nets above the leaves have a rule of double spacing on M5 and M7 and
+  their own layers, but under congestion the global router takes the rule off some of
+  them (GRT-0273 in runs 30, 31, 45 and 46; five nets in run 59).
 - The top's ECO times on extracted parasitics, so every net that its repair makes has no
   wire until it is routed; it sizes the new buffers by their pins' span afterwards, and
   the slack that it reports after hold mending is not trusted (run 51,
@@ -142,11 +146,17 @@ Known weaknesses:
 - The channel between the slice rows still holds about 3,800 cells after placement (523
   registers in run 43). A placement blockage there stopped global placement (GPL-0305),
   and a keep-out region raised the global-route overflow (runs 41 and 42).
-- Global routing takes the double-width rule off the east spine in the channel between
-  the slice rows when overflow is left at the end of a round (GRT-0273), so that spine
-  may route at single width.
-- The top's detailed route needs over 31 GB, so no slice route can run beside it on
-  this machine.
+- Global routing takes the clock rule off the east spine and the channel spines when
+  overflow is left at the end of a round (GRT-0273), so those spines may route at the
+  default spacing.
+- The top's detailed route needs 26 to 31 GB (runs 59 and 51), so no slice route can
+  run beside it on this machine; a slice ECO started beside the top's sign-off was killed
+  by the kernel when memory ran out (run 59's record).
+- The router lays some crossing wires into the outer slices' west-face pins on M2 to M4
+  for much of their length (for example 110.8 um on M2 and 115.3 um on M4 for a 216 um
+  distance in run 59, through the rows under the inner south slice rather than over it
+  on M6); the two flat setup misses of run 59 that were traced run through such wires.
+  Neither the ECO nor the floorplan has been changed for it yet.
 - The flow times the scan shift paths at the core clock once `scan_en` is free (the
   slice from synthesis, the top from the clock tree); its reports show those paths among
   the worst, while sign-off's shift mode clocks them at 100 MHz.

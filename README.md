@@ -29,7 +29,7 @@ routed again with it.
 
 The top on the mended RTL (run 59, around run 56's views) is routed clean, but its ECO
 was not run: the detailed route took 2 h 59 min, and the ECO routes the whole top again.
-Its whole sign-off on the routed database fails slack (setup -48.0 ps at SS, output
+Its whole sign-off on the routed database misses slack (setup -48.0 ps at SS, output
 setup -27.4 ps, hold -31.6 ps at SS on return-link inputs), electrical (639 pins over the
 slew limit at SS) and the project rows below; IR drop now passes (1.65% on VDD, 1.70% on
 VSS at the slices' 41.1 mW), as do drc, lvs, crossings, clocks and the function checks. Flat

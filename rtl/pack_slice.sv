@@ -102,6 +102,8 @@ module pack_slice
   logic                            stream_refill_ok;
   logic [RANK_W-1:0]               next_turn_rank;
   logic                            read_stopped;
+  logic                            turn_standing;
+  logic                            stand_credit;
 
   // Two more reset stages here register the rst pin and leave room for the fanout
   // inside the slice. The top delays its own reset by as much.
@@ -215,6 +217,8 @@ module pack_slice
     .stream_refill_ok (stream_refill_ok),
     .next_rank        (next_turn_rank),
     .read_stopped     (read_stopped),
+    .turn_standing    (turn_standing),
+    .stand_credit     (stand_credit),
     .turn_outstanding (turn_outstanding),
     .next_fits        (next_fits),
     .link_up          (link_up)
@@ -244,6 +248,8 @@ module pack_slice
     .stream_refill_ok (stream_refill_ok),
     .next_turn_rank   (next_turn_rank),
     .read_stopped     (read_stopped),
+    .turn_standing    (turn_standing),
+    .stand_credit     (stand_credit),
     .mrg_valid        (mrg_valid),
     .mrg_ready        (mrg_ready),
     .mrg_data         (mrg_data),

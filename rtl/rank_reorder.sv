@@ -42,6 +42,8 @@ module rank_reorder
   output logic                                     stream_refill_ok,
   output logic [RANK_W-1:0]                        next_turn_rank,
   output logic                                     read_stopped,
+  output logic                                     turn_standing,
+  input  logic                                     stand_credit,
 
   // merged stream
   output logic                                     mrg_valid,
@@ -162,6 +164,8 @@ module rank_reorder
   logic [QUEUE_W:0]   queue_level;
   logic               ready_q;
   logic [WAIT_W-1:0]  wait_count;
+  logic               link_turn;
+  logic [WAIT_W-1:0]  stand_count;
 
   // settings capture
   always_ff @(posedge core_clk) begin
@@ -383,8 +387,11 @@ module rank_reorder
         missing_any <= turn_missing != NEED_W'(1);
       end
       // Once the rank's open credits fit the FIFO they keep fitting, so the mode holds to the end of the turn
-      // and no region write can follow a FIFO beat.
-      if (SUM_W'(turn_outstanding) + SUM_W'(stream_count) <= SUM_W'(STREAM_BEATS)) begin
+      // and no region write can follow a FIFO beat. A standing turn leaves the mode with its FIFO empty when
+      // it takes a credit beyond the FIFO, and enters it again once the open credits fit.
+      if (stand_credit) begin
+        stream_mode <= 1'b0;
+      end else if (SUM_W'(turn_outstanding) + SUM_W'(stream_count) <= SUM_W'(STREAM_BEATS)) begin
         stream_mode <= 1'b1;
       end
     end
@@ -519,6 +526,25 @@ module rank_reorder
     end
   end
 
+  // Cycles in which a streaming turn had nothing stored and no beat of its rank arrived. A turn that has
+  // stood this long may take a credit that its FIFO can't cover (stand_credit).
+  assign link_turn = link_valid && link_current;
+
+  always_ff @(posedge core_clk) begin
+    if (rst || !turn_active || turn_start || !stream_mode || !stream_empty || region_turn != '0 || link_turn) begin
+      stand_count <= '0;
+    end else if (stand_count != WAIT_W'(WAIT_CYCLES)) begin
+      stand_count <= stand_count + 1'b1;
+    end
+  end
+
+  assign turn_standing = turn_active
+                      && stream_mode
+                      && stand_count == WAIT_W'(WAIT_CYCLES)
+                      && stream_empty
+                      && region_turn == '0
+                      && !link_turn;
+
   // output registers
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -564,6 +590,8 @@ module rank_reorder
         else $error("rank_reorder: restart with beats of the turn in flight");
       assert (!(restart && need[VEC_W-1:0] != '0))
         else $error("rank_reorder: restart inside a vector");
+      assert (!(stand_credit && (!stream_empty || to_stream || turn_start)))
+        else $error("rank_reorder: stream mode left with FIFO beats of the turn");
     end
   end
 

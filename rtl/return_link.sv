@@ -2,9 +2,11 @@
 // After reset each rank is granted its region's vector credits, one pulse per cycle with the ranks in turn.
 // Later, every vector that leaves the slice owes its rank one credit. Credits of the rank being read go back
 // as soon as their beats are needed in this turn and fit the stream FIFO, but not while the read-out is
-// stopped, which leaves a stopped read-out only vectors already credited to finish. The next turn's rank may
-// take a few early while the rank being read streams with all its remaining beats credited. All other owed
-// credits go back while the reader's output is stalled or the reader has waited for beats, at most one every
+// stopped, which leaves a stopped read-out only vectors already credited to finish. A credit that the FIFO
+// can't take goes back once the turn stands (nothing stored, no beat of its rank for a while), and the turn
+// then leaves stream mode, so the beats it brings are stored. The next turn's rank may take a few early
+// while the rank being read streams with all its remaining beats credited. All other owed credits go back
+// while the reader's output is stalled or the reader has waited for beats, at most one every
 // REFILL_SPACING cycles, so that the refill writes they bring never hold the buffer port for long.
 module return_link
   import jpe_pkg::*;
@@ -42,6 +44,8 @@ module return_link
   input  logic                stream_refill_ok,
   input  logic [RANK_W-1:0]   next_rank,
   input  logic                read_stopped,
+  input  logic                turn_standing,
+  output logic                stand_credit,
   output logic [BEATS_W-1:0]  turn_outstanding,
   output logic                next_fits,
   output logic                link_up
@@ -65,6 +69,7 @@ module return_link
   logic              granting;
   logic              turn_ok;
   logic              turn_covered;
+  logic              stand_ok;
   logic              early_ok;
   logic [SUM_W-1:0]  next_sum;
   logic [SUM_W-1:0]  next_bound;
@@ -111,6 +116,16 @@ module return_link
                 && turn_sum <= SUM_W'(turn_missing);
   assign turn_covered = SUM_W'(turn_outstanding) + SUM_W'(VEC_BEATS) > SUM_W'(turn_missing);
 
+  // Credit of a standing turn. At rest the next sample's first turn is open and may need more beats than
+  // the FIFO's credits cover, and the partner has nothing of that rank to send. The owed credit goes back
+  // all the same, and the turn leaves stream mode in the same cycle (stand_credit), so the beats it brings
+  // go to the rank's region, which always has room for them. The FIFO is empty and no beat of the rank
+  // arrives in that cycle, so no stored beat can follow a FIFO beat.
+  assign stand_ok = turn_standing
+                 && owed[turn_rank] != '0
+                 && !credit_pending[turn_rank]
+                 && !turn_covered;
+
   // Early refill of the next turn's rank while this turn streams. Its beats queue behind the last ones of
   // this turn on the link, so the next turn starts without a gap. It stops one vector short of the stream
   // FIFO, so that the next turn can stream from its first cycle, and keeps one owed vector back besides.
@@ -154,13 +169,14 @@ module return_link
   // credit choice
   assign granting = grants_left != '0;
   assign link_up = !granting;
-  assign credit_next = ret_ready && (granting || turn_ok || refill_any || early_ok);
-  assign refill_chosen = ret_ready && !granting && !turn_ok && refill_any;
+  assign credit_next = ret_ready && (granting || turn_ok || stand_ok || refill_any || early_ok);
+  assign stand_credit = ret_ready && !granting && !turn_ok && stand_ok;
+  assign refill_chosen = ret_ready && !granting && !turn_ok && !stand_ok && refill_any;
 
   always_comb begin
     if (granting) begin
       credit_rank_next = grant_rank;
-    end else if (turn_ok) begin
+    end else if (turn_ok || stand_ok) begin
       credit_rank_next = turn_rank;
     end else if (refill_any) begin
       credit_rank_next = refill_rank;

@@ -2049,9 +2049,11 @@ module barasat_jpe_tb;
     check_return_restart(-1);
     check_return_restart(4);
 
-    // partners in the devices' own order, then in stream order
+    // partners in the devices' own order, then in stream order, then in
+    // stream order with four to six vectors on each slice's first rank
     check_credits_at_rest(1, 8);
     check_credits_at_rest(0, 6);
+    check_credits_at_rest(0, $urandom_range(3, 1), 1);
   endtask
 
   // Plans of whole vectors for each partner. In stream order a sample runs
@@ -2074,15 +2076,21 @@ module barasat_jpe_tb;
   // Every device returns 1 to 3 vectors per sample and each partner waits
   // for a credit of the next vector's rank. The stream must run to the end
   // of the plans, and once it has drained each rank must hold its four
-  // credits again, counted at the credit ports.
-  task automatic check_credits_at_rest(bit shuffled, int samples);
+  // credits again, counted at the credit ports. With long_first, the first
+  // rank of each slice returns 4 to 6 vectors, more than the FIFO's credits
+  // cover, so at rest that rank's turn is open and still needs all of its
+  // beats.
+  task automatic check_credits_at_rest(bit shuffled, int samples, bit long_first = 0);
     string order;
     longint start;
     order = shuffled ? "device order" : "stream order";
+    if (long_first) order = {order, ", long first rank"};
     core_reset_assert();
     repeat (10) @(posedge core_clk);
     core_reset_release();
-    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = $urandom_range(3, 1);
+    foreach (rm.ret_vectors[d]) begin
+      rm.ret_vectors[d] = (long_first && d % DESTS_PER_SLICE == 0) ? $urandom_range(6, 4) : $urandom_range(3, 1);
+    end
     foreach (ret_plan[s]) ret_plan[s].delete();
     plan_samples(samples, shuffled);
     ret_plan_on = 1;

@@ -300,7 +300,10 @@ Return links
 Each slice S has one return link for its eight devices (ranks). A beat is taken in each
 cycle with ``retS_valid`` = 1 while ``retS_ready`` = 1. A vector is eight beats of one
 rank, and a partner may interleave the beats of different ranks. The partner sends a
-rank's beats only against vector credits for that rank. After a core reset, once
+rank's beats only against vector credits for that rank. It must not hold back a vector
+of a rank for which it holds a credit behind one of a rank without a credit. Sending
+strictly in the order the devices made the vectors meets this only while no device
+returns more than four vectors per sample. After a core reset, once
 ``retS_ready`` is 1, the block grants each rank four vector credits (one
 ``retS_credit`` pulse each, with ``retS_credit_rank``). It then returns one credit for
 each vector of that rank that has left the slice. The partner must forget all credits

@@ -184,8 +184,11 @@ lag of the registered ``refill_ok`` and ``stream_refill_ok`` is not
 modelled, and the precomputed region split of the next turn (``start_pick``)
 is taken as exact. Neither is checked here. Partners pick any rank with a
 credit, so the model does not show that a partner with a fixed order of
-ranks always finds its credit. That follows from the refill rule being open
-whenever the reader waits. The model also leaves out the SRAM
+ranks always finds its credit. For a partner that keeps the order rule of the
+interface document (Return links), that follows from the refill rule being
+open whenever the reader waits. A partner that sends strictly in device order
+while a device returns more than four vectors per sample breaks that rule, and
+can wait at the fifth vector of a rank while the slice waits for another. The model also leaves out the SRAM
 port conflict, because a write that takes the port only delays a read and the
 model already lets every step wait. It leaves out the beat data, the restart
 of the sample loop when ``cfg_enable`` falls.

@@ -346,9 +346,11 @@ The reorder buffer of a slice is one single-ported store of 256 beats, split int
 regions of 32 beats (four vectors), one per local rank. After reset the slice grants
 each rank four vector credits. It returns one credit per vector that leaves the slice.
 A link partner sends a rank's beats only against credits that it holds, and it may send
-the ranks in any order. Every freed credit therefore goes back even while the stream
-stands still, so a partner that waits for a credit never stops the slice that waits for
-its beats, and at rest every rank holds four credits again. The credit-holding rules
+the ranks in any order, as long as it does not hold back a vector of a rank for which it
+holds a credit behind one of a rank without a credit (interface document, Return links).
+Every freed credit therefore goes back even while the stream stands still, so a partner
+that keeps that rule never stops the slice that waits for its beats, and at rest every
+rank holds four credits again. The credit-holding rules
 decide only when a freed credit goes back.
 
 Read-out order

@@ -108,6 +108,12 @@ buffer. The credit rules are those of ``return_link``.
 * The current rank gets a credit when the new vector fits the FIFO (its
   outstanding beats, the FIFO beats and one vector) and every beat of it is
   needed in this turn.
+* A turn that streams with nothing stored and an empty FIFO may also give the
+  current rank a credit that the FIFO can't cover, and leaves stream mode in
+  the same step, so the beats of that credit bypass or go to the region. The
+  RTL does this once the turn has stood for 15 cycles with no beat of its rank
+  arriving; in the model any step may wait, so the rule is open whenever the
+  turn stands.
 * Other ranks, and the current rank once every beat its turn still needs is
   credited, may get their credits at any time. The RTL returns them while the
   output is stalled, while no turn is active or once the reader has gone 15
@@ -132,7 +138,11 @@ beat in sample, slice, rank and stream order, with ``mrg_last`` and
 credit that would take a rank past its region, and FIFO or region beats left
 at the end of a turn stop the model. An invariant holds the credits of every
 rank at exactly its region size, counted over the partner, the region, the
-FIFO, the vector now leaving and the credits still owed.
+FIFO, the vector now leaving and the credits still owed. Another holds that
+once every sample has been checked, an owed credit of the rank being read has
+a rule that returns it, or the turn can still enter stream mode first (the
+other ranks' refill rule is always open), so at rest every rank gets its four
+credits back.
 
 The region and the FIFO are scaled to the model's vector as in the RTL (four
 and three vectors), so the vector counts of every rule are those of the
@@ -168,8 +178,8 @@ Setting  Slice 0        Slice 1    Covers
 Cover points confirm that the model reaches a bypass, a full FIFO, a full
 region, a turn that waits outside stream mode, stream mode entered during a
 turn, a turn that streams from its first cycle behind region beats, a credit
-in the first cycle of a streaming turn and an early refill while the output is
-free.
+in the first cycle of a streaming turn, an early refill while the output is
+free and the credit of a standing turn at rest.
 
 The cut leaves out several things. The second rank of slice 1 is zero, and
 the settings are six points rather than every value from 0 to 5 for each rank.
@@ -204,7 +214,7 @@ times include the liveness proof.
 Model              States       Run time     Result
 =================  ===========  ===========  ===================
 ``send_path``      3,063,616    39 s         no error
-``return_path``    5,686,982    217 s        no error
+``return_path``    5,699,890    213 s        no error
 =================  ===========  ===========  ===================
 
 A wider run of the send model, made once outside ``make model`` and not kept,
@@ -224,7 +234,7 @@ the turn can begin streaming with the FIFO already fully booked (see the
 failing runs below).
 
 The early-refill limits only affect throughput. Removing the owed credit that
-is kept back gives exactly the same states (5,686,982, no error), and the same
+is kept back gives exactly the same states (5,699,890, no error), and the same
 reasoning covers the limit of two vectors in flight, which was not run on its
 own. The reason is that a stalled output lets the slice return any credit of
 another rank, including the next turn's, in any number, and the merge
@@ -300,6 +310,14 @@ after 1,404,507 states (19 s) at "beat for a full stream FIFO". Slice 0 has
 ``RET_VECTORS`` 3 and 5. Rank 1 starts its turn with three vectors
 outstanding, which exactly fit, and a refill credit for it goes out in the
 same cycle. The first beat of the fourth vector finds the FIFO full.
+
+*No credit for a standing turn* (return path). The rule for the credit of a
+standing turn is switched off, as in the RTL before it had one. The model
+stops after 396,332 states (5 s) at "owed credit of the rank being read can
+go back at rest". Slice 1 has ``RET_VECTORS`` 5 on its only active rank. Once
+both samples have left, the next sample's turn is open and streams with three
+vectors outstanding, which fill the FIFO, while the fourth credit is owed and
+the turn still needs five vectors, so no rule can return it.
 
 *Early refill without the kept credit* (return path). This variant passes with
 the same state count as the committed model, for the reason given above.

@@ -385,8 +385,8 @@ most six beats), so they keep their turns, and those beats open the new sample. 
 current-rank FIFO still holds beats of the turn at the end of the vector, the read-out
 goes on until the FIFO is empty at a vector boundary, because a dropped turn must not
 leave FIFO beats behind for the next one. While the read-out is stopped, credits of the
-rank being read go back only as refill credits, so at most the four vectors credited to
-that rank can follow. A slice that the merge has not started reading is not drained, and
+rank being read go back only as refill credits or as the credit of a standing turn, so at
+most the four vectors credited to that rank can follow. A slice that the merge has not started reading is not drained, and
 one that has finished its part at the last rank closes it with ``mrg_end`` and sends no
 token.
 
@@ -403,7 +403,12 @@ is sending:
    older beats of that rank are still stored, waits in a 24-beat register FIFO instead of
    the store. Once a turn streams through the FIFO, the store's port is free.
 3. Freed credits of the current rank are returned at once when the beats they bring are
-   needed in this turn and fit the FIFO. All other freed credits (refill credits) are
+   needed in this turn and fit the FIFO. One that the FIFO can't cover goes back once the
+   turn has stood for 15 cycles with nothing stored, an empty FIFO and no beat of its rank
+   arriving, as at rest, when the next sample's first turn is open and may need more
+   beats than the FIFO holds. The turn then leaves stream mode, so the beats of that
+   credit bypass or are stored, and it streams again once its open credits fit the FIFO.
+   All other freed credits (refill credits) are
    held while the slice is sending. They are returned while its output waits for the
    merge, so that their refill writes fall into the cycles when other slices have the
    output, and also once the reader has had room for 15 cycles without issuing a beat,
@@ -953,7 +958,7 @@ The RTL is frozen. The last change before the freeze moved the key reader's choi
 the pair's low line ahead of its read registers, which placement had asked for. From
 here on an RTL change needs a reason from a report, a review or a failing test.
 
-Four changes came after the freeze, each asked for by a testbench scenario that failed
+Five changes came after the freeze, each asked for by a testbench scenario that failed
 before it and passes after it:
 
 .. list-table::
@@ -978,3 +983,7 @@ before it and passes after it:
        up to the token and holds the slices' enable at 0 until then.
      - ``ENABLE`` cleared under the documented condition restarted the read-out inside a
        vector, after writes had kept a stored turn from the single port (``return_over_region``).
+   * - A turn that stands with nothing stored gives back the credit that its FIFO can't
+       cover, and leaves stream mode.
+     - Partners in stream order, with 4 to 6 vectors on each slice's first rank and 1 to 3
+       elsewhere. At rest rank 0 held three credits on the links (``return_zero_slice``).

@@ -197,6 +197,30 @@ begin
   partner[s].credits[r] := partner[s].credits[r] + 1;
 end;
 
+-- Guards of the credits of the rank being read (turn_ok, a refill once the
+-- turn is fully credited, stand_credit)
+function current_credit(s: slice_t): boolean;
+begin
+  return slice[s].turn_active & slice[s].owed[slice[s].rank] > 0
+         & in_flight(s, slice[s].rank) + slice[s].fifo_used + VEC_BEATS <= STREAM_BEATS
+         & in_flight(s, slice[s].rank) + VEC_BEATS <= missing(s);
+end;
+
+function covered_credit(s: slice_t): boolean;
+begin
+  return slice[s].turn_active & slice[s].owed[slice[s].rank] > 0
+         & in_flight(s, slice[s].rank) + VEC_BEATS > missing(s);
+end;
+
+function standing_credit(s: slice_t): boolean;
+begin
+  return slice[s].turn_active & slice[s].stream_mode
+         & slice[s].fifo_used = 0 & slice[s].region_turn = 0
+         & slice[s].owed[slice[s].rank] > 0
+         & in_flight(s, slice[s].rank) + VEC_BEATS > STREAM_BEATS
+         & in_flight(s, slice[s].rank) + VEC_BEATS <= missing(s);
+end;
+
 -- A refill or early credit for the next rank can go out in the cycle its
 -- turn starts, after next_fits was formed.
 function start_credit_possible(s: slice_t): boolean;
@@ -424,13 +448,26 @@ ruleset s: slice_t do
   -- this turn and fits the stream FIFO (turn_ok).
   rule "credit of the current rank"
     !in_reset & slice[s].ready & slice[s].grants_left = 0
-    & slice[s].turn_active & slice[s].owed[slice[s].rank] > 0
-    & in_flight(s, slice[s].rank) + slice[s].fifo_used + VEC_BEATS <= STREAM_BEATS
-    & in_flight(s, slice[s].rank) + VEC_BEATS <= missing(s)
+    & current_credit(s)
   ==>
   begin
     slice[s].owed[slice[s].rank] := slice[s].owed[slice[s].rank] - 1;
     give_credit(s, slice[s].rank);
+  end;
+
+  -- A streaming turn with nothing stored and an empty FIFO stands while no
+  -- beat of its rank arrives. It gives back an owed credit that the FIFO
+  -- can't cover and leaves stream mode, so the beats of that credit bypass or
+  -- go to the region (stand_credit).
+  rule "credit of a standing turn"
+    !in_reset & slice[s].ready & slice[s].grants_left = 0
+    & standing_credit(s)
+  ==>
+  begin
+    slice[s].owed[slice[s].rank] := slice[s].owed[slice[s].rank] - 1;
+    give_credit(s, slice[s].rank);
+    slice[s].stream_mode := false;
+    cover check_sample = SAMPLES "credit of a standing turn at rest";
   end;
 
   ruleset r: rank_t; late_credit: boolean do
@@ -641,6 +678,19 @@ invariant "turn state consistent"
        -> slice[s].region_turn <= slice[s].region[slice[s].rank].count
           & held_for_turn(s) <= slice[s].remaining
           & (slice[s].fifo_used > 0 -> slice[s].stream_mode))
+  endforall;
+
+-- At rest (every sample checked) an owed credit of the rank being read has a
+-- rule that returns it, or the turn can still enter stream mode first. The
+-- other ranks' refill rule is always open.
+invariant "owed credit of the rank being read can go back at rest"
+  forall s: slice_t do
+    (!in_reset & slice[s].ready & slice[s].grants_left = 0
+     & check_sample = SAMPLES & slice[s].turn_active
+     & slice[s].owed[slice[s].rank] > 0)
+    -> (current_credit(s) | covered_credit(s) | standing_credit(s)
+        | (!slice[s].stream_mode
+           & in_flight(s, slice[s].rank) + slice[s].fifo_used <= STREAM_BEATS))
   endforall;
 
 cover "bypass with output free"

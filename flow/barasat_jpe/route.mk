@@ -12,7 +12,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/top_clock_report.tcl
 # limit of 10 in run 44, whose second round kept 57 overflows at its fifth iteration.
 # With the balance chains on the default rule, 278 overflows are left at the fifth
 # iteration (runs 44 and 45), so 10 extra iterations a round suffice.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The layer assignment weighs wire resistance (-resistance_aware): without it the router
+# laid long crossing wires into the outer slices on M2 to M4 (run 59, the two flat setup
+# misses traced); on run 59's tree it lifts those two nets onto M6 and M7 (trial 61a,
+# runs/022_standing_turn_and_top_route.rst).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion -resistance_aware
 
 # The flow's repair on global-route parasitics is replaced by the top's own, after the
 # clock balance, in a session of its own (top_grt_repair.tcl).

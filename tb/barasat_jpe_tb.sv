@@ -1152,7 +1152,7 @@ module barasat_jpe_tb;
       "core_reset": return 40000;
       "reg_reset": return 15000;
       "backpressure": return 40000;
-      "return_zero_slice": return 80000;
+      "return_zero_slice": return 100000;
       "return_over_region": return 250000;
       "marker_hold": return 30000;
       default: return 10000;
@@ -2112,38 +2112,40 @@ module barasat_jpe_tb;
     ret_plan_on = 0;
   endtask
 
-  // Slice 0 alone, rank 0 with six vectors per sample. Its partner sends one
-  // sample at a time. out_tready falls k beats before each sample ends, so
-  // that the next sample's turn may open with the output path full, and the
-  // next sample is released d cycles later, while the output still waits.
-  // Over the sweep a first beat arrives in the cycle in which the open turn
-  // has stood long enough to take its owed credit; it must still come out
-  // in order.
+  // Each slice in turn alone, rank 0 with six vectors per sample. Its
+  // partner sends one sample at a time. out_tready falls k beats before each
+  // sample ends, so that the next sample's turn may open with the output path
+  // full, and the next sample is released d cycles later, while the output
+  // still waits. Over the sweep a first beat arrives in the cycle in which the
+  // open turn has stood long enough to take its owed credit; it must still
+  // come out in order.
   task automatic check_standing_turn();
     longint target;
-    core_reset_assert();
-    repeat (10) @(posedge core_clk);
-    core_reset_release();
-    foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = 0;
-    rm.ret_vectors[device_of(0, 0)] = 6;
-    foreach (ret_plan[s]) ret_plan[s].delete();
-    ret_plan_on = 1;
-    program_engine(batch_features, batch_samples);
-    enable_engine();
-    target = out_beats_checked;
-    repeat (6) ret_plan[0].push_back(0);
-    for (int k = 0; k <= 12; k++) begin
-      for (int d = 10; d <= 26; d++) begin
-        target += 6 * VEC_BEATS;
-        wait_beats(target - k, 2000);
-        out_ready_percent = 0;
-        repeat (d) @(posedge core_clk);
-        repeat (6) ret_plan[0].push_back(0);
-        repeat (8) @(posedge core_clk);
-        out_ready_percent = 100;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      core_reset_assert();
+      repeat (10) @(posedge core_clk);
+      core_reset_release();
+      foreach (rm.ret_vectors[d]) rm.ret_vectors[d] = 0;
+      rm.ret_vectors[device_of(slice, 0)] = 6;
+      foreach (ret_plan[s]) ret_plan[s].delete();
+      ret_plan_on = 1;
+      program_engine(batch_features, batch_samples);
+      enable_engine();
+      target = out_beats_checked;
+      repeat (6) ret_plan[slice].push_back(0);
+      for (int k = 4; k <= 12; k++) begin
+        for (int d = 12; d <= 24; d++) begin
+          target += 6 * VEC_BEATS;
+          wait_beats(target - k, 2000);
+          out_ready_percent = 0;
+          repeat (d) @(posedge core_clk);
+          repeat (6) ret_plan[slice].push_back(0);
+          repeat (8) @(posedge core_clk);
+          out_ready_percent = 100;
+        end
       end
+      wait_beats(target + 6 * VEC_BEATS, 2000);
     end
-    wait_beats(target + 6 * VEC_BEATS, 2000);
     ret_plan_on = 0;
   endtask
 

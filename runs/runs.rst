@@ -600,6 +600,26 @@ taps. Empty cells were not measured in that run.
      - 0 (router)
      - 64,023
      - 10,449
+   * - 60
+     - pack_slice
+     - committed flow (61e42dd, RTL with the standing turn's credit; 8 threads) from synthesis: global route with no overflow, setup met, 1,170 hold buffers; detailed route clean after nine passes (1 h 30 min, peak 23.3 GB); ECO (one output port's cone opened, 201 hold buffers, whole reroute clean after eight passes); final stage, views and the whole sign-off with --record: 25 pass, every setup and hold item passes, slack listed as failed only for run 56's pending row (removed), clocks and goals open (slew 163.7 ps at TT on 214 pins, mean 258.2 ps, spread 64.8 ps) (record 022)
+     - +2.2 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0 (router), drc passes
+     - 48,941
+     - 7,699.5
+   * - 61
+     - barasat_jpe
+     - run 59's tree database (run 56's views), global route weighing wire resistance (8 threads): 133 overflows (130 on M6), rule taken off five clock nets; repair on its parasitics: setup -4.1 ps, hold +8.2 ps, 19 slew pins over; the two traced crossing nets on M6 and M7; detailed route started 13:31 (record 022)
+     - -4.1 (global route, SS)
+     - -5
+     - +8.2 (global route)
+     - 133
+     -
+     -
+     -
 
 Records of the runs that decided something:
 
@@ -624,6 +644,7 @@ Records of the runs that decided something:
 - ``019_top_eco_and_grid.rst``: the top's ECO and its first whole sign-off since run 24, the clock buffers on the power straps, the ECO's new buffers sized to their wires, and the grid for the slices' current (runs 51 to 54)
 - ``020_rtl_mends_and_rebuild.rst``: four RTL mends after freeze with their testbench scenarios, stricter register-port exceptions and flat-timing derate, the rebuild on a new machine, the top's grid without a clock tree, and the mended top's global route (runs 55 to 58)
 - ``021_top_routed_without_eco.rst``: the mended top routed around run 56's views with the clock rule's spacing off M6, its sign-off and flat timing without the ECO, and the slice's ECO opening the cones of output ports that miss setup (run 59)
+- ``022_standing_turn_and_top_route.rst``: the credit of a rank whose turn stands open at rest, with its testbench scenario, model rule and mutant test; the slice built again from synthesis and signed off (run 60); the top's global route weighing wire resistance, and its detailed route (run 61)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -12,15 +12,15 @@ barasat_jpe,synth_cells,43137
 barasat_jpe,wire_length_um,2.47904e+06
 pack_slice,bench_pack_bubbles_per_100_runs,37.4
 pack_slice,bench_return_beats_per_100_cycles,100
-pack_slice,cell_area_um2,7520.48
+pack_slice,cell_area_um2,7568.42
 pack_slice,core_area_um2,29086.4
 pack_slice,die_area_um2,29834.2
 pack_slice,excepted_endpoints,0
 pack_slice,exceptions,2
-pack_slice,hold_slack_ns,0.002598
+pack_slice,hold_slack_ns,0.003821
 pack_slice,period_ns,1
-pack_slice,power_mw,41.1932
-pack_slice,setup_slack_ns,0.002262
-pack_slice,synth_cells,39866
-pack_slice,timed_endpoints,47686
-pack_slice,wire_length_um,414687
+pack_slice,power_mw,41.268
+pack_slice,setup_slack_ns,0.00218
+pack_slice,synth_cells,39978
+pack_slice,timed_endpoints,47730
+pack_slice,wire_length_um,414569

@@ -11,25 +11,32 @@ project's own Tcl hooks.
 
 ![barasat_jpe routed, run 59 (ECO not run)](runs/img/barasat_jpe_run59_final.png)
 
-![pack_slice routed, run 56](runs/img/pack_slice_run56_final.png)
+![pack_slice routed, run 60](runs/img/pack_slice_run60_final.png)
 
-The design is **not signed off**. Four defects seen at the top's ports were mended in the
+The design is **not signed off**. Five defects seen at the top's ports were mended in the
 RTL after freeze, each with a testbench scenario that failed before and passes after it
 (specification, Verification): return credits withheld while a slice waits, a
-`FEATURE_MAP` access with a taken batch, a register access across a core reset, and
-`ENABLE` cleared under the documented condition (`runs/020_rtl_mends_and_rebuild.rst`).
-The twelve testbench runs pass and the throughput figures hold.
+`FEATURE_MAP` access with a taken batch, a register access across a core reset,
+`ENABLE` cleared under the documented condition (`runs/020_rtl_mends_and_rebuild.rst`),
+and the credit of a rank whose turn stands open at rest, which the stream FIFO could not
+cover (`runs/022_standing_turn_and_top_route.rst`). The twelve testbench runs pass and
+the throughput figures hold.
 
-The slice on the mended RTL (run 56) is routed, through its ECO and signed off whole:
-25 items pass, and it misses setup on one output port (`snd_data[4]`, -18.0 ps at SS),
-its clock slew (105.9 ps at TT on 231 pins) and its two clock goals (mean 264.1 ps,
-spread 58.2 ps). The slice's ECO now opens the cone of an output port that misses setup;
-on run 56's database that swapped the port register to SLVT, but the slice has not been
-routed again with it.
+The slice on the current RTL (run 60) is built from synthesis, routed, through its ECO
+and signed off whole: every timing item passes (setup +2.2 ps, hold +3.8 ps after the
+ECO, which opened one output port's cone), and it misses only its clock slew (163.7 ps at
+TT on 214 of 11,234 clock pins) and its two clock goals (mean 258.2 ps, spread 64.8 ps),
+all three listed as pending.
 
-The top on the mended RTL (run 59, around run 56's views) is routed clean, but its ECO
-was not run: the detailed route took 2 h 59 min, and the ECO routes the whole top again.
-Its whole sign-off on the routed database misses slack (setup -48.0 ps at SS, output
+The top's own netlist is the same on the RTL before and after the last change, which lies
+inside the slice. Its last signed-off layout is run 59, routed clean around run 56's
+slice views (the RTL before the last change inside the slices) without its ECO. The
+global router now weighs wire resistance, which lifts the long crossing wires of run
+59's two traced flat-timing misses from M2 to M4 onto M6 and M7; the top is being routed
+again with it from run 59's tree (run 61: global route 133 overflows, repair on its
+parasitics to -4.1 ps setup), and its detailed route was running when this was written.
+Its ECO on run 60's views, its sign-off and flat timing follow; until then the top's
+figures below are run 59's. Run 59's whole sign-off misses slack (setup -48.0 ps at SS, output
 setup -27.4 ps, hold -31.6 ps at SS on return-link inputs), electrical (639 pins over the
 slew limit at SS) and the project rows below; IR drop now passes (1.65% on VDD, 1.70% on
 VSS at the slices' 41.1 mW), as do drc, lvs, crossings, clocks and the function checks. Flat
@@ -46,22 +53,22 @@ decision is in `runs/runs.rst` and the run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slice | 1.0 GHz at SS | run 56 routed and after its ECO: sign-off output setup -18.0 ps at SS on `snd_data[4]` (1 of 534 endpoints; open), every other setup and hold item passes, hold +0.68 ps at FF | run 56 |
+| core clock, slice | 1.0 GHz at SS | run 60 routed and after its ECO: every setup and hold item of the sign-off passes, setup +2.2 ps, hold +3.8 ps | run 60 |
 | core clock, top | 1.0 GHz at SS | run 59 routed, ECO not run: sign-off setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS and -23.9 ps at FF; flat timing -281.7 ps setup (SS), hold -3.6 ps (func, FF) and -9.6 ps (shift, SS) (open) | run 59 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 7, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
-| SLVT share | at most 28% of cells | slice 7.6%, top 5.8% (routed, `scripts/cell_shares.tcl`) | runs 56, 59 |
-| cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,866 after synthesis, 48,345 routed; top 43,461 after synthesis | runs 29, 33 |
-| slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 264.1 ps, spread 58.2 ps, routed (sign-off goals, open; third attempt run 35) | runs 56, 35 |
+| SLVT share | at most 28% of cells | slice 6.7%, top 5.8% (routed, `scripts/cell_shares.tcl`) | runs 60, 59 |
+| cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,978 after synthesis, 48,941 routed; top 43,461 after synthesis | runs 60, 33 |
+| slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 258.2 ps, spread 64.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 60, 35 |
 | insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 59 (ECO not run): latest sink 591.1 ps at SS; skew 257.7 ps at SS and 205.8 ps at FF counting the top's SRAMs (333.4 to 389.3 ps at SS); top flops 471.4 to 556.3 ps at SS (skew open) | run 59 |
 | four slice clock pins | within 15 ps at SS and FF | 10.7 ps apart at SS and 10.2 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 59) | run 59 |
-| hold buffers | under 10% of cell area | slice 6.87% routed (4,997 buffers, 510.0 um2), top 7.67% routed without its ECO (7,858 buffers, 801.7 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 56, 59 |
-| port budgets, slack in both modes and corners | specification | slice run 56: one output port -18.0 ps at SS (open); top run 59 (ECO not run): port skew and clock slew pass (`clocks`), setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS on return-link inputs (`slack`, open) | runs 56, 59 |
-| static IR drop | 3% | slice passes (sign-off `ir`, run 56); top run 59, each slice drawing 41.1 mW: 1.65% on VDD and 1.70% on VSS, within the top's 2% (sign-off `ir`) | runs 56, 59 |
-| DRC, LVS | clean | slice run 56: router clean, sign-off drc and lvs pass; top run 59 (ECO not run): router clean, sign-off drc (552 of 2,760 windows), lvs and routing pass | runs 56, 59 |
+| hold buffers | under 10% of cell area | slice 8.63% routed (6,404 buffers, 653.5 um2), top 7.67% routed without its ECO (7,858 buffers, 801.7 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 60, 59 |
+| port budgets, slack in both modes and corners | specification | slice run 60: every item passes; top run 59 (ECO not run): port skew and clock slew pass (`clocks`), setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS on return-link inputs (`slack`, open) | runs 60, 59 |
+| static IR drop | 3% | slice passes (sign-off `ir`, run 60); top run 59, each slice drawing 41.1 mW: 1.65% on VDD and 1.70% on VSS, within the top's 2% (sign-off `ir`) | runs 60, 59 |
+| DRC, LVS | clean | slice run 60: router clean, sign-off drc and lvs pass; top run 59 (ECO not run): router clean, sign-off drc (552 of 2,760 windows), lvs and routing pass | runs 60, 59 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -76,10 +83,11 @@ coverage in CI, the constraints of both modes, the floorplans, power grids, scan
 stitching, placement of both levels, the slice's clock tree, routing, GDS and timing
 views, and the slice's gate-level, power and IR runs.
 
-Open, each with its figure in `signoff/pending`: the slice's output setup on `snd_data[4]`,
-its clock slew (231 pins at TT) and its two clock goals (mean 264.1 ps, spread 58.2 ps),
-all of run 56; the slice's `record` also fails, since run 56 was not made with
-`--record`. The top's sign-off on run 59 without its ECO: slack, electrical, levels, and
+Open, each with its figure in `signoff/pending`: the slice's clock slew (214 pins at TT)
+and its two clock goals (mean 258.2 ps, spread 64.8 ps), all of run 60, whose sign-off
+was run with `--record` (`runs/signoff.csv`). Its `slack` item listed as failed in that
+run only because the pending row of run 56's output port had nothing left under it; the
+row is removed. The top's sign-off on run 59 without its ECO: slack, electrical, levels, and
 the project rows for flat timing and the clock skew over both levels. Not in
 `signoff/pending` and failing on run 59: `record` (`runs/signoff.csv` holds older top
 figures), and `ir` and `drc`, only because their pending rows were still listed when
@@ -104,14 +112,20 @@ Known weaknesses:
   that vector arrives or the core is reset.
 - After a mid-batch `ENABLE` clear, `STATUS` busy and with it the `FEATURE_MAP` lock stay
   1 until `ENABLE` is set again and the batch finishes.
-- The return-path Murphi model keeps the refill rule always open, so it does not model
-  the 15-cycle wait, the 16-cycle spacing or the restart (`doc/protocol_models.rst`).
+- The return-path Murphi model keeps the refill rule and the standing turn's credit
+  open whenever their conditions allow, so it does not model the 15-cycle wait, the
+  15-cycle stand, the 16-cycle spacing or the restart (`doc/protocol_models.rst`).
+- The testbench meets the one cycle in which a first beat arrives as an open turn has
+  stood long enough for its credit only by sweeping the stall and release times (117
+  samples on each slice). With `turn_standing`'s `!link_turn` stuck at 1 a scratch copy
+  fails on a vector out of order in each slice's sweep; a change of the slice's latencies
+  could move that cycle out of the sweep (`check_standing_turn`).
 - The slices' `cfg_enable` now starts at a register in the return merge, whose path to
   the slice pins has not been timed on a layout.
 - A slice mutant on the new logic survives: `wait_count[1]` of the reorder stuck at 1,
   which shortens the reader's wait before refill credits go back by a few cycles; the
   interface fixes no time for a credit's return. Another keeps the reorder's skid queue
-  reset at 0 where the send buffer's `bank_closed` reads that net (run 56's draw).
+  reset at 0 where the send buffer's `bank_closed` reads that net (runs 56 and 60).
 - One slice mutant survives: an inverted clock on one entry of the reorder buffer's
   two-entry skid queue. By reasoning (not proven), no input can show it, since the entry
   is never read in the cycle it is written and its inputs change only at rising edges

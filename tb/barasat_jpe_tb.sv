@@ -1152,7 +1152,7 @@ module barasat_jpe_tb;
       "core_reset": return 40000;
       "reg_reset": return 15000;
       "backpressure": return 40000;
-      "return_zero_slice": return 100000;
+      "return_zero_slice": return 120000;
       "return_over_region": return 250000;
       "marker_hold": return 30000;
       default: return 10000;
@@ -2118,7 +2118,8 @@ module barasat_jpe_tb;
   // full, and the next sample is released d cycles later, while the output
   // still waits. Over the sweep a first beat arrives in the cycle in which the
   // open turn has stood long enough to take its owed credit; it must still
-  // come out in order.
+  // come out in order. At rest after the sweep every rank must hold its four
+  // credits, which the open turn's rank gets back only as a standing turn.
   task automatic check_standing_turn();
     longint target;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -2145,6 +2146,15 @@ module barasat_jpe_tb;
         end
       end
       wait_beats(target + 6 * VEC_BEATS, 2000);
+
+      // at rest the next sample's turn is open and needs six vectors, and
+      // every rank must hold its four credits
+      repeat (2000) @(posedge core_clk);
+      for (int r = 0; r < DESTS_PER_SLICE; r++) begin
+        `CHECK(GROUP_CREDIT, credits_seen[slice][r] - ret_started[slice][r] == VECTOR_CREDITS,
+               ("standing turn: slice %0d rank %0d holds %0d vector credits at rest, expected %0d", slice, r,
+                credits_seen[slice][r] - ret_started[slice][r], VECTOR_CREDITS))
+      end
     end
     ret_plan_on = 0;
   endtask

@@ -92,17 +92,26 @@ the rule the model stops at that invariant after 396,332 states (slice 1 with
 (Barasat-JPE protocol models, Results and Failing runs on wrong rules).
 
 The function sign-off of the top (``--only lock,design,bench,mutants,coverage``) then
-passed, with one new survivor: the ``!link_turn`` term of ``turn_standing`` stuck at 1,
-drawn in ``u_slice_3``. Such a turn takes its credit and leaves stream mode in the cycle
-in which a beat of its rank arrives; with the output path full that beat goes to the
-FIFO and the next to the region, which is read first. ``return_zero_slice`` gained a
-sweep (``check_standing_turn``): each slice alone in turn with six vectors on rank 0, its
-partner released one sample at a time, ``out_tready`` falling k = 4 to 12 beats before
-each sample ends and the next sample following d = 12 to 24 cycles later (117 samples a
-slice). On a scratch copy with the term stuck at 1, each slice's sweep shows a vector
-out of order (10 beat errors each); as committed the run passes in 71,330 cycles. A
-first version swept slice 0 only, which the slice's own sign-off counted as catching the
-mutant, while the top's draw in ``u_slice_3`` survived it.
+passed, with one new survivor: ``link_turn`` stuck at 1 inside ``turn_standing``'s
+``!link_turn``, drawn in ``u_slice_3``, which holds ``turn_standing`` at 0 and so turns
+the standing turn's credit off. The at-rest round above catches that only on a slice
+whose first rank is left owing at rest, and with 1 to 3 vectors on the other ranks that
+depends on timing: in the mutant's run (seed 1, random reset values) slice 3 held four.
+The first answer misread the mutant as the term ignored, which would let a turn take its
+credit and leave stream mode in the cycle in which a beat of its rank arrives; with the
+output path full that beat goes to the FIFO and the next to the region, which is read
+first. ``return_zero_slice`` gained a sweep for that case (``check_standing_turn``): each
+slice alone in turn with six vectors on rank 0, its partner released one sample at a
+time, ``out_tready`` falling k = 4 to 12 beats before each sample ends and the next
+sample following d = 12 to 24 cycles later (117 samples a slice). On a scratch copy
+with the term ignored, each slice's sweep shows a vector out of order (10 beat errors
+each). The survivor itself is answered by the end of each slice's phase: with rank 0
+alone the next sample's turn is always open at rest with three credits out, and after
+2,000 quiet cycles every rank must hold four. A scratch copy with ``turn_standing`` held
+at 0 fails in all four phases (rank 0 holds 3), and the committed RTL passes the run in
+79,348 cycles. The top's function sign-off on that testbench (e03834a) passes with
+only the known survivor in ``csr_port``. Run 60's sign-off below ran the slice's
+function items on the testbench of 4266197, whose sweep covered slice 0 only.
 
 Run 60: the slice from synthesis
 --------------------------------

@@ -31,8 +31,8 @@ all three listed as pending.
 The top's own netlist is the same on the RTL before and after the last change, which lies
 inside the slice. Its last signed-off layout is run 59, routed clean around run 56's
 slice views (the RTL before the last change inside the slices) without its ECO. The
-global router now weighs wire resistance, which lifts the long crossing wires of run
-59's two traced flat-timing misses from M2 to M4 onto M6 and M7; the top is being routed
+global router now weighs wire resistance, which in its guides lifts the long crossing
+wires of run 59's two traced flat-timing misses from M2 to M4 onto M6 and M7; the top is being routed
 again with it from run 59's tree (run 61: global route 133 overflows, repair on its
 parasitics to -4.1 ps setup), and its detailed route was running when this was written.
 Its ECO on run 60's views, its sign-off and flat timing follow; until then the top's
@@ -45,7 +45,7 @@ slices that the router laid on M2 to M4 under the inner south slice (the two pat
 traced), and the latest clock sink arrives at 591.1 ps at SS, under the 600 ps cap
 (`runs/021_top_routed_without_eco.rst`).
 
-The slice's clock misses stood through runs 29, 34 and 56; a third attempt at them (run
+The slice's clock misses stood through runs 29, 34, 56 and 60; a third attempt at them (run
 35) cost about 11% of cell area in hold buffers and was not taken. The history of each
 decision is in `runs/runs.rst` and the run records.
 
@@ -117,9 +117,9 @@ Known weaknesses:
   15-cycle stand, the 16-cycle spacing or the restart (`doc/protocol_models.rst`).
 - The testbench meets the one cycle in which a first beat arrives as an open turn has
   stood long enough for its credit only by sweeping the stall and release times (117
-  samples on each slice). With `turn_standing`'s `!link_turn` stuck at 1 a scratch copy
-  fails on a vector out of order in each slice's sweep; a change of the slice's latencies
-  could move that cycle out of the sweep (`check_standing_turn`).
+  samples on each slice). With `turn_standing`'s `!link_turn` term ignored a scratch
+  copy fails on a vector out of order in each slice's sweep; a change of the slice's
+  latencies could move that cycle out of the sweep (`check_standing_turn`).
 - The slices' `cfg_enable` now starts at a register in the return merge, whose path to
   the slice pins has not been timed on a layout.
 - A slice mutant on the new logic survives: `wait_count[1]` of the reorder stuck at 1,

@@ -236,13 +236,14 @@ sinks at 545.8 ps (SS) and 373.9 ps (FF) and the top's registers at 529.7 to 574
 The detailed route of run 61 started at 13:31 with ``make top-route`` (the global-route
 database held with ``-o``, since the stages before it are run 59's), beside the slice's
 final stage, views and sign-off, once the slice's ECO had ended: the two routes need
-about 23 and 26 GB.
+about 23 and 26 GB. It was clean after 12 passes (28,852, 5,157, 3,663, 457, 194, 89,
+68, 67, 39, 7, 7, 0) in 3 h 04 min 28 s, peak 25.9 GB (run 59: 2 h 59 min).
 
 Not run
 -------
 
-The top's detailed route was in its passes when this record was written, and its ECO
-(on run 60's views), final stage, whole sign-off and flat timing follow it; the top's
+The top's ECO (on run 60's views), final stage, whole sign-off and flat timing follow
+its detailed route; the top's
 figures in the README and in ``signoff/pending`` are still run 59's. The top was not
 built from synthesis on run 60's views: its netlist does not change with the slice's RTL,
 and its synthesis to the tree would differ from run 59's only through the slice's timing

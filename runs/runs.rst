@@ -612,12 +612,12 @@ taps. Empty cells were not measured in that run.
      - 7,699.5
    * - 61
      - barasat_jpe
-     - run 59's tree database (run 56's views), global route weighing wire resistance (8 threads): 133 overflows (130 on M6), rule taken off five clock nets; repair on its parasitics: setup -4.1 ps, hold +8.2 ps, 19 slew pins over; the two traced crossing nets on M6 and M7; detailed route started 13:31 (record 022)
+     - run 59's tree database (run 56's views), global route weighing wire resistance (8 threads): 133 overflows (130 on M6), rule taken off five clock nets; repair on its parasitics: setup -4.1 ps, hold +8.2 ps, 19 slew pins over; the two traced crossing nets on M6 and M7; detailed route clean after 12 passes (3 h 04 min, peak 25.9 GB); ECO not yet run (record 022)
      - -4.1 (global route, SS)
      - -5
      - +8.2 (global route)
      - 133
-     -
+     - 0 (router)
      -
      -
 

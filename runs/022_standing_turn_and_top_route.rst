@@ -239,6 +239,30 @@ final stage, views and sign-off, once the slice's ECO had ended: the two routes 
 about 23 and 26 GB. It was clean after 12 passes (28,852, 5,157, 3,663, 457, 194, 89,
 68, 67, 39, 7, 7, 0) in 3 h 04 min 28 s, peak 25.9 GB (run 59: 2 h 59 min).
 
+A first flat read, before the ECO: the netlist and extracted parasitics written from run
+61's routed database by a scratch script (outside the tree, not the flow's finish stage),
+with run 60's final netlist and SPEF, through ``scripts/flat_timing.tcl`` (``make
+flat-timing`` with ``FINAL_TOP`` and ``CHECKS`` pointed at the scratch folder). The
+scratch netlist leaves 1,165 drivers without loads unannotated (the unread ``csr_wdata``
+bits among them), over the script's limit of 30, so every corner also fails on that::
+
+  func slow      setup -405.7 ps (TNS -32226.0 ps, 385 endpoints)   hold -8.0 ps
+  func typical   setup -157.3 ps (4)                               hold -2.8 ps
+  func fast      setup  +16.9 ps                                   hold -4.7 ps
+  shift          setup passes; hold +4.1 (SS), +2.5 (TT), -6.3 ps (FF)
+
+So the resistance-aware route did not bring flat setup closer: the misses still run into
+the outer slices' west-face pins, and are worse than run 59's -281.7 ps (156 endpoints),
+now with run 60's slice. The worst, ``u_csr_regs.ret_vectors[8][8]`` to ``u_slice_1``
+``u_rank_reorder.vectors_q[8]``, leaves the crossing buffer ``crossing_97535310``
+(BUFx12f, 69.9 fF) at 994.9 ps and reaches the output of the slice's first cell behind
+its pin, the hold delay cell ``hold11995`` (HB4xp67), 744.1 ps later, wire and cell
+together; the slice's own hold repair put that cell at its input, which its budget
+(minimum input delay 0) asks for. Whether the wire or the delay cell's slope makes the
+744 ps, and why the top's sign-off on the slice's views saw only -48 ps on run 59, was not
+traced further. The slice pins' sinks read 256 ps from the pin at SS, 82.1 ps apart
+(``make clock-table`` on the same files).
+
 Not run
 -------
 

@@ -34,7 +34,9 @@ slice views (the RTL before the last change inside the slices) without its ECO. 
 global router now weighs wire resistance, which in its guides lifts the long crossing
 wires of run 59's two traced flat-timing misses from M2 to M4 onto M6 and M7; the top is being routed
 again with it from run 59's tree (run 61: global route 133 overflows, repair on its
-parasitics to -4.1 ps setup), and its detailed route is clean (3 h 04 min).
+parasitics to -4.1 ps setup), and its detailed route is clean (3 h 04 min); a first flat
+read before its ECO still misses setup by 405.7 ps at SS into the outer slices, the worst
+path through an outer slice's input hold delay cell, so flat setup has not come closer.
 Its ECO on run 60's views, its sign-off and flat timing follow; until then the top's
 figures below are run 59's. Run 59's whole sign-off misses slack (setup -48.0 ps at SS, output
 setup -27.4 ps, hold -31.6 ps at SS on return-link inputs), electrical (639 pins over the

@@ -612,14 +612,14 @@ taps. Empty cells were not measured in that run.
      - 7,699.5
    * - 61
      - barasat_jpe
-     - run 59's tree database (run 56's views), global route weighing wire resistance (8 threads): 133 overflows (130 on M6), rule taken off five clock nets; repair on its parasitics: setup -4.1 ps, hold +8.2 ps, 19 slew pins over; the two traced crossing nets on M6 and M7; detailed route clean after 12 passes (3 h 04 min, peak 25.9 GB); ECO not yet run (record 022)
-     - -4.1 (global route, SS)
-     - -5
-     - +8.2 (global route)
+     - run 59's tree database (run 56's views), global route weighing wire resistance (8 threads): 133 overflows (130 on M6), rule taken off five clock nets; repair on its parasitics: setup -4.1 ps, hold +8.2 ps, 19 slew pins over; the two traced crossing nets on M6 and M7; detailed route clean after 12 passes (3 h 04 min, peak 25.9 GB) (record 022); then the committed ECO on run 60's views (511 slew buffers, 142 resized, 29 hold cells; the whole top routed again, clean after nine passes, 2 h 47 min, peak 27.6 GB), final stage, the whole sign-off with --record and flat timing: the reroute detoured 155 nets by over 100 um (55 before), and setup fell to -1018.4 ps on the views and -1397.1 ps flat; every hold item passes (record 023)
+     - -1018.4 (sign-off, SS)
+     - -14190
+     - hold items pass (sign-off)
      - 133
      - 0 (router)
-     -
-     -
+     - 64,662
+     - 10,550.4
 
 Records of the runs that decided something:
 
@@ -645,6 +645,7 @@ Records of the runs that decided something:
 - ``020_rtl_mends_and_rebuild.rst``: four RTL mends after freeze with their testbench scenarios, stricter register-port exceptions and flat-timing derate, the rebuild on a new machine, the top's grid without a clock tree, and the mended top's global route (runs 55 to 58)
 - ``021_top_routed_without_eco.rst``: the mended top routed around run 56's views with the clock rule's spacing off M6, its sign-off and flat timing without the ECO, and the slice's ECO opening the cones of output ports that miss setup (run 59)
 - ``022_standing_turn_and_top_route.rst``: the credit of a rank whose turn stands open at rest, with its testbench scenario, model rule and mutant test; the slice built again from synthesis and signed off (run 60); the top's global route weighing wire resistance, and its detailed route (run 61)
+- ``023_top_eco_around_run60.rst``: the causes of the top's flat setup misses, the top's ECO around run 60's slice and the detours of its whole reroute, its sign-off and flat timing (run 61)
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

@@ -1,15 +1,19 @@
 name,figure,value
 barasat_jpe,bench_pack_bubbles_per_100_runs,37.4
 barasat_jpe,bench_return_beats_per_100_cycles,100
-barasat_jpe,cell_area_um2,9932.19
+barasat_jpe,cell_area_um2,10550.4
 barasat_jpe,core_area_um2,269037
 barasat_jpe,die_area_um2,271301
-barasat_jpe,hold_slack_ns,-0.26562
+barasat_jpe,excepted_endpoints,308
+barasat_jpe,exceptions,23
+barasat_jpe,hold_slack_ns,0.003639
+barasat_jpe,max_delays_ns,1
 barasat_jpe,period_ns,1
-barasat_jpe,power_mw,218.938
-barasat_jpe,setup_slack_ns,-1.60783
-barasat_jpe,synth_cells,43137
-barasat_jpe,wire_length_um,2.47904e+06
+barasat_jpe,power_mw,217.002
+barasat_jpe,setup_slack_ns,-1.01836
+barasat_jpe,synth_cells,43108
+barasat_jpe,timed_endpoints,56146
+barasat_jpe,wire_length_um,1.64585e+06
 pack_slice,bench_pack_bubbles_per_100_runs,37.4
 pack_slice,bench_return_beats_per_100_cycles,100
 pack_slice,cell_area_um2,7568.42

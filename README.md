@@ -9,7 +9,7 @@ built in ASAP7 for 1.0 GHz at SS as the top level `barasat_jpe` around four hard
 `pack_slice` partitions, with 28 SRAM macros, using OpenROAD-flow-scripts and the
 project's own Tcl hooks.
 
-![barasat_jpe routed, run 59 (ECO not run)](runs/img/barasat_jpe_run59_final.png)
+![barasat_jpe routed, run 61 after its ECO](runs/img/barasat_jpe_run61_final.png)
 
 ![pack_slice routed, run 60](runs/img/pack_slice_run60_final.png)
 
@@ -29,23 +29,25 @@ TT on 214 of 11,234 clock pins) and its two clock goals (mean 258.2 ps, spread 6
 all three listed as pending.
 
 The top's own netlist is the same on the RTL before and after the last change, which lies
-inside the slice. Its last signed-off layout is run 59, routed clean around run 56's
-slice views (the RTL before the last change inside the slices) without its ECO. The
-global router now weighs wire resistance, which in its guides lifts the long crossing
-wires of run 59's two traced flat-timing misses from M2 to M4 onto M6 and M7; the top is being routed
-again with it from run 59's tree (run 61: global route 133 overflows, repair on its
-parasitics to -4.1 ps setup), and its detailed route is clean (3 h 04 min); a first flat
-read before its ECO still misses setup by 405.7 ps at SS into the outer slices, the worst
-path through an outer slice's input hold delay cell, so flat setup has not come closer.
-Its ECO on run 60's views, its sign-off and flat timing follow; until then the top's
-figures below are run 59's. Run 59's whole sign-off misses slack (setup -48.0 ps at SS, output
-setup -27.4 ps, hold -31.6 ps at SS on return-link inputs), electrical (639 pins over the
-slew limit at SS) and the project rows below; IR drop now passes (1.65% on VDD, 1.70% on
-VSS at the slices' 41.1 mW), as do drc, lvs, crossings, clocks and the function checks. Flat
-timing over both levels misses setup by 281.7 ps at SS on crossing wires into the outer
-slices that the router laid on M2 to M4 under the inner south slice (the two paths
-traced), and the latest clock sink arrives at 591.1 ps at SS, under the 600 ps cap
-(`runs/021_top_routed_without_eco.rst`).
+inside the slice. Its last layout is run 61: run 59's tree database (around run 56's
+views), a global route that weighs wire resistance, a clean detailed route, then the
+committed ECO on run 60's views, which routes the whole top again (clean after nine
+passes, 2 h 47 min), and the final stage. The ECO mended hold (every hold item of the
+sign-off passes; run 59 missed by 31.6 ps) and most slew pins (690 to 142), but its
+reroute laid 155 nets more than 100 um longer than their pins' span (55 before it) round
+the crossing of the channels between the slices, and setup fell with them. Run 61's whole
+sign-off misses slack (setup -1018.4 ps at SS on 58 endpoints, through an INVx2 whose two
+nets the reroute detoured to 497 and 445 um; output setup -138.5 ps), electrical (142
+slew pins at SS, one capacitance pin) and the project rows below, and fails macros: the
+top's database holds run 56's abstract of the slice, not run 60's, whose obstructions end
+0.072 um lower. IR drop (1.66% on VDD, 1.70% on VSS), drc, lvs, crossings, clocks,
+routing and the function checks pass. Flat timing over both levels misses setup by
+1397.1 ps at SS (941.2 at TT, 635.6 at FF) behind the same detours, and passes hold in
+both modes at every corner; the latest clock sink arrives at 567.4 ps at SS, under the
+600 ps cap, with 230.2 ps of skew over both levels. Before its ECO, run 61's flat setup
+missed by 405.7 ps through crossing wires that go round the inner north slice on M2,
+whose slope the slice's timing view, with scalar pin constraints, does not carry into the
+top's sign-off (`runs/023_top_eco_around_run60.rst`).
 
 The slice's clock misses stood through runs 29, 34, 56 and 60; a third attempt at them (run
 35) cost about 11% of cell area in hold buffers and was not taken. The history of each
@@ -56,21 +58,21 @@ decision is in `runs/runs.rst` and the run records.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz at SS | run 60 routed and after its ECO: every setup and hold item of the sign-off passes, setup +2.2 ps, hold +3.8 ps | run 60 |
-| core clock, top | 1.0 GHz at SS | run 59 routed, ECO not run: sign-off setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS and -23.9 ps at FF; flat timing -281.7 ps setup (SS), hold -3.6 ps (func, FF) and -9.6 ps (shift, SS) (open) | run 59 |
+| core clock, top | 1.0 GHz at SS | run 61 routed and after its ECO: sign-off setup -1018.4 ps at SS, -667.4 ps at TT, -460.5 ps at FF, output setup -138.5 ps at SS, every hold item passes (+3.6 ps); flat timing setup -1397.1 ps (SS), -941.2 ps (TT), -635.6 ps (FF), hold passes in both modes at every corner (open; run 59 without its ECO: -48.0 ps, flat -281.7 ps) | run 61 |
 | pack throughput | at most 100 bubbles per 100 runs | 37.4 | testbench `workload` |
 | return throughput | 100 beats per 100 cycles | 100 | testbench `workload`, `return_over_region` |
 | issue to send-buffer write | at most 10 cycles | 7, held by assertions on every line (split at the slice boundary) | all testbench runs |
 | starting utilization | 52% | slice 52.0%, top 52.0% (floorplan) | runs 13, 22 |
 | outline | 1.3:1, die area at most 30,000 um2 (slice) and 273,000 um2 (top) | slice die 196.614 x 151.740 um (29,834 um2), top die 593.514 x 457.110 um (271,303 um2), fixed in the flow | runs 29, 33 |
-| SLVT share | at most 28% of cells | slice 6.7%, top 5.8% (routed, `scripts/cell_shares.tcl`) | runs 60, 59 |
+| SLVT share | at most 28% of cells | slice 6.7%, top 6.0% (routed, `scripts/cell_shares.tcl`) | runs 60, 61 |
 | cells (planned size) | slice 40,000, top 43,000 own (the requirements' 25,000 and 17,000 were estimates) | slice 39,978 after synthesis, 48,941 routed; top 43,461 after synthesis | runs 60, 33 |
 | slice clock latency | mean 250 ps, sinks 225 to 275 ps | mean 258.2 ps, spread 64.8 ps, routed (sign-off goals, open; third attempt run 35) | runs 60, 35 |
-| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 59 (ECO not run): latest sink 591.1 ps at SS; skew 257.7 ps at SS and 205.8 ps at FF counting the top's SRAMs (333.4 to 389.3 ps at SS); top flops 471.4 to 556.3 ps at SS (skew open) | run 59 |
-| four slice clock pins | within 15 ps at SS and FF | 10.7 ps apart at SS and 10.2 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 59) | run 59 |
-| hold buffers | under 10% of cell area | slice 8.63% routed (6,404 buffers, 653.5 um2), top 7.67% routed without its ECO (7,858 buffers, 801.7 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 60, 59 |
-| port budgets, slack in both modes and corners | specification | slice run 60: every item passes; top run 59 (ECO not run): port skew and clock slew pass (`clocks`), setup -48.0 ps at SS, output setup -27.4 ps, hold -31.6 ps at SS on return-link inputs (`slack`, open) | runs 60, 59 |
-| static IR drop | 3% | slice passes (sign-off `ir`, run 60); top run 59, each slice drawing 41.1 mW: 1.65% on VDD and 1.70% on VSS, within the top's 2% (sign-off `ir`) | runs 60, 59 |
-| DRC, LVS | clean | slice run 60: router clean, sign-off drc and lvs pass; top run 59 (ECO not run): router clean, sign-off drc (552 of 2,760 windows), lvs and routing pass | runs 60, 59 |
+| insertion delay through both levels | at most 600 ps (590 budgeted) | flat timing on run 61 after its ECO: latest sink 567.4 ps at SS; skew 230.2 ps at SS and 183.0 ps at FF counting the top's SRAMs (337.2 to 396.4 ps at SS); top flops 489.1 to 549.2 ps at SS (skew open) | run 61 |
+| four slice clock pins | within 15 ps at SS and FF | 1.7 ps apart at SS and 2.1 ps at FF, routed and extracted (`scripts/clock_table.tcl`, run 61) | run 61 |
+| hold buffers | under 10% of cell area | slice 8.63% routed (6,404 buffers, 653.5 um2), top 7.65% routed after its ECO (7,913 buffers, 807.3 um2) (`scripts/cell_shares.tcl` on `6_final.odb`) | runs 60, 61 |
+| port budgets, slack in both modes and corners | specification | slice run 60: every item passes; top run 61 after its ECO: port skew and clock slew pass (`clocks`), every hold item passes, setup -1018.4 ps at SS and output setup -138.5 ps (`slack`, open) | runs 60, 61 |
+| static IR drop | 3% | slice passes (sign-off `ir`, run 60); top run 61, each slice drawing 41.27 mW: 1.66% on VDD and 1.70% on VSS, within the top's 2% (sign-off `ir`) | runs 60, 61 |
+| DRC, LVS | clean | slice run 60: router clean, sign-off drc and lvs pass; top run 61 after its ECO: router clean, sign-off drc (552 of 2,760 windows), lvs and routing pass | runs 60, 61 |
 
 The run numbers refer to `runs/runs.rst`. Testbench figures come from
 `signoff run signoff/barasat_jpe.toml --only lock,design,bench` on the committed RTL.
@@ -89,12 +91,11 @@ Open, each with its figure in `signoff/pending`: the slice's clock slew (214 pin
 and its two clock goals (mean 258.2 ps, spread 64.8 ps), all of run 60, whose sign-off
 was run with `--record` (`runs/signoff.csv`). Its `slack` item listed as failed in that
 run only because the pending row of run 56's output port had nothing left under it; the
-row is removed. The top's sign-off on run 59 without its ECO: slack, electrical, levels, and
-the project rows for flat timing and the clock skew over both levels. Not in
-`signoff/pending` and failing on run 59: `record` (`runs/signoff.csv` holds older top
-figures), and `ir` and `drc`, only because their pending rows were still listed when
-they passed (both rows are now removed). On run 59 `crossings` passes,
-including the register port's synchronizer of `core_rst_n`. `make signoff` has not been
+row is removed. The top's sign-off on run 61 after its ECO, run with `--record`: slack,
+electrical, levels, and the project rows for flat timing and the clock skew over both
+levels; `macros`, since the top's database holds run 56's abstract of the slice, is
+listed as pending with that reason. On run 61 `crossings` passes, including the register
+port's synchronizer of `core_rst_n`. `make signoff` has not been
 run end to end from a clean checkout.
 
 RTL freeze is declared from the commit that moved the key reader's pair choice ahead of
@@ -168,11 +169,24 @@ Known weaknesses:
 - The top's detailed route needs 26 to 31 GB (runs 59 and 51), so no slice route can
   run beside it on this machine; a slice ECO started beside the top's sign-off was killed
   by the kernel when memory ran out (run 59's record).
-- The router lays some crossing wires into the outer slices' west-face pins on M2 to M4
-  for much of their length (for example 110.8 um on M2 and 115.3 um on M4 for a 216 um
-  distance in run 59, through the rows under the inner south slice rather than over it
-  on M6); the two flat setup misses of run 59 that were traced run through such wires.
-  Neither the ECO nor the floorplan has been changed for it yet.
+- The router lays some crossing wires into the outer slices' west-face pins round the
+  inner slices on M2 to M4 rather than over them on M6: in run 59 through the rows under
+  the inner south slice (110.8 um on M2 and 115.3 um on M4 for a 216 um distance), in run
+  61 through the rows north of the block (198.0 um on M2 for `crossing_975_net35309`).
+  These nets are `dont_touch` from placement on, so no repair buffers them. The flat setup
+  misses before run 61's ECO run through such wires; neither the flow nor the floorplan
+  has been changed for it yet.
+- The slice's timing views give each input pin a scalar setup and hold constraint, so the
+  top's sign-off does not see how a slow slope at a slice pin slows the slice's first
+  cell (416 ps for an HB4xp67 at 990 ps in run 61); only flat timing and the electrical
+  item show it.
+- The top's ECO removes every wire and routes the whole top again. In run 61 that laid
+  155 nets more than 100 um longer than their pins' span (55 before it), up to 17 times
+  their span round the channels' crossing, and setup fell from about -88 ps on the views
+  to -1018.4 ps; run 51's ECO did the same to one return net. Its `eco before` and `eco
+  after` setup lines report the first path group's worst path (the register port's
+  `max_delay` group), not the worst of all groups; the repair itself is not affected
+  (record 023).
 - The flow times the scan shift paths at the core clock once `scan_en` is free (the
   slice from synthesis, the top from the clock tree); its reports show those paths among
   the worst, while sign-off's shift mode clocks them at 100 MHz.

@@ -132,7 +132,8 @@ end 0.072 um lower (151.529 against 151.601 um). Size and pins are the same, and
 smaller obstructions lie inside the larger, so the top's wires keep clear of the new ones;
 sign-off's drc (on 552 of the die's 2,760 windows) and lvs pass on the merged GDS. The layout is nevertheless not rebuilt with the new
 abstract, which a top built again from synthesis on run 60's views would be. The item is
-listed as pending (``barasat_jpe:macros``) with that reason.
+listed as pending (``barasat_jpe:macros``) with that reason; ``signoff run --only macros``
+with the row reads the item as open.
 
 Flat timing and the clock table
 -------------------------------

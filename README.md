@@ -38,14 +38,14 @@ reroute laid 155 nets more than 100 um longer than their pins' span (55 before i
 the crossing of the channels between the slices, and setup fell with them. Run 61's whole
 sign-off misses slack (setup -1018.4 ps at SS on 58 endpoints, through an INVx2 whose two
 nets the reroute detoured to 497 and 445 um; output setup -138.5 ps), electrical (142
-slew pins at SS, one capacitance pin) and the project rows below, and fails macros: the
-top's database holds run 56's abstract of the slice, not run 60's, whose obstructions end
-0.072 um lower. IR drop (1.66% on VDD, 1.70% on VSS), drc, lvs, crossings, clocks,
+slew pins at SS, one capacitance pin) and the project rows below; its macros item fails
+and is listed as pending, since the top's database holds run 56's abstract of the slice,
+not run 60's, whose obstructions end 0.072 um lower. IR drop (1.66% on VDD, 1.70% on VSS), drc, lvs, crossings, clocks,
 routing and the function checks pass. Flat timing over both levels misses setup by
 1397.1 ps at SS (941.2 at TT, 635.6 at FF) behind the same detours, and passes hold in
 both modes at every corner; the latest clock sink arrives at 567.4 ps at SS, under the
-600 ps cap, with 230.2 ps of skew over both levels. Before its ECO, run 61's flat setup
-missed by 405.7 ps through crossing wires that go round the inner north slice on M2,
+600 ps cap, with 230.2 ps of skew over both levels. Before its ECO, run 61's flat setup (on a
+scratch netlist and extraction) missed by 405.7 ps through crossing wires that go round the inner north slice on M2,
 whose slope the slice's timing view, with scalar pin constraints, does not carry into the
 top's sign-off (`runs/023_top_eco_around_run60.rst`).
 

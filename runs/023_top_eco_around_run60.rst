@@ -191,4 +191,16 @@ met those wires as obstacles at the slice (about 778,000 violations, records 007
 ECO's nets with every other net held as fixed special wiring, so that the router can't
 take it up; take the crossing nets of the outer slices' west-face pins over the inner
 slices on M6 rather than round them on M2; and read each routed top's detours before its
-sign-off. None of these was tried in this run.
+sign-off. None of these was tried in run 61; trial 63 below tried a form of the second at
+global route.
+
+Trial 63 (stopped): run 61's global route from run 59's tree database (run 56's views, 8
+threads, outside the tree's build), with the M2 to M4 capacity of the strips north and
+south of the slice block cut to 40% (``set_global_routing_region_adjustment`` 0.6 from x
+= 140 um to the die's east edge, above y = 386.2 um and below y = 70.7 um), to push the
+crossing wires of run 61's guides (``crossing_975_net35309``: 200.6 um of guide on M2,
+``crossing_716_net35050``: 216.0 um) onto M6. It had not ended after 74 minutes and had
+taken the clock rule off seven clock nets (run 61's global route: five, and 46 minutes
+with its repair), so it was stopped in its extra iterations, and no guide of it was read.
+Those strips' low layers carry more than the crossing wires; with this cut the route did
+not converge in that time.

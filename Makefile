@@ -89,7 +89,8 @@ $(SLICE)/5_route.odb: $(SLICE)/route.sha256
 # route step, 5_3_fillcell.odb. The ECO reads that step and its result takes the copy's
 # place, so the finish stage reads it unchanged and a rerun of the ECO starts afresh.
 $(SLICE)/eco.sha256: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/pack_slice/eco.mk flow/scripts/eco.tcl)
+	$(call stamp,$@,$(SLICE)/5_3_fillcell.odb $(SLICE_SCRIPTS) flow/pack_slice/route.mk flow/pack_slice/eco.mk flow/scripts/eco.tcl \
+	  flow/scripts/eco_wires.tcl flow/scripts/eco_route.tcl)
 $(SLICE)/5_4_eco.odb: $(SLICE)/eco.sha256
 	$(call orfs,pack_slice) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  $(shell grep -v '^\#' flow/pack_slice/eco.mk)
@@ -202,11 +203,11 @@ $(TOP)/route.sha256: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route.sha256
 	$(call orfs,barasat_jpe) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Setup, hold, slew and capacitance ECO on the routed top, as at the slice, with the
-# whole top routed again from its guides.
+# Setup, hold, slew and capacitance ECO on the routed top, as at the slice, on the
+# slice's current views
 $(TOP)/eco.sha256: $(TOP)/5_route.odb FORCE
 	$(call stamp,$@,$(TOP)/5_3_fillcell.odb $(TOP_SCRIPTS) flow/barasat_jpe/route.mk flow/barasat_jpe/eco.mk flow/scripts/eco.tcl \
-	  flow/scripts/top_eco.tcl flow/scripts/hold_buffers.tcl)
+	  flow/scripts/eco_wires.tcl flow/scripts/eco_route.tcl flow/scripts/top_eco.tcl flow/scripts/hold_buffers.tcl $(SLICE_VIEWS))
 $(TOP)/5_4_eco.odb: $(TOP)/eco.sha256
 	$(call orfs,barasat_jpe) run RUN_SCRIPT=flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  $(shell grep -v '^\#' flow/barasat_jpe/eco.mk)

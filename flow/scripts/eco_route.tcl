@@ -1,0 +1,216 @@
+# ECO route of the nets that the ECO changed, with every other wire held
+# The level is read from the ECO's DEF, and each routed net becomes special wiring,
+# which neither router moves. The open nets are routed around it, and their wires are
+# written as the encoder's steps for the ECO session to copy back. Routed from the
+# .odb, the same recipe crashes, so the DEF is read.
+source [file dirname [info script]]/eco_wires.tcl
+# The top's route runs alone on the machine and takes ECO_ROUTE_THREADS.
+set_thread_count [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : $::env(NUM_CORES)}]
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) {
+  read_lef $lef
+}
+foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : {}}] {
+  read_lef $lef
+}
+read_def $::env(ECO_DEF)
+set block [ord::get_db_block]
+
+set names [split [string trim [read [open $::env(ECO_NETS)]]] \n]
+set open_nets {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: net $name is not in the DEF"
+  }
+  if {[$net getWire] ne "NULL"} {
+    error "eco route: net $name still has its wires"
+  }
+  lappend open_nets $net
+}
+
+# tiles round the open nets
+# Held wires far from every open net can't meet a new wire, and each of the router's
+# full passes visits every shape on the die (20 minutes a pass at the top with all of
+# them held). So only the shapes within twice ECO_ROUTE_MARGIN of an open net's pins are
+# kept, and each new wire must lie within ECO_ROUTE_MARGIN of them, which is checked
+# below. A margin of 0 keeps every shape.
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {10 * $dbu}]
+set margin [expr {round($::env(ECO_ROUTE_MARGIN) * $dbu)}]
+set kept [dict create]
+set allowed [dict create]
+proc mark_tiles {tiles x0 y0 x1 y1} {
+  upvar #0 $tiles marked
+  for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+    for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+      dict set marked $x,$y 1
+    }
+  }
+}
+proc in_tiles {tiles x0 y0 x1 y1} {
+  upvar #0 $tiles marked
+  for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+    for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+      if {[dict exists $marked $x,$y]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc all_in_tiles {tiles x0 y0 x1 y1} {
+  upvar #0 $tiles marked
+  for {set x [expr {$x0 / $::tile}]} {$x <= $x1 / $::tile} {incr x} {
+    for {set y [expr {$y0 / $::tile}]} {$y <= $y1 / $::tile} {incr y} {
+      if {![dict exists $marked $x,$y]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+if {$margin > 0} {
+  foreach net $open_nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    mark_tiles kept [expr {max(0, $x0 - 2 * $margin)}] [expr {max(0, $y0 - 2 * $margin)}] \
+      [expr {$x1 + 2 * $margin}] [expr {$y1 + 2 * $margin}]
+    mark_tiles allowed [expr {max(0, $x0 - $margin)}] [expr {max(0, $y0 - $margin)}] \
+      [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  }
+  set die [$block getDieArea]
+  set all [expr {([$die xMax] / $tile + 1) * ([$die yMax] / $tile + 1)}]
+  utl::info FLW 972 [format "ECO route: %d of %d tiles of 10 um kept round the open nets." \
+    [dict size $kept] $all]
+  set filter [list in_tiles kept]
+} else {
+  set filter {}
+}
+
+# held wires
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  hold_as_special $net $filter
+  incr held
+}
+utl::info FLW 970 "ECO route: $held nets held as they are, [llength $open_nets] nets to route."
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+set route_args [list -verbose 1 -droute_end_iter 12]
+foreach {name option} {
+  dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
+  VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+} {
+  if {[info exists ::env($name)]} {
+    lappend route_args $option $::env($name)
+  }
+}
+
+# Signal nets at the router's violations: those named, and every held net with a shape
+# within 1.5 um of one, so that the next round has room to move them
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(1.5 * $dbu)}]
+  set nets [dict create]
+  set boxes {}
+  foreach line [split [read [open $report]] \n] {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line \
+        found x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    }
+    if {![string match "*srcs:*" $line]} continue
+    foreach word [regexp -all -inline {\S+} $line] {
+      if {![string match net:* $word]} continue
+      set net [$block findNet [string range $word 4 end]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  if {[llength $boxes]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$sbox xMin] <= $x1 && [$sbox xMax] >= $x0 && [$sbox yMin] <= $y1 && [$sbox yMax] >= $y0} {
+              dict set nets [$net getName] $net
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list [llength $boxes] [dict values $nets]]
+}
+
+global_route -allow_congestion -congestion_report_file $::env(ECO_CONGESTION)
+detailed_route {*}$route_args -output_drc $::env(ECO_DRC)
+foreach net $open_nets {
+  if {[$net getWire] eq "NULL"} {
+    error "eco route: [$net getName] is left unrouted"
+  }
+}
+
+# Every new wire must lie where the held wires were kept.
+if {$margin > 0} {
+  foreach net $open_nets {
+    set point {}
+    foreach op [wire_ops $net] {
+      if {[lindex $op 0] in {path junction short vwire}} {
+        set point {}
+      } elseif {[lindex $op 0] in {point pointext}} {
+        lassign $op kind x y
+        if {![llength $point]} {
+          set point [list $x $y]
+        }
+        lassign $point px py
+        if {![all_in_tiles allowed [expr {min($x, $px)}] [expr {min($y, $py)}] \
+            [expr {max($x, $px)}] [expr {max($y, $py)}]]} {
+          error "eco route: [$net getName] runs outside the tiles kept round the open nets"
+        }
+        set point [list $x $y]
+      }
+    }
+  }
+}
+
+# wires of the routed nets, and the signal nets named in violations that are left
+set out [open $::env(ECO_WIRES) w]
+foreach net $open_nets {
+  puts $out [list [$net getName] [wire_ops $net]]
+}
+close $out
+lassign [violating_nets $::env(ECO_DRC)] violations nets
+set out [open $::env(ECO_WIRES).violations w]
+foreach net $nets {
+  puts $out [$net getName]
+}
+close $out
+utl::info FLW 971 "ECO route: $violations violations left on [llength $nets] signal nets."

@@ -390,8 +390,10 @@ proc route_changed {nets stage} {
     puts "eco: [exec grep -h FLW-0971 $log]"
 
     # A held wire can stand where a new wire must pass, and the router cannot move it.
-    # The nets at the violations that are left, held or new, are routed once more with
-    # every other wire held, up to three rounds.
+    # The nets named in the violations that are left, held or new, are routed once more
+    # with every other wire held, up to three rounds. Adding every held net within 1.5 um
+    # of a violation took 8 pin-access shorts on M2 to 913 nets to route again, with
+    # 2,727 violations after the first pass (trial on run 60's slice).
     set again [split [string trim [read [open $::env(ECO_WIRES).violations]]] \n]
     if {![llength $again] || $round == 3} {
       break
@@ -412,9 +414,13 @@ set_placement_padding -global \
 # The tree builder clusters a leaf's registers by distance but lays no wire, and run 60's
 # slice had leaves of 30 registers whose M2 and M3 wire of about 140 um took the far
 # sinks to 164 ps of slew at TT (the limit is 60 ps), with the buffer's output at 12 ps.
-# Such a leaf is split along its longer side: a copy of its buffer, on the same input
-# net, is placed at the centre of the half of the sinks farther from the buffer and takes
-# them over. The slow corner's slew is compared, since the ECO has no typical corner.
+# Such a leaf is split along its longer side: a copy of its buffer, placed at the centre
+# of the half of the sinks farther from the buffer, takes them over and is driven from
+# the leaf itself. Only leaf nets, which carry no clock rule, are routed again; a copy on
+# the leaf's input net took that net's rule of double spacing into rows already routed
+# full, and the router left shorts there (trial on run 60's slice). The far sinks gain
+# the copy's delay and lose most of their wire's. The slow corner's slew is compared,
+# since the ECO has no typical corner.
 proc split_clock_leaves {limit} {
   set block [ord::get_db_block]
   set worst [dict create]
@@ -485,17 +491,16 @@ proc split_clock_leaves {limit} {
     set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
     set copy_net [odb::dbNet_create $block ${name}_split]
     $copy_net setSigType CLOCK
-    set input [[$driver findITerm A] getNet]
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
     foreach entry $far {
       set iterm [lindex $entry 3]
       $iterm disconnect
       $iterm connect $copy_net
     }
+    [$copy findITerm A] connect $net
+    [$copy findITerm Y] connect $copy_net
     $copy setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
     $copy setPlacementStatus PLACED
-    lappend changed $input $net $copy_net
+    lappend changed $net $copy_net
     puts [format "eco: clock net %s split, %.1f ps at slow, %d of %d sinks to %s" $name $slew \
       [llength $far] [llength $sinks] [$copy getName]]
   }

@@ -95,9 +95,17 @@ if {$margin > 0} {
       [expr {$x1 + $margin}] [expr {$y1 + $margin}]
   }
   set die [$block getDieArea]
-  set all [expr {([$die xMax] / $tile + 1) * ([$die yMax] / $tile + 1)}]
-  utl::info FLW 972 [format "ECO route: %d of %d tiles of 10 um kept round the open nets." \
-    [dict size $kept] $all]
+  set columns [expr {[$die xMax] / $tile + 1}]
+  set rows [expr {[$die yMax] / $tile + 1}]
+  set inside 0
+  dict for {key value} $kept {
+    lassign [split $key ,] x y
+    if {$x < $columns && $y < $rows} {
+      incr inside
+    }
+  }
+  utl::info FLW 972 [format "ECO route: %d of the die's %d tiles of 10 um kept round the open nets." \
+    $inside [expr {$columns * $rows}]]
   set filter [list in_tiles kept]
 } else {
   set filter {}
@@ -128,19 +136,14 @@ foreach {name option} {
   }
 }
 
-# Signal nets at the router's violations: those named, and every held net with a shape
-# within 1.5 um of one, so that the next round has room to move them
+# Signal nets named in the router's violations
 proc violating_nets {report} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {round(1.5 * $dbu)}]
   set nets [dict create]
-  set boxes {}
+  set count 0
   foreach line [split [read [open $report]] \n] {
-    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line \
-        found x0 y0 x1 y1]} {
-      lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
-        [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+    if {[string match "violation type:*" $line]} {
+      incr count
     }
     if {![string match "*srcs:*" $line]} continue
     foreach word [regexp -all -inline {\S+} $line] {
@@ -151,23 +154,7 @@ proc violating_nets {report} {
       }
     }
   }
-  if {[llength $boxes]} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-          foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$sbox xMin] <= $x1 && [$sbox xMax] >= $x0 && [$sbox yMin] <= $y1 && [$sbox yMax] >= $y0} {
-              dict set nets [$net getName] $net
-              break
-            }
-          }
-        }
-      }
-    }
-  }
-  return [list [llength $boxes] [dict values $nets]]
+  return [list $count [dict values $nets]]
 }
 
 global_route -allow_congestion -congestion_report_file $::env(ECO_CONGESTION)

@@ -364,6 +364,7 @@ proc route_changed {nets stage} {
     # The route keeps only the held wires round the open nets. Should a new wire leave
     # that area, the round is routed again with every held wire.
     set ::env(ECO_ROUTE_MARGIN) 10
+    set ::env(ECO_ROUTE_ROUND) $round
     if {[catch {exec $::env(OPENROAD_EXE) -no_init -exit flow/scripts/eco_route.tcl >& $log} message]} {
       if {![string match "*runs outside the tiles*" [exec tail -5 $log]]} {
         error "eco: the route of $name failed ($message), see $log"

@@ -30,13 +30,111 @@ foreach name $names {
   lappend open_nets $net
 }
 
+set dbu [$block getDbUnitsPerMicron]
+
+# pins of the open nets
+# A held wire on M1 or M2 over an open net's pin leaves the router no access to it, and
+# it leaves a short there: 21 of them after a round of 1,374 nets on run 60's slice, and
+# 24 after routing the 41 named nets again. So from the second round on, a net without a
+# clock rule and with pins no more than 50 um apart whose M1 or M2 wire, or a via between
+# them, lies over an open net's pin is routed again too. Done in the first round, that
+# took the slice's 208 clock nets to 1,467 and left 51 violations after seven passes,
+# where the first round alone had left 8.
+set bucket $dbu
+set pin_boxes [dict create]
+foreach net $open_nets {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+        dict lappend pin_boxes $x,$y $entry
+      }
+    }
+  }
+}
+
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc covers_pin {net} {
+  upvar #0 pin_boxes pin_boxes bucket bucket
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set started 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      return 0
+    }
+    if {$op in {0 1 2 3}} {
+      set started 0
+      continue
+    }
+    if {$op ni {4 5 6 7}} continue
+    if {$op in {4 5} && !$started} {
+      set started 1
+      continue
+    }
+    set shape [$wire getShape [$decoder getJunctionId]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL" || [$via getName] ni {VIA12 VIA23}} continue
+    } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+      continue
+    }
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+      for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+        if {![dict exists $pin_boxes $x,$y]} continue
+        foreach box [dict get $pin_boxes $x,$y] {
+          lassign $box px0 py0 px1 py1
+          if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+}
+
+set freed 0
+set limit [expr {50 * $dbu}]
+foreach net [expr {$::env(ECO_ROUTE_ROUND) > 1 ? [$block getNets] : {}}] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getNonDefaultRule] eq "NULL" && [pin_span $net] <= $limit && [covers_pin $net]} {
+    odb::dbWire_destroy [$net getWire]
+    lappend open_nets $net
+    incr freed
+  }
+}
+
 # tiles round the open nets
 # Held wires far from every open net can't meet a new wire, and each of the router's
 # full passes visits every shape on the die (20 minutes a pass at the top with all of
 # them held). So only the shapes within twice ECO_ROUTE_MARGIN of an open net's pins are
 # kept, and each new wire must lie within ECO_ROUTE_MARGIN of them, which is checked
 # below. A margin of 0 keeps every shape.
-set dbu [$block getDbUnitsPerMicron]
 set tile [expr {10 * $dbu}]
 set margin [expr {round($::env(ECO_ROUTE_MARGIN) * $dbu)}]
 set kept [dict create]
@@ -120,7 +218,8 @@ foreach net [$block getNets] {
   hold_as_special $net $filter
   incr held
 }
-utl::info FLW 970 "ECO route: $held nets held as they are, [llength $open_nets] nets to route."
+utl::info FLW 970 "ECO route: $held nets held as they are, [llength $open_nets] nets to route,\
+  $freed of them over the others' pins."
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -646,6 +646,7 @@ Records of the runs that decided something:
 - ``021_top_routed_without_eco.rst``: the mended top routed around run 56's views with the clock rule's spacing off M6, its sign-off and flat timing without the ECO, and the slice's ECO opening the cones of output ports that miss setup (run 59)
 - ``022_standing_turn_and_top_route.rst``: the credit of a rank whose turn stands open at rest, with its testbench scenario, model rule and mutant test; the slice built again from synthesis and signed off (run 60); the top's global route weighing wire resistance, and its detailed route (run 61)
 - ``023_top_eco_around_run60.rst``: the causes of the top's flat setup misses, the top's ECO around run 60's slice and the detours of its whole reroute, its sign-off and flat timing (run 61)
+- ``024_eco_routes_own_nets.rst``: the ECO rewritten to route only its own nets with every other wire held, the slice's slow clock leaves split, the block abstract taken from the current LEF, and the trials on runs 60 and 61 that shaped them
 
 Run 1 and 2 were made on the RTL before the return path's second revision; runs 3 to 6
 on the RTL with gated register FIFOs, the 24-beat current-rank FIFO and gated broadcast

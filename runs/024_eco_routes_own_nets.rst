@@ -1,0 +1,128 @@
+024 An ECO that routes only its own nets, and the slice's clock leaves (trials on runs 60 and 61)
+================================================================================================
+
+Run 61's ECO removed every wire of the top and routed it again, and that reroute laid 155
+nets more than 100 um beyond their pins' span, with the top's setup falling from -88.1 ps
+(before the reroute, on the views) to -1018.4 ps (record 023). The slice's ECO did the same
+at its level. This record covers the ECO rewritten so that it routes only the nets that it
+changes, the split of the slice's slow clock leaves inside it, the block abstract taken
+from the current LEF, and the trials on run 60's routed slice and run 61's routed top that
+shaped them. No database in the build was replaced by the new ECO when this record was
+written: the slice is still run 60 and the top run 61, both made with the earlier ECO.
+
+Routing only the changed nets
+-----------------------------
+
+``eco.tcl`` finds the nets whose pins its edits changed: a net whose pin list differs from
+before the repair, and every net on a cell resized to another footprint. A swap between
+Vt flavours of one cell keeps its wires, since the masters have the same size and pin
+shapes and the cell stays where it stands (``same_footprint``; 122 of the 331 cells that
+run 61's repair resized). Those nets lose their wires and the level is written as DEF.
+
+A session of its own (``eco_route.tcl``) reads that DEF and turns every other routed net
+into special wiring, shape for shape (``hold_as_special`` in ``eco_wires.tcl``), which
+neither router moves. It routes the open nets around them (global route, then detailed
+route with at most 12 passes) and writes each new wire as the wire encoder's steps, which
+the ECO session replays (``build_wire``). The copy is exact: a round trip over all 50,003
+routed nets of run 60's slice gave the same raw wire data for every net. Nets named in the
+violations that are left are routed again in up to three rounds.
+
+Each of the router's full passes visits every shape on the die, about 20 minutes a pass at
+the top with all wires held. The route therefore keeps only the held shapes within 20 um
+of the open nets' pins, and checks that every new wire stays within 10 um of them; a wire
+that leaves that area sends the round to a route with every held wire. At the top that
+kept 2,426 of the die's 2,760 tiles of 10 um for run 61's repair, so the first round saves
+little there; later rounds, with few nets, keep far less (102 of the slice's 320 tiles for
+16 nets).
+
+The ECO's ``setup`` line now reports the worst path over all path groups, read with
+``scan_en`` at 0; it used to report the register port's ``max_delay`` group (record 023),
+and with ``scan_en`` free the top's worst path was a scan output at -506.6 ps.
+
+What the trials showed
+----------------------
+
+On run 60's routed slice, 8 threads, in the build's ECO stage (each stopped and started
+again on the next version of the scripts):
+
+- The first clock stage hung each leaf's copy on the leaf's input net. Those nets carry
+  the tree's rule of double spacing, and their route left shorts in rows already routed
+  full. The copy now hangs on the leaf itself (below).
+- The slice's 208 clock nets (104 split leaves) routed with 1,776, 233, 120, 23 and 21
+  violations after the first five passes and 8 after twelve, all ``Short`` between one
+  new and one held net on M2 at a pin. The second round, with the 16 named nets, ended
+  with none.
+- The repair after the split (685 hold buffers, 3 slew buffers, 4 Vt swaps) changed 1,374
+  nets. Their first round left 21 such shorts; routing the 41 named nets again left 24
+  (356 after the first pass).
+- Taking in every held net within 1.5 um of each violation turned 8 shorts into 913 nets
+  to route again, with 2,727 and 2,518 violations after the first two passes.
+- Opening in the first round every short net whose M1 or M2 wire lies over an open pin took
+  the clock stage's 208 nets to 1,467 and left 51 violations after seven passes
+  (7,626 after the first). The committed ECO opens those nets from the second round on,
+  where only the pins of the named nets count. That version had not ended when this
+  record was written.
+
+With every other wire left in place in one session and only 20 nets' wires removed, the
+router's first pass on run 60's slice took 17 minutes on 6 threads and left 192
+violations; it was stopped when it reached 21 GB beside the ECO. Record 008 had seen
+that form take up every net.
+
+On run 61's routed top (the database before its ECO) with run 60's views, 6 threads beside
+the slice's runs: the repair made the same 540 cells and 331 resizes as run 61's ECO.
+With 1,627 nets open the router's passes left 18,328, 6,010 and 4,880 violations (20
+minutes a full pass); with the Vt swaps kept, 1,327 nets left 16,311, 5,258, 4,159 and
+2,209 after eight passes. Both were stopped. At that rate a route of the top's ECO with
+every other wire held takes over an hour a round, and its shorts at pin access were not
+yet mended.
+
+A block's abstract
+------------------
+
+The top's database holds the abstract of the slice that it was placed and routed with.
+The ECO now takes each listed block's obstructions from its current LEF when the size and
+every signal pin's shapes are the same (``ECO_BLOCKS``), and stops otherwise. On run 61's
+database with run 60's LEF it replaced the 11 boxes that ``macros`` had found different.
+Run once on a copy of run 60's LEF with ``bc_data[0]`` moved by one track, it stopped with
+``eco: pin bc_data[0] of pack_slice differs``.
+
+The slice's clock leaves
+------------------------
+
+Run 60's worst clock pins (``clknet_leaf_7`` of the reorder stream's entry 1) sat on a
+leaf of 30 registers whose buffer (BUFx12f) had 12.2 ps at its output, and 45.0 ps of
+wire delay took the far sink to 149.5 ps at TT (``report_checks`` with the final SPEF).
+Its wire was 137 um on M2 to M4, the same before and after run 60's ECO, so the ECO's
+reroute did not cause it. The tree builder clusters registers by distance and lays no
+wire.
+
+The ECO now splits each leaf with a register pin over ``ECO_CLOCK_SLEW`` (55 ps at SS for
+the slice; the worst leaf read 166.2 ps at SS against 163.7 ps at TT) along its longer
+side. A copy of the leaf's buffer, placed at the centre of the half of the sinks farther
+from the buffer, takes them over and hangs on the leaf itself, so that only leaf nets are
+routed again. Nets that drive tree buffers are left alone: ``clknet_0_core_clk_regs``
+(265.3 ps at SS on two send-buffer SRAMs) and ``clknet_leaf_2_core_clk`` (233.6 ps); run
+60's sign-off listed neither. On run 60's slice the ECO split 104 leaves. Its own reports
+before and after the split, before repair (the new wires extracted)::
+
+  eco before: hold -0.57 ps at fast (u_rank_reorder.u_stream.g_entry[10].stored[118]$_DFF_P_/SI), 129 endpoints under 6 ps
+  eco before: setup -11.17 ps at slow (u_rank_reorder.pipe_data[87]$_DFF_P_/D)
+  eco clock: hold -34.56 ps at fast (u_rank_reorder.u_stream.g_entry[12].stored[232]$_DFF_P_/SI), 595 endpoints under 6 ps
+  eco clock: setup -13.64 ps at slow (u_rank_reorder.pipe_data[87]$_DFF_P_/D)
+  eco clock: 0 pins over their slew limit, 0 over their capacitance limit
+
+The split moves the far half of each leaf earlier, so scan shift paths between entries
+lose hold; the repair then added 685 hold buffers, against 201 in run 60's ECO. The clock
+slew of the split leaves at TT was not read, since no split slice reached its final stage.
+
+What was not done
+-----------------
+
+- No ECO with the new route has ended on either level. Run 60's slice and run 61's top
+  stay the build's databases, and every figure of the README and the pending list is
+  theirs.
+- The top was not laid out around run 60's abstract, so ``macros`` stays open.
+- The slice's clock slew is still run 60's 163.7 ps at TT.
+- The ECO's route leaves shorts at pin access when every other wire is held; the version
+  that opens the nets over the named nets' pins from the second round is untried to its
+  end.

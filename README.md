@@ -30,8 +30,8 @@ all three listed as pending.
 
 The top's own netlist is the same on the RTL before and after the last change, which lies
 inside the slice. Its last layout is run 61: run 59's tree database (around run 56's
-views), a global route that weighs wire resistance, a clean detailed route, then the
-committed ECO on run 60's views, which routes the whole top again (clean after nine
+views), a global route that weighs wire resistance, a clean detailed route, then the ECO
+of that time on run 60's views, which routed the whole top again (clean after nine
 passes, 2 h 47 min), and the final stage. The ECO mended hold (every hold item of the
 sign-off passes; run 59 missed by 31.6 ps) and most slew pins (690 to 142), but its
 reroute laid 155 nets more than 100 um longer than their pins' span (55 before it) round
@@ -48,6 +48,12 @@ both modes at every corner; the latest clock sink arrives at 567.4 ps at SS, und
 scratch netlist and extraction) missed by 405.7 ps through crossing wires that go round the inner north slice on M2,
 whose slope the slice's timing view, with scalar pin constraints, does not carry into the
 top's sign-off (`runs/023_top_eco_around_run60.rst`).
+
+The ECO has since been rewritten: it routes only the nets that it changes, with every
+other wire held, splits the slice's slow clock leaves, and takes a block's obstructions
+from its current abstract (`runs/024_eco_routes_own_nets.rst`). Its route still leaves
+shorts at pin access in rows routed full, and no ECO with it has ended on either level,
+so the figures here are those of runs 60 and 61.
 
 The slice's clock misses stood through runs 29, 34, 56 and 60; a third attempt at them (run
 35) cost about 11% of cell area in hold buffers and was not taken. The history of each
@@ -180,13 +186,18 @@ Known weaknesses:
   top's sign-off does not see how a slow slope at a slice pin slows the slice's first
   cell (416 ps for an HB4xp67 at 990 ps in run 61); only flat timing and the electrical
   item show it.
-- The top's ECO removes every wire and routes the whole top again. In run 61 that laid
-  155 nets more than 100 um longer than their pins' span (55 before it), up to 17 times
-  their span round the channels' crossing, and setup fell from about -88 ps on the views
-  to -1018.4 ps; run 51's ECO did the same to one return net. Its `eco before` and `eco
-  after` setup lines report the first path group's worst path (the register port's
-  `max_delay` group), not the worst of all groups; the repair itself is not affected
-  (record 023).
+- Run 61's ECO removed every wire and routed the whole top again, which laid 155 nets
+  more than 100 um longer than their pins' span (55 before it), up to 17 times their span
+  round the channels' crossing, and setup fell from about -88 ps on the views to -1018.4
+  ps; run 51's ECO did the same to one return net (record 023). The ECO now routes only
+  its own nets with every other wire held as special wiring, but with the other wires held
+  the router leaves shorts where a held M1 or M2 wire covers a new net's pin (21 after the
+  first round of the slice's repair), and at the top each of its full passes takes about
+  20 minutes; the rounds that open the nets over those pins have not been run to their
+  end (record 024).
+- The slice's clock leaves over 55 ps at SS are split by the ECO, which moves half of each
+  leaf earlier; on run 60's slice that took hold from -0.6 to -34.6 ps at FF before
+  repair, and the repair added 685 hold buffers (record 024).
 - The flow times the scan shift paths at the core clock once `scan_en` is free (the
   slice from synthesis, the top from the clock tree); its reports show those paths among
   the worst, while sign-off's shift mode clocks them at 100 MHz.

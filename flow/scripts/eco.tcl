@@ -336,10 +336,15 @@ proc changed_nets {pins_before resized before places_before} {
 # of its first pass, record 008). Routing the whole level again from its guides, as
 # runs 29 to 61 did, laid 155 nets at the top over 100 um beyond their pins' span
 # (record 023).
-proc route_changed {nets stage} {
+proc route_changed {nets cells stage} {
   set block [ord::get_db_block]
   set routed [dict create]
   set open $nets
+  set out [open $::env(OBJECTS_DIR)/$stage.cells w]
+  foreach inst $cells {
+    puts $out [$inst getName]
+  }
+  close $out
   for {set round 1} {1} {incr round} {
     foreach net $open {
       if {[$net getWire] ne "NULL"} {
@@ -349,6 +354,7 @@ proc route_changed {nets stage} {
     set name $stage-$round
     set ::env(ECO_DEF) $::env(OBJECTS_DIR)/$name.def
     set ::env(ECO_NETS) $::env(OBJECTS_DIR)/$name.nets
+    set ::env(ECO_CELLS) $::env(OBJECTS_DIR)/$stage.cells
     set ::env(ECO_WIRES) $::env(OBJECTS_DIR)/$name.wires
     set ::env(ECO_DRC) $::env(REPORTS_DIR)/$name.drc.rpt
     set ::env(ECO_CONGESTION) $::env(REPORTS_DIR)/$name.congestion.rpt
@@ -515,8 +521,8 @@ foreach inst [$block getInsts] {
 if {$::env(ECO_CLOCK_SLEW) > 0} {
   set clock_nets [split_clock_leaves $::env(ECO_CLOCK_SLEW)]
   if {[llength $clock_nets]} {
-    place_changed $before
-    route_changed [lsort -unique $clock_nets] 5_4_0_eco_clock
+    lassign [place_changed $before] added resized
+    route_changed [lsort -unique $clock_nets] [concat $added $resized] 5_4_0_eco_clock
     read_extracted 5_4_eco_clock
     report_eco clock
   }
@@ -608,7 +614,7 @@ set nets [changed_nets $pins_before $resized $before $places_before]
 if {![llength $nets]} {
   puts "eco: nothing to change, the routed database stands"
 } else {
-  route_changed $nets 5_4_2_eco_route
+  route_changed $nets [concat $added $resized] 5_4_2_eco_route
 }
 if {![design_is_routed]} {
   error "eco: nets left unrouted"

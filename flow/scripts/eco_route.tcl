@@ -35,12 +35,13 @@ set dbu [$block getDbUnitsPerMicron]
 # pins to keep clear
 # A held wire on M1 or M2 over a new pin leaves the router no access to it, and it leaves
 # a short there: 21 of them after a round of 1,374 nets on run 60's slice, and 24 after
-# routing the 41 named nets again. So a net without a clock rule and with pins no more
-# than 50 um apart whose M1 or M2 wire, or a via between them, lies over such a pin is
-# routed again too. In the first round those are the pins of the cells that the ECO added
-# or moved (ECO_CELLS), from the second the pins of every open net. All open nets' pins in
-# the first round took the slice's 208 clock nets to 1,467 and left 51 violations after
-# seven passes, where routing the 208 alone had left 8.
+# routing the 41 named nets again. So in the first round a net without a clock rule and
+# with pins no more than 50 um apart whose M1 or M2 wire, or a via between them, lies over
+# a pin of a cell that the ECO added or moved (ECO_CELLS) is routed again too: the
+# slice's 208 clock nets then left 3 violations, against 8 without. Later rounds route
+# only the nets named in violations. Keeping every open net's pins clear took those 208
+# nets to 1,467 and left 51 violations after seven passes, and in a second round it took
+# 2 violations to 31.
 set bucket $dbu
 set pin_boxes [dict create]
 set new_cells [dict create]
@@ -49,7 +50,7 @@ foreach name [split [string trim [read [open $::env(ECO_CELLS)]]] \n] {
 }
 foreach net $open_nets {
   foreach iterm [$net getITerms] {
-    if {$::env(ECO_ROUTE_ROUND) == 1 && ![dict exists $new_cells [[$iterm getInst] getName]]} {
+    if {![dict exists $new_cells [[$iterm getInst] getName]]} {
       continue
     }
     set box [$iterm getBBox]
@@ -126,7 +127,7 @@ proc covers_pin {net} {
 
 set freed 0
 set limit [expr {50 * $dbu}]
-foreach net [$block getNets] {
+foreach net [expr {$::env(ECO_ROUTE_ROUND) == 1 ? [$block getNets] : {}}] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }

@@ -24,8 +24,13 @@ into special wiring, shape for shape (``hold_as_special`` in ``eco_wires.tcl``),
 neither router moves. It routes the open nets around them (global route, then detailed
 route with at most 12 passes) and writes each new wire as the wire encoder's steps, which
 the ECO session replays (``build_wire``). The copy is exact: a round trip over all 50,003
-routed nets of run 60's slice gave the same raw wire data for every net. Nets named in the
-violations that are left are routed again in up to three rounds.
+routed nets of run 60's slice gave the same raw wire data for every net.
+
+With every other wire held, the router cannot reach a new pin under a held wire on M1 or
+M2, and it leaves a short there. So the first round also routes again each net without a
+clock rule, with pins no more than 50 um apart, whose M1 or M2 wire, or a VIA12 or VIA23,
+lies over a pin of a cell that the ECO added or moved. Nets named in the violations that
+are left are routed again, alone, in up to two more rounds.
 
 Each of the router's full passes visits every shape on the die, about 20 minutes a pass at
 the top with all wires held. The route therefore keeps only the held shapes within 20 um
@@ -57,11 +62,14 @@ again on the next version of the scripts):
   (356 after the first pass).
 - Taking in every held net within 1.5 um of each violation turned 8 shorts into 913 nets
   to route again, with 2,727 and 2,518 violations after the first two passes.
-- Opening in the first round every short net whose M1 or M2 wire lies over an open pin took
-  the clock stage's 208 nets to 1,467 and left 51 violations after seven passes
-  (7,626 after the first). The committed ECO opens those nets from the second round on,
-  where only the pins of the named nets count. That version had not ended when this
-  record was written.
+- Opening in the first round every short net whose M1 or M2 wire lies over any pin of
+  the open nets, the unchanged flops' clock pins among them, took the clock stage's 208
+  nets to 1,467 and left 51 violations after seven passes (7,626 after the first).
+- Opening only those over the pins of the 104 new buffers (228 nets, 436 in all) left
+  3,307, 584, 454, 98, 43, 22, 22, 5, 5, 3 and 3 violations, 2 after the twelfth pass.
+  A second round that opened the nets over the named nets' pins as well (36 nets) took
+  those 2 violations to 31 after eight passes. The committed ECO opens them in the first
+  round only; that version had not ended when this record was written.
 
 With every other wire left in place in one session and only 20 nets' wires removed, the
 router's first pass on run 60's slice took 17 minutes on 6 threads and left 192
@@ -123,6 +131,6 @@ What was not done
   theirs.
 - The top was not laid out around run 60's abstract, so ``macros`` stays open.
 - The slice's clock slew is still run 60's 163.7 ps at TT.
-- The ECO's route leaves shorts at pin access when every other wire is held; the version
-  that opens the nets over the named nets' pins from the second round is untried to its
-  end.
+- The ECO's route leaves shorts at pin access when every other wire is held; the
+  committed rule for opening the nets over new pins has not been run to its end on
+  either level, and at the top each full pass of the router takes about 20 minutes.

@@ -35,10 +35,10 @@ are left are routed again, alone, in up to two more rounds.
 Each of the router's full passes visits every shape on the die, about 20 minutes a pass at
 the top with all wires held. The route therefore keeps only the held shapes within 20 um
 of the open nets' pins, and checks that every new wire stays within 10 um of them; a wire
-that leaves that area sends the round to a route with every held wire. At the top that
-kept 2,426 of the die's 2,760 tiles of 10 um for run 61's repair, so the first round saves
-little there; later rounds, with few nets, keep far less (102 of the slice's 320 tiles for
-16 nets).
+that leaves that area sends the round to a route with every held wire. At the top, with
+margins twice as wide, the trial below kept 2,426 of the die's 2,760 tiles of 10 um for
+run 61's repair, so a first round saves little there; later rounds, with few nets, keep
+far less (102 of the slice's 320 tiles for 16 nets).
 
 The ECO's ``setup`` line now reports the worst path over all path groups, read with
 ``scan_en`` at 0; it used to report the register port's ``max_delay`` group (record 023),
@@ -68,8 +68,16 @@ again on the next version of the scripts):
 - Opening only those over the pins of the 104 new buffers (228 nets, 436 in all) left
   3,307, 584, 454, 98, 43, 22, 22, 5, 5, 3 and 3 violations, 2 after the twelfth pass.
   A second round that opened the nets over the named nets' pins as well (36 nets) took
-  those 2 violations to 31 after eight passes. The committed ECO opens them in the first
-  round only; that version had not ended when this record was written.
+  those 2 violations to 31 after eight passes.
+- The committed version opens those nets in the first round only, and routes the named
+  nets alone after it. The clock stage: 2 violations after the first round, 1 after the
+  second (4 nets; 131 after its first pass) and 1 after the third, a ``Short`` on M2
+  between ``_19247_`` and ``net8753``. The repair (681 hold buffers, 3 slew buffers, 4
+  Vt swaps) then changed 1,363 nets, and with the 848 nets over the new cells' pins the
+  first round of 2,211 nets left 5,736, 1,259, 945, 253, 127, 75, 47, 45, 39, 34, 32, 30
+  and 30 violations after twelve passes, more than the 21 without that rule.
+  Routing the 32 named nets again left 716, 332, 304, 133, 108, 78, 71, 69 and 69
+  violations after nine passes, and the ECO was stopped there.
 
 With every other wire left in place in one session and only 20 nets' wires removed, the
 router's first pass on run 60's slice took 17 minutes on 6 threads and left 192
@@ -115,13 +123,29 @@ before and after the split, before repair (the new wires extracted)::
 
   eco before: hold -0.57 ps at fast (u_rank_reorder.u_stream.g_entry[10].stored[118]$_DFF_P_/SI), 129 endpoints under 6 ps
   eco before: setup -11.17 ps at slow (u_rank_reorder.pipe_data[87]$_DFF_P_/D)
-  eco clock: hold -34.56 ps at fast (u_rank_reorder.u_stream.g_entry[12].stored[232]$_DFF_P_/SI), 595 endpoints under 6 ps
-  eco clock: setup -13.64 ps at slow (u_rank_reorder.pipe_data[87]$_DFF_P_/D)
+  eco clock: hold -34.93 ps at fast (u_rank_reorder.u_stream.g_entry[12].stored[146]$_DFF_P_/SI), 569 endpoints under 6 ps
+  eco clock: setup -14.92 ps at slow (u_rank_reorder.pipe_data[87]$_DFF_P_/D)
   eco clock: 0 pins over their slew limit, 0 over their capacitance limit
 
-The split moves the far half of each leaf earlier, so scan shift paths between entries
-lose hold; the repair then added 685 hold buffers, against 201 in run 60's ECO. The clock
+These are the committed version's (one short left in the clock nets); the first version
+that routed the leaves clean read -34.56 ps with 595 endpoints. The split moves the far
+half of each leaf earlier, so scan shift paths between entries lose hold; the repair then
+added 681 hold buffers, against 201 in run 60's ECO. The clock
 slew of the split leaves at TT was not read, since no split slice reached its final stage.
+
+What follows
+------------
+
+With every other wire held, the route does not end clean: in rows already routed full
+the router can't reach every new pin, and routing the nets named in the leftover shorts
+again, with or without the nets over their pins, leaves more of them than it mends (21 to
+24, 30 to 69). By construction no net outside the open set changes its wires. A form that keeps the old nets to their own paths and still lets the router move
+them locally is next: a whole detailed route on the first global route's guides for every
+unchanged net, and guides from a global route with the old wires held only for the
+changed nets. Run 61's detours were laid on guides rewritten by the ECO's incremental
+global route; whether the first route's guides alone keep those nets short (by
+reasoning) has not been checked. That route costs a whole detailed route (2 h 47 min at
+the top in run 61).
 
 What was not done
 -----------------
@@ -130,7 +154,9 @@ What was not done
   stay the build's databases, and every figure of the README and the pending list is
   theirs.
 - The top was not laid out around run 60's abstract, so ``macros`` stays open.
-- The slice's clock slew is still run 60's 163.7 ps at TT.
-- The ECO's route leaves shorts at pin access when every other wire is held; the
-  committed rule for opening the nets over new pins has not been run to its end on
-  either level, and at the top each full pass of the router takes about 20 minutes.
+- The slice's clock slew is still run 60's 163.7 ps at TT. The split leaves were routed
+  on run 60's slice (1 short left) but not taken to a final stage, so their slew at TT
+  was not read.
+- The committed ECO is the held-wire version above, which leaves shorts at pin access;
+  ``make`` from a clean checkout would carry them into the final stage, where sign-off's
+  drc would fail (by reasoning; not run).

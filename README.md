@@ -51,9 +51,9 @@ top's sign-off (`runs/023_top_eco_around_run60.rst`).
 
 The ECO has since been rewritten: it routes only the nets that it changes, with every
 other wire held, splits the slice's slow clock leaves, and takes a block's obstructions
-from its current abstract (`runs/024_eco_routes_own_nets.rst`). Its route still leaves
-shorts at pin access in rows routed full, and no ECO with it has ended on either level,
-so the figures here are those of runs 60 and 61.
+from its current abstract (`runs/024_eco_routes_own_nets.rst`). Its route leaves shorts
+at pin access in rows routed full (30 after the first round of the slice's repair), no
+ECO with it has ended on either level, and the figures here are those of runs 60 and 61.
 
 The slice's clock misses stood through runs 29, 34, 56 and 60; a third attempt at them (run
 35) cost about 11% of cell area in hold buffers and was not taken. The history of each
@@ -191,13 +191,14 @@ Known weaknesses:
   round the channels' crossing, and setup fell from about -88 ps on the views to -1018.4
   ps; run 51's ECO did the same to one return net (record 023). The ECO now routes only
   its own nets with every other wire held as special wiring, but with the other wires held
-  the router leaves shorts where a held M1 or M2 wire covers a new net's pin (21 after the
-  first round of the slice's repair), and at the top each of its full passes takes about
-  20 minutes; the rounds that open the nets over those pins have not been run to their
-  end (record 024).
+  the router leaves shorts where a held M1 or M2 wire covers a new net's pin, and routing
+  the named nets again leaves more than it mends (on run 60's slice: 1 short after the
+  clock stage, 30 after the repair's first round, 69 after its second, when it was
+  stopped). At the top each full pass of that route takes about 20 minutes. A clean
+  checkout's `make` would carry such shorts into the final stage (record 024).
 - The slice's clock leaves over 55 ps at SS are split by the ECO, which moves half of each
-  leaf earlier; on run 60's slice that took hold from -0.6 to -34.6 ps at FF before
-  repair, and the repair added 685 hold buffers (record 024).
+  leaf earlier; on run 60's slice that took hold from -0.6 to -34.9 ps at FF before
+  repair, and the repair added 681 hold buffers (record 024).
 - The flow times the scan shift paths at the core clock once `scan_en` is free (the
   slice from synthesis, the top from the clock tree); its reports show those paths among
   the worst, while sign-off's shift mode clocks them at 100 MHz.

@@ -75,7 +75,8 @@ again on the next version of the scripts):
   between ``_19247_`` and ``net8753``. The repair (681 hold buffers, 3 slew buffers, 4
   Vt swaps) then changed 1,363 nets, and with the 848 nets over the new cells' pins the
   first round of 2,211 nets left 5,736, 1,259, 945, 253, 127, 75, 47, 45, 39, 34, 32, 30
-  and 30 violations after twelve passes, more than the 21 without that rule.
+  and 30 violations after twelve passes, more than the 21 without that rule: 14 shorts,
+  12 end-of-line keep-outs, 2 metal spacings and 2 others, 21 of them on M2.
   Routing the 32 named nets again left 716, 332, 304, 133, 108, 78, 71, 69 and 69
   violations after nine passes, and the ECO was stopped there.
 
@@ -137,9 +138,9 @@ What follows
 ------------
 
 With every other wire held, the route does not end clean: in rows already routed full
-the router can't reach every new pin, and routing the nets named in the leftover shorts
-again, with or without the nets over their pins, leaves more of them than it mends (21 to
-24, 30 to 69). By construction no net outside the open set changes its wires. A form that keeps the old nets to their own paths and still lets the router move
+the router can't reach every new pin clear of the held wires, and routing the nets named
+in the leftover violations again, with or without the nets over their pins, leaves more
+of them than it mends (21 to 24, 30 to 69). By construction no net outside the open set changes its wires. A form that keeps the old nets to their own paths and still lets the router move
 them locally is next: a whole detailed route on the first global route's guides for every
 unchanged net, and guides from a global route with the old wires held only for the
 changed nets. Run 61's detours were laid on guides rewritten by the ECO's incremental

@@ -51,8 +51,9 @@ top's sign-off (`runs/023_top_eco_around_run60.rst`).
 
 The ECO has since been rewritten: it routes only the nets that it changes, with every
 other wire held, splits the slice's slow clock leaves, and takes a block's obstructions
-from its current abstract (`runs/024_eco_routes_own_nets.rst`). Its route leaves shorts
-at pin access in rows routed full (30 after the first round of the slice's repair), no
+from its current abstract (`runs/024_eco_routes_own_nets.rst`). Its route leaves
+violations at pin access in rows routed full (30 after the first round of the slice's
+repair), no
 ECO with it has ended on either level, and the figures here are those of runs 60 and 61.
 
 The slice's clock misses stood through runs 29, 34, 56 and 60; a third attempt at them (run
@@ -193,8 +194,8 @@ Known weaknesses:
   its own nets with every other wire held as special wiring, but with the other wires held
   the router leaves shorts where a held M1 or M2 wire covers a new net's pin, and routing
   the named nets again leaves more than it mends (on run 60's slice: 1 short after the
-  clock stage, 30 after the repair's first round, 69 after its second, when it was
-  stopped). At the top each full pass of that route takes about 20 minutes. A clean
+  clock stage, 30 violations after the repair's first round, 14 of them shorts, and 69 in
+  its second, when it was stopped). At the top each full pass of that route takes about 20 minutes. A clean
   checkout's `make` would carry such shorts into the final stage (record 024).
 - The slice's clock leaves over 55 ps at SS are split by the ECO, which moves half of each
   leaf earlier; on run 60's slice that took hold from -0.6 to -34.9 ps at FF before

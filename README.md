@@ -53,8 +53,8 @@ The ECO has since been rewritten: it routes only the nets that it changes, with 
 other wire held, splits the slice's slow clock leaves, and takes a block's obstructions
 from its current abstract (`runs/024_eco_routes_own_nets.rst`). Its route leaves
 violations at pin access in rows routed full (30 after the first round of the slice's
-repair), no
-ECO with it has ended on either level, and the figures here are those of runs 60 and 61.
+repair), no ECO with it has ended on either level, and the figures here are those of
+runs 60 and 61.
 
 The slice's clock misses stood through runs 29, 34, 56 and 60; a third attempt at them (run
 35) cost about 11% of cell area in hold buffers and was not taken. The history of each
